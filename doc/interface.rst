@@ -1,0 +1,560 @@
+===================
+spv_slice interface
+===================
+
+The slice sits between the hit finders on its north edge and the cluster builder on its south
+edge. The chip controller reaches its registers over a 4-phase port on the east edge, and the
+tester uses the scan pins on the west edge. Hit and space-point traffic runs on core_clk
+(1.5 GHz), the register port on reg_clk (250 MHz), and the two clocks are asynchronous. This
+document gives what is seen at the ports and registers. The internal rules that it refers to
+are in the spv_slice specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget (func)
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 666.7 ps period, north centre
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - 4 ns period, east
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - active low, at least 8 core_clk cycles, 300 ps to its synchronizer
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - active low, at least 8 reg_clk cycles, 300 ps to its synchronizer
+   * - ``hit_u_valid``, ``hit_v_valid``, ``hit_c_valid``
+     - in
+     - 1
+     - core_clk
+     - 235 ps input delay
+   * - ``hit_u_data``, ``hit_v_data``, ``hit_c_data``
+     - in
+     - 64
+     - core_clk
+     - 235 ps input delay
+   * - ``hit_u_ready``, ``hit_v_ready``, ``hit_c_ready``
+     - out
+     - 1
+     - core_clk
+     - 300 ps output delay, from a flop
+   * - ``sp_valid``
+     - out
+     - 1
+     - core_clk
+     - 270 ps output delay, from a flop
+   * - ``sp_data``
+     - out
+     - 128
+     - core_clk
+     - 270 ps output delay, from flops
+   * - ``sp_ready``
+     - in
+     - 1
+     - core_clk
+     - 330 ps input delay
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - 2.2 ns input delay
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg_clk
+     - 2.2 ns input delay, word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - 2.2 ns input delay
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - 2.2 ns output delay, from a flop
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - 2.2 ns output delay, from flops
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - held at 0 in func
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+In shift mode both clocks run at 5 ns from the tester and every port has 2.0 ns each way.
+Delays count from the mean clock arrival at the port registers. Inputs are driven by
+BUFx2_ASAP7_75t_R and every output drives 5 fF.
+
+Streams
+=======
+
+The hit and space-point ports are valid/ready streams. A word is transferred at a rising
+core_clk edge where valid and ready are both 1. The sender holds valid and data until the
+transfer. Ready may fall without a transfer. The one exception is a core reset, at which the
+slice withdraws a space point that it is offering (sp_valid falls without a transfer).
+
+Hit word
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - use
+   * - [11:0]
+     - wire
+     - wire number within the plane
+   * - [27:12]
+     - tick
+     - window ``tick[15:5]`` (modulo 2048), offset ``tick[4:0]``
+   * - [43:28]
+     - charge
+     - unsigned
+   * - [62:44]
+     - reserved
+     - sent as 0, ignored
+   * - [63]
+     - marker
+     - 1 for a marker word, which carries no hit and only its tick is used
+
+The hit finders have three duties:
+
+* The words of each plane are sent in tick order.
+* Each plane sends at least one word per window, which is a marker word when the window has
+  no hits.
+* Valid and data are held until the transfer.
+
+The slice does not check tick order within a window. A hit that breaks it is still stored,
+but votes and space points of that window can be missed, because the V blocks and the vote
+interlock rely on the order. A plane that sends nothing for a window stalls the slice unless
+TIMEOUT is set (see Where requests meet).
+
+Space points
+------------
+
+sp_data carries the 128-bit space point laid out in the specification, section Formats. Points
+of a window leave in the order of its C hits. The cluster builder may hold sp_ready low for as
+long as it likes.
+
+Register port
+=============
+
+All register port signals are on reg_clk. A transfer has four phases:
+
+1. The controller drives reg_we, reg_addr and reg_wdata and raises reg_req. It holds all four
+   until it sees reg_ack = 1.
+2. The slice raises reg_ack once the access has been done in the core. For a read, reg_rdata is
+   valid while reg_ack is 1.
+3. The controller lowers reg_req.
+4. The slice lowers reg_ack. A new request may be raised once reg_ack is 0.
+
+reg_addr is a word address. The time from reg_req to reg_ack depends on the clock phases, so
+the controller must go by the handshake alone. The example below reads STATUS with a controller
+that answers in the cycle after it sees reg_ack. Edges are reg_clk edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - edge
+     - controller
+     - slice
+   * - 0
+     - drives reg_we = 0, reg_addr = 0x01, raises reg_req
+     -
+   * - 1
+     -
+     - front end takes the request, and the core sees it two core cycles later
+   * - 1 to 2
+     -
+     - core reads STATUS into the held read data and raises its acknowledge, about 5 core
+       cycles (3.3 ns) after edge 1
+   * - 2, 3
+     -
+     - acknowledge passes the reg_clk synchronizer
+   * - 4
+     -
+     - reg_ack = 1, reg_rdata = STATUS
+   * - 5
+     - takes reg_rdata, lowers reg_req
+     -
+   * - 6 to 8
+     -
+     - request low reaches the core, which drops its acknowledge, and that crosses back
+   * - 9
+     -
+     - reg_ack = 0
+   * - 10
+     - may raise the next reg_req
+     -
+
+A transfer thus takes about 10 reg_clk cycles (40 ns). Writes run the same way, and the register
+holds its new value from the core cycle in which the slice raised its acknowledge.
+
+Registers
+=========
+
+Bits above a listed field are ignored on write and read as 0. Unlisted addresses read 0, and
+writes to them or to read-only registers are ignored. Every access is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 10 15 10 38
+
+   * - addr
+     - name
+     - access
+     - bits
+     - reset
+     - meaning
+   * - 0x00
+     - CONTROL
+     - rw
+     - [0] enable
+     - 0
+     - opens the hit ports
+   * -
+     -
+     - w
+     - [1] mbist_start
+     -
+     - write 1 to request MBIST, reads 0
+   * -
+     -
+     - w
+     - [2] counters_clear
+     -
+     - write 1 to clear every counter at 0x10 to 0x2F, reads 0
+   * - 0x01
+     - STATUS
+     - ro
+     - [6:0]
+     -
+     - see STATUS bits
+   * - 0x02
+     - MBIST_FAIL
+     - ro
+     - [21:0]
+     - 0
+     - bit b (0 to 15) accumulator bank b, 16 and 17 U buffers 0 and 1, 18 and 19 V, 20 and 21 C
+   * - 0x03
+     - LANES
+     - ro
+     - [3:0]
+     - N_LANES
+     - number of pair lanes
+   * - 0x04
+     - KU
+     - rw
+     - [15:0]
+     - 0
+     - signed, 12 fraction bits
+   * - 0x05
+     - KV
+     - rw
+     - [15:0]
+     - 0
+     - signed, 12 fraction bits
+   * - 0x06
+     - C0
+     - rw
+     - [23:0]
+     - 0
+     - signed, 12 fraction bits
+   * - 0x07
+     - HU
+     - rw
+     - [15:0]
+     - 0
+     - signed, 12 fraction bits
+   * - 0x08
+     - HV
+     - rw
+     - [15:0]
+     - 0
+     - signed, 12 fraction bits
+   * - 0x09
+     - H0
+     - rw
+     - [23:0]
+     - 0
+     - signed, 12 fraction bits
+   * - 0x0A
+     - H_MIN
+     - rw
+     - [15:0]
+     - 0
+     - signed, lowest height that votes
+   * - 0x0B
+     - H_MAX
+     - rw
+     - [15:0]
+     - 0
+     - signed, highest height that votes
+   * - 0x0C
+     - TICK_TOLERANCE
+     - rw
+     - [4:0]
+     - 0
+     - largest offset difference of a voting pair
+   * - 0x0D
+     - CHARGE_SHIFT
+     - rw
+     - [3:0]
+     - 0
+     - right shift of the pair's charge sum
+   * - 0x0E
+     - THRESHOLD
+     - rw
+     - [4:0]
+     - 1
+     - smallest count that emits a space point
+   * - 0x0F
+     - TIMEOUT
+     - rw
+     - [15:0]
+     - 0
+     - cycles, 0 turns the timeout off
+   * - 0x10
+     - OVERFLOW_U
+     - ro counter
+     - [31:0]
+     - 0
+     - U hits dropped because their window already held 128
+   * - 0x11
+     - OVERFLOW_V
+     - ro counter
+     - [31:0]
+     - 0
+     - the same for V
+   * - 0x12
+     - OVERFLOW_C
+     - ro counter
+     - [31:0]
+     - 0
+     - the same for C
+   * - 0x13
+     - TIMEOUTS
+     - ro counter
+     - [31:0]
+     - 0
+     - windows closed by timeout, all planes
+   * - 0x14
+     - WIRE_DROPS
+     - ro counter
+     - [31:0]
+     - 0
+     - collection hits with wire 512 or more
+   * - 0x15
+     - LATE_WORDS
+     - ro counter
+     - [31:0]
+     - 0
+     - words of a window that their plane had already closed, discarded
+   * - 0x16
+     - START_DISCARDS
+     - ro counter
+     - [31:0]
+     - 0
+     - words before the start window after a reset, discarded
+   * - 0x17
+     - WINDOWS
+     - ro counter
+     - [31:0]
+     - 0
+     - windows whose readout completed
+   * - 0x18
+     - SPACE_POINTS
+     - ro counter
+     - [31:0]
+     - 0
+     - space points transferred
+   * - 0x19
+     - VOTES
+     - ro counter
+     - [31:0]
+     - 0
+     - votes applied to the accumulator
+   * - 0x1A
+     - READOUT_LATENCY
+     - ro
+     - [3:0]
+     - 0
+     - largest cycle count from a C-hit buffer read to sp_valid, saturating at 15
+   * - 0x1B
+     - FIRST_CHECK
+     - ro
+     - [31:0]
+     - 0
+     - cycle count at the first pair check since reset or counters_clear
+   * - 0x1C
+     - LAST_CHECK
+     - ro
+     - [31:0]
+     - 0
+     - cycle count at the latest pair check
+   * - 0x20 + l
+     - LANE_CHECKS[l]
+     - ro counter
+     - [31:0]
+     - 0
+     - pair checks of lane l, for l below N_LANES (the others read 0)
+
+The counters wrap at 2^32. They, READOUT_LATENCY, FIRST_CHECK and LAST_CHECK clear on a core
+reset and on counters_clear. The cycle count behind FIRST_CHECK and LAST_CHECK is a 32-bit
+free-running count of core_clk cycles from the end of the core reset. It wraps too, so the
+difference of the two is taken modulo 2^32. The lane rate of lane l is
+LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK).
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - clear_busy
+     - the accumulator is being cleared
+   * - 1
+     - mbist_busy
+     - MBIST is running
+   * - 2
+     - mbist_done
+     - MBIST has finished and its clear is done
+   * - 3
+     - mbist_fail
+     - some bit of MBIST_FAIL is set
+   * - 4
+     - mbist_refused
+     - the latest MBIST start was refused
+   * - 5
+     - sequencer_idle
+     - no window is voting or in readout
+   * - 6
+     - buffers_empty
+     - no hit buffer holds hits
+
+KU to CHARGE_SHIFT are copied into working registers when voting on a window starts, and
+THRESHOLD when its readout starts, so a write never splits a window. The vote and lookup rules
+that use them are in the specification, sections Voting and Voting and readout.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - register write to KU to CHARGE_SHIFT during voting
+     - The window that is voting keeps its values. The write applies from the next window whose
+       voting starts after the write is done in the core. A write done in the same core cycle
+       as a window's start applies from the window after. A series of writes can straddle a
+       window start, and that window then uses the new values of the registers already written.
+       With enable 0 and sequencer_idle 1 no window can start, so writes made then apply
+       together.
+   * - register write to THRESHOLD during readout
+     - The same rule at the start of readout.
+   * - register write to TIMEOUT
+     - Applies from the next core cycle. A plane whose counter is already at or above the new
+       value is closed at once.
+   * - enable cleared during traffic
+     - The hit ports close within two cycles. A word waiting at a port stays there. Windows
+       already closed on every plane go on through voting and readout, and space points keep
+       leaving. No state is lost.
+   * - enable set during MBIST or the clear
+     - Stored. The ports open when MBIST and the clear are over.
+   * - counters_clear while a counter counts
+     - The order is free. An event in the cycle of the clear may or may not be counted.
+   * - counter read while it counts
+     - One consistent 32-bit value from the core cycle of the access. Two registers read one
+       after the other (FIRST_CHECK, LAST_CHECK) come from different cycles.
+   * - MBIST start during traffic or with hits buffered
+     - Refused, and mbist_refused is set. A start is accepted only with enable 0, sequencer_idle
+       1, buffers_empty 1, no clear and no MBIST running. The write's enable bit is applied
+       first, so 0x2 clears enable and asks for MBIST in one write, while 0x3 is refused. Hits
+       of an open window count as buffered. To drop them, reset the core.
+   * - MBIST start during MBIST or the clear after it
+     - Refused, and mbist_refused is set. The running test goes on.
+   * - register access during MBIST or the clear
+     - Served as usual.
+   * - lookups against votes in a bank
+     - Lookups take the bank slot first. A vote of the next window to a group of offsets waits
+       until readout of the current window has passed that group. Votes of a window never meet
+       its own lookups, because readout starts when voting has closed.
+   * - scrub against votes on one word
+     - Both pass the bank's merge pipeline in slot order, and each sees the other's result by
+       forwarding. The scrub spares entries of the voting and readout windows, so the order is
+       free and the result the same.
+   * - several votes on one entry
+     - All are applied in any order, counting to 31 and summing to 255 at most.
+   * - two C hits on one entry
+     - Both read the same count and sum, since a lookup changes nothing. Each emits its own
+       space point with its own charge, in C-hit order.
+   * - sp_ready held low
+     - sp_valid and sp_data hold, and readout stalls. Voting on the next window goes on, but the
+       window after it cannot start, so the buffers fill and the hit ports close. The timeout
+       does not advance while a port is closed. Nothing is lost, and traffic resumes when
+       sp_ready returns.
+   * - a plane silent or lagging
+     - Marker words keep its windows closing. Without them and with TIMEOUT 0, the slice waits,
+       and the other planes stop once their buffers are full. With TIMEOUT set, a plane that
+       lags by two windows, with ready 1 and valid 0, has its window closed after TIMEOUT such
+       cycles. The window is flagged and TIMEOUTS counts it. Later words of that window are
+       late words.
+   * - core reset during a register transfer
+     - A request that arrives during the reset is served after it ends. A request served
+       before the reset keeps reg_ack until reg_req falls and returns the value read before the
+       reset. A write served just before the reset is then undone by the reset.
+   * - register port reset during a transfer
+     - reg_ack falls and the transfer is abandoned. Its write may or may not have been done. If
+       reg_req is still high when both domains are out of reset and the core has dropped its
+       acknowledge, it is served as a new transfer. Repeating a write is harmless, except that a
+       repeated mbist_start is refused while MBIST runs and a repeated counters_clear clears
+       again.
+   * - both resets together
+     - Each must meet its own length. When both are over, no transfer is in flight, and a
+       request that is high is served as a new transfer.
+   * - access in the first cycle after a reset
+     - After a core reset, a register request is served at once, also during the clear, while
+       the hit ports stay closed until enable is set and the clear is done. After a register
+       port reset, a request is taken as soon as the core's acknowledge is low.
+   * - hit with reserved bits set
+     - The reserved bits are ignored.
+   * - C hit with wire 512 or more
+     - Dropped and counted in WIRE_DROPS. U and V wires are used as sent.
