@@ -1,0 +1,86 @@
+# Tool commands and their options, included by the Makefile
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VIEWS_DIR ?= build/views
+VIEW_LIBS := $(VIEWS_DIR)/fakeram_256x64.lib $(VIEWS_DIR)/fakeram7_128x64.lib
+
+# Synthesis: gatesyn
+SYNTH := gatesyn
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/spv_slice.v
+SYNTH_THREADS ?= 4
+SYNTH_VT ?= LVT RVT SLVT
+SYNTH_EFFORT ?= high
+SYNTH_CLOCK_GATING ?= 1
+SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) VIEWS_DIR=$(VIEWS_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/clock_gate_test_enable.py $(VIEW_LIBS)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/reference $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_ENV) $(SYNTH) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log && false)
+	python3 tools/clock_gate_test_enable.py < $(SYNTH_DIR)/spv_slice_gates.v > $@.tmp
+	mv $@.tmp $@
+	grep -E "^Note: \[(FLOW-040|PROOF-001)\]" $(SYNTH_DIR)/synth.log
+
+# Place and route: the flow scripts of $(FLOW_HOME) on laypnr, which takes OpenROAD's commands.
+# Layouts pass between laypnr and OpenROAD as DEF, since OpenROAD can't read laypnr's database.
+OPENROAD_EXE := $(shell command -v laypnr)
+
+# Simulation: Poppy, four-state, or as Verilator with its own build folder
+SIM := poppy sim --threads 4
+SIM_VERILATE := poppy verilate
+
+# Equivalence: eqcheck, which refuses inputs reached through a link or lying in its own
+# folder, so each job runs in the real folder with its inputs copied one level below.
+EQUIV := eqcheck
+EQUIV_LIBERTY = $(foreach vt,$(SYNTH_VT),$(wildcard \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_2*.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_2*.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_2*.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_2*.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2*.lib)) \
+	$(abspath $(VIEW_LIBS))
+comma := ,
+space := $() $()
+EQUIV_LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(EQUIV_LIBERTY)),'$(lib)'))
+
+# Each job runs in the real folder $(1). Scan and the clock gates' test enable are compared
+# with scan_en and test_mode held at 0.
+define equiv_run
+	cd "$$(readlink -f $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E "Verdict" run.log; exit $$status
+endef
+
+# Synthesized netlist against the RTL, guided by the synthesis stages
+EQUIV_SYNTH_DIR := $(SYNTH_DIR)/equiv
+
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_SYNTH_DIR)
+	mkdir -p $(EQUIV_SYNTH_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQUIV_SYNTH_DIR)/in/netlist.v
+	cp $(SYNTH_DIR)/reference/spv_slice.v $(EQUIV_SYNTH_DIR)/in/reference.v
+	cp $(SYNTH_DIR)/reference/spv_slice.v.boxes $(EQUIV_SYNTH_DIR)/in/reference.v.boxes
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_SYNTH_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@HINTS@|'in/hints'|" tools/equiv.yaml > $(EQUIV_SYNTH_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_SYNTH_DIR))
+
+# The layout's last netlist against the RTL, in two steps: the synthesized netlist against the
+# RTL, then the layout's netlist against the synthesized one, whose registers it keeps by name.
+# The scan outputs, which the RTL ties low, are taken off both netlists.
+EQUIV_FINAL_NETLIST ?= build/pnr/results/asap7/spv_slice/base/6_final.v
+EQUIV_FINAL_DIR := $(SYNTH_DIR)/equiv_final
+
+.PHONY: equiv-final
+equiv-final: equiv-synth $(EQUIV_FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	python3 tools/netlist_port_to_wire.py scan_out < $(SYNTH_NETLIST) > $(EQUIV_FINAL_DIR)/in/golden.v
+	python3 tools/netlist_port_to_wire.py scan_out < $(EQUIV_FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/netlist.v
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" tools/equiv_netlists.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_FINAL_DIR))
