@@ -1,0 +1,105 @@
+# spv_slice layout settings for the flow scripts of $(FLOW_HOME)
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LAYOUT_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = spv_slice
+export DESIGN_NICKNAME = spv_slice
+export PLATFORM = asap7
+
+# Threads for every step, at most 8
+export NUM_CORES ?= 8
+
+# Inputs
+# The netlist comes from synthesis and the constraints are the functional mode's. With
+# FLOW_SCAN_EN_FREE the constraints leave scan_en free, so that shift paths get hold repair.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/spv_slice.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SCAN_EN_FREE = 1
+
+# Libraries
+# The first Vt gives the flops, clock buffers, taps and ties.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_VIEWS = $(PROJECT_DIR)/build/views/fakeram_256x64.lib $(PROJECT_DIR)/build/views/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)
+
+# DFFHQx4 has no scan twin, so every flop must stay a DFFHQN until the scan swap. Scan flops
+# may be resized, so of the platform's SDF* only the falling-edge ones stay barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*
+
+# Outline
+# A 4:1 strip set at RTL freeze from 62% utilization (cells, taps and macros over the core),
+# rounded to the placement grid (0.054 um sites, 0.27 um rows) inside a 1.08 um margin.
+export OUTLINE_UTILIZATION = 62
+export OUTLINE_ASPECT = 4
+export OUTLINE_WIDTH ?= 390
+export OUTLINE_HEIGHT ?= 98
+CORE_MARGIN_UM = 1.08
+CORE_SITES := $(shell awk 'BEGIN { printf "%d", ($(OUTLINE_WIDTH) - 2 * $(CORE_MARGIN_UM)) / 0.054 + 1e-6 }')
+CORE_ROWS := $(shell awk 'BEGIN { printf "%d", ($(OUTLINE_HEIGHT) - 2 * $(CORE_MARGIN_UM)) / 0.27 + 1e-6 }')
+CORE_TOP_X := $(shell awk 'BEGIN { printf "%.3f", $(CORE_MARGIN_UM) + $(CORE_SITES) * 0.054 }')
+CORE_TOP_Y := $(shell awk 'BEGIN { printf "%.3f", $(CORE_MARGIN_UM) + $(CORE_ROWS) * 0.27 }')
+DIE_TOP_X := $(shell awk 'BEGIN { printf "%.3f", $(CORE_TOP_X) + $(CORE_MARGIN_UM) }')
+DIE_TOP_Y := $(shell awk 'BEGIN { printf "%.3f", $(CORE_TOP_Y) + $(CORE_MARGIN_UM) }')
+export DIE_AREA = 0 0 $(DIE_TOP_X) $(DIE_TOP_Y)
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(CORE_TOP_X) $(CORE_TOP_Y)
+
+# Floorplan
+# Macros, keep-outs and pin regions are set in the macro placement step, which leaves the
+# flow's macro placer nothing to move. Taps follow in their own step.
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/floorplan.tcl
+export MACRO_HALO = 2.0
+export TAPCELL_TCL = $(LAYOUT_DIR)/taps.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Signals on M2 to M7 with M1 left to pin access, and M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/bumps.tcl
+export BUMP_MAP = $(WORK_HOME)/spv_slice.bumps
+export POWER_SOURCES = $(WORK_HOME)/power_sources.toml
+export M6_STRAP_PITCH ?= 10.8
+
+# Scan
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.tsv
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
+
+# Stage inputs
+# The flow's own rules know neither the hooks nor the netlist behind 1_2_yosys.v. Settings that
+# may come from the command line are kept in files that change only with their values.
+SETTINGS_DIR := $(shell mkdir -p $(WORK_HOME) && echo $(WORK_HOME))
+NETLIST_SETTINGS := $(SYNTH_NETLIST_FILES) $(ASAP7_USE_VT)
+OUTLINE_SETTINGS := $(DIE_AREA) $(CORE_AREA)
+GRID_SETTINGS := $(M6_STRAP_PITCH)
+$(shell echo '$(NETLIST_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/netlist.settings || echo '$(NETLIST_SETTINGS)' > $(SETTINGS_DIR)/netlist.settings)
+$(shell echo '$(OUTLINE_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/outline.settings || echo '$(OUTLINE_SETTINGS)' > $(SETTINGS_DIR)/outline.settings)
+$(shell echo '$(GRID_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/grid.settings || echo '$(GRID_SETTINGS)' > $(SETTINGS_DIR)/grid.settings)
+
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STAGE_RESULTS)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(SETTINGS_DIR)/netlist.settings
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(LAYOUT_DIR)/config.mk $(LAYOUT_DIR)/scan_swap.tcl \
+  $(SETTINGS_DIR)/outline.settings
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_DIR)/floorplan.tcl
+$(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_DIR)/taps.tcl
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(LAYOUT_DIR)/pdn.tcl $(LAYOUT_DIR)/bumps.tcl \
+  $(SETTINGS_DIR)/grid.settings
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl
