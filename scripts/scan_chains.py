@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Scan chains traced back from each scan_out port through the netlist."""
+import argparse
+import pathlib
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist", type=pathlib.Path)
+parser.add_argument("--order", type=pathlib.Path, help="chain order file of the layout")
+parser.add_argument("--chains", type=int, default=8)
+parser.add_argument("--balance-pct", type=float, default=10.0)
+parser.add_argument("--plusargs", type=pathlib.Path, help="lengths and polarities for the shift simulation")
+arguments = parser.parse_args()
+
+
+def fail(text):
+    print(f"scan_balance: FAIL, {text}")
+    sys.exit(1)
+
+
+if not arguments.netlist.is_file():
+    fail(f"no netlist {arguments.netlist}")
+
+# Drivers of every net: (instance, cell, pins) by net name
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+drivers = {}
+aliases = {}
+text = arguments.netlist.read_text()
+for item in text.split(";"):
+    item = item.strip()
+    if item.startswith("assign "):
+        left, _, right = item[len("assign "):].partition("=")
+        aliases[left.strip()] = right.strip()
+        continue
+    match = statement.match(item)
+    if not match or match.group(1) in ("module", "input", "output", "wire", "inout"):
+        continue
+    cell, instance, body = match.groups()
+    pins = {pin: net.strip() for pin, net in connection.findall(body)}
+    for pin, net in pins.items():
+        if pin in OUTPUT_PINS:
+            drivers[net] = (instance.lstrip("\\").strip(), cell, pins)
+
+
+def trace(chain):
+    """Elements from scan_in to scan_out, and the number of inversions between them."""
+    net = f"scan_out[{chain}]"
+    flops = []
+    inversions = 0
+    for _ in range(1_000_000):
+        if net == f"scan_in[{chain}]":
+            return list(reversed(flops)), inversions
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if net not in drivers:
+            fail(f"chain {chain}: net {net} has no driver, after {len(flops)} flops")
+        instance, cell, pins = drivers[net]
+        if cell.startswith(("BUF", "HB")):
+            net = pins["A"]
+        elif cell.startswith("INV"):
+            inversions += 1
+            net = pins["A"]
+        elif cell.startswith("SDF"):
+            flops.append(instance)
+            inversions += 1
+            net = pins["SI"]
+        elif cell.startswith("DLL"):
+            net = pins["D"]
+        else:
+            fail(f"chain {chain}: passes through {cell} {instance}")
+    fail(f"chain {chain}: no end found")
+
+
+chains = [trace(chain) for chain in range(arguments.chains)]
+lengths = [len(flops) for flops, _ in chains]
+
+# The layout's order file must name the same flops in the same order
+if arguments.order:
+    if not arguments.order.is_file():
+        fail(f"no chain order file {arguments.order}")
+    ordered = {}
+    for line in arguments.order.read_text().splitlines():
+        fields = line.split("\t")
+        if line.startswith("#") or len(fields) < 3 or fields[1] == "-":
+            continue
+        ordered.setdefault(int(fields[0]), []).append(fields[2])
+    for chain, (flops, _) in enumerate(chains):
+        listed = ordered.get(chain, [])
+        if listed != flops:
+            first = next((index for index, pair in enumerate(zip(listed, flops)) if pair[0] != pair[1]),
+                         min(len(listed), len(flops)))
+            fail(f"chain {chain}: the order file lists {len(listed)} flops and the netlist has "
+                 f"{len(flops)}, first difference at position {first + 1}")
+
+if arguments.plusargs:
+    words = [f"+chains={arguments.chains}"]
+    for chain, (flops, inversions) in enumerate(chains):
+        words += [f"+chain_length_{chain}={len(flops)}", f"+chain_invert_{chain}={inversions % 2}"]
+    arguments.plusargs.parent.mkdir(parents=True, exist_ok=True)
+    arguments.plusargs.write_text("\n".join(words) + "\n")
+
+longest = max(lengths)
+shortest = min(lengths)
+spread = 100.0 * (longest - shortest) / longest if longest else 100.0
+figure = f"{len(lengths)} chains of {shortest} to {longest} flops, {sum(lengths)} in all, spread {spread:.2f}%"
+if shortest == 0 or spread > arguments.balance_pct:
+    fail(f"{figure} (at most {arguments.balance_pct:g}%)")
+print(f"scan_balance: PASS, {figure} (at most {arguments.balance_pct:g}%)")
