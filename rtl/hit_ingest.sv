@@ -78,8 +78,6 @@ module hit_ingest
   logic head_earlier;
   logic head_before_start;
 
-  assign head_window = head_data[HIT_TICK_LSB+OFFSET_BITS +: WINDOW_BITS];
-  assign head_marker = head_data[HIT_MARKER_BIT];
   assign window_distance = head_window - window;
   assign start_distance = head_window - start_window;
   assign head_equal = window_distance == '0;
@@ -153,6 +151,20 @@ module hit_ingest
     if (accept) begin
       slot[write_pointer] <= hit_data;
     end
+  end
+
+  // The head word's window and marker also sit in registers of their own, loaded with what
+  // the head slot will hold after the edge, so that the head decision starts from flops
+  // rather than from the slot multiplexer.
+  logic head_pointer_next;
+  logic [HIT_BITS-1:0] head_data_next;
+
+  assign head_pointer_next = pop ? !read_pointer : read_pointer;
+  assign head_data_next = (accept && (write_pointer == head_pointer_next)) ? hit_data : slot[head_pointer_next];
+
+  always_ff @(posedge clk) begin
+    head_window <= head_data_next[HIT_TICK_LSB+OFFSET_BITS +: WINDOW_BITS];
+    head_marker <= head_data_next[HIT_MARKER_BIT];
   end
 
   // ready for the next cycle

@@ -93,9 +93,8 @@ module pair_lane
   logic [CHARGE_BITS:0] sum_charge;
   logic [OFFSET_BITS-1:0] sum_offset;
 
-  // Vote FIFO
-  logic [2:0] fifo_count;
-  vote_t [FIFO_DEPTH-1:0] fifo_vote;
+  // Vote FIFO fill level, as a thermometer code (bit i: more than i votes held)
+  logic [FIFO_DEPTH-1:0] fifo_fill;
 
   logic stall;
   logic emit;
@@ -113,7 +112,7 @@ module pair_lane
   assign task_idle = !active_valid && !next_valid;
   assign slot_busy[0] = (active_valid && !active_slot) || (next_valid && !next_slot);
   assign slot_busy[1] = (active_valid && active_slot) || (next_valid && next_slot);
-  assign idle = !active_valid && !next_valid && !select_valid && !sum_valid && (fifo_count == 3'd0);
+  assign idle = !active_valid && !next_valid && !select_valid && !sum_valid && !fifo_fill[0];
 
   // Task queue
   always_ff @(posedge clk) begin
@@ -185,7 +184,7 @@ module pair_lane
     end
   end
 
-  // Sums and rounding (the rounding constant is already in the U-side term), charge shift
+  // Sums and rounding (the rounding constant is already in the U-side term)
   logic signed [29:0] wire_total;
   logic signed [29:0] height_total;
 
@@ -204,7 +203,7 @@ module pair_lane
     if (!stall) begin
       sum_wire <= wire_total[29:12];
       sum_height <= height_total[29:12];
-      sum_charge <= ({1'b0, select_u_charge} + {1'b0, select_v_charge}) >> lane_charge_shift;
+      sum_charge <= {1'b0, select_u_charge} + {1'b0, select_v_charge};
       sum_offset <= select_offset;
     end
   end
@@ -221,7 +220,7 @@ module pair_lane
     if (reset) begin
       stall <= 1'b0;
     end else begin
-      stall <= sum_valid_next && ((fifo_count + 3'(vote_push)) == 3'(FIFO_DEPTH));
+      stall <= sum_valid_next && (vote_push ? fifo_fill[FIFO_DEPTH-2] : fifo_fill[FIFO_DEPTH-1]);
     end
   end
 
@@ -229,6 +228,7 @@ module pair_lane
   logic wire_inside;
   logic height_inside;
   vote_t vote;
+  logic [CHARGE_BITS:0] shifted_charge;
 
   assign wire_inside = (sum_wire[17:9] == 9'd0);
   assign height_inside = (sum_height >= 18'(lane_height_min)) && (sum_height <= 18'(lane_height_max));
@@ -236,7 +236,10 @@ module pair_lane
   assign vote.bank = sum_wire[3:0];
   assign vote.address = {sum_wire[8:4], sum_offset[4:2]};
   assign vote.entry = sum_offset[1:0];
-  assign vote.charge = (sum_charge[CHARGE_BITS:SUM_BITS] != '0) ? '1 : sum_charge[SUM_BITS-1:0];
+
+  // The charge shift is applied here rather than after the sum, since only vote data follows
+  assign shifted_charge = sum_charge >> lane_charge_shift;
+  assign vote.charge = (shifted_charge[CHARGE_BITS:SUM_BITS] != '0) ? '1 : shifted_charge[SUM_BITS-1:0];
 
   assign vote_push = sum_valid && !stall && wire_inside && height_inside;
 
@@ -248,33 +251,75 @@ module pair_lane
     end
   end
 
-  // Vote FIFO. The crossbar's pop only moves the read pointer, so it drives a few flops
-  // rather than every entry, and a write never depends on it (the lane stalls on full).
-  logic fifo_pop;
-  logic [1:0] read_pointer;
-  logic [1:0] write_pointer;
+  // Vote FIFO: a head register and three entries behind it. The crossbar sees only the head
+  // flops, and its pop reloads the head from the oldest entry, or from a vote pushed in the
+  // same cycle when no entry waits. A write into the entries never depends on the pop: the
+  // entry at the write pointer is free whenever a vote can be pushed (the lane stalls on full).
+  localparam int STORE_DEPTH = FIFO_DEPTH - 1;
 
-  assign fifo_pop = lane_pop && fifo_count != 3'd0;
+  logic head_valid;
+  vote_t head_vote;
+  vote_t [STORE_DEPTH-1:0] store_vote;
+  logic [STORE_DEPTH-1:0] store_read;    // one-hot
+  logic [STORE_DEPTH-1:0] store_write;   // one-hot
+  vote_t store_head;
+  logic store_empty;
+  logic fifo_pop;
+  logic head_load;
+  logic store_take;
+  logic store_give;
+
+  assign head_valid = fifo_fill[0];
+  assign store_empty = !fifo_fill[1];
+  assign fifo_pop = lane_pop && head_valid;
+  assign head_load = fifo_pop || !head_valid;
+  assign store_give = fifo_pop && !store_empty;
+  assign store_take = vote_push && head_valid && !(fifo_pop && store_empty);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      fifo_count <= '0;
+      store_read <= STORE_DEPTH'(1);
+      store_write <= STORE_DEPTH'(1);
+      fifo_fill <= '0;
     end else begin
-      read_pointer <= read_pointer + 2'(fifo_pop);
-      write_pointer <= write_pointer + 2'(vote_push);
-      fifo_count <= fifo_count + 3'(vote_push) - 3'(fifo_pop);
+      if (store_give) begin
+        store_read <= {store_read[STORE_DEPTH-2:0], store_read[STORE_DEPTH-1]};
+      end
+      if (store_take) begin
+        store_write <= {store_write[STORE_DEPTH-2:0], store_write[STORE_DEPTH-1]};
+      end
+      if (vote_push && !fifo_pop) begin
+        fifo_fill <= {fifo_fill[FIFO_DEPTH-2:0], 1'b1};
+      end else if (fifo_pop && !vote_push) begin
+        fifo_fill <= {1'b0, fifo_fill[FIFO_DEPTH-1:1]};
+      end
+    end
+  end
+
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (store_read[i]) begin
+        store_head = store_head | store_vote[i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (vote_push) begin
-      fifo_vote[write_pointer] <= vote;
+    if (head_load) begin
+      head_vote <= store_empty ? vote : store_head;
     end
   end
 
-  assign lane_valid = (fifo_count != 3'd0);
-  assign lane_vote = fifo_vote[read_pointer];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (vote_push && head_valid && store_write[i]) begin
+        store_vote[i] <= vote;
+      end
+    end
+  end
+
+  assign lane_valid = head_valid;
+  assign lane_vote = head_vote;
 
 endmodule

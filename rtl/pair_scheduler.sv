@@ -40,7 +40,7 @@ module pair_scheduler
 );
 
   localparam int U_QUEUE_DEPTH = 5;
-  localparam int TASK_QUEUE_DEPTH = 6;
+  localparam int TASK_QUEUE_DEPTH = 7;
   localparam int LANE_INDEX_BITS = (N_LANES > 1) ? $clog2(N_LANES) : 1;
 
   // Working copy of the geometry and the window sizes
@@ -78,6 +78,44 @@ module pair_scheduler
       block_total <= 4'((9'(v_count) + 9'd15) >> 4);
     end
   end
+
+  // Coefficient triples for the digit products. They follow the working copy a cycle later,
+  // well before the first product of a window.
+  logic signed [17:0] u_wire_triple;
+  logic signed [17:0] v_wire_triple;
+  logic signed [17:0] u_height_triple;
+  logic signed [17:0] v_height_triple;
+
+  always_ff @(posedge clk) begin
+    u_wire_triple <= 18'(u_wire_coeff) + (18'(u_wire_coeff) <<< 1);
+    v_wire_triple <= 18'(v_wire_coeff) + (18'(v_wire_coeff) <<< 1);
+    u_height_triple <= 18'(u_height_coeff) + (18'(u_height_coeff) <<< 1);
+    v_height_triple <= 18'(v_height_coeff) + (18'(v_height_coeff) <<< 1);
+  end
+
+  // Radix-4 multiple selects of a 4-bit wire digit, one-hot per half (times 1, 2, 3)
+  function automatic logic [5:0] digit_selects(input logic [3:0] digit);
+    logic [5:0] selects;
+    for (int h = 0; h < 2; h++) begin
+      selects[3*h] = (digit[2*h +: 2] == 2'd1);
+      selects[3*h+1] = (digit[2*h +: 2] == 2'd2);
+      selects[3*h+2] = (digit[2*h +: 2] == 2'd3);
+    end
+    return selects;
+  endfunction
+
+  // Product of a coefficient and a 4-bit wire digit: two radix-4 multiples and one add
+  function automatic logic signed [20:0] digit_product(
+    input logic signed [15:0] coeff,
+    input logic signed [17:0] triple,
+    input logic [5:0] selects
+  );
+    logic signed [17:0] low;
+    logic signed [17:0] high;
+    low = ({18{selects[0]}} & 18'(coeff)) | ({18{selects[1]}} & (18'(coeff) <<< 1)) | ({18{selects[2]}} & triple);
+    high = ({18{selects[3]}} & 18'(coeff)) | ({18{selects[4]}} & (18'(coeff) <<< 1)) | ({18{selects[5]}} & triple);
+    return 21'(low) + (21'(high) <<< 2);
+  endfunction
 
   // Window and dispatch state
   logic window_active;
@@ -278,6 +316,31 @@ module pair_scheduler
     v_data_charge <= v_read_data[HIT_CHARGE_LSB +: CHARGE_BITS];
   end
 
+  // V digit selects, a copy for each coefficient, so that the product stage starts from flops
+  // with a small fan-out. The stage delays only the products: the lanes read an entry's
+  // products at least five cycles after its offset is written.
+  logic v_digit_valid;
+  logic v_digit_slot;
+  logic [3:0] v_digit_entry;
+  logic [2:0][5:0] v_wire_selects;
+  logic [2:0][5:0] v_height_selects;
+  logic [CHARGE_BITS-1:0] v_digit_charge;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      v_digit_valid <= 1'b0;
+    end else begin
+      v_digit_valid <= v_data_valid;
+    end
+    v_digit_slot <= v_data_slot;
+    v_digit_entry <= v_data_entry;
+    for (int k = 0; k < 3; k++) begin
+      v_wire_selects[k] <= digit_selects(v_data_wire[4*k +: 4]);
+      v_height_selects[k] <= digit_selects(v_data_wire[4*k +: 4]);
+    end
+    v_digit_charge <= v_data_charge;
+  end
+
   // V products in three 4-bit wire slices
   logic v_product_valid;
   logic v_product_slot;
@@ -290,35 +353,50 @@ module pair_scheduler
     if (reset || start) begin
       v_product_valid <= 1'b0;
     end else begin
-      v_product_valid <= v_data_valid;
+      v_product_valid <= v_digit_valid;
     end
-    v_product_slot <= v_data_slot;
-    v_product_entry <= v_data_entry;
+    v_product_slot <= v_digit_slot;
+    v_product_entry <= v_digit_entry;
     for (int k = 0; k < 3; k++) begin
-      v_wire_slice[k] <= 21'(v_wire_coeff) * 21'(signed'({1'b0, v_data_wire[4*k +: 4]}));
-      v_height_slice[k] <= 21'(v_height_coeff) * 21'(signed'({1'b0, v_data_wire[4*k +: 4]}));
+      v_wire_slice[k] <= digit_product(v_wire_coeff, v_wire_triple, v_wire_selects[k]);
+      v_height_slice[k] <= digit_product(v_height_coeff, v_height_triple, v_height_selects[k]);
     end
-    v_product_charge <= v_data_charge;
+    v_product_charge <= v_digit_charge;
   end
 
+  // V terms, registered before they fan out to the 32 entries
+  logic v_term_valid;
+  logic v_term_slot;
+  logic [3:0] v_term_entry;
   logic signed [27:0] v_wire_term;
   logic signed [27:0] v_height_term;
+  logic [CHARGE_BITS-1:0] v_term_charge;
 
-  assign v_wire_term = (28'(v_wire_slice[2]) <<< 8) + (28'(v_wire_slice[1]) <<< 4) + 28'(v_wire_slice[0]);
-  assign v_height_term = (28'(v_height_slice[2]) <<< 8) + (28'(v_height_slice[1]) <<< 4) + 28'(v_height_slice[0]);
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      v_term_valid <= 1'b0;
+    end else begin
+      v_term_valid <= v_product_valid;
+    end
+    v_term_slot <= v_product_slot;
+    v_term_entry <= v_product_entry;
+    v_wire_term <= (28'(v_wire_slice[2]) <<< 8) + (28'(v_wire_slice[1]) <<< 4) + 28'(v_wire_slice[0]);
+    v_height_term <= (28'(v_height_slice[2]) <<< 8) + (28'(v_height_slice[1]) <<< 4) + 28'(v_height_slice[0]);
+    v_term_charge <= v_product_charge;
+  end
 
   // Entry writes
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
-      if (v_product_valid && ({v_product_slot, v_product_entry} == 5'(e))) begin
+      if (v_term_valid && ({v_term_slot, v_term_entry} == 5'(e))) begin
         entry_wire_term[e] <= v_wire_term;
         entry_height_term[e] <= v_height_term;
-        entry_charge[e] <= v_product_charge;
+        entry_charge[e] <= v_term_charge;
       end
     end
   end
 
-  // Offsets are written from the data stage, one cycle ahead of the products, and a slot is
+  // Offsets are written from the data stage, three cycles ahead of the products, and a slot is
   // marked ready two cycles before its last offset is written. The read pipeline has fixed
   // latency, so a U hit admitted on the registered readiness reaches the tick test one cycle
   // after that write, and its lane reads the products four cycles after that.
@@ -378,6 +456,16 @@ module pair_scheduler
   logic [OFFSET_BITS-1:0] product_low;
   logic [OFFSET_BITS-1:0] product_high;
 
+  logic partial_valid;
+  logic signed [25:0] partial_wire_high;
+  logic signed [25:0] partial_height_high;
+  logic signed [25:0] partial_wire_low;
+  logic signed [25:0] partial_height_low;
+  logic [OFFSET_BITS-1:0] partial_offset;
+  logic [CHARGE_BITS-1:0] partial_charge;
+  logic [OFFSET_BITS-1:0] partial_low;
+  logic [OFFSET_BITS-1:0] partial_high;
+
   logic term_valid;
   logic signed [28:0] term_wire;
   logic signed [28:0] term_height;
@@ -422,19 +510,19 @@ module pair_scheduler
 
   // The tick test against the block is made on the way into the term stage. A U hit only
   // enters the products stage while its block is loaded, and the block stays loaded until the
-  // phase ends, which flushes both stages.
+  // phase ends, which flushes all three stages.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       in_range[j] = entry_valid[current_slot][j] &&
-                    (entry_offset[current_slot][j] >= product_low) &&
-                    (entry_offset[current_slot][j] <= product_high);
+                    (entry_offset[current_slot][j] >= partial_low) &&
+                    (entry_offset[current_slot][j] <= partial_high);
     end
   end
 
   always_ff @(posedge clk) begin
     term_mask <= in_range;
-    term_beyond <= product_low > slot_last_offset[current_slot];
-    term_reaches_next <= product_high >= slot_last_offset[current_slot];
+    term_beyond <= partial_low > slot_last_offset[current_slot];
+    term_reaches_next <= partial_high >= slot_last_offset[current_slot];
   end
 
   always_comb begin
@@ -458,10 +546,11 @@ module pair_scheduler
   assign last_hit = (class_index == u_last);
 
   assign task_pop = task_valid && (lane_ready != '0);
-  // The products and term stages never stall: a U hit leaves the queue only when its block
-  // is loaded and the task queue has room for it and for the two hits ahead of it.
+  // The products, partial and term stages never stall: a U hit leaves the queue only when its
+  // block is loaded and the task queue has room for it and for the three hits ahead of it.
   assign u_room = ((TASK_POINTER_BITS + 2)'(task_count) + (TASK_POINTER_BITS + 2)'(product_valid) +
-                   (TASK_POINTER_BITS + 2)'(term_valid)) < (TASK_POINTER_BITS + 2)'(TASK_QUEUE_DEPTH);
+                   (TASK_POINTER_BITS + 2)'(partial_valid) + (TASK_POINTER_BITS + 2)'(term_valid)) <
+                  (TASK_POINTER_BITS + 2)'(TASK_QUEUE_DEPTH);
   assign task_take = term_valid && has_pairs;
   assign phase_end = term_valid && (beyond || last_hit);
   assign more_blocks = ({1'b0, dispatch_block} + 4'd1) < block_total;
@@ -610,8 +699,8 @@ module pair_scheduler
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      u_wire_slice[k] <= 21'(u_wire_coeff) * 21'(signed'({1'b0, u_queue_wire[0][4*k +: 4]}));
-      u_height_slice[k] <= 21'(u_height_coeff) * 21'(signed'({1'b0, u_queue_wire[0][4*k +: 4]}));
+      u_wire_slice[k] <= digit_product(u_wire_coeff, u_wire_triple, digit_selects(u_queue_wire[0][4*k +: 4]));
+      u_height_slice[k] <= digit_product(u_height_coeff, u_height_triple, digit_selects(u_queue_wire[0][4*k +: 4]));
     end
     product_offset <= u_queue_offset[0];
     product_charge <= u_queue_charge[0];
@@ -619,20 +708,39 @@ module pair_scheduler
     product_high <= range_high[5] ? 5'd31 : range_high[4:0];
   end
 
+  // Partial sums: the two upper slices, and the lowest slice with the U-side constant
   always_ff @(posedge clk) begin
     if (reset || start || flush) begin
-      term_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      term_valid <= product_valid;
+      partial_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    term_wire <= (29'(u_wire_slice[2]) <<< 8) + (29'(u_wire_slice[1]) <<< 4) + 29'(u_wire_slice[0]) + 29'(wire_constant);
-    term_height <= (29'(u_height_slice[2]) <<< 8) + (29'(u_height_slice[1]) <<< 4) + 29'(u_height_slice[0]) +
-                   29'(height_constant);
-    term_offset <= product_offset;
-    term_charge <= product_charge;
+    partial_wire_high <= (26'(u_wire_slice[2]) <<< 4) + 26'(u_wire_slice[1]);
+    partial_height_high <= (26'(u_height_slice[2]) <<< 4) + 26'(u_height_slice[1]);
+    partial_wire_low <= 26'(u_wire_slice[0]) + 26'(wire_constant);
+    partial_height_low <= 26'(u_height_slice[0]) + 26'(height_constant);
+    partial_offset <= product_offset;
+    partial_charge <= product_charge;
+    partial_low <= product_low;
+    partial_high <= product_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start || flush) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_wire <= (29'(partial_wire_high) <<< 4) + 29'(partial_wire_low);
+    term_height <= (29'(partial_height_high) <<< 4) + 29'(partial_height_low);
+    term_offset <= partial_offset;
+    term_charge <= partial_charge;
   end
 
   // ---------------------------------------------------------------------------------------

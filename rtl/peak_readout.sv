@@ -49,10 +49,11 @@ module peak_readout
 
   logic active;
 
-  // Output stage: the sp_data register plus four queued points. A read reserves its place
-  // when it is issued and gives it back when the hit is dropped or fails the threshold.
+  // Output stage: four queued points, the skid register and the sp_data register. A read
+  // reserves its place when it is issued and gives it back when the hit is dropped or fails
+  // the threshold.
   localparam int QUEUE_DEPTH = 4;
-  localparam int CAPACITY = QUEUE_DEPTH + 1;
+  localparam int CAPACITY = QUEUE_DEPTH + 2;
 
   // point payload without the per-window fields
   typedef struct packed {
@@ -76,6 +77,7 @@ module peak_readout
   logic [2:0] outstanding;
   logic [2:0] queue_count;
   logic issue;
+  logic skid_valid;
   logic all_read;
   logic finish;
   logic resolve_drop;
@@ -84,8 +86,8 @@ module peak_readout
   // C hit reads
   assign all_read = read_count == c_count;
   assign issue = active && !all_read && slot_phase
-                 && ((4'(outstanding) + 4'(queue_count) + 4'(sp_valid)) < 4'(CAPACITY));
-  assign finish = active && all_read && (outstanding == '0) && (queue_count == '0) && !sp_valid;
+                 && ((4'(outstanding) + 4'(queue_count) + 4'(skid_valid) + 4'(sp_valid)) < 4'(CAPACITY));
+  assign finish = active && all_read && (outstanding == '0) && (queue_count == '0) && !skid_valid && !sp_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -277,21 +279,25 @@ module peak_readout
     end
   end
 
-  // output queue and sp_data register
+  // Output stage: queue, skid register and the sp_data register. The queue hands its head
+  // (or a passing point, when it is empty) on whenever the skid register is empty, a
+  // registered condition, so sp_ready only decides the loads of sp_data and the skid flag.
   point_t [QUEUE_DEPTH-1:0] queue;
   logic [1:0] queue_read;
   logic [1:0] queue_write;
-  logic output_free;
-  logic take_queue;
+  logic hand_valid;
+  logic hand_over;
   logic bypass;
   logic push;
-  point_t next_point;
+  point_t hand_point;
+  point_t skid_point;
+  logic output_free;
 
-  assign output_free = !sp_valid || sp_ready;
-  assign take_queue = output_free && (queue_count != '0);
-  assign bypass = output_free && (queue_count == '0) && emit;
+  assign hand_valid = (queue_count != '0) || emit;
+  assign hand_over = hand_valid && !skid_valid;
+  assign bypass = hand_over && (queue_count == '0);
   assign push = emit && !bypass;
-  assign next_point = take_queue ? queue[queue_read] : point;
+  assign hand_point = (queue_count != '0) ? queue[queue_read] : point;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -299,13 +305,13 @@ module peak_readout
       queue_write <= '0;
       queue_count <= '0;
     end else begin
-      if (take_queue) begin
+      if (hand_over && (queue_count != '0)) begin
         queue_read <= queue_read + 1'b1;
       end
       if (push) begin
         queue_write <= queue_write + 1'b1;
       end
-      queue_count <= queue_count + 3'(push) - 3'(take_queue);
+      queue_count <= queue_count + 3'(push) - 3'(hand_over && (queue_count != '0));
     end
   end
 
@@ -315,6 +321,38 @@ module peak_readout
     end
   end
 
+  // Skid register: takes every handed point, and keeps it when sp_data cannot take it
+  assign output_free = !sp_valid || sp_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      skid_valid <= 1'b0;
+    end else if (hand_over) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_over) begin
+      skid_point <= hand_point;
+    end
+  end
+
+  // sp_data register, fed from the skid register first
+  logic [56:0] point_data;
+  logic [56:0] skid_data;
+  logic [56:0] hand_data;
+
+  function automatic logic [56:0] point_word(input point_t value);
+    return {value.sum == '1, value.count == '1, flag, value.sum, value.count, value.charge,
+            value.wire_number, value.offset, window};
+  endfunction
+
+  assign skid_data = point_word(skid_point);
+  assign hand_data = point_word(hand_point);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sp_valid <= 1'b0;
@@ -322,42 +360,42 @@ module peak_readout
     end else begin
       point_emitted <= sp_valid && sp_ready;
       if (output_free) begin
-        sp_valid <= take_queue || bypass;
+        sp_valid <= skid_valid || hand_over;
       end
     end
   end
 
-  logic [56:0] point_data;
-
   always_ff @(posedge clk) begin
-    if (output_free && (take_queue || bypass)) begin
-      point_data <= {
-        next_point.sum == '1,
-        next_point.count == '1,
-        flag,
-        next_point.sum,
-        next_point.count,
-        next_point.charge,
-        next_point.wire_number,
-        next_point.offset,
-        window
-      };
+    if (output_free && (skid_valid || hand_valid)) begin
+      point_data <= skid_valid ? skid_data : hand_data;
     end
   end
 
   assign sp_data = {{(SP_BITS - 57){1'b0}}, point_data};
 
-  // Latency of points that went straight into sp_data. The stamp was taken when the read
-  // data arrived, two cycles after the macro sampled the read.
+  // Latency of points that went straight into sp_data, taken a cycle later to keep sp_ready
+  // off it. The stamp was taken when the read data arrived, two cycles after the macro
+  // sampled the read.
   logic [3:0] latency;
+  logic [3:0] direct_latency;
+  logic direct;
 
   assign latency = cycle - head.stamp + 4'd2;
 
   always_ff @(posedge clk) begin
     if (reset || counters_clear) begin
+      direct <= 1'b0;
+    end else begin
+      direct <= bypass && output_free;
+    end
+    direct_latency <= latency;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || counters_clear) begin
       latency_max <= '0;
-    end else if (bypass && (latency > latency_max)) begin
-      latency_max <= latency;
+    end else if (direct && (direct_latency > latency_max)) begin
+      latency_max <= direct_latency;
     end
   end
 

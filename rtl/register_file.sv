@@ -9,6 +9,7 @@ module register_file
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic port_reset,           // reg_rst_n synchronized into core_clk
 
   // crossing from the register port (request raw from reg_clk, qualified fields)
   input  logic request,
@@ -56,15 +57,32 @@ module register_file
     .data_out (request_synced)
   );
 
-  // The access is done in the first cycle and the read data registered in the second
+  // The fields are copied into the core in the first cycle, the access is done from the
+  // copies in the second and the read data registered in the third. Only the copy's enable
+  // depends on the crossing, so no logic sits between the two clock domains.
+  logic capture;
   logic access;
   logic pending;
   logic write_access;
+  logic held_write;
+  logic [7:0] held_address;
+  logic [31:0] held_data;
 
-  assign access = request_synced && !acknowledge && !pending && !reset;
-  assign write_access = access && request_write;
+  // No access while the register port's own domain is in reset, because its request
+  // flop is only defined once that reset has acted.
+  assign capture = request_synced && !acknowledge && !access && !pending && !reset && !port_reset;
+  assign write_access = access && held_write;
 
   always_ff @(posedge clk) begin
+    if (capture) begin
+      held_write <= request_write;
+      held_address <= request_address;
+      held_data <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access <= capture;
     pending <= access;
   end
 
@@ -83,11 +101,11 @@ module register_file
   logic mbist_allowed;
   logic mbist_refused;
 
-  assign control_write = write_access && (request_address == REG_CONTROL);
+  assign control_write = write_access && (held_address == REG_CONTROL);
 
   // A start is also refused when the same write sets enable, because the ports would
   // open under the test.
-  assign mbist_allowed = !enable && !request_data[0] && sequencer_idle && buffers_empty
+  assign mbist_allowed = !enable && !held_data[0] && sequencer_idle && buffers_empty
                          && !clear_busy && !mbist_busy;
 
   always_ff @(posedge clk) begin
@@ -100,9 +118,9 @@ module register_file
       mbist_start <= 1'b0;
       counters_clear <= 1'b0;
       if (control_write) begin
-        enable <= request_data[0];
-        counters_clear <= request_data[2];
-        if (request_data[1]) begin
+        enable <= held_data[0];
+        counters_clear <= held_data[2];
+        if (held_data[1]) begin
           mbist_start <= mbist_allowed;
           mbist_refused <= !mbist_allowed;
         end
@@ -117,19 +135,19 @@ module register_file
       threshold <= COUNT_BITS'(1);
       timeout <= '0;
     end else if (write_access) begin
-      case (request_address)
-        REG_KU: geometry.ku <= request_data[15:0];
-        REG_KV: geometry.kv <= request_data[15:0];
-        REG_C0: geometry.c0 <= request_data[23:0];
-        REG_HU: geometry.hu <= request_data[15:0];
-        REG_HV: geometry.hv <= request_data[15:0];
-        REG_H0: geometry.h0 <= request_data[23:0];
-        REG_H_MIN: geometry.h_min <= request_data[15:0];
-        REG_H_MAX: geometry.h_max <= request_data[15:0];
-        REG_TICK_TOLERANCE: geometry.tolerance <= request_data[4:0];
-        REG_CHARGE_SHIFT: geometry.charge_shift <= request_data[3:0];
-        REG_THRESHOLD: threshold <= request_data[COUNT_BITS-1:0];
-        REG_TIMEOUT: timeout <= request_data[15:0];
+      case (held_address)
+        REG_KU: geometry.ku <= held_data[15:0];
+        REG_KV: geometry.kv <= held_data[15:0];
+        REG_C0: geometry.c0 <= held_data[23:0];
+        REG_HU: geometry.hu <= held_data[15:0];
+        REG_HV: geometry.hv <= held_data[15:0];
+        REG_H0: geometry.h0 <= held_data[23:0];
+        REG_H_MIN: geometry.h_min <= held_data[15:0];
+        REG_H_MAX: geometry.h_max <= held_data[15:0];
+        REG_TICK_TOLERANCE: geometry.tolerance <= held_data[4:0];
+        REG_CHARGE_SHIFT: geometry.charge_shift <= held_data[3:0];
+        REG_THRESHOLD: threshold <= held_data[COUNT_BITS-1:0];
+        REG_TIMEOUT: timeout <= held_data[15:0];
         default: ;
       endcase
     end
@@ -265,7 +283,7 @@ module register_file
 
   always_comb begin
     read_word = '0;
-    case (request_address)
+    case (held_address)
       REG_CONTROL: read_word[0] = enable;
       REG_STATUS: read_word[6:0] = {buffers_empty, sequencer_idle, mbist_refused, |mbist_fail_map,
                                     mbist_done, mbist_busy, clear_busy};
@@ -298,7 +316,7 @@ module register_file
       REG_LAST_CHECK: read_word = last_check;
       default: begin
         for (int l = 0; l < N_LANES; l++) begin
-          if (request_address == REG_LANE_CHECKS + 8'(l)) begin
+          if (held_address == REG_LANE_CHECKS + 8'(l)) begin
             read_word = lane_checks[l];
           end
         end

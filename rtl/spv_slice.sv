@@ -5,7 +5,7 @@
 module spv_slice
   import spv_pkg::*;
 #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 8
 ) (
   input  logic core_clk,
   input  logic reg_clk,
@@ -67,6 +67,36 @@ module spv_slice
     .reset     (reg_reset)
   );
 
+  // The register port's reset as seen from the core, which takes no access while it is low
+  logic port_reset;
+
+  reset_sync u_port_reset (
+    .clk       (core_clk),
+    .reset_n   (reg_rst_n),
+    .test_mode (test_mode),
+    .reset     (port_reset)
+  );
+
+  // Core reset distribution. Every unit takes a registered copy of the synchronized reset
+  // (the planes and banks one each, in their loops), so the synchronizer drives a few dozen
+  // flops and each copy drives one unit. The copies delay assertion and release by one
+  // cycle, the same for every unit.
+  logic reset_registers;
+  logic reset_mbist;
+  logic reset_sequencer;
+  logic reset_scheduler;
+  logic reset_crossbar;
+  logic reset_readout;
+
+  always_ff @(posedge core_clk) begin
+    reset_registers <= core_reset;
+    reset_mbist <= core_reset;
+    reset_sequencer <= core_reset;
+    reset_scheduler <= core_reset;
+    reset_crossbar <= core_reset;
+    reset_readout <= core_reset;
+  end
+
   // Register port and register file
   logic request;
   logic request_write;
@@ -121,7 +151,8 @@ module spv_slice
     .N_LANES (N_LANES)
   ) u_register_file (
     .clk             (core_clk),
-    .reset           (core_reset),
+    .reset           (reset_registers),
+    .port_reset      (port_reset),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -167,7 +198,7 @@ module spv_slice
 
   mbist_controller u_mbist (
     .clk          (core_clk),
-    .reset        (core_reset),
+    .reset        (reset_mbist),
     .start        (mbist_start),
     .busy         (mbist_busy),
     .finished     (mbist_finished),
@@ -258,9 +289,15 @@ module spv_slice
   logic [2:0][1:0] buffer_mbist_fail;
 
   for (genvar plane = 0; plane < 3; plane++) begin : g_plane
+    logic reset_plane;
+
+    always_ff @(posedge core_clk) begin
+      reset_plane <= core_reset;
+    end
+
     hit_ingest u_ingest (
       .clk                  (core_clk),
-      .reset                (core_reset),
+      .reset                (reset_plane),
       .hit_valid            (hit_valid[plane]),
       .hit_data             (hit_data[plane]),
       .hit_ready            (hit_ready[plane]),
@@ -295,7 +332,7 @@ module spv_slice
       .PLANE (plane)
     ) u_buffer (
       .clk              (core_clk),
-      .reset            (core_reset),
+      .reset            (reset_plane),
       .test_enable      (test_enable),
       .write_enable     (write_enable[plane]),
       .write_select     (write_select[plane]),
@@ -342,7 +379,7 @@ module spv_slice
 
   window_sequencer u_sequencer (
     .clk                  (core_clk),
-    .reset                (core_reset),
+    .reset                (reset_sequencer),
     .enable               (enable),
     .mbist_busy           (mbist_busy),
     .mbist_finished       (mbist_finished),
@@ -395,7 +432,7 @@ module spv_slice
     .N_LANES (N_LANES)
   ) u_scheduler (
     .clk           (core_clk),
-    .reset         (core_reset),
+    .reset         (reset_scheduler),
     .start         (vote_start),
     .geometry      (geometry),
     .u_select      (u_select),
@@ -426,7 +463,7 @@ module spv_slice
     .N_LANES (N_LANES)
   ) u_crossbar (
     .clk                (core_clk),
-    .reset              (core_reset),
+    .reset              (reset_crossbar),
     .lane_valid         (lane_valid),
     .lane_vote          (lane_vote),
     .lane_pop           (lane_pop),
@@ -446,7 +483,7 @@ module spv_slice
 
   peak_readout u_readout (
     .clk                 (core_clk),
-    .reset               (core_reset),
+    .reset               (reset_readout),
     .slot_phase          (slot_phase),
     .start               (readout_start),
     .window              (readout_window),
@@ -479,11 +516,17 @@ module spv_slice
   logic [BANKS-1:0] bank_mbist_fail;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic reset_bank;
+
+    always_ff @(posedge core_clk) begin
+      reset_bank <= core_reset;
+    end
+
     accumulator_bank #(
       .BANK (bank)
     ) u_bank (
       .clk                 (core_clk),
-      .reset               (core_reset),
+      .reset               (reset_bank),
       .test_enable         (test_enable),
       .slot_phase          (slot_phase),
       .push                (bank_push[bank]),

@@ -29,8 +29,10 @@ module vote_crossbar
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits;
+  logic [BANKS-1:0] has_credit;
   logic [BANKS-1:0] credit_back;
   logic [BANKS-1:0][N_LANES-1:0] request;
+  logic [BANKS-1:0][N_LANES-1:0] pick;
   logic [BANKS-1:0][N_LANES-1:0] grant;
   logic [BANKS-1:0][N_LANES-1:0] after_last;
   logic [BANKS-1:0] granted;
@@ -39,21 +41,25 @@ module vote_crossbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < N_LANES; l++) begin
-        request[b][l] = lane_valid[l] && (lane_vote[l].bank == 4'(b)) && (credits[b] != '0);
+        request[b][l] = lane_valid[l] && (lane_vote[l].bank == 4'(b));
       end
     end
   end
 
-  // Round-robin pick: lanes after the last grant first, then the lowest lane
+  // Round-robin pick: lanes after the last grant first, then the lowest lane. The credit
+  // flag gates the pick at the end, so the arbiter does not wait for it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [N_LANES-1:0] masked;
-      logic [N_LANES-1:0] candidates;
+      logic [N_LANES-1:0] first_masked;
+      logic [N_LANES-1:0] first_any;
 
       masked = request[b] & after_last[b];
-      candidates = (masked != '0) ? masked : request[b];
-      grant[b] = candidates & (~candidates + 1'b1);
-      granted[b] = (request[b] != '0);
+      first_masked = masked & (~masked + 1'b1);
+      first_any = request[b] & (~request[b] + 1'b1);
+      pick[b] = (masked != '0) ? first_masked : first_any;
+      grant[b] = has_credit[b] ? pick[b] : '0;
+      granted[b] = has_credit[b] && (request[b] != '0);
     end
   end
 
@@ -63,7 +69,7 @@ module vote_crossbar
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (granted[b]) begin
-          after_last[b] <= ~(grant[b] | (grant[b] - 1'b1));
+          after_last[b] <= ~(pick[b] | (pick[b] - 1'b1));
         end
       end
     end
@@ -76,21 +82,11 @@ module vote_crossbar
     end
   end
 
-  // Lane-side stage
+  // Lane-side stage: the lanes' head votes and each bank's pick. The vote is selected above
+  // the bank, so the pick drives only a few flops besides the lane pops.
   logic [BANKS-1:0] launch_valid;
-  bank_vote_t [BANKS-1:0] launch_vote;
-  bank_vote_t [BANKS-1:0] picked_vote;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      picked_vote[b] = '0;
-      for (int l = 0; l < N_LANES; l++) begin
-        if (grant[b][l]) begin
-          picked_vote[b] |= {lane_vote[l].address, lane_vote[l].entry, lane_vote[l].charge};
-        end
-      end
-    end
-  end
+  logic [BANKS-1:0][N_LANES-1:0] launch_pick;
+  bank_vote_t [N_LANES-1:0] launch_lane_vote;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -101,10 +97,26 @@ module vote_crossbar
   end
 
   always_ff @(posedge clk) begin
-    launch_vote <= picked_vote;
+    launch_pick <= pick;
+    for (int l = 0; l < N_LANES; l++) begin
+      launch_lane_vote[l] <= {lane_vote[l].address, lane_vote[l].entry, lane_vote[l].charge};
+    end
   end
 
   // Bank-side stage
+  bank_vote_t [BANKS-1:0] picked_vote;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      picked_vote[b] = '0;
+      for (int l = 0; l < N_LANES; l++) begin
+        if (launch_pick[b][l]) begin
+          picked_vote[b] |= launch_lane_vote[l];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_push <= '0;
@@ -114,7 +126,7 @@ module vote_crossbar
   end
 
   always_ff @(posedge clk) begin
-    bank_vote <= launch_vote;
+    bank_vote <= picked_vote;
   end
 
   // Credits
@@ -126,14 +138,25 @@ module vote_crossbar
     end
   end
 
+  // The credit flag is registered beside its counter, from the counter's next value
+  logic [BANKS-1:0][CREDIT_BITS-1:0] credits_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credits_next[b] = credits[b] - CREDIT_BITS'(granted[b]) + CREDIT_BITS'(credit_back[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= CREDIT_BITS'(QUEUE_DEPTH);
       end
+      has_credit <= '1;
     end else begin
+      credits <= credits_next;
       for (int b = 0; b < BANKS; b++) begin
-        credits[b] <= credits[b] - CREDIT_BITS'(granted[b]) + CREDIT_BITS'(credit_back[b]);
+        has_credit[b] <= (credits_next[b] != '0);
       end
     end
   end

@@ -117,18 +117,43 @@ module window_sequencer
     end
   end
 
-  // start window: the latest of the three first windows
-  logic [WINDOW_BITS-1:0] latest_uv;
+  // Start window: the latest of the three first windows. The first windows are registered
+  // once all three planes hold their first word, and the release follows a cycle later, so
+  // the three comparisons run side by side from flops.
+  logic all_held;
+  logic [2:0][WINDOW_BITS-1:0] held_window;
+  logic v_after_u;
+  logic c_after_u;
+  logic c_after_v;
+  logic c_latest;
 
-  assign latest_uv = later(first_window[1], first_window[0]) ? first_window[1] : first_window[0];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      all_held <= 1'b0;
+    end else begin
+      all_held <= (first_word_held == 3'b111);
+    end
+    held_window <= first_window;
+  end
+
+  assign v_after_u = later(held_window[1], held_window[0]);
+  assign c_after_u = later(held_window[2], held_window[0]);
+  assign c_after_v = later(held_window[2], held_window[1]);
+  assign c_latest = v_after_u ? c_after_v : c_after_u;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       start_release <= 1'b0;
       start_window <= '0;
-    end else if (!start_release && (first_word_held == 3'b111)) begin
+    end else if (!start_release && all_held) begin
       start_release <= 1'b1;
-      start_window <= later(first_window[2], latest_uv) ? first_window[2] : latest_uv;
+      if (c_latest) begin
+        start_window <= held_window[2];
+      end else if (v_after_u) begin
+        start_window <= held_window[1];
+      end else begin
+        start_window <= held_window[0];
+      end
     end
   end
 
