@@ -22,27 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.666667, "target_ns": 0.666667},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.666667,
+      "target_ns": 0.666667
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "spv_slice_tb",
-    "files": ["model/spv_model_pkg.sv", "tb/spv_slice_tb.sv"],
+    "files": [
+      "model/spv_model_pkg.sv",
+      "tb/spv_stimulus_pkg.sv",
+      "tb/spv_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_sweep",
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=hot_bank",
+      "+test=quiet",
+      "+test=regwrite",
+      "+test=mbist",
+      "+test=limits",
+      "+test=soak"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spv_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_lane_pair_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_pair_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

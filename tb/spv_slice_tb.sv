@@ -1,0 +1,1265 @@
+// Self-checking testbench of spv_slice, one scenario per +test=NAME
+module spv_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import spv_model_pkg::*;
+  import spv_stimulus_pkg::*;
+
+  localparam int REG_CONTROL = 'h00;
+  localparam int REG_STATUS = 'h01;
+  localparam int REG_MBIST_FAIL = 'h02;
+  localparam int REG_LANES = 'h03;
+  localparam int REG_KU = 'h04;
+  localparam int REG_KV = 'h05;
+  localparam int REG_C0 = 'h06;
+  localparam int REG_HU = 'h07;
+  localparam int REG_HV = 'h08;
+  localparam int REG_H0 = 'h09;
+  localparam int REG_H_MIN = 'h0A;
+  localparam int REG_H_MAX = 'h0B;
+  localparam int REG_TOLERANCE = 'h0C;
+  localparam int REG_CHARGE_SHIFT = 'h0D;
+  localparam int REG_THRESHOLD = 'h0E;
+  localparam int REG_TIMEOUT = 'h0F;
+  localparam int REG_READOUT_LATENCY = 'h1A;
+  localparam int REG_FIRST_CHECK = 'h1B;
+  localparam int REG_LAST_CHECK = 'h1C;
+  localparam int REG_LANE_CHECKS = 'h20;
+
+  localparam int STATUS_CLEAR_BUSY = 0;
+  localparam int STATUS_MBIST_BUSY = 1;
+  localparam int STATUS_MBIST_DONE = 2;
+  localparam int STATUS_MBIST_FAIL = 3;
+  localparam int STATUS_MBIST_REFUSED = 4;
+  localparam int STATUS_SEQUENCER_IDLE = 5;
+  localparam int STATUS_BUFFERS_EMPTY = 6;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  real core_period = 0.666667;
+  real reg_period = 4.0;
+
+  // Ports
+  logic [2:0] hit_valid;
+  logic [63:0] hit_data [3];
+  logic [2:0] hit_ready;
+  logic [63:0] hit_u_data;
+  logic [63:0] hit_v_data;
+  logic [63:0] hit_c_data;
+  logic sp_valid;
+  logic [127:0] sp_data;
+  logic sp_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [7:0] scan_out;
+
+  spv_slice dut (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .hit_u_valid(hit_valid[0]),
+    .hit_u_data(hit_u_data),
+    .hit_u_ready(hit_ready[0]),
+    .hit_v_valid(hit_valid[1]),
+    .hit_v_data(hit_v_data),
+    .hit_v_ready(hit_ready[1]),
+    .hit_c_valid(hit_valid[2]),
+    .hit_c_data(hit_c_data),
+    .hit_c_ready(hit_ready[2]),
+    .sp_valid(sp_valid),
+    .sp_data(sp_data),
+    .sp_ready(sp_ready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  assign hit_u_data = hit_data[0];
+  assign hit_v_data = hit_data[1];
+  assign hit_c_data = hit_data[2];
+
+  // Bench state
+  spv_model model = new();
+  string test_name = "workload";
+  int errors = 0;
+  longint core_cycle = 0;
+  longint watchdog_cycles = 200000;
+  int reset_low_cycles = 0;
+  bit reset_acted = 1'b0;
+  int since_release = 0;
+  int reg_reset_low = 0;
+  bit ports_closed = 1'b1;
+  bit reg_abort = 1'b0;
+  bit reg_ack_before = 1'b0;
+  bit reg_req_at_edge = 1'b0;
+  realtime last_request_time = 0.0;
+
+  // Hit drivers
+  logic [63:0] presented_word [3];
+  bit presented [3] = '{0, 0, 0};
+  bit transfer_pending [3] = '{0, 0, 0};
+  int gap_percent [3] = '{0, 0, 0};
+  longint words_taken [3] = '{0, 0, 0};
+  longint take_limit [3] = '{-1, -1, -1};
+  realtime first_ready_time = 0.0;
+  bit watch_first_ready = 1'b0;
+
+  // Space-point monitor
+  int sp_ready_percent = 100;
+  bit sp_hold_low = 1'b0;
+  bit sp_waiting = 1'b0;
+  logic [127:0] sp_held = '0;
+  longint points_seen = 0;
+  longint points_flagged = 0;
+  longint counts_saturated = 0;
+  longint sums_saturated = 0;
+  longint last_point_cycle = 0;
+
+  logic [31:0] lanes_value = '0;
+
+  spv_stimulus stimulus = new(32'h1234_5678);
+
+  function automatic void note_error(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL: %s", reason);
+    $fatal(1, "%s", reason);
+  endfunction
+
+  // Core clock with exact mean period
+  initial begin
+    longint edges;
+    real requested;
+    if ($value$plusargs("period_ns=%f", requested))
+      if (requested > 0.1)
+        core_period = requested;
+    edges = 0;
+    forever begin
+      edges++;
+      #(edges * core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Register clock, asynchronous phase
+  initial begin
+    longint edges;
+    real phase;
+    string name;
+    if ($value$plusargs("test=%s", name))
+      if (name == "reset_sweep" || name == "reset_reg" || name == "mbist")
+        reg_period = 4.0131;
+    phase = 1.3791;
+    edges = 0;
+    #(phase);
+    forever begin
+      edges++;
+      #(phase + edges * reg_period / 2.0 - $realtime);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Hit driver of one plane: valid with random gaps, held until the transfer
+  function automatic void drive_plane(int p);
+    if (transfer_pending[p])
+      presented[p] = 1'b0;
+    transfer_pending[p] = 1'b0;
+    if (!presented[p] && stimulus.left(p) > 0 && (take_limit[p] < 0 || words_taken[p] < take_limit[p]))
+      if ($urandom_range(99) >= gap_percent[p]) begin
+        presented_word[p] = stimulus.pop(p);
+        presented[p] = 1'b1;
+      end
+    hit_valid[p] = presented[p];
+    hit_data[p] = presented[p] ? presented_word[p] : 64'($urandom()) << 32 | 64'($urandom());
+    if (presented[p] && hit_ready[p] === 1'b1) begin
+      transfer_pending[p] = 1'b1;
+      words_taken[p]++;
+      model.word_accepted(p, presented_word[p], $realtime);
+    end
+  endfunction
+
+  // Drivers and monitors, all on the falling edge
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (core_cycle > watchdog_cycles)
+      fail($sformatf("watchdog expired after %0d core cycles: words taken %0d %0d %0d, left %0d %0d %0d, %0d points",
+                     core_cycle, words_taken[0], words_taken[1], words_taken[2], stimulus.left(0),
+                     stimulus.left(1), stimulus.left(2), points_seen));
+
+    if (!core_rst_n) begin
+      reset_low_cycles++;
+      if (reset_low_cycles >= 5)
+        reset_acted = 1'b1;
+      since_release = 0;
+    end else begin
+      reset_low_cycles = 0;
+      since_release++;
+    end
+
+    // Port closure checks
+    for (int p = 0; p < 3; p++) begin
+      if (core_rst_n && since_release > 4 && $isunknown(hit_ready[p]))
+        note_error($sformatf("hit ready %0d unknown", p));
+      if (reset_acted && hit_ready[p] === 1'b1) begin
+        if (reset_low_cycles >= 5)
+          note_error($sformatf("hit ready %0d high during core reset", p));
+        if (core_rst_n && since_release <= 240)
+          note_error($sformatf("hit ready %0d high %0d cycles after core reset, before the clear", p,
+                               since_release));
+        if (ports_closed)
+          note_error($sformatf("hit ready %0d high while the ports must be closed", p));
+        if (watch_first_ready) begin
+          watch_first_ready = 1'b0;
+          first_ready_time = $realtime;
+        end
+      end
+    end
+
+    for (int p = 0; p < 3; p++)
+      drive_plane(p);
+    if (reset_acted && scan_out !== 8'h00)
+      note_error($sformatf("scan_out 0x%02h in functional mode", scan_out));
+
+    // Space-point monitor
+    if (core_rst_n && since_release > 4 && $isunknown(sp_valid))
+      note_error("sp_valid unknown after reset");
+    if (reset_low_cycles >= 5 && sp_valid === 1'b1)
+      note_error("sp_valid high during core reset");
+    if (sp_waiting && core_rst_n && since_release > 1)
+      if (sp_valid !== 1'b1 || sp_data !== sp_held)
+        note_error("space point withdrawn or changed before its transfer");
+    if (sp_hold_low)
+      sp_ready = 1'b0;
+    else
+      sp_ready = $urandom_range(99) < sp_ready_percent;
+    if (reset_acted && sp_valid === 1'b1 && sp_ready) begin
+      model.point_observed(sp_data, $realtime);
+      points_seen++;
+      points_flagged += sp_data[54];
+      counts_saturated += sp_data[55];
+      sums_saturated += sp_data[56];
+      last_point_cycle = core_cycle;
+    end
+    sp_waiting = sp_valid === 1'b1 && !sp_ready && core_rst_n;
+    sp_held = sp_data;
+  end
+
+  // Register port monitor
+  always @(posedge reg_clk)
+    reg_req_at_edge = reg_req;
+
+  always @(negedge reg_clk) begin
+    if (reg_rst_n)
+      reg_reset_low = 0;
+    else
+      reg_reset_low++;
+    if (reg_reset_low >= 5 && reg_ack !== 1'b0)
+      note_error("reg_ack not low during register reset");
+    if (reset_acted && reg_rst_n && reg_ack === 1'b1 && !reg_ack_before && !reg_req_at_edge)
+      note_error("reg_ack raised without a request");
+    reg_ack_before = reg_ack === 1'b1;
+  end
+
+  // Register controller: one process runs every 4-phase transfer
+  bit request_pending = 1'b0;
+  bit request_done = 1'b0;
+  bit request_write = 1'b0;
+  int request_address = 0;
+  logic [31:0] request_data = '0;
+  logic [31:0] response_data = '0;
+  bit response_completed = 1'b0;
+
+  always begin
+    int cycles;
+    realtime request_time;
+    realtime ack_time;
+    wait (request_pending);
+    response_completed = 1'b0;
+    response_data = '0;
+    @(negedge reg_clk);
+    cycles = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      if (++cycles > 4000)
+        fail("reg_ack stuck high before a request");
+    end
+    reg_we = request_write;
+    reg_addr = request_address[7:0];
+    reg_wdata = request_data;
+    reg_req = 1'b1;
+    request_time = $realtime;
+    last_request_time = request_time;
+    if (request_write && request_address == REG_CONTROL && request_data[0])
+      ports_closed = 1'b0;
+    cycles = 0;
+    while (!reg_abort && reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      if (++cycles > 4000)
+        fail($sformatf("register access to 0x%02h got no acknowledge", request_address));
+    end
+    if (reg_abort) begin
+      reg_req = 1'b0;
+    end else begin
+      response_data = reg_rdata;
+      ack_time = $realtime;
+      reg_req = 1'b0;
+      if (request_write && request_address == REG_CONTROL && !request_data[0])
+        ports_closed = 1'b1;
+      if (request_write)
+        model.register_write(request_address, request_data, request_time, ack_time);
+      cycles = 0;
+      do begin
+        @(negedge reg_clk);
+        if (++cycles > 4000)
+          fail($sformatf("reg_ack of 0x%02h never fell", request_address));
+      end while (!reg_abort && reg_ack !== 1'b0);
+      response_completed = 1'b1;
+    end
+    request_pending = 1'b0;
+    request_done = 1'b1;
+  end
+
+  // 4-phase register transfer; completed = 0 when a register reset abandons it
+  task automatic reg_transfer(input bit write, input int address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit completed);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_done = 1'b0;
+    request_pending = 1'b1;
+    wait (request_done);
+    read_data = response_data;
+    completed = response_completed;
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_transfer(1'b1, address, data, unused, completed);
+    if (!completed)
+      note_error($sformatf("write to 0x%02h abandoned", address));
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] data);
+    bit completed;
+    reg_transfer(1'b0, address, '0, data, completed);
+    if (!completed)
+      note_error($sformatf("read of 0x%02h abandoned", address));
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      note_error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // Resets
+  task automatic core_reset(int cycles = 8);
+    core_rst_n = 1'b0;
+    model.core_reset_begin($realtime);
+    #(cycles * core_period);
+    ports_closed = 1'b1;
+    core_rst_n = 1'b1;
+    model.core_reset_end($realtime);
+  endtask
+
+  task automatic reg_reset(int cycles = 8);
+    reg_rst_n = 1'b0;
+    reg_abort = 1'b1;
+    reg_req = 1'b0;
+    #(cycles * reg_period);
+    reg_rst_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(8);
+      reg_reset(8);
+    join
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Settings
+  function automatic settings_t shower_settings();
+    settings_t s;
+    s.geometry.ku = 2048;
+    s.geometry.kv = 2048;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 4096;
+    s.geometry.hv = -4096;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = -384;
+    s.geometry.h_max = 384;
+    s.geometry.tolerance = 3;
+    s.geometry.charge_shift = 4;
+    s.threshold = 3;
+    return s;
+  endfunction
+
+  task automatic write_settings(settings_t s);
+    reg_write(REG_KU, 32'(s.geometry.ku) & 32'hFFFF);
+    reg_write(REG_KV, 32'(s.geometry.kv) & 32'hFFFF);
+    reg_write(REG_C0, 32'(s.geometry.c0) & 32'hFF_FFFF);
+    reg_write(REG_HU, 32'(s.geometry.hu) & 32'hFFFF);
+    reg_write(REG_HV, 32'(s.geometry.hv) & 32'hFFFF);
+    reg_write(REG_H0, 32'(s.geometry.h0) & 32'hFF_FFFF);
+    reg_write(REG_H_MIN, 32'(s.geometry.h_min) & 32'hFFFF);
+    reg_write(REG_H_MAX, 32'(s.geometry.h_max) & 32'hFFFF);
+    reg_write(REG_TOLERANCE, s.geometry.tolerance);
+    reg_write(REG_CHARGE_SHIFT, s.geometry.charge_shift);
+    reg_write(REG_THRESHOLD, s.threshold);
+  endtask
+
+  task automatic enable_ports();
+    reg_write(REG_CONTROL, 32'h1);
+  endtask
+
+  // Wait until the accumulator clear after a core reset has finished
+  task automatic wait_clear_done();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      wait_core(32);
+      reg_read(REG_STATUS, status);
+      if (++polls > 200)
+        fail("STATUS.clear_busy never fell after reset");
+    end while (status[STATUS_CLEAR_BUSY]);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    ports_closed = 1'b1;
+    #(20 * reg_period + 0.37);
+    reg_rst_n = 1'b1;
+    #(3.1 * core_period);
+    core_rst_n = 1'b1;
+    model.core_reset_end($realtime);
+  endtask
+
+  task automatic wait_streams_empty();
+    while (stimulus.size() > 0 || presented[0] || presented[1] || presented[2])
+      @(negedge core_clk);
+  endtask
+
+  // Wait until every window the model closed has been read out and the sequencer is idle
+  task automatic wait_idle();
+    logic [31:0] status;
+    logic [31:0] windows;
+    forever begin
+      wait_core(64);
+      reg_read('h17, windows);
+      reg_read(REG_STATUS, status);
+      if (windows >= model.segment.order.size() - model.segment.clear_index &&
+          status[STATUS_SEQUENCER_IDLE] && core_cycle - last_point_cycle > 64 && sp_valid !== 1'b1)
+        break;
+    end
+  endtask
+
+  // Close every data window with a marker of the next window, then let the slice drain
+  task automatic drain(int next_window);
+    for (int p = 0; p < 3; p++)
+      stimulus.push_marker(p, next_window);
+    wait_streams_empty();
+    wait_idle();
+  endtask
+
+  // Check every counter against the model
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] lanes;
+    longint unsigned lane_sum;
+    longint unsigned lane_max;
+    logic [31:0] first_check;
+    logic [31:0] last_check;
+    string names [int];
+    names['h10] = "OVERFLOW_U";
+    names['h11] = "OVERFLOW_V";
+    names['h12] = "OVERFLOW_C";
+    names['h13] = "TIMEOUTS";
+    names['h14] = "WIRE_DROPS";
+    names['h15] = "LATE_WORDS";
+    names['h16] = "START_DISCARDS";
+    names['h17] = "WINDOWS";
+    names['h18] = "SPACE_POINTS";
+    names['h19] = "VOTES";
+    model.finish($realtime);
+    $display("scoreboard: %0d windows and %0d space points checked", model.windows_checked, model.points_checked);
+    for (int a = 'h10; a <= 'h19; a++) begin
+      reg_read(a, value);
+      $display("%s %0d", names[a], value);
+      if (value < model.expected_min[a] || value > model.expected_max[a])
+        note_error($sformatf("%s reads %0d, expected %0d..%0d", names[a], value, model.expected_min[a],
+                             model.expected_max[a]));
+    end
+    reg_read(REG_LANES, lanes);
+    if (lanes < 2 || lanes > 8)
+      note_error($sformatf("LANES reads %0d", lanes));
+    lane_sum = 0;
+    lane_max = 0;
+    for (int l = 0; l < 16; l++) begin
+      reg_read(REG_LANE_CHECKS + l, value);
+      if (l >= lanes && value != 0)
+        note_error($sformatf("LANE_CHECKS[%0d] of a missing lane reads %0d", l, value));
+      lane_sum += value;
+      if (value > lane_max)
+        lane_max = value;
+    end
+    if (lane_sum < model.checks_min || lane_sum > model.checks_max)
+      note_error($sformatf("pair checks over all lanes %0d, expected %0d..%0d", lane_sum, model.checks_min,
+                           model.checks_max));
+    reg_read(REG_FIRST_CHECK, first_check);
+    reg_read(REG_LAST_CHECK, last_check);
+    if (lane_sum == 0 && (first_check != 0 || last_check != 0))
+      note_error($sformatf("FIRST_CHECK %0d and LAST_CHECK %0d without pair checks", first_check, last_check));
+    if (lane_sum > 0 && (last_check < first_check || last_check - first_check + 1 < lane_max))
+      note_error($sformatf("FIRST_CHECK %0d and LAST_CHECK %0d span fewer cycles than lane checks %0d",
+                           first_check, last_check, lane_max));
+    if (lane_sum > 0 && last_check - first_check > core_cycle)
+      note_error($sformatf("FIRST_CHECK %0d and LAST_CHECK %0d span more cycles than the run", first_check,
+                           last_check));
+    for (int a = 'h1D; a < 'h20; a++)
+      expect_register(a, 0, "unlisted address");
+  endtask
+
+  // A scenario that never happened proves nothing
+  task automatic expect_seen(longint amount, string what);
+    if (amount == 0)
+      note_error($sformatf("no %s in this run", what));
+  endtask
+
+  task automatic finish_run();
+    if (model.errors > 0 || errors > 0)
+      fail($sformatf("%0d scoreboard and %0d bench errors", model.errors, errors));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Lane pair rate figure from the lane counters
+  task automatic report_lane_rate();
+    logic [31:0] lanes;
+    logic [31:0] first_check;
+    logic [31:0] last_check;
+    logic [31:0] value;
+    real lowest;
+    reg_read(REG_LANES, lanes);
+    reg_read(REG_FIRST_CHECK, first_check);
+    reg_read(REG_LAST_CHECK, last_check);
+    lowest = 1.0e9;
+    for (int l = 0; l < lanes; l++) begin
+      real rate;
+      reg_read(REG_LANE_CHECKS + l, value);
+      rate = real'(value) / real'(last_check - first_check + 1);
+      $display("lane %0d: %0d pair checks, %0.3f per cycle", l, value, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE lane_pair_rate %0.3f", lowest);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------
+  // Dense shower run: every buffer full, readout of w overlapping votes of w+1
+  task automatic run_workload();
+    int first_window;
+    int windows;
+    first_window = 2042;
+    windows = 20;
+    write_settings(shower_settings());
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 4;
+    sp_ready_percent = 90;
+    for (int w = 0; w < windows; w++)
+      stimulus.shower_window(first_window + w);
+    wait_clear_done();
+    enable_ports();
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    drain(first_window + windows);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    report_lane_rate();
+    check_counters();
+  endtask
+
+  // Run without votes: V carries markers only, every in-range collection hit emits
+  task automatic run_latency();
+    settings_t s;
+    logic [31:0] latency;
+    s = shower_settings();
+    s.threshold = 0;
+    write_settings(s);
+    for (int w = 0; w < 8; w++) begin
+      stimulus.random_window(300 + w, 48, 0, 96, 20, 199, 600);
+      stimulus.push_marker(PLANE_V, 300 + w, 5);
+      stimulus.push_marker(PLANE_V, 300 + w, 20);
+    end
+    wait_clear_done();
+    enable_ports();
+    drain(308);
+    reg_read(REG_READOUT_LATENCY, latency);
+    $display("FIGURE readout_latency %0d", latency);
+    if (latency > 8)
+      note_error($sformatf("readout latency %0d cycles exceeds 8", latency));
+    if (latency == 0)
+      note_error("readout latency reads 0 after space points left");
+    check_counters();
+  endtask
+
+  // Core reset in mid-traffic, once with the planes in one window and once with the planes in different windows
+  task automatic run_reset_core();
+    settings_t s;
+    logic [31:0] value;
+    longint limit_v;
+    s = shower_settings();
+    s.geometry.tolerance = 2;
+    s.threshold = 1;
+    write_settings(s);
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 10;
+    sp_ready_percent = 80;
+    for (int w = 0; w < 4; w++)
+      stimulus.random_window(100 + w, 40, 40, 40);
+    wait_clear_done();
+    enable_ports();
+
+    // Reset while window 101 is read out
+    while (points_seen == 0 || model.observed[$].data[10:0] < 101)
+      @(negedge core_clk);
+    #(0.123);
+    core_reset(8);
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_CLEAR_BUSY])
+      note_error($sformatf("STATUS 0x%02h in the first cycle after core reset, clear_busy expected", value));
+    expect_register(REG_THRESHOLD, 1, "THRESHOLD after core reset");
+    expect_register(REG_KU, 0, "KU after core reset");
+    write_settings(s);
+    wait_clear_done();
+    enable_ports();
+    for (int w = 4; w < 7; w++)
+      stimulus.random_window(100 + w, 40, 40, 40);
+
+    // U runs one window ahead of V and C when the core is reset
+    limit_v = stimulus.pushed[PLANE_V] + 1;
+    take_limit[PLANE_V] = limit_v;
+    take_limit[PLANE_C] = stimulus.pushed[PLANE_C] + 1;
+    stimulus.random_window(107, 40, 40, 40);
+    take_limit[PLANE_U] = stimulus.pushed[PLANE_U] + 3;
+    stimulus.random_window(108, 40, 40, 40);
+    while (words_taken[PLANE_U] < take_limit[PLANE_U] || words_taken[PLANE_V] < take_limit[PLANE_V] ||
+           words_taken[PLANE_C] < take_limit[PLANE_C])
+      @(negedge core_clk);
+    wait_core(20);
+    #(0.211);
+    core_reset(8);
+    for (int p = 0; p < 3; p++)
+      take_limit[p] = -1;
+    expect_register(REG_LANES, lanes_value, "LANES in the first cycle after core reset");
+    write_settings(s);
+    wait_clear_done();
+    enable_ports();
+    for (int w = 9; w < 12; w++)
+      stimulus.random_window(100 + w, 40, 40, 40);
+    drain(112);
+    check_counters();
+  endtask
+
+  // Register reset alone in mid-transfer during traffic, then both resets together
+  task automatic run_reset_reg();
+    settings_t s;
+    logic [31:0] value;
+    bit completed;
+    realtime request_time;
+    s = shower_settings();
+    s.threshold = 2;
+    write_settings(s);
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 10;
+    sp_ready_percent = 85;
+    for (int w = 0; w < 8; w++)
+      stimulus.random_window(500 + w, 64, 64, 64);
+    wait_clear_done();
+    enable_ports();
+    wait_core(600);
+
+    // Read abandoned by a register reset
+    fork
+      reg_transfer(1'b0, REG_KU, '0, value, completed);
+      begin
+        repeat (3) @(posedge reg_clk);
+        #(0.7);
+        reg_reset(8);
+      end
+    join
+    if (completed && value !== 32'h800)
+      note_error($sformatf("read of KU completed with 0x%08h", value));
+    expect_register(REG_KU, 32'h800, "KU in the first cycle after register reset");
+
+    // Write of H_MAX abandoned by a register reset: done or not, never partial
+    request_time = $realtime;
+    fork
+      reg_transfer(1'b1, REG_H_MAX, 32'd200, value, completed);
+      begin
+        repeat (4) @(posedge reg_clk);
+        #(1.3);
+        reg_reset(8);
+      end
+    join
+    reg_read(REG_H_MAX, value);
+    if (value !== 32'd200 && value !== 32'd384)
+      note_error($sformatf("H_MAX reads 0x%08h after an abandoned write", value));
+    model.register_write(REG_H_MAX, value, request_time, $realtime);
+    wait_core(800);
+
+    // Both resets together at the minimum length
+    #(0.05);
+    both_resets();
+    expect_register(REG_THRESHOLD, 1, "THRESHOLD in the first cycle after both resets");
+    write_settings(s);
+    wait_clear_done();
+    enable_ports();
+    for (int w = 8; w < 12; w++)
+      stimulus.random_window(500 + w, 64, 64, 64);
+    drain(512);
+    check_counters();
+  endtask
+
+  // Register widths, reset values, and writes to read-only and unlisted addresses
+  task automatic check_register_map();
+    int writable [$];
+    logic [31:0] widths [$];
+    int read_only [$];
+    writable = '{REG_KU, REG_KV, REG_C0, REG_HU, REG_HV, REG_H0, REG_H_MIN, REG_H_MAX, REG_TOLERANCE,
+                 REG_CHARGE_SHIFT, REG_THRESHOLD, REG_TIMEOUT};
+    widths = '{32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'hF,
+               32'h1F, 32'hFFFF};
+    read_only = '{REG_STATUS, REG_MBIST_FAIL, REG_LANES, 'h10, 'h17, 'h18, REG_READOUT_LATENCY, REG_LAST_CHECK,
+                  REG_LANE_CHECKS, 'h1D, 'h30, 'h80, 'hFF};
+    foreach (writable[i])
+      expect_register(writable[i], writable[i] == REG_THRESHOLD ? 1 : 0, "reset value");
+    foreach (writable[i])
+      reg_write(writable[i], 32'hFFFF_FFFF);
+    foreach (read_only[i])
+      reg_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (writable[i])
+      expect_register(writable[i], widths[i], "register width");
+    foreach (read_only[i])
+      expect_register(read_only[i], read_only[i] == REG_LANES ? lanes_value : read_only[i] == REG_STATUS ? 32'h60 : 0,
+                      "write to a read-only address");
+    foreach (writable[i])
+      reg_write(writable[i], 32'h5555_5555);
+    foreach (writable[i])
+      expect_register(writable[i], widths[i] & 32'h5555_5555, "register pattern");
+    expect_register(REG_CONTROL, 0, "CONTROL after reset");
+    reg_write(REG_CONTROL, 32'h1);
+    expect_register(REG_CONTROL, 1, "CONTROL enable");
+    reg_write(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 0, "CONTROL disable");
+    core_reset(8);
+    foreach (writable[i])
+      expect_register(writable[i], writable[i] == REG_THRESHOLD ? 1 : 0, "value after core reset");
+  endtask
+
+  // Resets in every cycle of a register transfer
+  task automatic run_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] known;
+    bit completed;
+    realtime start;
+    int span;
+    known = 32'h1357;
+    check_register_map();
+
+    // Length of one transfer in core cycles
+    reg_write(REG_KU, known);
+    start = $realtime;
+    reg_read(REG_KU, value);
+    span = int'(($realtime - start) / core_period) + 12;
+    $display("register transfer spans about %0d core cycles", span - 12);
+
+    // Core reset against a read and against a write
+    for (int d = 0; d < span; d++) begin
+      logic [31:0] written;
+      written = 32'h2000 + d;
+      reg_write(REG_KU, known);
+      fork
+        reg_transfer(1'b0, REG_KU, '0, value, completed);
+        begin
+          @(posedge reg_req);
+          #(d * core_period + 0.05);
+          core_reset(8);
+        end
+      join
+      if (!completed || (value !== known && value !== 0))
+        note_error($sformatf("read with core reset after %0d cycles: 0x%08h", d, value));
+      fork
+        reg_transfer(1'b1, REG_KU, written, value, completed);
+        begin
+          @(posedge reg_req);
+          #(d * core_period + 0.05);
+          core_reset(8);
+        end
+      join
+      reg_read(REG_KU, value);
+      if (!completed || (value !== written && value !== 0))
+        note_error($sformatf("write with core reset after %0d cycles: KU reads 0x%08h", d, value));
+    end
+
+    // Register reset against a read and against a write
+    for (int d = 0; d < span / 6 + 3; d++) begin
+      logic [31:0] written;
+      written = 32'h3000 + d;
+      reg_write(REG_KU, known);
+      fork
+        reg_transfer(1'b0, REG_KU, '0, value, completed);
+        begin
+          @(posedge reg_req);
+          #(d * reg_period + 0.3);
+          reg_reset(8);
+        end
+      join
+      if (completed && value !== known)
+        note_error($sformatf("read with register reset after %0d cycles: 0x%08h", d, value));
+      expect_register(REG_KU, known, "KU in the first cycle after register reset");
+      fork
+        reg_transfer(1'b1, REG_KU, written, value, completed);
+        begin
+          @(posedge reg_req);
+          #(d * reg_period + 0.3);
+          reg_reset(8);
+        end
+      join
+      reg_read(REG_KU, value);
+      if (value !== written && value !== known)
+        note_error($sformatf("write with register reset after %0d cycles: KU reads 0x%08h", d, value));
+    end
+
+    // Both resets against a write
+    for (int d = 0; d < span / 6 + 3; d++) begin
+      logic [31:0] written;
+      written = 32'h4000 + d;
+      reg_write(REG_KU, known);
+      fork
+        reg_transfer(1'b1, REG_KU, written, value, completed);
+        begin
+          @(posedge reg_req);
+          #(d * reg_period + 0.6);
+          both_resets();
+        end
+      join
+      reg_read(REG_KU, value);
+      if (value !== written && value !== 0)
+        note_error($sformatf("write with both resets after %0d cycles: KU reads 0x%08h", d, value));
+      expect_register(REG_THRESHOLD, 1, "THRESHOLD after both resets");
+    end
+    wait_clear_done();
+    check_counters();
+  endtask
+
+  // Traffic from a random start state (run with +verilator+rand+reset+2), ports opened before the clear ends
+  task automatic run_random_start();
+    settings_t s;
+    s = shower_settings();
+    s.threshold = 1;
+    enable_ports();
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 20;
+    sp_ready_percent = 70;
+    for (int w = 0; w < 3; w++)
+      stimulus.random_window(1000 + w, 50, 50, 50);
+    expect_register(REG_MBIST_FAIL, 0, "MBIST_FAIL after reset");
+    expect_register(REG_THRESHOLD, 1, "THRESHOLD after reset");
+    wait_streams_empty();
+    write_settings(s);
+    for (int w = 3; w < 6; w++)
+      stimulus.random_window(1000 + w, 50, 50, 50);
+    drain(1006);
+    check_counters();
+  endtask
+
+  // Every vote of a window to one bank; more than eight windows on the same words
+  task automatic run_hot_bank();
+    settings_t s;
+    s.geometry.ku = 0;
+    s.geometry.kv = 4096;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 0;
+    s.geometry.hv = 0;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = 0;
+    s.geometry.h_max = 0;
+    s.geometry.tolerance = 31;
+    s.geometry.charge_shift = 2;
+    s.threshold = 0;
+    write_settings(s);
+    sp_ready_percent = 95;
+    for (int w = 0; w < 12; w++)
+      stimulus.hot_window(700 + w, (w % 3 == 0) ? 16 : 5, (w % 2) * 2);
+    wait_clear_done();
+    enable_ports();
+    drain(712);
+    check_counters();
+    expect_seen(counts_saturated, "saturated count");
+    expect_seen(sums_saturated, "saturated charge sum");
+  endtask
+
+  // Quiet plane with markers, silent plane closed by timeout, and sp_ready held low
+  task automatic run_quiet();
+    settings_t s;
+    logic [31:0] value;
+    int polls;
+    s = shower_settings();
+    s.threshold = 0;
+    write_settings(s);
+    reg_write(REG_TIMEOUT, 64);
+    sp_ready_percent = 90;
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 5;
+
+    // V quiet in 201..204, markers only
+    for (int w = 200; w < 209; w++) begin
+      if (w >= 201 && w <= 204) begin
+        stimulus.random_window(w, 30, 0, 30);
+        stimulus.push_marker(PLANE_V, w, 7);
+      end else
+        stimulus.random_window(w, 30, 30, 30);
+    end
+
+    // V silent after 208; U and C skip 209 and 211
+    stimulus.random_window(210, 20, 0, 20);
+    stimulus.random_window(212, 20, 0, 20);
+    wait_clear_done();
+    enable_ports();
+    polls = 0;
+    do begin
+      wait_core(100);
+      reg_read('h13, value);
+      if (++polls > 100)
+        fail($sformatf("TIMEOUTS reached only %0d", value));
+    end while (value < 3);
+    for (int k = 0; k < 3; k++)
+      model.timeout_close(PLANE_V, $realtime);
+    wait_core(400);
+    expect_register('h13, 3, "TIMEOUTS with V silent");
+
+    // V resumes; then the cluster builder stalls for a long time
+    stimulus.random_window(212, 0, 20, 0);
+    for (int w = 213; w < 220; w++)
+      stimulus.random_window(w, 40, 40, 40);
+    wait_core(300);
+    reg_write(REG_CONTROL, 32'h0);
+    wait_core(500);
+    reg_write(REG_CONTROL, 32'h1);
+    while (sp_valid !== 1'b1 || model.observed.size() == 0 || model.observed[$].data[10:0] < 213)
+      @(negedge core_clk);
+    sp_hold_low = 1'b1;
+    wait_core(5000);
+    sp_hold_low = 1'b0;
+    drain(220);
+    check_counters();
+    expect_seen(points_flagged, "flagged space point");
+  endtask
+
+  // Geometry and threshold written while windows vote and read out; charges near full scale
+  task automatic run_regwrite();
+    settings_t sets [4];
+    int choice;
+    sets[0] = shower_settings();
+    sets[0].threshold = 1;
+    sets[1] = sets[0];
+    sets[1].geometry.c0 = 4096;
+    sets[1].geometry.tolerance = 1;
+    sets[1].threshold = 2;
+    sets[2] = sets[0];
+    sets[2].geometry.charge_shift = 0;
+    sets[2].geometry.kv = 1024;
+    sets[2].geometry.c0 = 1000000;
+    sets[2].geometry.h_min = -50;
+    sets[2].geometry.h_max = 32767;
+    sets[3] = sets[0];
+    sets[3].geometry.ku = -2048;
+    sets[3].geometry.c0 = 511 * 2048;
+    sets[3].geometry.hu = 32767;
+    sets[3].geometry.h0 = -8388608;
+    sets[3].geometry.h_min = -32768;
+    sets[3].geometry.tolerance = 5;
+    sets[3].threshold = 1;
+    write_settings(sets[0]);
+    sp_ready_percent = 85;
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 10;
+    for (int w = 0; w < 14; w++) begin
+      if (w % 3 == 1)
+        stimulus.random_window(1500 + w, 48, 48, 48, 40000, 65535);
+      else
+        stimulus.random_window(1500 + w, 48, 48, 48);
+    end
+    wait_clear_done();
+    enable_ports();
+    for (int k = 0; k < 14; k++) begin
+      wait_core($urandom_range(700, 150));
+      choice = $urandom_range(3);
+      if ($urandom_range(2) == 0)
+        reg_write(REG_THRESHOLD, $urandom_range(4));
+      else
+        write_settings(sets[choice]);
+    end
+    drain(1514);
+    check_counters();
+  endtask
+
+  // MBIST refused during traffic and with hits buffered, then a passing MBIST
+  task automatic run_mbist();
+    settings_t s;
+    logic [31:0] status;
+    int polls;
+    int mbist_cycles;
+    realtime busy_request;
+    realtime mbist_start;
+    s = shower_settings();
+    s.threshold = 1;
+    write_settings(s);
+    sp_ready_percent = 90;
+    for (int w = 0; w < 4; w++)
+      stimulus.random_window(40 + w, 48, 48, 48);
+    wait_clear_done();
+    enable_ports();
+    wait_core(300);
+    reg_write(REG_CONTROL, 32'h3);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_MBIST_REFUSED] || status[STATUS_MBIST_BUSY])
+      note_error($sformatf("MBIST start during traffic not refused, STATUS 0x%02h", status));
+    drain(44);
+
+    // Hits of window 45 buffered, window still open
+    stimulus.random_window(45, 20, 20, 20);
+    wait_streams_empty();
+    wait_core(100);
+    reg_write(REG_CONTROL, 32'h0);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BUFFERS_EMPTY])
+      note_error("STATUS.buffers_empty with hits buffered");
+    reg_write(REG_CONTROL, 32'h2);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_MBIST_REFUSED] || status[STATUS_MBIST_BUSY] || status[STATUS_MBIST_DONE])
+      note_error($sformatf("MBIST start with hits buffered not refused, STATUS 0x%02h", status));
+
+    // Core reset empties the buffers; then MBIST runs and passes
+    check_counters();
+    core_reset(8);
+    write_settings(s);
+    wait_clear_done();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUFFERS_EMPTY] || !status[STATUS_SEQUENCER_IDLE])
+      note_error($sformatf("STATUS 0x%02h after reset, expected idle and empty", status));
+    reg_write(REG_CONTROL, 32'h2);
+    mbist_start = last_request_time;
+    reg_write(REG_CONTROL, 32'h1);
+    watch_first_ready = 1'b1;
+    polls = 0;
+    busy_request = 0.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_MBIST_REFUSED])
+        note_error("accepted MBIST start left mbist_refused set");
+      if (status[STATUS_MBIST_BUSY] || !status[STATUS_MBIST_DONE])
+        busy_request = last_request_time;
+      else
+        break;
+      if (++polls > 400)
+        fail("MBIST never finished");
+      wait_core(64);
+    end
+    if (busy_request == 0.0)
+      note_error("MBIST_BUSY never seen after an accepted start");
+
+    // March C- makes ten passes over every address, 256 words and then 128 words
+    mbist_cycles = int'(($realtime - mbist_start) / core_period);
+    $display("MBIST done within %0d core cycles", mbist_cycles);
+    if (mbist_cycles < 10 * (256 + 128))
+      note_error($sformatf("MBIST finished in %0d core cycles, shorter than March C- on both macro groups",
+                           mbist_cycles));
+    if (!watch_first_ready && first_ready_time < busy_request)
+      note_error($sformatf("hit ready high at %0.1f ns while MBIST was busy", first_ready_time));
+    if (status[STATUS_MBIST_FAIL])
+      note_error("MBIST failed");
+    expect_register(REG_MBIST_FAIL, 0, "MBIST fail map");
+
+    // Traffic after MBIST, then a counter clear
+    for (int w = 0; w < 3; w++)
+      stimulus.random_window(60 + w, 48, 48, 48);
+    drain(63);
+    check_counters();
+    reg_write(REG_CONTROL, 32'h5);
+    model.counters_cleared();
+    expect_register(REG_CONTROL, 1, "CONTROL after counters_clear");
+    for (int a = 'h10; a < 'h30; a++)
+      expect_register(a, 0, "counter after counters_clear");
+    for (int w = 0; w < 2; w++)
+      stimulus.random_window(64 + w, 48, 48, 48);
+    drain(66);
+    check_counters();
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_MBIST_DONE] !== 1'b1 || status[STATUS_MBIST_FAIL] !== 1'b0)
+      note_error($sformatf("MBIST status lost after traffic: 0x%02h", status));
+  endtask
+
+  // Plane overflow, wide tolerance ranges, out-of-range wires, late words and window wrap
+  task automatic run_limits();
+    settings_t s;
+    s = shower_settings();
+    s.threshold = 0;
+    s.geometry.tolerance = 3;
+    write_settings(s);
+    sp_ready_percent = 90;
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 8;
+
+    // 2045: overflow on every plane
+    stimulus.random_window(2045, 140, 135, 131);
+
+    // 2046: all V hits on one tick, U around it
+    stimulus.one_tick_window(2046, 15, 64, 12, 7);
+
+    // 2047: collection wires out of range, reserved bits set
+    stimulus.random_window(2047, 40, 40, 60, 20, 199, 4096);
+    stimulus.push(PLANE_U, make_word(17, stimulus.tick_of(2047, 31), 99) | (64'h5 << 44));
+
+    // 0 and 1: late words on every plane, charges near full scale in 0
+    stimulus.random_window(0, 30, 30, 30, 40000, 65535);
+    stimulus.push_hit(PLANE_U, 2047, 3, 10, 10);
+    stimulus.push_hit(PLANE_V, 2047, 4, 10, 10);
+    stimulus.push_hit(PLANE_C, 2047, 5, 10, 10);
+    stimulus.random_window(1, 30, 30, 30);
+
+    // 2: all V hits on one tick, voted with the widest tolerance written while the window is open
+    stimulus.one_tick_window(2, 30, 32, 0, 32);
+    wait_clear_done();
+    enable_ports();
+    wait_streams_empty();
+    wait_idle();
+    reg_write(REG_TOLERANCE, 31);
+    stimulus.random_window(3, 10, 10, 10);
+    drain(4);
+    check_counters();
+    expect_seen(points_flagged, "flagged space point");
+    expect_seen(sums_saturated, "saturated charge sum");
+  endtask
+
+  // Random windows, skipped windows, markers, overflow and register writes, many windows
+  task automatic random_settings(output settings_t s);
+    s = shower_settings();
+    s.geometry.ku = 2048 + $urandom_range(512) - 256;
+    s.geometry.kv = 2048 + $urandom_range(512) - 256;
+    s.geometry.c0 = $urandom_range(400000) - 200000;
+    s.geometry.hu = $urandom_range(1) ? 4096 : 2048;
+    s.geometry.hv = -4096;
+    s.geometry.h0 = $urandom_range(100000) - 50000;
+    s.geometry.h_min = -($urandom_range(500));
+    s.geometry.h_max = $urandom_range(500);
+    s.geometry.tolerance = $urandom_range(6);
+    s.geometry.charge_shift = $urandom_range(8);
+    s.threshold = $urandom_range(4);
+  endtask
+
+  task automatic run_soak();
+    settings_t s;
+    int window;
+    random_settings(s);
+    write_settings(s);
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = $urandom_range(30);
+    sp_ready_percent = 50 + $urandom_range(50);
+    window = 1200;
+    for (int w = 0; w < 40; w++) begin
+      int hits [3];
+      for (int p = 0; p < 3; p++) begin
+        hits[p] = $urandom_range(100);
+        if ($urandom_range(9) == 0)
+          hits[p] = 0;
+        if ($urandom_range(19) == 0)
+          hits[p] = 129 + $urandom_range(10);
+      end
+      if ($urandom_range(9) == 0)
+        stimulus.random_window(window, hits[0], hits[1], hits[2], 30000, 65535, 600);
+      else
+        stimulus.random_window(window, hits[0], hits[1], hits[2], 1, 400, 520);
+      for (int p = 0; p < 3; p++)
+        if (hits[p] == 0 && $urandom_range(1))
+          stimulus.push_marker(p, window, $urandom_range(31));
+      window += $urandom_range(3) == 0 ? 2 : 1;
+    end
+    wait_clear_done();
+    enable_ports();
+    while (stimulus.size() > 0) begin
+      wait_core($urandom_range(1200, 200));
+      if ($urandom_range(1)) begin
+        random_settings(s);
+        write_settings(s);
+      end else
+        reg_write(REG_THRESHOLD, $urandom_range(4));
+    end
+    drain(window);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------
+  initial begin
+    int seed;
+    for (int p = 0; p < 3; p++) begin
+      hit_valid[p] = 1'b0;
+      hit_data[p] = '0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      stimulus.state = 32'h1234_5678 ^ seed;
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "reset_sweep": watchdog_cycles = 150000;
+      "mbist": watchdog_cycles = 60000;
+      default: watchdog_cycles = 60000;
+    endcase
+    $display("test %s, core_clk %0.6f ns, reg_clk %0.4f ns", test_name, core_period, reg_period);
+    power_on();
+    reg_read(REG_LANES, lanes_value);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_sweep": run_reset_sweep();
+      "random_start": run_random_start();
+      "hot_bank": run_hot_bank();
+      "quiet": run_quiet();
+      "regwrite": run_regwrite();
+      "mbist": run_mbist();
+      "limits": run_limits();
+      "soak": run_soak();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
