@@ -1,13 +1,16 @@
-// Accumulator bank: a four-entry vote queue in front of a read-modify-write pipeline on one
+// Accumulator bank: a vote queue in front of a read-modify-write pipeline on one
 // 256x64 macro. An even slot starts one read, for a lookup, the vote at the queue head or a
 // scrub in that order, and a vote or scrub writes its merged word back in the next odd slot.
 // The following operation reads the macro before that write, so the merge register feeds its
-// merge when both touch the same word. Lookup results are valid exactly three cycles after
-// lookup_valid, and a clear writes zeros to every word, one per cycle.
+// merge when both touch the same word. A vote that finds a waiting vote to the same entry in
+// the queue is combined into it and takes no slot, so one queue entry can carry many votes.
+// Lookup results are valid exactly three cycles after lookup_valid, and a clear writes zeros
+// to every word, one per cycle.
 module accumulator_bank
   import spv_pkg::*;
 #(
-  parameter int BANK = 0
+  parameter int BANK = 0,
+  parameter int QUEUE_DEPTH = 16     // a power of two
 ) (
   input  logic clk,
   input  logic reset,
@@ -19,7 +22,7 @@ module accumulator_bank
   // votes from the crossbar (credit guaranteed, never refused)
   input  logic push,
   input  bank_vote_t push_vote,
-  output logic credit_return,        // one pulse per vote that leaves the queue
+  output logic [1:0] credit_return,  // votes combined on arrival plus votes issued
 
   // tags and interlock from the sequencer and the readout
   input  logic [TAG_BITS-1:0] vote_tag,
@@ -45,7 +48,7 @@ module accumulator_bank
 
   output logic idle,                 // queue empty and pipeline empty
 
-  output logic vote_applied,         // pulse per vote merged (for the VOTES counter)
+  output logic vote_applied,         // pulse per vote received (for the VOTES counter)
 
   // MBIST
   input  logic mbist_active,
@@ -58,7 +61,8 @@ module accumulator_bank
   output logic mbist_fail
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int FILL_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int WORD_BITS = 64;
   localparam int ENTRY_BITS = 16;
 
@@ -66,23 +70,22 @@ module accumulator_bank
     logic merge;                     // vote or scrub, writes its word back
     logic vote;
     logic [1:0] entry;
+    logic [COUNT_BITS-1:0] increment;
     logic [SUM_BITS-1:0] charge;
   } operation_t;
 
   // Vote queue
   bank_vote_t queue [QUEUE_DEPTH];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_increment [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_occupied;
+  logic [POINTER_BITS-1:0] queue_head;
+  logic [POINTER_BITS-1:0] queue_tail;
+  logic [FILL_BITS-1:0] queue_count;
   bank_vote_t head_vote;
+  logic [COUNT_BITS-1:0] head_increment;
 
   assign head_vote = queue[queue_head];
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= push_vote;
-    end
-  end
+  assign head_increment = queue_increment[queue_head];
 
   // Slot choice
   logic read_valid;
@@ -116,9 +119,82 @@ module accumulator_bank
     end
   end
 
+  // The crossbar's last stage sits above the bank, but the compare against every queue entry
+  // still needs a full cycle, so arriving votes are registered first.
+  logic arrival_valid;
+  bank_vote_t arrival_vote;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_vote <= push_vote;
+  end
+
+  // Combining. A new entry for a word and entry is only made when no waiting entry behind the
+  // head matches, so at most one entry behind the head can match. The head is a target only
+  // in odd slots, because in an even slot it may be issuing. Count and charge saturate, which
+  // gives the same word as applying the votes one by one.
+  logic [QUEUE_DEPTH-1:0] key_match;
+  logic [QUEUE_DEPTH-1:0] at_head;
+  logic [QUEUE_DEPTH-1:0] combine_select;
+  logic behind_match;
+  logic combine;
+  logic enqueue;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      at_head[i] = (queue_head == POINTER_BITS'(i));
+      key_match[i] = queue_occupied[i]
+                     && (queue[i].address == arrival_vote.address)
+                     && (queue[i].entry == arrival_vote.entry);
+    end
+  end
+
+  assign behind_match = |(key_match & ~at_head);
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      combine_select[i] = arrival_valid && key_match[i]
+                          && (!at_head[i] || (!select_phase && !behind_match));
+    end
+  end
+
+  assign combine = |combine_select;
+  assign enqueue = arrival_valid && !combine;
+
+  logic [QUEUE_DEPTH-1:0][SUM_BITS:0] charge_total;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      charge_total[i] = {1'b0, queue[i].charge} + {1'b0, arrival_vote.charge};
+    end
+  end
+
+  // Every vote in flight holds a credit, so the tail slot is free whenever a vote arrives. It
+  // is written even when the vote combines, which keeps the compare out of its enable.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (arrival_valid && (queue_tail == POINTER_BITS'(i))) begin
+        queue[i] <= arrival_vote;
+        queue_increment[i] <= COUNT_BITS'(1);
+      end else if (combine_select[i]) begin
+        queue[i].charge <= charge_total[i][SUM_BITS] ? '1 : charge_total[i][SUM_BITS-1:0];
+        if (!(&queue_increment[i])) begin
+          queue_increment[i] <= queue_increment[i] + COUNT_BITS'(1);
+        end
+      end
+    end
+  end
+
   assign vote_blocked = readout_active
                         && ({1'b0, head_vote.address[GROUP_BITS-1:0]} >= readout_group_done);
-  assign vote_ready = (queue_count != 3'd0) && !vote_blocked;
+  assign vote_ready = (queue_count != '0) && !vote_blocked;
 
   assign lookup_slot = select_phase && lookup_valid;
   assign vote_slot = select_phase && !lookup_valid && !clear_busy && vote_ready;
@@ -139,22 +215,31 @@ module accumulator_bank
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
+      queue_occupied <= '0;
     end else begin
-      if (push) begin
-        queue_tail <= queue_tail + 2'd1;
+      if (enqueue) begin
+        queue_tail <= queue_tail + 1'b1;
       end
       if (vote_slot) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + 3'(push) - 3'(vote_slot);
+      queue_count <= queue_count + FILL_BITS'(enqueue) - FILL_BITS'(vote_slot);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (enqueue && (queue_tail == POINTER_BITS'(i))) begin
+          queue_occupied[i] <= 1'b1;
+        end else if (vote_slot && at_head[i]) begin
+          queue_occupied[i] <= 1'b0;
+        end
+      end
     end
   end
 
+  // A combined vote frees its credit at once, so two credits can return in one cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_return <= 1'b0;
+      credit_return <= '0;
     end else begin
-      credit_return <= vote_slot;
+      credit_return <= 2'(combine) + 2'(vote_slot);
     end
   end
 
@@ -253,6 +338,7 @@ module accumulator_bank
     select_op.merge = !lookup_slot;
     select_op.vote = vote_slot;
     select_op.entry = lookup_slot ? lookup_entry : head_vote.entry;
+    select_op.increment = head_increment;
     select_op.charge = head_vote.charge;
   end
 
@@ -307,6 +393,7 @@ module accumulator_bank
   entry_t updated;
   logic target_live;
   logic [SUM_BITS:0] sum_total;
+  logic [COUNT_BITS:0] count_total;
   logic [COUNT_BITS-1:0] count_next;
   logic [SUM_BITS-1:0] sum_next;
 
@@ -339,12 +426,13 @@ module accumulator_bank
   // An entry with another window's tag counts as zero
   assign target_live = (target.tag == voting_tag);
   assign sum_total = {1'b0, target.sum} + {1'b0, merge_op.charge};
-  assign count_next = (&target.count) ? target.count : target.count + 5'd1;
+  assign count_total = {1'b0, target.count} + {1'b0, merge_op.increment};
+  assign count_next = count_total[COUNT_BITS] ? '1 : count_total[COUNT_BITS-1:0];
   assign sum_next = sum_total[SUM_BITS] ? '1 : sum_total[SUM_BITS-1:0];
 
   always_comb begin
     updated.tag = voting_tag;
-    updated.count = target_live ? count_next : 5'd1;
+    updated.count = target_live ? count_next : merge_op.increment;
     updated.sum = target_live ? sum_next : merge_op.charge;
   end
 
@@ -380,23 +468,29 @@ module accumulator_bank
   assign lookup_result = read_entry[merge_op.entry];
 
   // Status pulses
+  // Votes are counted as they arrive, because a combined vote has no write of its own. Every
+  // vote received is applied, and the counter is read once the banks are idle.
   // A scrub or lookup in flight leaves the bank idle. The scrub spares both live tags, whichever
   // pair it sees across a window change, and a lookup writes nothing.
+  logic vote_written;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_result_valid <= 1'b0;
       vote_applied <= 1'b0;
+      vote_written <= 1'b0;
       scrub_pass_done <= 1'b0;
       idle <= 1'b0;
     end else begin
       lookup_result_valid <= data_valid && !data_op.merge;
-      vote_applied <= merge_valid && merge_op.vote;
+      vote_applied <= push;
+      vote_written <= merge_valid && merge_op.vote;
       scrub_pass_done <= merge_valid && merge_op.merge && !merge_op.vote && (merge_address == '1);
-      idle <= !push && (queue_count == 3'd0)
+      idle <= !push && !arrival_valid && (queue_count == '0)
               && !(read_valid && read_op.vote)
               && !(data_valid && data_op.vote)
               && !(merge_valid && merge_op.vote)
-              && !vote_applied;
+              && !vote_written;
     end
   end
 

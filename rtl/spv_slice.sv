@@ -5,7 +5,7 @@
 module spv_slice
   import spv_pkg::*;
 #(
-  parameter int N_LANES = 8
+  parameter int N_LANES = 6
 ) (
   input  logic core_clk,
   input  logic reg_clk,
@@ -455,12 +455,15 @@ module spv_slice
   );
 
   // Vote crossbar
+  localparam int VOTE_QUEUE_DEPTH = 16;
+
   logic [BANKS-1:0] bank_push;
   bank_vote_t [BANKS-1:0] bank_vote;
-  logic [BANKS-1:0] bank_credit_return;
+  logic [BANKS-1:0][1:0] bank_credit_return;
 
   vote_crossbar #(
-    .N_LANES (N_LANES)
+    .N_LANES     (N_LANES),
+    .QUEUE_DEPTH (VOTE_QUEUE_DEPTH)
   ) u_crossbar (
     .clk                (core_clk),
     .reset              (reset_crossbar),
@@ -523,7 +526,8 @@ module spv_slice
     end
 
     accumulator_bank #(
-      .BANK (bank)
+      .BANK        (bank),
+      .QUEUE_DEPTH (VOTE_QUEUE_DEPTH)
     ) u_bank (
       .clk                 (core_clk),
       .reset               (reset_bank),

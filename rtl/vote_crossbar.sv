@@ -1,14 +1,14 @@
 // Vote crossbar: every bank has a round-robin arbiter over the lane FIFO heads that ask for
 // it, and grants one lane per cycle while it holds a credit. A granted vote crosses the strip
 // in two register stages, one beside the lanes and one above its bank, and the bank returns
-// the credit when the vote leaves its queue. A credit is back in the counter six or seven
-// cycles after its grant, so the four credits of a queue keep a bank busy at one vote per
-// two cycles.
+// the credit when the vote leaves its queue or is combined into a waiting one. A combined
+// vote's credit is back in the counter six cycles after its grant, so with a 16-entry queue
+// a bank whose votes often combine can take close to one vote per cycle.
 module vote_crossbar
   import spv_pkg::*;
 #(
   parameter int N_LANES = 6,
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic clk,
   input  logic reset,
@@ -21,7 +21,7 @@ module vote_crossbar
   // bank queues
   output logic [BANKS-1:0] bank_push,
   output bank_vote_t [BANKS-1:0] bank_vote,
-  input  logic [BANKS-1:0] bank_credit_return,
+  input  logic [BANKS-1:0][1:0] bank_credit_return,   // up to two credits per cycle
 
   output logic idle                  // nothing in flight and every credit home
 );
@@ -30,7 +30,7 @@ module vote_crossbar
 
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits;
   logic [BANKS-1:0] has_credit;
-  logic [BANKS-1:0] credit_back;
+  logic [BANKS-1:0][1:0] credit_back;
   logic [BANKS-1:0][N_LANES-1:0] request;
   logic [BANKS-1:0][N_LANES-1:0] pick;
   logic [BANKS-1:0][N_LANES-1:0] grant;
