@@ -1,6 +1,6 @@
 # spv_slice layout settings for the flow scripts of $(FLOW_HOME)
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-LAYOUT_DIR := $(PROJECT_DIR)/flow
+export LAYOUT_DIR := $(PROJECT_DIR)/flow
 
 export DESIGN_NAME = spv_slice
 export DESIGN_NICKNAME = spv_slice
@@ -75,11 +75,43 @@ export SCAN_CHAINS = 8
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.tsv
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
+
+# Clock tree
+# The SRAM clock pins are off while the tree is built. The flow's own repair after the tree is
+# skipped: the hook reads the constraints again first, since the port budgets follow the tree.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export CTS_CLOCK_SLEW = 70
+export SRAM_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SRAM_CLOCK_TAP_LEVELS ?= 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list "BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)" \
+  -root_buf BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG) $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_report.tcl
+export GRT_ADJUST_M2 ?= 0.35
+export GRT_ADJUST_M3 ?= 0.25
+export GRT_ADJUST_UPPER ?= 0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finish
+# The fakeram macros have only LEF views, so the GDS merge leaves them empty.
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Stage inputs
 # The flow's own rules know neither the hooks nor the netlist behind 1_2_yosys.v. Settings that
@@ -103,3 +135,8 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(LAYOUT_DIR)/pdn.tcl $(LAYOUT_DIR)/bump
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(LAYOUT_DIR)/cts_setup.tcl $(LAYOUT_DIR)/cts_repair.tcl \
+  $(LAYOUT_DIR)/stage_report.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_report.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(LAYOUT_DIR)/final_setup.tcl \
+  $(LAYOUT_DIR)/final_report.tcl

@@ -15,6 +15,23 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
+# The macro pins sit half an M4 pitch above a multiple of it, as the M4 tracks do, so a macro
+# origin must lie on a whole M4 pitch as well as on the row grid, or the router finds no access.
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+proc track_row {value origin row_height pitch direction} {
+  set rows [expr {($value - $origin) / $row_height}]
+  set row [expr {$direction > 0 ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  for {set step 0} {$step < 100} {incr step} {
+    set y [expr {$origin + $row * $row_height}]
+    set offset [expr {fmod($y + 1e-6, $pitch)}]
+    if {$offset < 2e-6} {
+      return $y
+    }
+    set row [expr {$row + $direction}]
+  }
+  utl::error FLW 907 "No row near $value um lies on the M4 tracks."
+}
+
 # Macros by master and instance path
 set bank_master fakeram_256x64
 set hit_master fakeram7_128x64
@@ -71,7 +88,7 @@ if {$back_gap < 0} {
   utl::error FLW 905 "Outline too narrow for the accumulator pairs: [format %.2f $back_gap] um between pairs."
 }
 
-set bank_bottom $core_y0
+set bank_bottom [track_row $core_y0 $core_y0 $row_height $m4_pitch 1]
 set bank_top [expr {$bank_bottom + $bank_height}]
 set x $core_x0
 set channels {}
@@ -96,7 +113,7 @@ set plane_gap 10.0
 set group_width [expr {2 * $hit_width + $plane_channel}]
 set x [expr {$core_centre - (3 * $group_width + 2 * $plane_gap) / 2.0}]
 set hit_bottom [expr {$core_y1 - $hit_height}]
-set hit_bottom [expr {$core_y0 + floor(($hit_bottom - $core_y0) / $row_height) * $row_height}]
+set hit_bottom [track_row $hit_bottom $core_y0 $row_height $m4_pitch -1]
 set plane_channels {}
 for {set plane 0} {$plane < 3} {incr plane} {
   set west [lindex $planes [expr {2 * $plane}] 2]

@@ -4,6 +4,11 @@ set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer_master [$db findMaster $::env(SCAN_BUFFER_CELL)]
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE_CELL)]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$lockup_master eq "NULL" || $buffer_master eq "NULL" || $gate_master eq "NULL" || $test_mode_net eq "NULL"} {
+  utl::error FLW 927 "Scan cells or the test_mode net not found."
+}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -23,6 +28,21 @@ proc output_net {inst pin} {
 proc drive {iterm net} {
   $iterm disconnect
   $iterm connect $net
+}
+
+# A buffer from net to a new net, next to inst. Port buffers are held (dont_touch): the
+# functional constraints see scan_out as constant and the scan_in paths as spare, so the flow's
+# port buffering would leave the first out and timing repair would take the second away.
+proc port_buffer {master name net inst} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  lassign [centre $inst] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+  return $output
 }
 
 # Groups of at most fanout items that lie close together: bands of equal count across the
@@ -159,8 +179,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
-  set position 0
   set elements [lindex $chains $chain]
+  set previous [port_buffer $buffer_master scan_in_buffer_$chain $previous [lindex $elements 0]]
+  set position 0
   if {$chain == $reg_chain} {
     set reg_order [lmap flop [lsort -integer -index 0 $reg_flops] {lindex $flop 2}]
     set last_reg [lindex $reg_order end]
@@ -188,7 +209,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $chain_file "$chain\t$position\t[string map {\\ {}} [$inst getName]]\t$cell\t$clock"
   }
 
-  # scan_out was tied low in the RTL: its tie goes, and the port takes the last flop's QN.
+  # scan_out was tied low in the RTL: its tie goes, and the port takes the last flop's QN
+  # through an AND with test_mode. The last flop of a chain may have no reset, so the gate
+  # keeps scan_out at 0 in functional mode, as the RTL has it.
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     foreach iterm [$old_net getITerms] {
@@ -209,7 +232,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  lassign [centre [lindex $elements end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  $scan_out connect [port_buffer $buffer_master scan_out_buffer_$chain $gated [lindex $elements end]]
 }
 close $chain_file
 

@@ -200,6 +200,31 @@ result [expr {$low in $allowed && $high in $allowed}] routing_layers "signals on
 # Scan chains
 # Each chain is traced from scan_in[i] to scan_out[i] through SI pins, QN outputs, lockup
 # latches, and the buffers and inverters that repair put on the way.
+# An AND whose other input is test_mode, through buffers: the gate in front of scan_out
+proc test_mode_gate {inst input} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $input} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "test_mode"} {
+          return 1
+        }
+      }
+      set next "NULL"
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+          set next [[[$term getInst] findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return 0
+}
+
 proc chain_loads {net} {
   set found {}
   set queue [list $net]
@@ -227,7 +252,7 @@ proc chain_loads {net} {
         lappend found [list flop $inst]
       } elseif {$pin eq "D" && [string match DLL* $cell]} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell] || ([string match AND2* $cell] && [test_mode_gate $inst $iterm])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [$output getNet]
@@ -325,8 +350,8 @@ if {[lsort -unique $lengths] eq {0}} {
       set cell [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* $cell]} {
         incr [expr {$parity ? "inverted" : "enabled"}]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
-        set next [expr {[string match INV* $cell] ? !$parity : $parity}]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+        set next [expr {[regexp {^(CK)?INV} $cell] ? !$parity : $parity}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [list [$output getNet] $next]

@@ -45,6 +45,18 @@ for item in text.split(";"):
             drivers[net] = (instance.lstrip("\\").strip(), cell, pins)
 
 
+def buffered(net):
+    """The net ahead of any buffers that drive this one."""
+    for _ in range(1000):
+        if net in aliases:
+            net = aliases[net]
+        elif net in drivers and drivers[net][1].startswith(("BUF", "HB")):
+            net = drivers[net][2]["A"]
+        else:
+            return net
+    return net
+
+
 def trace(chain):
     """Elements from scan_in to scan_out, and the number of inversions between them."""
     net = f"scan_out[{chain}]"
@@ -61,7 +73,7 @@ def trace(chain):
         instance, cell, pins = drivers[net]
         if cell.startswith(("BUF", "HB")):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"]
         elif cell.startswith("SDF"):
@@ -70,6 +82,8 @@ def trace(chain):
             net = pins["SI"]
         elif cell.startswith("DLL"):
             net = pins["D"]
+        elif cell.startswith("AND2") and "test_mode" in (buffered(pins["A"]), buffered(pins["B"])):
+            net = pins["B"] if buffered(pins["A"]) == "test_mode" else pins["A"]
         else:
             fail(f"chain {chain}: passes through {cell} {instance}")
     fail(f"chain {chain}: no end found")
