@@ -30,6 +30,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/clock_
 # Place and route: the flow scripts of $(FLOW_HOME) on laypnr, which takes OpenROAD's commands.
 # Layouts pass between laypnr and OpenROAD as DEF, since OpenROAD can't read laypnr's database.
 OPENROAD_EXE := $(shell command -v laypnr)
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The port budgets count
+# from the mean arrival, so the port registers must stay close to it.
+export CTS_TOOL_ARGS := -max_skew 30
 
 # Simulation: Poppy, four-state, or as Verilator with its own build folder
 SIM := poppy sim --threads 4
