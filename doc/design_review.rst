@@ -6,10 +6,13 @@ Before design work started, the plan was read against the requirements by review
 no part in it. Each finding below comes with a concrete failing case, worked by hand from the
 plan. The findings fall into ordinary operation (O), limits, errors and mode changes (L) and
 budgets (B). A second reading of the plan found six more cases, numbered 1 to 6. Every fix is
-now part of the spv_slice specification or the spv_slice interface.
+now part of the spv_slice specification or the spv_slice interface. The change to vote merging
+and six lanes, made after the first synthesis, was reviewed in the same way, and its findings
+are numbered M1 to M4.
 
 Bench runs are named by their ``+test`` argument. Physical runs are named by their record in
-runs/ or by the sign-off check that covers them.
+runs/ (runs/placement_trial.rst, runs/synthesis_trial.rst) or by the sign-off check that
+covers them.
 
 Plan review
 ===========
@@ -30,75 +33,78 @@ Plan review
      - serious
      - Each lane has a 4-entry vote FIFO, and the crossbar sends to a bank only with a credit
        in hand, so no vote is refused in flight.
-     - ``+test=hot_bank`` (three hits on one V wire at consecutive ticks), ``+test=workload``
+     - ``hot_bank`` (every vote of a window to one bank), ``workload``
    * - O2
      - A vote reads word W at edge 0 and writes at 3, and a scrub reads W at 2 and writes zero
        at 5. The vote is lost, or stale entries are written back.
      - serious
      - Scrub words pass the merge pipeline as zero-increment operations and take part in
        forwarding.
-     - ``+test=epoch_wrap`` and ``+test=hot_bank`` (scrub slots between votes to the same
-       words)
+     - ``hot_bank`` (twelve windows on the same words, scrub slots between their votes),
+       ``soak``
    * - O3, B4
      - While votes of w+1 wait on the interlock, the scrub zeroes entries of w that readout has
        not read yet, and a lookup compared against the voting tag reads 0.
      - serious
      - A lookup carries its own window's tag, and the scrub spares the voting and the readout
        window's tags.
-     - ``+test=workload`` (readout of w beside votes of w+1), ``+test=epoch_wrap``
+     - ``workload`` (readout of w beside votes of w+1), ``hot_bank`` (more than eight
+       windows, tags reused)
    * - O4, B1
      - One V-window index shared by all lanes stalls every lane on one bank collision. At 75 to
        100% voting the rate falls to 0.58 to 0.69.
      - serious
      - Each lane has its own index and stall, there are two V blocks (current and prefetch), and
        the vote FIFO absorbs collisions. The specification budgets the rate.
-     - ``+test=workload`` (``FIGURE lane_pair_rate`` at least 0.7), model/lane_rate.py
+     - ``workload`` (``FIGURE lane_pair_rate`` 0.763), model/lane_rate.py,
+       runs/synthesis_trial.rst
    * - O5
      - With no V hits for 20 windows, no window closes, voting stops and U and C hold ready
        low.
      - serious
      - The hit finders send at least one word per window and plane, markers included. A
        lagging plane is closed by a programmed timeout and counted.
-     - ``+test=quiet_plane`` (with markers and with timeout)
+     - ``quiet`` (markers, then V silent and closed by timeout)
    * - L1
      - Tags 1 to 5 survive a core reset at epoch 5, and at power-up one entry in eight carries
        the first tag, so false space points appear.
      - serious
      - After every core reset and every MBIST test the banks write zero to all 256 words with
        the ports closed, and the scrub guard starts clean.
-     - ``+test=resets`` (reset in mid-traffic, then fresh windows against the model)
+     - ``reset_core`` (reset in mid-traffic, then fresh windows against the model),
+       ``random_start``
    * - L2
      - The core's read data and acknowledge are cleared between the two synchronizer stages,
        so the read returns the old value, zero or a mix.
      - serious
      - A domain reset does not clear the crossing's holding registers, and core reset clears
        the acknowledge only while the synchronized request is low.
-     - ``+test=resets`` (each reset in each cycle of a register transfer)
+     - ``reset_sweep`` (each reset in each cycle of a register transfer), ``reset_reg``
    * - L3
      - Hits flow a few cycles after reset, before about 400 cycles of geometry writes, and a
        write during traffic splits a window.
      - serious
      - CONTROL.enable (reset 0) holds every hit ready low. Geometry is copied when voting
        starts and THRESHOLD when readout starts.
-     - ``+test=register_writes``
+     - ``regwrite``
    * - L4
      - A vote write lands in the March pattern (false fail) or is lost, and after the test
        the sequencer reads March data as hits.
      - serious
      - MBIST starts only with enable 0 and the sequencer idle, else it is refused and shown in
        STATUS. The ports stay closed, and the accumulator is cleared afterwards.
-     - ``+test=mbist`` (with a refused start), MBIST in the final-netlist simulation
+     - ``mbist`` (with a refused start), MBIST in the final-netlist simulation
    * - L5
      - A charge of 300 takes the 8-bit sum to 255 on the first vote, so every point reports
        255.
      - serious
      - The added charge is shifted right by CHARGE_SHIFT, and a flag marks a saturated sum.
-     - ``+test=charge_full``
+     - ``regwrite`` and ``limits`` (charges near full scale)
    * - L6
      - A C hit on wire 600 reads the entry of wire 88.
      - minor
      - C hits on wire 512 or more are dropped and counted.
-     - ``+test=wire_range``
+     - ``limits`` (collection wires up to 4095)
    * - B2
      - The kit's macro Liberty gives 1.345 pJ per clock edge, about 4 mW per macro, on top of
        the specified macro power, so IR counts 120 mW instead of 28.8 mW.
@@ -113,7 +119,7 @@ Plan review
      - serious
      - The outline stays as 62% utilization gives it. Each bump feeds its own net's M9 straps
        under a landing clipped to the outline, so edge bumps land on inset straps.
-     - bump map at the frozen outline, sign-off ir
+     - bump map at the frozen outline, sign-off power grid and ir
    * - B5
      - An 8.6 x 42 um channel would hold about 400 um2 of bank logic (111%), and the readout
        fell in a 4 um gap.
@@ -153,7 +159,7 @@ Second review
      - serious
      - Voting closes only when the lane FIFOs are empty, every credit is home and then the
        banks have drained.
-     - ``+test=epoch_wrap`` (sparse windows whose last vote decides a point)
+     - ``soak`` and ``regwrite`` (sparse windows), ``latency``
    * - 2
      - With four V hits per tick and tolerance 3, a U hit at tick 10 needs V entries 28 to 55
        in blocks 1, 2 and 3. Checking two blocks loses up to eight votes, and 96 pairs when all
@@ -161,7 +167,7 @@ Second review
      - serious
      - Each U hit is checked against every V block that its range touches, up to all eight. A
        block is replaced only when no remaining job needs it.
-     - ``+test=wide_tolerance``
+     - ``limits`` (all V hits on one tick, tolerance up to 31)
    * - 3
      - With sp_ready low, the C buffers hold the windows in readout and next, so hit_c_ready is
        low and C falls two windows behind. The timeout then closes a C window whose hits are
@@ -169,21 +175,21 @@ Second review
      - serious
      - The timeout counter advances only in cycles when the plane's ready is high and its valid
        low.
-     - ``+test=backpressure`` (sp_ready low with TIMEOUT set)
+     - ``quiet`` (sp_ready held low for 5,000 cycles with TIMEOUT set)
    * - 4
      - A core reset catches U in window 41 and V and C in 40. The plan gives no common start
        window, so U 41 may pair with V 40 from then on.
      - serious
      - After a core reset the start window is the latest of the three planes' first windows.
        Earlier words are discarded and counted, and the first window may be partial.
-     - ``+test=resets`` (planes restarted in different windows)
+     - ``reset_core`` (U one window ahead of V and C at the reset)
    * - 5
      - A U hit at tick 10 with charge 100 and a V hit at tick 12 with charge 60 pass with
        tolerance 2, but the plan fixes neither the vote's offset (10, 12 or 11) nor its charge.
      - serious
      - The vote goes to the U hit's offset with the charge ``(qU + qV) >> CHARGE_SHIFT``,
        saturated at 255.
-     - ``+test=charge_full``, ``+test=wide_tolerance``
+     - ``limits``, ``regwrite`` (every point against the model)
    * - 6
      - Enable is cleared in mid-window with 60 hits in each of the U and V buffers. The
        sequencer is idle, MBIST runs and overwrites them, and the lanes later read March data
@@ -191,4 +197,98 @@ Second review
      - serious
      - MBIST is refused while any buffer holds hits. A core reset empties the buffers when a
        partial window has to be dropped.
-     - ``+test=mbist`` (start with hits of an open window buffered)
+     - ``mbist`` (start with hits of an open window buffered)
+
+Review of vote merging and six lanes
+====================================
+
+After the first synthesis and the workload run, the architecture changed in two ways. The
+bank queues grew from 4 to 16 entries, and a vote that meets a waiting vote to the same entry
+is merged into it (see the spv_slice specification, section Accumulator bank). The lane count
+went from eight back to six. This review read the RTL of the bank, the crossbar and the
+sequencer against the specification and worked the cases below through it cycle by cycle. A
+unit bench of one bank, separate from the testbench, pushed 640 votes under credit control, 90 of them
+onto two entries while the interlock held the queue head, and compared every entry with the
+saturated sums. It passed, and it failed on two altered banks, one whose queue increment wraps
+at 32 and one that merges into the head in even slots.
+
+The cases worked, in short:
+
+* A vote arrives while its twin at the queue head is issued in an even slot. The head is not
+  a merge target then, and no entry behind it matches, so the vote is queued as a new entry
+  with increment 1. The issued entry is unoccupied from the next cycle, so a later vote cannot
+  merge into it. The two read-modify-writes of the word meet in the pipeline, and the second
+  takes the first's merge register by forwarding.
+* Two credits in one cycle. In an even slot the head issues and an arriving vote merges into
+  the entry behind it, so the bank returns 2 on its credit return. A merge into the head happens
+  only in odd slots, when nothing issues, so no cycle returns more than two. The crossbar adds
+  the 2-bit value to a 5-bit counter, which cannot pass 16, because every returned credit was
+  spent by an earlier grant.
+* A merged vote whose group is blocked by the interlock. The blocked head holds the whole queue,
+  but votes still merge into it in odd slots and into the entries behind it, and their credits
+  return. The queue holds up to 16 different entries before the bank runs out of credits. All
+  votes in the queue belong to the voting window, because voting on a window starts only after
+  every bank queue has drained, so a merged vote can only be applied after readout has passed
+  its group.
+* Saturation at 31 and 255 across merges. Increments and charges are never negative, so
+  ``min(31, c + min(31, n)) = min(31, c + n)`` and the same for the 8-bit sum. With 45 votes
+  merged into one entry the queue increment stops at 31, and the word ends at 31 from any
+  start. A twin split into two entries gives the same result in two steps.
+* VOTES. Each bank counts a vote when it arrives from the crossbar, because a merged vote has
+  no write of its own. The count can run ahead of the writes while a window votes, and equals
+  the votes applied once voting has closed.
+* Clear with votes waiting. The clear follows a core reset, which empties the queues, or the
+  end of MBIST, which starts only with the sequencer idle and the buffers empty, so no vote
+  waits. Were one waiting, it would stay in the queue, since no vote issues while the clear runs,
+  and be applied afterwards with the voting tag.
+* Scrub against a merged vote. A scrub word takes an even slot only when the head cannot issue,
+  and it goes through the merge pipeline like a vote. A merged entry is one read-modify-write
+  with a larger increment, so a scrub before or after it on the same word is met by forwarding,
+  and the scrub spares the voting window's entries.
+* Voting close. A vote holds a credit from its grant until its queue entry issues, and keeps its
+  bank busy from the push until its write. A merged vote returns its credit early, but the entry
+  it merged into still holds one, so the crossbar and the bank never both look idle while a vote
+  is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - In an even slot in which the head does not issue (a lookup takes the slot, or the
+       interlock blocks it), a vote that matches only the head is still queued as a second
+       entry for the same word and entry, which costs one more bank slot.
+     - minor
+     - None. The result is exact, and the case needs a lookup or a blocked head in that cycle.
+     - ``workload``, ``hot_bank``
+   * - M2
+     - Head-of-line blocking. At a window start, a head vote to a group that readout has not
+       passed holds votes of passed groups behind it.
+     - minor
+     - None. Readout passes a group in about 32 cycles, and merging keeps repeats from filling
+       the queue, so the wait is part of the measured 0.763.
+     - ``workload``
+   * - M3
+     - The lane-rate model (model/lane_rate.py) does not merge votes. It predicts 0.574 at six
+       lanes and 0.435 at eight, below the goal, while the RTL measures 0.763 and 0.649. The
+       margin thus rests on the RTL run alone.
+     - minor
+     - None in the design. The specification gives the model as the bound of the planned
+       scheme and takes the workload run as the figure.
+     - ``workload`` (``FIGURE lane_pair_rate`` 0.763), runs/synthesis_trial.rst
+   * - M4
+     - V is silent while U and C carry every window. The timeout closes V's windows while U
+       and C run two windows ahead, but once U and C stop with window x+1 open, V is one window
+       behind in x, the two-window timeout never fires, and window x, complete on U and C, waits
+       until a word of x+2 arrives on U or C.
+     - serious
+     - Open. The interface duty of one word per window and plane keeps U and C moving, so the
+       case arises when they also stop. A fix must close x without closing windows that a
+       healthy but slow plane is still filling.
+     - none yet. A run with V silent and U and C ending in x+1 must be added once the rule
+       is settled.

@@ -110,7 +110,7 @@ Ports
      - out
      - 8
      -
-     - scan chain outputs
+     - scan chain outputs, 0 in func (test_mode 0)
 
 In shift mode both clocks run at 5 ns from the tester and every port has 2.0 ns each way.
 Delays count from the mean clock arrival at the port registers. Inputs are driven by
@@ -181,9 +181,10 @@ All register port signals are on reg_clk. A transfer has four phases:
 3. The controller lowers reg_req.
 4. The slice lowers reg_ack. A new request may be raised once reg_ack is 0.
 
-reg_addr is a word address. The time from reg_req to reg_ack depends on the clock phases, so
-the controller must go by the handshake alone. The example below reads STATUS with a controller
-that answers in the cycle after it sees reg_ack. Edges are reg_clk edges.
+reg_addr is a word address. The controller must go by the handshake alone, although with the
+two clocks at their nominal rates the timing below does not vary with their phase. The example
+reads STATUS with a controller that answers in the cycle after it sees reg_ack. Edges are
+reg_clk edges.
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +198,32 @@ that answers in the cycle after it sees reg_ack. Edges are reg_clk edges.
      -
    * - 1
      -
-     - front end takes the request, and the core sees it two core cycles later
+     - front end takes the request and raises it towards the core
    * - 1 to 2
      -
-     - core reads STATUS into the held read data and raises its acknowledge, about 5 core
-       cycles (3.3 ns) after edge 1
+     - the core synchronizes the request (2 core cycles), copies the fields, does the access,
+       then registers STATUS and raises its acknowledge, 4 to 5 core cycles (at most 3.3 ns)
+       after edge 1
    * - 2, 3
      -
      - acknowledge passes the reg_clk synchronizer
    * - 4
      -
-     - reg_ack = 1, reg_rdata = STATUS
+     - reg_ack = 1, reg_rdata = STATUS, and the request towards the core falls
    * - 5
      - takes reg_rdata, lowers reg_req
+     - the core's acknowledge has fallen (3 core cycles after edge 4)
+   * - 6
      -
-   * - 6 to 8
-     -
-     - request low reaches the core, which drops its acknowledge, and that crosses back
-   * - 9
-     -
-     - reg_ack = 0
-   * - 10
-     - may raise the next reg_req
+     - reg_ack = 0, and the fallen acknowledge has crossed back
+   * - 7
+     - may raise the next reg_req, which the front end takes at edge 8
      -
 
-A transfer thus takes about 10 reg_clk cycles (40 ns). Writes run the same way, and the register
-holds its new value from the core cycle in which the slice raised its acknowledge.
+A transfer thus takes 7 reg_clk cycles (28 ns) with this controller. Writes run the same way,
+and the register holds its new value from one core cycle before the core raises its
+acknowledge. reg_ack falls as soon as reg_req is seen low. A request raised before the core's
+acknowledge has crossed back is held at the front end until it has.
 
 Registers
 =========
@@ -407,13 +408,15 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - ro counter
      - [31:0]
      - 0
-     - votes applied to the accumulator
+     - votes received by the banks, merged votes included. Every vote received is applied,
+       so once voting has closed this equals the votes applied
    * - 0x1A
      - READOUT_LATENCY
      - ro
      - [3:0]
      - 0
-     - largest cycle count from a C-hit buffer read to sp_valid, saturating at 15
+     - largest cycle count from a C-hit buffer read to sp_valid, over the points that went
+       straight into sp_data (7 without backpressure)
    * - 0x1B
      - FIRST_CHECK
      - ro
@@ -437,7 +440,7 @@ The counters wrap at 2^32. They, READOUT_LATENCY, FIRST_CHECK and LAST_CHECK cle
 reset and on counters_clear. The cycle count behind FIRST_CHECK and LAST_CHECK is a 32-bit
 free-running count of core_clk cycles from the end of the core reset. It wraps too, so the
 difference of the two is taken modulo 2^32. The lane rate of lane l is
-LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK).
+LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -448,13 +451,14 @@ LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK).
      - meaning
    * - 0
      - clear_busy
-     - the accumulator is being cleared
+     - the accumulator is being cleared. It reads 1 at the first access after a core reset
    * - 1
      - mbist_busy
      - MBIST is running
    * - 2
      - mbist_done
-     - MBIST has finished and its clear is done
+     - MBIST has finished. The clear after it follows with clear_busy set, so software waits for
+       clear_busy 0 as well
    * - 3
      - mbist_fail
      - some bit of MBIST_FAIL is set
@@ -506,9 +510,11 @@ Where requests meet
        after the other (FIRST_CHECK, LAST_CHECK) come from different cycles.
    * - MBIST start during traffic or with hits buffered
      - Refused, and mbist_refused is set. A start is accepted only with enable 0, sequencer_idle
-       1, buffers_empty 1, no clear and no MBIST running. The write's enable bit is applied
-       first, so 0x2 clears enable and asks for MBIST in one write, while 0x3 is refused. Hits
-       of an open window count as buffered. To drop them, reset the core.
+       1, buffers_empty 1, no clear and no MBIST running. Enable must already be 0 before the
+       write, and the write must leave it 0: 0x3 is refused, and so is 0x2 while enable is 1,
+       so enable is cleared by an earlier write. Hits of an open window count as buffered. To
+       drop them, reset the core. An accepted test lasts at least 10 x (256 + 128) core
+       cycles, and the clear about 260 more.
    * - MBIST start during MBIST or the clear after it
      - Refused, and mbist_refused is set. The running test goes on.
    * - register access during MBIST or the clear
@@ -522,7 +528,8 @@ Where requests meet
        forwarding. The scrub spares entries of the voting and readout windows, so the order is
        free and the result the same.
    * - several votes on one entry
-     - All are applied in any order, counting to 31 and summing to 255 at most.
+     - All are applied in any order, counting to 31 and summing to 255 at most. Votes that
+       meet in a bank queue are merged first, with the same result.
    * - two C hits on one entry
      - Both read the same count and sum, since a lookup changes nothing. Each emits its own
        space point with its own charge, in C-hit order.
@@ -536,7 +543,9 @@ Where requests meet
        and the other planes stop once their buffers are full. With TIMEOUT set, a plane that
        lags by two windows, with ready 1 and valid 0, has its window closed after TIMEOUT such
        cycles. The window is flagged and TIMEOUTS counts it. Later words of that window are
-       late words.
+       late words. A plane one window behind is not timed out, so when the other planes stop
+       with window x+1 open and the plane silent in x, window x waits until they send a word of
+       x+2 (open, see the design review).
    * - core reset during a register transfer
      - A request that arrives during the reset is served after it ends. A request served
        before the reset keeps reg_ack until reg_req falls and returns the value read before the

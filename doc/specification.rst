@@ -14,8 +14,8 @@ votes leaves the slice as a 128-bit space point.
 
 The slice is built flat in ASAP7 and runs at 1.5 GHz (core_clk period 666.7 ps at SS,
 0.63 V, 100 C). The clock rate is set by the hit links, which deliver one 64-bit hit per cycle
-and plane. It holds about 80,000 cells and 22 SRAM macros: 16 accumulator banks of 256x64 and
-six hit buffers of 128x64.
+and plane. With its six pair lanes it synthesizes to about 82,700 cells, and it holds 22 SRAM
+macros: 16 accumulator banks of 256x64 and six hit buffers of 128x64.
 
 Work is organised in windows of 32 ticks. For a tick ``t`` the window is ``t[15:5]`` and the
 offset within the window is ``t[4:0]``. Windows are numbered modulo 2048.
@@ -29,13 +29,16 @@ Normal operation runs as follows.
    unit writes the hits of its current window into one of its two 128x64 buffers. When a word
    of a later window arrives, the plane closes its current window and opens the next.
 2. When all three planes have closed window N, the window sequencer starts voting on N. The
-   pair scheduler reads the U and V hits of N and hands out jobs to the lanes, each job being
-   one U hit against one block of 16 V hits held in flops.
+   pair scheduler loads the V hits of N into blocks of 16 held in flops and works through
+   them block by block. Every U hit whose tick range meets the current block becomes a task,
+   and the tasks go to the lanes through a short task queue.
 3. Each lane checks one pair per cycle. A pair that passes the tick test and crosses inside
    the active area becomes a vote for entry (c, offset of the U hit). The vote goes into the
    lane's own 4-entry FIFO.
 4. The vote crossbar moves votes from the lane FIFOs to bank ``c[3:0]`` under credit-based
-   flow control. Each bank applies its votes as read-modify-writes on its 256x64 SRAM.
+   flow control. Each bank keeps a 16-entry queue, in which a vote to an entry that already
+   has a vote waiting is merged into it, and applies the queue's entries as read-modify-writes
+   on its 256x64 SRAM.
 5. When the lanes, the crossbar and the banks are empty, voting on N has closed. The U and V
    buffers of N are released, readout of N starts, and voting on N+1 may start at the same
    time.
@@ -63,7 +66,7 @@ Units
    * - module
      - count
      - function
-     - cells (6 lanes, estimate)
+     - cells (estimate)
    * - ``hit_ingest``
      - 3
      - input skid, window tracking, marker and late words, start window, overflow drop,
@@ -75,24 +78,24 @@ Units
      - 3 x 1k
    * - ``pair_scheduler``
      - 1
-     - U-side products, V blocks (current and prefetch) with V-side products, job dispatch
+     - V block slots with V-side products, U reads and U-side products, task queue, dispatch
      - 8k
    * - ``pair_lane``
      - N_LANES
-     - own index and stall, tick test, crossing, bounds, vote formation, 4-entry vote FIFO
+     - active and queued task, entry select, sums, bounds, vote formation, 4-entry vote FIFO
      - N x 5k
    * - ``vote_crossbar``
      - 1
-     - per-bank arbitration and credits, register stages at the lane outputs and the bank inputs
+     - per-bank round-robin arbiters and credit counters, two register stages
      - 10k
    * - ``accumulator_bank``
      - 16
-     - queue, RMW pipeline with forwarding, epoch handling, scrub, clear, lookup port,
-       ``sram_256x64``
-     - 16 x 1k
+     - 16-entry combining queue, RMW pipeline with forwarding, epoch handling, scrub, clear,
+       lookup port, ``sram_256x64``
+     - 16 x 3k
    * - ``peak_readout``
      - 1
-     - C-hit reads, wire range check, lookups, threshold, space-point assembly, output register
+     - C-hit reads, wire range check, lookups, threshold, space-point assembly, output stage
      - 4k
    * - ``window_sequencer``
      - 1
@@ -111,10 +114,13 @@ Units
      - wrappers around synchronizer flops and ICG cells
      - small
 
-N_LANES is the sizing parameter (default 6, legal 2 to 8). After the first synthesis it is set
-to the value whose cell count is nearest 80,000, as long as the lane rate still meets 0.7. If
-the count is still off at the end of the range, the planned size is corrected. Logic is never
-added or removed to reach a size.
+N_LANES is the sizing parameter (legal 2 to 8). It is set to the value whose cell count is
+nearest 80,000, as long as the lane rate meets 0.7, and logic is never added or removed to
+reach a size. The slice uses six lanes. Trial synthesis gave 61,877 cells at eight lanes with
+the first 4-entry bank queues, but with eight lanes the workload run measures only 0.649 pair
+checks per cycle on its slowest lane, even with merging queues. Six lanes with the 16-entry
+merging queues synthesize to about 82,700 cells and measure 0.763. Six is therefore the count
+nearest the planned size that meets 0.7, and the planned size of about 80,000 cells stands.
 
 Formats
 =======
@@ -245,68 +251,101 @@ Pair scheduler and V blocks
 
 The scheduler computes the U-side terms ``KU*u + C0 + 2048`` and ``HU*u + H0 + 2048`` once per
 U hit and the V-side terms ``KV*v`` and ``HV*v`` once per V hit as it enters a block. Each
-multiply (16 x 12 bits) takes two stages. The V hits of a window are cut into blocks of 16
-buffer entries (block b holds entries 16b to 16b+15), and two blocks are held in flops, the
-current one and a prefetched one.
+product is built from the three 4-bit digits of the wire number and precomputed multiples of
+the coefficient, over three stages. The V hits of a window are cut into blocks of 16 buffer
+entries (block b holds entries 16b to 16b+15), and two block slots are held in flops, each
+entry with its offset, charge and V-side terms.
 
-The scheduler works through the blocks in order. For block b it dispatches one job for every U
-hit whose tolerance range touches b, and a lane runs a job by checking that U hit against the 16
-entries of b. A U hit is therefore checked against every block that its range touches, up to all
-eight when the tolerance is large or all V hits share one tick. Block b is replaced by b+2 only
-when every job of b has finished. Once the last job of b has been dispatched, free lanes take
-jobs of b+1 at once, so block changes cost no lane cycles as long as the prefetch keeps ahead.
-Because the V hits are tick-ordered, a block's tick span is known from its first and last entry,
-and the blocks that a U hit touches are contiguous.
+The work runs block by block. For block b the U hits are read in order from the first one
+whose tick range can reach b, and every U hit whose range meets b becomes one task. A task
+carries the U hit's terms, offset and charge, the slot of b and the run of entries of b
+(first to last) that lie within tolerance. Because the V hits are tick-ordered, that run is
+contiguous, and the blocks that a U hit meets are contiguous too. A U hit is thus checked
+against every block that its range touches, up to all eight when the tolerance is large or all
+V hits share one tick. The U hit that first reaches the end of b is where the pass over b+1
+starts.
+
+Tasks wait in a 7-entry task queue, and one task per cycle goes to a lane that has room for it,
+preferring a lane with no task at all, then round robin. A slot is freed once its block is
+behind the dispatch point and no lane or queued task still reads it, and the next block but one
+is then loaded into it (16 V reads and the V-side products). Free lanes take tasks of b+1 as soon
+as those are dispatched, so block changes cost no lane cycles as long as the load keeps ahead.
 
 Pair lane
 ---------
 
-A lane checks one pair per cycle with its own entry index and its own stall, which it raises
-only when its vote FIFO is full.
+A lane holds an active task and one queued behind it, so a task change costs no cycle. It
+checks one pair per cycle with its own entry index and its own stall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 12 88
 
    * - stage
      - work
-     - estimate
-   * - 1
-     - select the V entry by the lane's index (16:1 mux of V-side terms, offset and charge),
-       offset difference
-     - 7 levels
-   * - 2
-     - lower 15 bits of the c and h sums with carry, tick test, ``charge(u) + charge(v)``
-     - 15-bit add, 10 levels
-   * - 3
-     - upper bits of the c and h sums, integer part after the shift
-     - 15-bit add, 10 levels
-   * - 4
-     - ``0 <= c <= 511``, ``H_MIN <= h <= H_MAX``, charge shift and saturation
-     - 16-bit compares, 4-level shifter, 12 levels
-   * - 5
-     - bank, word address, entry and charge written into the vote FIFO, pair check counted
-     - 4 levels
+   * - select
+     - the active task's U terms and the entry's V terms, offset and charge selected by slot
+       and index (32:1) and registered
+   * - sum
+     - 30-bit sums of the c and h terms, integer parts kept, ``charge(u) + charge(v)``
+   * - bounds
+     - ``0 <= c <= 511``, ``H_MIN <= h <= H_MAX``, charge shift and saturation to 8 bits, vote
+       (bank, word address, entry, charge) pushed into the FIFO, pair check counted
 
-The fifth stage costs latency only, not rate.
+The vote FIFO holds four votes: a head register and three entries behind it. The crossbar sees
+only the head flops, and a pop reloads the head from the oldest entry, or from a vote pushed in
+the same cycle. The stall is a flop, set when the FIFO would be full without a pop, so a full
+FIFO can cost one spare cycle after the pop that frees it. A task covers only entries within
+tolerance, so every pair check is a pair within tolerance, and the tick test never rejects one.
 
 Vote crossbar
 -------------
 
-Each bank has a credit counter in the crossbar, starting at its queue depth of 4. Each cycle
-and bank, the crossbar grants at most one lane whose FIFO head targets that bank, round robin,
-and only while the bank has a credit. A grant spends a credit, and the bank returns one when
-the vote leaves its queue. A vote therefore can never be refused in flight. It passes one
-register stage at the lane outputs (middle of the strip) and one above its bank pair, each hop
-up to about 200 um on M4 and M6 (250 to 360 ps). The credit round trip is at most about 6
-cycles, which 4 credits cover at the bank's rate of one vote per two cycles.
+Each bank has a round-robin arbiter over the lanes whose FIFO head targets it and a credit
+counter that starts at the bank's queue depth of 16. Each cycle the arbiter grants one lane
+while the bank has a credit, the grant spends a credit and pops the lane's FIFO head. A vote
+therefore can never be refused in flight. The granted vote crosses the strip in two register
+stages, one beside the lanes (each bank's pick and every lane's head vote) and one above the
+bank pair (the picked vote and the push), each hop up to about 200 um on M4 and M6.
+
+A bank returns up to two credits per cycle on a 2-bit credit return: one for a vote merged on
+arrival and one for an entry issued from its queue into the RMW pipeline. The return is
+registered in the bank and again in the crossbar before it is added to the counter, so a merged
+vote's credit is back six cycles after its grant. The crossbar reports idle when no bank grants
+and every counter is full, because every vote in a stage or a queue entry holds a credit.
 
 Accumulator bank
 ----------------
 
+Each bank has a 16-entry vote queue in front of a read-modify-write pipeline on its 256x64
+macro. A queue entry holds a word address, an entry number, an increment of up to 31 and a
+charge of up to 255. An arriving vote is registered once more in the bank, because comparing it
+against all 16 entries takes a full cycle. In the arrival cycle it is compared with every
+waiting entry. If one has the same word and entry, the vote is merged into it: the increment
+rises by one, saturating at 31, and the charge becomes the sum of both charges, saturating at
+255. The merged vote takes no queue slot and no bank slot, and its credit returns at once.
+Otherwise the vote is written at the tail with increment 1. The credits keep the queue from
+overflowing, since every queue entry and every vote in flight holds one.
+
+The head may be issuing in an even slot, so a vote merges into the head only in odd slots. In an
+even slot, a vote that matches only the head is queued behind it as a new entry. A new entry is
+made only when no entry behind the head has the same key, so at most one entry behind the head
+carries any key, and a vote never merges into two entries. For example, the head holds word
+0x2B, entry 1 with increment 3 and is issued in an even slot, while a fourth vote to that entry
+arrives. The vote becomes a new entry with increment 1, and the two reach the macro as two
+read-modify-writes. The second reads the first's result, by forwarding when it follows in the
+next slot. Each bank counts a vote for VOTES when it arrives, because a merged vote has no write
+of its own.
+
+Merging keeps the result exact. Counts and charges are never negative and both saturate at
+their top, so ``min(31, c + min(31, n)) = min(31, c + n)``, and the same holds for the 8-bit
+sum. For example, 40 votes merged into one entry carry increment 31, and the accumulator entry
+ends at 31 whatever it held, as it would after 40 single votes.
+
 A bank runs one operation per pair of cycles. Reads take even slots and writes odd slots, so
-the single-port macro sees at most one access per cycle. Operations are lookups, votes, scrub
-words and clear words, in that priority.
+the single-port macro sees at most one access per cycle. An even slot starts a lookup, else the
+queue head's vote (unless the interlock blocks it or the clear runs), else a scrub word. A vote
+or scrub writes its merged word back in the following odd slot.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +364,8 @@ words and clear words, in that priority.
      - read data registered in the macro channel
      - 240 ps, over 350 ps slack
    * - k+2
-     - merge registered: forwarding mux, entry select, stale-epoch zeroing, count +1
-       saturating, charge add saturating, word rebuilt
+     - merge registered: forwarding mux, entry select, stale-epoch zeroing, count and charge
+       added with saturation, word rebuilt
      - about 300 ps
    * - k+3
      - macro samples the merged word and write address (odd slot)
@@ -339,16 +378,20 @@ the mux lies in the loop from the merge register through the adders back into th
 register. That loop must close in one cycle, and at about 300 ps it does. An operation two
 slots later reads after the write and needs no forwarding.
 
-A lookup reads in an even slot and writes nothing. It never needs forwarding, because the votes
-of its own window have drained before readout starts, the interlock keeps votes of the next
-window off its word, and a scrub never changes an entry that carries the readout window's tag.
+A lookup reads in an even slot and writes nothing. Its entry comes back exactly three cycles
+after the lookup reaches the bank. It never needs forwarding, because the votes of its own
+window have drained before readout starts, the interlock keeps votes of the next window off its
+word, and a scrub never changes an entry that carries the readout window's tag.
+
+The clear writes zero to one word per cycle, once no write-back is left in the pipeline. A
+lookup still takes its slot, and the clear word then waits a cycle. Votes are not issued while
+the clear runs.
 
 Lookup
 ------
 
-The lookup must deliver a space point within 8 cycles of the C-hit buffer read when no
-backpressure and no bank contention hold it up. Edges are counted from the edge at which the C
-buffer macro samples the read address.
+A space point must leave within 8 cycles of the C-hit buffer read when no backpressure holds
+it up. Edges are counted from the edge at which the C buffer macro samples the read address.
 
 .. list-table::
    :header-rows: 1
@@ -361,25 +404,31 @@ buffer macro samples the read address.
    * - 1
      - hit word registered
    * - 2
-     - wire range check, bank ``wire[3:0]``, word address and entry decoded, lookup request
-       registered at the readout
+     - wire range check, bank ``wire[3:0]``, word address and entry decoded, lookup registered
+       at the readout
    * - 3
-     - wait for an odd cycle, so that the bank read falls in an even slot (0 or 1 cycle)
-   * - 4
      - bank address register loaded, the request having crossed up to 200 um
-   * - 5
+   * - 4
      - bank macro samples the address
-   * - 6
+   * - 5
      - read data registered
+   * - 6
+     - entry selected at the bank, result registered at the readout
    * - 7
-     - entry selected, tag compared with the readout window's tag, result registered at the bank
-   * - 8
-     - result taken from the 16 banks, threshold compare, space point registered, sp_valid high
+     - tag compared with the readout window's tag, threshold compare, space point registered,
+       sp_valid high
 
-The list has no spare stage. Without the slot wait the point is out at edge 7. The readout
-issues one lookup per two cycles, so 128 C hits take about 256 cycles. A lookup takes the bank
-slot ahead of any vote, so votes never delay it. READOUT_LATENCY records the largest value of
-this count.
+The readout reads one C hit every other cycle and times the reads so that each lookup reaches
+the banks just before an even slot, so a lookup never waits for its slot. A lookup takes the
+slot ahead of any vote, so votes never delay it either. The count is 7 cycles, one below the
+limit, and the latency run measures 7. READOUT_LATENCY records the largest count over the points
+that went straight into sp_data. 128 C hits take about 256 cycles.
+
+The output stage holds six points: a 4-entry queue, a skid register and the sp_data register.
+A C hit is read only when the points already in the output stage and the reads not yet
+resolved leave room for its point, so sp_ready held low never drops a point. A hit that is
+dropped or fails the threshold gives its place back. sp_ready only selects the loads of the
+skid and sp_data registers.
 
 Windows
 =======
@@ -452,6 +501,12 @@ queues and banks look idle, and closing then would apply that vote after its C h
 or under the next window's tag. Readout of N starts at that point and the U and V buffers of N
 are released.
 
+In the RTL the sequencer closes voting when the scheduler, the crossbar and every bank report
+idle in the same cycle, on two cycles in a row. A vote always shows in one of them: it holds a
+credit from its grant until its queue entry is issued, and it keeps its bank busy from the push
+until its write is done. A merged vote returns its own credit early, but the entry that it
+merged into still holds one and keeps the bank busy.
+
 Readout reads the C hits of N in buffer order. A C hit with wire 512 or more is dropped and
 counted in WIRE_DROPS. For any other, count and sum are the entry's when its tag is N's tag and
 0 otherwise, and a space point is emitted when the count is at least THRESHOLD (THRESHOLD 0
@@ -497,16 +552,20 @@ the first window's tag and give false space points.
 MBIST
 =====
 
-A write of 1 to CONTROL.mbist_start starts MBIST only when enable is 0, the sequencer is idle,
-every hit buffer is empty, no clear is running and no MBIST is running. Otherwise the start is
+A write of 1 to CONTROL.mbist_start starts MBIST only when enable is already 0 and the same
+write leaves it 0, the sequencer is idle, every hit buffer is empty, no clear is running and no
+MBIST is running. Otherwise the start is
 refused and STATUS.mbist_refused is set. A buffer with hits of a window that is still open
 counts as not empty, because March C- would overwrite hits that the ingest still counts. To
 abandon a partial window, software resets the core, which empties the buffers.
 
 An accepted start clears mbist_refused, mbist_done and MBIST_FAIL. The controller runs March C-
 on the 16 accumulator macros in parallel, then on the 6 hit macros in parallel, with the ports
-closed and STATUS.mbist_busy set. Each wrapper compares its own read data and holds its fail
-flag. The accumulator is then cleared, mbist_done is set and MBIST_FAIL holds the fail map.
+closed and STATUS.mbist_busy set. March C- takes ten operations per word, one per cycle, so the
+test lasts at least 10 x (256 + 128) = 3,840 cycles. Each wrapper compares its own read data and
+holds its fail flag. When the test ends, mbist_busy falls, mbist_done is set and MBIST_FAIL holds
+the fail map. The clear starts in the next cycle and takes about 260 cycles, with clear_busy set
+and the ports still closed.
 
 Lane-rate budget
 ================
@@ -514,62 +573,62 @@ Lane-rate budget
 Each lane must sustain at least 0.7 pair checks per cycle on the dense-shower workload. That
 workload fills every plane's buffer each window (128 hits), and every U hit has at least 16 V
 hits within tolerance. The figure is the lowest, over lanes, of pair checks divided by the
-cycles from the first to the last pair check of the run.
+cycles from the first to the last pair check of the run, both included.
 
-Demand. With 128 V hits spread over 32 ticks there are 4 per tick, so 16 V hits within
-tolerance span at least four ticks and the range of a U hit usually touches two blocks. For
-example, tolerance 2 gives 20 V hits in range over two blocks, so each U hit costs two jobs of
-16 checks. That is about 128 x 32 = 4096 checks per window, or 683 per lane with 6 lanes.
+The workload run measures 0.763 at six lanes (lanes 0.763 to 0.777). It applies 67,101 votes in
+about 15,300 cycles, about 4.4 votes per cycle, against 8 for all 16 banks. In a shower,
+however, the pairs of one track cross on the same wire and tick, so a few banks take a large
+share of a window's votes. A bank retires one operation per two cycles, so without merging
+those banks fill, their credits run out, and every lane whose FIFO head waits for them stalls.
+With merging, repeated votes to one entry share one bank slot, and their credits return six
+cycles after the grant. Before the bank queues merged votes, the workload measured 0.43 at eight
+lanes. With merging it measures 0.649 at eight lanes and 0.763 at six.
 
-Banks. In that example 20 of 32 checks are within tolerance and most of those cross, so about
-60% of checks vote. Six lanes at full rate then offer about 3.4 votes per cycle, and the 16
-banks at one vote per two cycles take 8. Even if every check voted, 6 votes per cycle would
-load the banks to 75%.
-
-Losses, per window and lane:
+The cycle model of the lanes (model/lane_rate.py, run as ``python3 model/lane_rate.py``, about
+a second) replays the workload's stimulus through the scheme planned before the RTL: two shared
+V blocks, 4-entry bank queues without merging, and two cycles each way for votes and credits.
+It predicts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 15 50
+   :widths: 20 40 40
 
-   * - cause
-     - cycles
-     - reason
-   * - first block at window start
-     - about 20
-     - 16 V reads and the V-side products before the first job
-   * - interlock on group 0
-     - about 15
-     - readout of the previous window passes group 0 after about 40 cycles, and the lane FIFO
-       and bank queue absorb the first votes
-   * - uneven end of the last block
-     - up to 16
-     - one job
-   * - drain before voting closes
-     - about 10
-     - FIFO, two crossbar stages, queue and RMW pipeline
-   * - bank collisions
-     - a few percent
-     - votes of neighbouring wires go to neighbouring banks, and the lane FIFO and the bank
-       queue absorb short bursts
-   * - block changes
-     - 0
-     - a block keeps the lanes busy for about 85 cycles (32 jobs of 16 checks over 6 lanes)
-       and loads in 20
+   * - N_LANES
+     - lowest lane rate
+     - pair checks per cycle, all lanes
+   * - 2
+     - 0.923
+     - 1.85
+   * - 3
+     - 0.859
+     - 2.59
+   * - 4
+     - 0.759
+     - 3.11
+   * - 5
+     - 0.668
+     - 3.37
+   * - 6
+     - 0.574
+     - 3.51
+   * - 7
+     - 0.509
+     - 3.63
+   * - 8
+     - 0.435
+     - 3.70
 
-About 60 cycles of loss against 683 busy cycles gives 0.92, and collisions take it to roughly
-0.85 to 0.9, well above 0.7. The estimate assumes the next window is closed in its buffers
-before voting on the current one ends, which holds because hits arrive at one per cycle and
-plane while a window takes about 750 cycles to vote. A lane whose votes all go to one bank (for
-example hits of one V wire at consecutive ticks) runs at one pair per two cycles for as long as
-that lasts.
-
-The model's predicted figure, with collisions, block changes and the window-start wait, is
-given by model/lane_rate.py: **[predicted lane rate from model/lane_rate.py, to be inserted]**.
+The model's total rate flattens at about 3.5 to 3.7 checks per cycle, because the banks that a
+track's votes land on are saturated, so it predicts 0.574 at six lanes and 0.435 at eight. That
+agrees with the RTL before merging (0.43 at eight lanes), but the model does not merge votes, so
+it is a bound for the planned scheme and not a prediction for the slice as built. The measured
+0.763 is the figure that counts. A lane whose votes all go to one entry runs close to one pair
+per cycle, and one whose votes go to many entries of one bank at one pair per two cycles, for as
+long as that lasts.
 
 The scrub guard costs nothing in this workload. A tag's window finishes readout about six
-windows (about 4,500 cycles) before the tag is used again. With about 60% of slot pairs free, a
-scrub pass takes about 900 cycles, so two passes take 1,800.
+windows (about 4,500 cycles) before the tag is used again, and with about 60% of slot pairs free a scrub
+pass takes about 900 cycles, so two passes take 1,800.
 
 Clocks, resets and modes
 ========================
@@ -614,37 +673,59 @@ test_mode the reset synchronizers are bypassed, so the tester drives reset from 
 Core reset
 ----------
 
-core_rst_n resets the core domain. The pin passes through a 2-flop synchronizer and the
-synchronized reset is applied synchronously, because the ASAP7 scan flops have no asynchronous
-reset. While it is asserted:
+core_rst_n resets the core domain. The pin passes a 2-flop synchronizer, and every unit takes a
+registered copy of the synchronized reset: the register file, the MBIST controller, the
+sequencer, the scheduler with its lanes, the crossbar and the readout one copy each, and every
+plane and every bank a copy of its own. The synchronizer thus drives a few dozen flops, each
+copy drives one unit, and every unit sees the reset on the same edge. The reset is applied
+synchronously, because the ASAP7 scan flops have no asynchronous reset. Every core flop is
+reset from the fourth rising core_clk edge after core_rst_n falls (two synchronizer stages, the
+copy, then the flop), and released on the fourth edge after it rises. Either edge may come one
+cycle later when core_rst_n changes close to a clock edge. While the reset is applied:
 
 * Every hit_*_ready and sp_valid is 0, and no hit or space point is transferred.
 * All registers, counters and control state take their reset values (enable 0, geometry 0,
   THRESHOLD 1, TIMEOUT 0, counters 0, MBIST status and fail map 0).
 * The buffers are emptied, every plane forgets its windows and first word, FIFOs and queues
   are empty, and all credits are home.
-* Clock gates are held open, so that the flops behind them take the reset.
 * The macros keep their contents, which are never read before they are written again.
 
-Words accepted in the two or three cycles before the synchronized reset asserts are lost with
-the rest of the state. A space point on sp_data when the reset asserts is withdrawn, which is
-the one case where sp_valid falls without a transfer. After the reset the clear runs, and the
+Words accepted in the three or four cycles before the reset reaches the flops are lost with the
+rest of the state. A space point on sp_data when the reset acts is withdrawn, which is the one
+case where sp_valid falls without a transfer. After the reset the clear runs, and the
 start-window rule applies once enable is set.
 
-The core reset does not touch the register crossing's holding registers. The core's
-acknowledge is cleared only while the synchronized request is low. A register request that
-arrives while the core is in reset is served after the reset ends. A request that was served
-before the reset keeps its acknowledge until the request falls, so it completes with the value
-read before the reset.
+Register crossing
+-----------------
+
+The register port takes a request on reg_clk into holding registers (write flag, address and
+data), which no reset touches, and raises a request level towards the core. The request passes
+a 2-flop synchronizer in core_clk. In the first cycle after it arrives, the register file copies
+the held fields into core flops, so that no core logic decodes a reg_clk flop. The access is
+done from the copies in the next cycle, and in the cycle after that the read data is registered
+and the acknowledge raised. The acknowledge returns through a 2-flop synchronizer in reg_clk,
+and the port then raises reg_ack and samples the core's read data, which is held stable while
+the acknowledge is high.
+
+* The core's acknowledge falls only when the synchronized request is low. A core reset does not
+  clear it, so a read served just before the reset completes with the value read before it.
+* The core takes no access while its acknowledge is high or while it is in reset. An access
+  that the reset catches is dropped without an acknowledge, and the request, still high, is
+  served after the reset.
+* reg_rst_n is also synchronized into core_clk, and the core takes no access while it is low,
+  because the port's request flop is undefined until the port's own reset has acted. No access
+  is thus taken while the port's domain is in reset.
+* The port takes a new request only when reg_ack, its request and the synchronized acknowledge
+  are all low, so a new transfer never meets the acknowledge of the one before.
 
 Register port reset
 -------------------
 
 reg_rst_n resets the reg_clk front end only. reg_ack goes low and the request to the core
 falls. The transfer in flight is abandoned, and its write may or may not have been done. The
-address and data holding registers are not reset. The core keeps running, and its traffic,
-registers and counters are untouched. A new request is accepted only when both domains are out
-of reset and the core has dropped its acknowledge.
+holding registers are not reset. The core keeps running, and its traffic, registers and
+counters are untouched. A new request is accepted only when both domains are out of reset and
+the core has dropped its acknowledge.
 
 Minimum reset lengths
 ---------------------
@@ -655,20 +736,23 @@ Minimum reset lengths
 
    * - reset
      - minimum low time
-     - what it must cover
+     - why it suffices
    * - core_rst_n
      - 8 core_clk cycles (5.3 ns)
-     - up to 3 cycles for the reset synchronizer to assert, 1 for the clock gates to open,
-       2 to flush the request synchronizer, which has no reset, and 1 to apply the reset
+     - The reset reaches every flop from the fourth edge, or the fifth after a late
+       synchronizer stage, so every flop sees at least three reset edges. One edge clears a
+       flop with a reset. The register file's access stages have none, but their input is
+       blocked during reset, so they are empty after two edges.
    * - reg_rst_n
      - 8 reg_clk cycles (32 ns)
-     - up to 3 cycles for the reset synchronizer, 1 for the request to the core to fall and
-       cross (2 core cycles), and 3 for the core's falling acknowledge to cross back, so the
-       handshake is idle before the reset ends
+     - The reset clears the port's request and reg_ack by the third edge. An access that the
+       core had already taken still ends in an acknowledge about 5 core cycles later, which
+       falls 3 core cycles after the request does and crosses back in 2 reg_clk cycles, all
+       within the 8. The handshake is idle when the reset ends.
 
-Every other flop is cleared by the synchronous reset in one cycle, so neither length depends on
-pipeline depth. When both resets are applied, each must meet its own length, and they may end in
-either order.
+Neither length depends on pipeline depth, because every other flop is cleared by the
+synchronous reset in one edge. When both resets are applied, each must meet its own length,
+and they may end in either order.
 
 Floorplan
 =========
@@ -777,12 +861,12 @@ Sizes and margins
    * - macro power for IR
      - 28.8 mW
      - 16 x 1.5 + 6 x 0.8
-   * - vote demand
-     - about 3.4 of 8 per cycle
+   * - vote rate on the workload
+     - about 4.4 of 8 per cycle
      - Lane-rate budget
    * - lookup
-     - 8 of 8 cycles
-     - Lookup, with one cycle of slot wait
+     - 7 of 8 cycles
+     - Lookup
    * - hit input path
      - 412 ps
      - 666.7 - 235 input delay - 20
@@ -810,5 +894,7 @@ The testbench run ``+test=workload`` is the dense-shower run and prints
 ``FIGURE lane_pair_rate X``, the figure defined in Lane-rate budget, which must be at least
 0.7. Its activity also gives the power for the IR analysis. The run ``+test=latency`` carries
 no votes and prints ``FIGURE readout_latency N``, the largest lookup count defined in Lookup,
-which must be at most 8. No other run prints it. Every run checks every space point and the
-counters against the reference model.
+which must be at most 8. No other run prints it. The other runs are ``reset_core``,
+``reset_reg``, ``reset_sweep``, ``random_start``, ``hot_bank``, ``quiet``, ``regwrite``,
+``mbist``, ``limits`` and ``soak``, and every run checks every space point and the counters
+against the reference model.
