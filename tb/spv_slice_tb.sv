@@ -59,6 +59,7 @@ module spv_slice_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
+  logic test_mode = 1'b0;
 
   spv_slice dut (
     .core_clk(core_clk),
@@ -84,7 +85,7 @@ module spv_slice_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );
@@ -128,6 +129,7 @@ module spv_slice_tb;
   longint points_flagged = 0;
   longint counts_saturated = 0;
   longint sums_saturated = 0;
+  logic [15:0] banks_sum_saturated = '0;
   longint last_point_cycle = 0;
 
   logic [31:0] lanes_value = '0;
@@ -257,6 +259,8 @@ module spv_slice_tb;
       points_flagged += sp_data[54];
       counts_saturated += sp_data[55];
       sums_saturated += sp_data[56];
+      if (sp_data[56])
+        banks_sum_saturated[sp_data[19:16]] = 1'b1;
       last_point_cycle = core_cycle;
     end
     sp_waiting = sp_valid === 1'b1 && !sp_ready && core_rst_n;
@@ -604,10 +608,13 @@ module spv_slice_tb;
     check_counters();
   endtask
 
-  // Run without votes: V carries markers only, every in-range collection hit emits
+  // Run without votes: V carries markers only, every in-range collection hit emits. Then votes go on while
+  // the readout of the window before is held in its last group.
   task automatic run_latency();
     settings_t s;
     logic [31:0] latency;
+    logic [31:0] votes_held;
+    logic [31:0] votes_applied;
     s = shower_settings();
     s.threshold = 0;
     write_settings(s);
@@ -625,6 +632,42 @@ module spv_slice_tb;
       note_error($sformatf("readout latency %0d cycles exceeds 8", latency));
     if (latency == 0)
       note_error("readout latency reads 0 after space points left");
+
+    // Window 309 has its collection hits in group 7 only, so while sp_ready is low its readout has passed
+    // groups 0 to 6. Window 310 votes in those groups in every bank, 24 distinct entries per bank (more than a
+    // bank queue holds), and every one of its votes must be applied before sp_ready returns.
+    s.geometry.ku = 4096;
+    s.geometry.kv = 4096;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 0;
+    s.geometry.hv = 0;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = 0;
+    s.geometry.h_max = 0;
+    s.geometry.tolerance = 31;
+    write_settings(s);
+    reg_read('h19, votes_held);
+    sp_hold_low = 1'b1;
+    stimulus.push_marker(PLANE_U, 309);
+    stimulus.push_marker(PLANE_V, 309);
+    for (int i = 0; i < 40; i++)
+      stimulus.push_hit(PLANE_C, 309, 28 + i / 10, $urandom_range(511), 5);
+    for (int i = 0; i < 48; i++)
+      stimulus.push_hit(PLANE_U, 310, i * 28 / 48, i, $urandom_range(400, 10));
+    for (int j = 0; j < 8; j++)
+      stimulus.push_hit(PLANE_V, 310, j * 3, 32 * j, $urandom_range(400, 10));
+    for (int i = 0; i < 20; i++)
+      stimulus.push_hit(PLANE_C, 310, i, $urandom_range(511), 5);
+    for (int p = 0; p < 3; p++)
+      stimulus.push_marker(p, 311);
+    wait_streams_empty();
+    wait_core(1500);
+    reg_read('h19, votes_applied);
+    if (votes_applied - votes_held != 48 * 8)
+      note_error($sformatf("%0d of %0d votes applied while the readout before was held past their groups",
+                           votes_applied - votes_held, 48 * 8));
+    sp_hold_low = 1'b0;
+    drain(312);
     check_counters();
   endtask
 
@@ -744,6 +787,23 @@ module spv_slice_tb;
       stimulus.random_window(500 + w, 64, 64, 64);
     drain(512);
     check_counters();
+
+    // In test mode the reset pins bypass the synchronizers. A write whose request was taken at a reg_clk edge
+    // just before reg_rst_n fell never reaches the core, which sees the register reset at once.
+    test_mode = 1'b1;
+    reg_write(REG_KU, 32'h0123);
+    expect_register(REG_KU, 32'h0123, "KU written in test mode");
+    fork
+      reg_transfer(1'b1, REG_KU, 32'h0456, value, completed);
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        #(0.1);
+        reg_reset(8);
+      end
+    join
+    expect_register(REG_KU, 32'h0123, "KU after a write cut by the register reset pin in test mode");
+    test_mode = 1'b0;
   endtask
 
   // Register widths, reset values, and writes to read-only and unlisted addresses
@@ -899,7 +959,8 @@ module spv_slice_tb;
     check_counters();
   endtask
 
-  // Every vote of a window to one bank; more than eight windows on the same words
+  // Every vote of a window to one bank; more than eight windows on the same words; charge sums past full scale
+  // in every bank; V blocks reloaded while lanes are stalled on a full bank queue
   task automatic run_hot_bank();
     settings_t s;
     s.geometry.ku = 0;
@@ -920,16 +981,107 @@ module spv_slice_tb;
     wait_clear_done();
     enable_ports();
     drain(712);
+
+    // Sums past full scale in all 16 banks
+    s.geometry.ku = 4096;
+    s.geometry.kv = 0;
+    s.geometry.charge_shift = 4;
+    write_settings(s);
+    stimulus.bank_sum_window(713);
+    drain(714);
+    if (banks_sum_saturated != 16'hFFFF)
+      note_error($sformatf("charge sum saturated only in banks 0x%04h", banks_sum_saturated));
+
+    // V block turnover. Each window is voted while the readout of the one before sits in group 4, so votes to
+    // later groups wait in their bank queue. Twenty U hits fill the held bank's queue, and the one U hit on
+    // the next V block then stalls its lane with most of the block still to read. The scheduler moves on, and
+    // the block two ahead must not be loaded into that slot before the task ends. The U hits ahead change the
+    // lane that takes the task, and a leading V block in every other window moves it to the other slot.
+    s.geometry.kv = 4096;
+    s.geometry.hv = 4096;
+    s.geometry.h_max = 255;
+    s.geometry.tolerance = 0;
+    s.geometry.charge_shift = 2;
+    s.threshold = 1;
+    write_settings(s);
+    sp_ready_percent = 100;
+    for (int i = 0; i < 90; i++)
+      stimulus.push_hit(PLANE_C, 714, 16, $urandom_range(511), 5);
+    for (int w = 0; w < 24; w++)
+      stimulus.turnover_window(715 + w, w % 13, w % 2, 3, 6);
+    drain(739);
     check_counters();
     expect_seen(counts_saturated, "saturated count");
     expect_seen(sums_saturated, "saturated charge sum");
   endtask
 
-  // Quiet plane with markers, silent plane closed by timeout, and sp_ready held low
+  // Scrub guard: a tag's window votes across one bank and the tag comes round again while that bank is kept
+  // busy. The window's readout is held long enough for the bank's scrub to wrap while the tag is still in use,
+  // so part of the bank keeps the entries. Seven windows of lookups in that bank then keep its scrub slow while
+  // the other banks make their two passes, and the ninth window looks the entries up with no votes of its own:
+  // counts must read 0. Nine empty windows first use every tag once (tag 7 counts as in use from reset to the
+  // first readout), and a quiet spell before each round lets every other tag clear.
+  task automatic scrub_guard_rounds(int first_window, int rounds);
+    settings_t s;
+    s.geometry.ku = 4096;
+    s.geometry.kv = 0;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 0;
+    s.geometry.hv = 0;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = 0;
+    s.geometry.h_max = 0;
+    s.geometry.tolerance = 0;
+    s.geometry.charge_shift = 2;
+    s.threshold = 0;
+    write_settings(s);
+    for (int w = 0; w < 9; w++)
+      for (int p = 0; p < 3; p++)
+        stimulus.push_marker(p, first_window + w);
+    wait_clear_done();
+    enable_ports();
+    for (int r = 0; r < rounds; r++) begin
+      int base;
+      int bank;
+      wait_streams_empty();
+      wait_idle();
+      wait_core(1200);
+      base = first_window + 9 + 9 * r;
+      bank = (6 + 5 * r) % 16;
+      sp_hold_low = 1'b1;
+      for (int g = 0; g < 4; g++)
+        stimulus.push_hit(PLANE_V, base, 8 * g, $urandom_range(511), $urandom_range(400, 10));
+      for (int g = 0; g < 4; g++)
+        for (int k = 0; k < 32; k++)
+          stimulus.push_hit(PLANE_U, base, 8 * g, bank + 16 * k, $urandom_range(400, 10));
+      for (int i = 0; i < 128; i++)
+        stimulus.push_hit(PLANE_C, base, i / 4, (bank + 8) % 16 + 16 * $urandom_range(31), 5);
+      for (int w = 1; w < 8; w++) begin
+        stimulus.push_marker(PLANE_U, base + w);
+        stimulus.push_marker(PLANE_V, base + w);
+        for (int i = 0; i < 128; i++)
+          stimulus.push_hit(PLANE_C, base + w, i / 4, bank + 16 * $urandom_range(31), 5);
+      end
+      stimulus.push_marker(PLANE_U, base + 8);
+      stimulus.push_marker(PLANE_V, base + 8);
+      for (int g = 0; g < 4; g++)
+        for (int k = 0; k < 32; k++)
+          stimulus.push_hit(PLANE_C, base + 8, 8 * g, bank + 16 * k, 5);
+      for (int p = 0; p < 3; p++)
+        stimulus.push_marker(p, base + 9);
+      wait_core(700);
+      sp_hold_low = 1'b0;
+    end
+    drain(first_window + 9 + 9 * rounds);
+  endtask
+
+  // Scrub guard rounds; quiet plane with markers, silent plane closed by timeout, and sp_ready held low; V silent
+  // while U and C deliver every window
   task automatic run_quiet();
     settings_t s;
     logic [31:0] value;
     int polls;
+    scrub_guard_rounds(155, 4);
     s = shower_settings();
     s.threshold = 0;
     write_settings(s);
@@ -978,6 +1130,23 @@ module spv_slice_tb;
     wait_core(5000);
     sp_hold_low = 1'b0;
     drain(220);
+
+    // V silent from 220 while U and C deliver 220 to 229. U and C close each window with the first word of the
+    // next and wait there for a buffer, so V lags by two and its windows 220 to 227 close by timeout.
+    for (int w = 220; w < 230; w++)
+      stimulus.random_window(w, 20, 0, 20);
+    polls = 0;
+    do begin
+      wait_core(100);
+      reg_read('h13, value);
+      if (++polls > 200)
+        fail($sformatf("slice waits with V silent: TIMEOUTS %0d, expected 11", value));
+    end while (value < 11);
+    for (int k = 0; k < 8; k++)
+      model.timeout_close(PLANE_V, $realtime);
+    wait_core(400);
+    expect_register('h13, 11, "TIMEOUTS with V silent and every window on U and C");
+    drain(230);
     check_counters();
     expect_seen(points_flagged, "flagged space point");
   endtask

@@ -142,6 +142,50 @@ package spv_stimulus_pkg;
       for (int i = 0; i < u_hits; i++)
         push_hit(PLANE_C, window, u_first + i * u_spread / u_hits, $urandom_range(511), 5);
     endfunction
+
+    // Every U hit votes with every V hit of two blocks, so its entry takes several merges (KU 1, tolerance 31)
+    function void bank_sum_window(int window);
+      for (int i = 0; i < 32; i++)
+        push_hit(PLANE_U, window, i, 64 + i, $urandom_range(1000, 600));
+      for (int j = 0; j < 32; j++)
+        push_hit(PLANE_V, window, j, $urandom_range(511), $urandom_range(1000, 600));
+      for (int i = 0; i < 32; i++)
+        push_hit(PLANE_C, window, i, 64 + i, $urandom_range(65535));
+    endfunction
+
+    // V blocks of 16 for c = u + v and h = v (tolerance 0): a block with a few U partners, a block with one
+    // U hit on all its entries, and two blocks that never vote. Twenty U hits at offset 20 vote into the
+    // held bank, and the collection hits at offset 16 keep a readout in group 4.
+    function void turnover_window(int window, int spacers, bit lead_block, int spacer_bank, int held_bank);
+      int single;
+      if (lead_block)
+        for (int i = 0; i < 16; i++)
+          push_hit(PLANE_V, window, 0, 256 + $urandom_range(255), $urandom_range(400, 10));
+      for (int i = 0; i < 14; i++)
+        push_hit(PLANE_V, window, 0, 256 + $urandom_range(255), $urandom_range(400, 10));
+      push_hit(PLANE_V, window, 1, 0, $urandom_range(400, 10));
+      push_hit(PLANE_V, window, 20, 0, $urandom_range(400, 10));
+      for (int j = 0; j < 16; j++)
+        push_hit(PLANE_V, window, 24, 16 * j, $urandom_range(400, 10));
+      for (int j = 0; j < 32; j++)
+        push_hit(PLANE_V, window, 25 + j / 16, 256 + $urandom_range(255), $urandom_range(400, 10));
+
+      for (int i = 0; i < spacers; i++)
+        push_hit(PLANE_U, window, 1, spacer_bank + 16 * i, $urandom_range(400, 10));
+      for (int i = 0; i < 20; i++)
+        push_hit(PLANE_U, window, 20, held_bank + 16 * i, $urandom_range(400, 10));
+      single = held_bank + 16 * $urandom_range(15);
+      push_hit(PLANE_U, window, 24, single, $urandom_range(400, 10));
+      for (int i = 0; i < 4; i++)
+        push_hit(PLANE_U, window, 25, $urandom_range(511), $urandom_range(400, 10));
+
+      for (int i = 0; i < 90; i++)
+        push_hit(PLANE_C, window, 16, $urandom_range(511), 5);
+      for (int i = 0; i < 20; i++)
+        push_hit(PLANE_C, window, 20, held_bank + 16 * i, 5);
+      for (int j = 0; j < 16; j++)
+        push_hit(PLANE_C, window, 24, single + 16 * j, 5);
+    endfunction
   endclass
 
 endpackage
