@@ -4,7 +4,7 @@
 // The following operation reads the macro before that write, so the merge register feeds its
 // merge when both touch the same word. A vote that finds a waiting vote to the same entry in
 // the queue is combined into it and takes no slot, so one queue entry can carry many votes.
-// Lookup results are valid exactly three cycles after lookup_valid, and a clear writes zeros
+// Lookup results are valid exactly four cycles after lookup_valid, and a clear writes zeros
 // to every word, one per cycle.
 module accumulator_bank
   import spv_pkg::*;
@@ -150,9 +150,36 @@ module accumulator_bank
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       at_head[i] = (queue_head == POINTER_BITS'(i));
-      key_match[i] = queue_occupied[i]
-                     && (queue[i].address == arrival_vote.address)
-                     && (queue[i].entry == arrival_vote.entry);
+    end
+  end
+
+  // The key compare is made a cycle ahead, between the vote being pushed and the queue as it
+  // will stand after this edge, so the arrival cycle starts from the registered matches.
+  logic [QUEUE_DEPTH-1:0] occupied_next;
+  logic [QUEUE_DEPTH-1:0] push_match;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (arrival_valid && (queue_tail == POINTER_BITS'(i))) begin
+        push_match[i] = (arrival_vote.address == push_vote.address) && (arrival_vote.entry == push_vote.entry);
+      end else begin
+        push_match[i] = (queue[i].address == push_vote.address) && (queue[i].entry == push_vote.entry);
+      end
+      if (enqueue && (queue_tail == POINTER_BITS'(i))) begin
+        occupied_next[i] = 1'b1;
+      end else if (vote_slot && at_head[i]) begin
+        occupied_next[i] = 1'b0;
+      end else begin
+        occupied_next[i] = queue_occupied[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      key_match <= '0;
+    end else begin
+      key_match <= push_match & occupied_next;
     end
   end
 
@@ -192,8 +219,24 @@ module accumulator_bank
     end
   end
 
-  assign vote_blocked = readout_active
-                        && ({1'b0, head_vote.address[GROUP_BITS-1:0]} >= readout_group_done);
+  // The interlock compare runs on every entry in parallel, and the head pointer only selects.
+  // The readout's progress crosses the strip, so a local copy a cycle old is used. It only
+  // rises during a readout, so the copy holds a vote back a cycle at most. It falls at the
+  // start of a readout, before any vote of the next window can have reached the queue.
+  logic [GROUP_BITS:0] group_passed;
+  logic [QUEUE_DEPTH-1:0] entry_blocked;
+
+  always_ff @(posedge clk) begin
+    group_passed <= readout_group_done;
+  end
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_blocked[i] = {1'b0, queue[i].address[GROUP_BITS-1:0]} >= group_passed;
+    end
+  end
+
+  assign vote_blocked = readout_active && |(entry_blocked & at_head);
   assign vote_ready = (queue_count != '0) && !vote_blocked;
 
   assign lookup_slot = select_phase && lookup_valid;
@@ -224,13 +267,7 @@ module accumulator_bank
         queue_head <= queue_head + 1'b1;
       end
       queue_count <= queue_count + FILL_BITS'(enqueue) - FILL_BITS'(vote_slot);
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (enqueue && (queue_tail == POINTER_BITS'(i))) begin
-          queue_occupied[i] <= 1'b1;
-        end else if (vote_slot && at_head[i]) begin
-          queue_occupied[i] <= 1'b0;
-        end
-      end
+      queue_occupied <= occupied_next;
     end
   end
 
@@ -464,8 +501,22 @@ module accumulator_bank
   end
 
   // Lookups take no forwarding. The interlock keeps votes off a word group until the readout
-  // has passed it, and a scrub leaves the readout window's entries as they are.
-  assign lookup_result = read_entry[merge_op.entry];
+  // has passed it, and a scrub leaves the readout window's entries as they are. The result
+  // is registered here, zero when no lookup returns, because it crosses the strip to the
+  // readout, which only ORs the banks' results.
+  logic lookup_returned;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_returned <= 1'b0;
+      lookup_result_valid <= 1'b0;
+      lookup_result <= '0;
+    end else begin
+      lookup_returned <= data_valid && !data_op.merge;
+      lookup_result_valid <= lookup_returned;
+      lookup_result <= lookup_returned ? read_entry[merge_op.entry] : '0;
+    end
+  end
 
   // Status pulses
   // Votes are counted as they arrive, because a combined vote has no write of its own. Every
@@ -476,13 +527,11 @@ module accumulator_bank
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lookup_result_valid <= 1'b0;
       vote_applied <= 1'b0;
       vote_written <= 1'b0;
       scrub_pass_done <= 1'b0;
       idle <= 1'b0;
     end else begin
-      lookup_result_valid <= data_valid && !data_op.merge;
       vote_applied <= push;
       vote_written <= merge_valid && merge_op.vote;
       scrub_pass_done <= merge_valid && merge_op.merge && !merge_op.vote && (merge_address == '1);

@@ -80,7 +80,7 @@ module hit_ingest
 
   assign window_distance = head_window - window;
   assign start_distance = head_window - start_window;
-  assign head_equal = window_distance == '0;
+  assign head_equal = head_window == window;
   assign head_earlier = window_distance[WINDOW_BITS-1];
   assign head_before_start = start_phase && start_distance[WINDOW_BITS-1];
 
@@ -88,12 +88,25 @@ module hit_ingest
 
   assign start_age = window - start_window;
 
-  // lag against the other planes: lead at least two windows later
+  // Lag against the other planes: lead at least two windows later. The lead comes from the
+  // other planes across the strip and is registered on entry. It only moves later, so the
+  // copy never shows a lag that the current lead does not.
+  logic [WINDOW_BITS-1:0] lead_held;
+  logic lead_valid_held;
   logic [WINDOW_BITS-1:0] lead_distance;
   logic lagging;
 
-  assign lead_distance = lead_window - window;
-  assign lagging = lead_valid && started && !lead_distance[WINDOW_BITS-1]
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lead_valid_held <= 1'b0;
+    end else begin
+      lead_valid_held <= lead_valid;
+    end
+    lead_held <= lead_window;
+  end
+
+  assign lead_distance = lead_held - window;
+  assign lagging = lead_valid_held && started && !lead_distance[WINDOW_BITS-1]
                    && (lead_distance[WINDOW_BITS-2:1] != '0);
 
   // head word actions, only while a buffer is open
@@ -156,11 +169,15 @@ module hit_ingest
   // The head word's window and marker also sit in registers of their own, loaded with what
   // the head slot will hold after the edge, so that the head decision starts from flops
   // rather than from the slot multiplexer.
-  logic head_pointer_next;
   logic [HIT_BITS-1:0] head_data_next;
 
-  assign head_pointer_next = pop ? !read_pointer : read_pointer;
-  assign head_data_next = (accept && (write_pointer == head_pointer_next)) ? hit_data : slot[head_pointer_next];
+  // pop comes last, after the window compare, so it only selects between the two outcomes
+  logic [HIT_BITS-1:0] head_data_popped;
+  logic [HIT_BITS-1:0] head_data_kept;
+
+  assign head_data_popped = (accept && (write_pointer != read_pointer)) ? hit_data : slot[!read_pointer];
+  assign head_data_kept = (accept && (write_pointer == read_pointer)) ? hit_data : slot[read_pointer];
+  assign head_data_next = pop ? head_data_popped : head_data_kept;
 
   always_ff @(posedge clk) begin
     head_window <= head_data_next[HIT_TICK_LSB+OFFSET_BITS +: WINDOW_BITS];
@@ -302,11 +319,24 @@ module hit_ingest
   assign current_window = window;
   assign oldest_closed_select = (buffer_closed == 2'b11) ? older_select : buffer_closed[1];
 
-  // timeout counter
+  // Timeout counter. The lag flag is registered as well, so the counter follows a new lead
+  // two cycles late. The flag is dropped for the cycle after a window change, because the
+  // compare then still describes the closed window. The timeout so fires a few cycles later,
+  // after at least TIMEOUT cycles of lagging without a word.
+  logic lag_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lag_held <= 1'b0;
+    end else begin
+      lag_held <= lagging && !close_open;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       idle_count <= '0;
-    end else if (accept || !lagging || fire_timeout) begin
+    end else if (accept || !lag_held || fire_timeout) begin
       idle_count <= '0;
     end else if (hit_ready && !hit_valid && (idle_count < timeout)) begin
       idle_count <= idle_count + 1'b1;

@@ -1,7 +1,7 @@
 // March C- memory test of every macro in the slice. The 16 accumulator macros are tested
 // first, all in parallel on one address and pattern, then the six hit macros. One read or
-// write is issued per cycle, and the expect bit follows each read by one cycle, so the
-// wrappers compare locally and keep their own fail flags.
+// write is issued per cycle, and the expect bit goes out with each read, so the wrappers
+// compare locally and keep their own fail flags.
 module mbist_controller
   import spv_pkg::*;
 (
@@ -99,7 +99,7 @@ module mbist_controller
             address <= '0;
           end else begin
             running <= 1'b0;
-            drain <= 2'd2;
+            drain <= 2'd3;
           end
         end
       end
@@ -117,7 +117,6 @@ module mbist_controller
   end
 
   // Registered outputs
-  logic read_expect;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -140,8 +139,7 @@ module mbist_controller
   always_ff @(posedge clk) begin
     bank_address <= address;
     data <= step_data;
-    read_expect <= step_expect;
-    expect_data <= read_expect;
+    expect_data <= step_expect;
   end
 
   assign hit_address = bank_address[HIT_INDEX_BITS-1:0];

@@ -2,7 +2,7 @@
 // A task carries the U-side terms of one U hit and the run of entries (first to last) of
 // one V block slot that lie within tick tolerance. The next task waits behind the active one,
 // so a task change costs no cycle. Each pair goes through entry select, the two sums, and
-// the bounds test with vote formation into a 4-entry vote FIFO, and the lane stalls only
+// the bounds test with vote formation, into a 4-entry vote FIFO, and the lane stalls only
 // when that FIFO fills.
 module pair_lane
   import spv_pkg::*;
@@ -35,8 +35,8 @@ module pair_lane
   input  logic [3:0] charge_shift,
 
   // vote FIFO head
-  output logic lane_valid,
   output vote_t lane_vote,
+  output logic [BANKS-1:0] lane_request,   // one-hot bank of a valid head vote, else 0
   input  logic lane_pop,
 
   output logic pair_check
@@ -93,6 +93,11 @@ module pair_lane
   logic [CHARGE_BITS:0] sum_charge;
   logic [OFFSET_BITS-1:0] sum_offset;
 
+  // Check stage
+  logic check_valid;
+  logic check_inside;
+  vote_t check_vote;
+
   // Vote FIFO fill level, as a thermometer code (bit i: more than i votes held)
   logic [FIFO_DEPTH-1:0] fifo_fill;
 
@@ -112,7 +117,8 @@ module pair_lane
   assign task_idle = !active_valid && !next_valid;
   assign slot_busy[0] = (active_valid && !active_slot) || (next_valid && !next_slot);
   assign slot_busy[1] = (active_valid && active_slot) || (next_valid && next_slot);
-  assign idle = !active_valid && !next_valid && !select_valid && !sum_valid && !fifo_fill[0];
+  assign idle = !active_valid && !next_valid && !select_valid && !sum_valid && !check_valid
+                && !fifo_fill[0];
 
   // Task queue
   always_ff @(posedge clk) begin
@@ -184,12 +190,25 @@ module pair_lane
     end
   end
 
-  // Sums and rounding (the rounding constant is already in the U-side term)
-  logic signed [29:0] wire_total;
-  logic signed [29:0] height_total;
+  // Sums and rounding (the rounding constant is already in the U-side term). Only the upper
+  // 18 bits are kept, so they are summed with and without the carry out of the lower 12 bits,
+  // which then only selects.
+  function automatic logic [17:0] upper_sum(input logic [29:0] first, input logic [29:0] second);
+    logic [12:0] lower;
+    logic [17:0] plain;
+    logic [18:0] carried;
 
-  assign wire_total = 30'(select_wire_term) + 30'(select_v_wire_term);
-  assign height_total = 30'(select_height_term) + 30'(select_v_height_term);
+    lower = {1'b0, first[11:0]} + {1'b0, second[11:0]};
+    plain = first[29:12] + second[29:12];
+    carried = {first[29:12], 1'b1} + {second[29:12], 1'b1};
+    return lower[12] ? carried[18:1] : plain;
+  endfunction
+
+  logic [17:0] wire_upper;
+  logic [17:0] height_upper;
+
+  assign wire_upper = upper_sum(30'(select_wire_term), 30'(select_v_wire_term));
+  assign height_upper = upper_sum(30'(select_height_term), 30'(select_v_height_term));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -201,26 +220,10 @@ module pair_lane
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      sum_wire <= wire_total[29:12];
-      sum_height <= height_total[29:12];
+      sum_wire <= wire_upper;
+      sum_height <= height_upper;
       sum_charge <= {1'b0, select_u_charge} + {1'b0, select_v_charge};
       sum_offset <= select_offset;
-    end
-  end
-
-  // The stall is a flop so that the lane's enables do not wait for the FIFO count. It is set
-  // when the sum stage will hold a pair and the FIFO would be full without a pop, so after a
-  // pop it may hold the lane for one spare cycle. It also holds a pair that will not vote.
-  logic sum_valid_next;
-  logic vote_push;
-
-  assign sum_valid_next = stall ? sum_valid : select_valid;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stall <= 1'b0;
-    end else begin
-      stall <= sum_valid_next && (vote_push ? fifo_fill[FIFO_DEPTH-2] : fifo_fill[FIFO_DEPTH-1]);
     end
   end
 
@@ -241,20 +244,51 @@ module pair_lane
   assign shifted_charge = sum_charge >> lane_charge_shift;
   assign vote.charge = (shifted_charge[CHARGE_BITS:SUM_BITS] != '0) ? '1 : shifted_charge[SUM_BITS-1:0];
 
-  assign vote_push = sum_valid && !stall && wire_inside && height_inside;
+  // Check stage: the formed vote and its bounds result, so the FIFO starts from flops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_valid <= 1'b0;
+    end else if (!stall) begin
+      check_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      check_inside <= wire_inside && height_inside;
+      check_vote <= vote;
+    end
+  end
+
+  // The stall is a flop so that the lane's enables do not wait for the FIFO count. It is set
+  // when the check stage will hold a pair and the FIFO would be full without a pop, so after a
+  // pop it may hold the lane for one spare cycle. It also holds a pair that will not vote.
+  logic check_valid_next;
+  logic vote_push;
+
+  assign check_valid_next = stall ? check_valid : sum_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= check_valid_next && (vote_push ? fifo_fill[FIFO_DEPTH-2] : fifo_fill[FIFO_DEPTH-1]);
+    end
+  end
+
+  assign vote_push = check_valid && !stall && check_inside;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_check <= 1'b0;
     end else begin
-      pair_check <= sum_valid && !stall;
+      pair_check <= check_valid && !stall;
     end
   end
 
   // Vote FIFO: a head register and three entries behind it. The crossbar sees only the head
   // flops, and its pop reloads the head from the oldest entry, or from a vote pushed in the
-  // same cycle when no entry waits. A write into the entries never depends on the pop: the
-  // entry at the write pointer is free whenever a vote can be pushed (the lane stalls on full).
+  // same cycle when no entry waits. A write into the entries never depends on the pop.
   localparam int STORE_DEPTH = FIFO_DEPTH - 1;
 
   logic head_valid;
@@ -305,21 +339,42 @@ module pair_lane
     end
   end
 
+  // The crossbar's request is kept in flops of its own, the head's bank one-hot and qualified
+  // by the head being valid, because the pop comes back from the crossbar in the same cycle.
+  // A loaded head is valid when an entry waits or a vote is pushed.
+  vote_t head_next;
+  logic [BANKS-1:0] head_request;
+
+  assign head_next = store_empty ? check_vote : store_head;
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_vote <= store_empty ? vote : store_head;
+      head_vote <= head_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      if (vote_push && head_valid && store_write[i]) begin
-        store_vote[i] <= vote;
+    if (reset) begin
+      head_request <= '0;
+    end else if (head_load) begin
+      for (int b = 0; b < BANKS; b++) begin
+        head_request[b] <= (!store_empty || vote_push) && (head_next.bank == 4'(b));
       end
     end
   end
 
-  assign lane_valid = head_valid;
+  // The entry at the write pointer is written with every pair that leaves the check stage,
+  // whether it votes or not, so the write enable comes from flops. A pair that does not vote
+  // leaves the pointer where it is, and the entry is free, because the lane stalls on a full FIFO.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (check_valid && !stall && store_write[i]) begin
+        store_vote[i] <= check_vote;
+      end
+    end
+  end
+
   assign lane_vote = head_vote;
+  assign lane_request = head_request;
 
 endmodule

@@ -32,8 +32,8 @@ module pair_scheduler
   input  logic [HIT_BITS-1:0] v_read_data,
 
   // lane FIFO heads to the crossbar
-  output logic [N_LANES-1:0] lane_valid,
   output vote_t [N_LANES-1:0] lane_vote,
+  output logic [N_LANES-1:0][BANKS-1:0] lane_request,   // one-hot bank of each valid head vote
   input  logic [N_LANES-1:0] lane_pop,
 
   output logic [N_LANES-1:0] pair_check  // one pulse per pair examined, per lane
@@ -317,8 +317,8 @@ module pair_scheduler
   end
 
   // V digit selects, a copy for each coefficient, so that the product stage starts from flops
-  // with a small fan-out. The stage delays only the products: the lanes read an entry's
-  // products at least five cycles after its offset is written.
+  // with a small fan-out. This stage and the split term add delay only the products: the
+  // lanes read an entry's products at least five cycles after its offset is written.
   logic v_digit_valid;
   logic v_digit_slot;
   logic [3:0] v_digit_entry;
@@ -364,6 +364,31 @@ module pair_scheduler
     v_product_charge <= v_digit_charge;
   end
 
+  // V terms in two adds: the two upper slices first, then the lowest slice
+  logic v_partial_valid;
+  logic v_partial_slot;
+  logic [3:0] v_partial_entry;
+  logic signed [24:0] v_partial_wire;
+  logic signed [24:0] v_partial_height;
+  logic signed [20:0] v_low_wire;
+  logic signed [20:0] v_low_height;
+  logic [CHARGE_BITS-1:0] v_partial_charge;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      v_partial_valid <= 1'b0;
+    end else begin
+      v_partial_valid <= v_product_valid;
+    end
+    v_partial_slot <= v_product_slot;
+    v_partial_entry <= v_product_entry;
+    v_partial_wire <= (25'(v_wire_slice[2]) <<< 4) + 25'(v_wire_slice[1]);
+    v_partial_height <= (25'(v_height_slice[2]) <<< 4) + 25'(v_height_slice[1]);
+    v_low_wire <= v_wire_slice[0];
+    v_low_height <= v_height_slice[0];
+    v_partial_charge <= v_product_charge;
+  end
+
   // V terms, registered before they fan out to the 32 entries
   logic v_term_valid;
   logic v_term_slot;
@@ -376,13 +401,13 @@ module pair_scheduler
     if (reset || start) begin
       v_term_valid <= 1'b0;
     end else begin
-      v_term_valid <= v_product_valid;
+      v_term_valid <= v_partial_valid;
     end
-    v_term_slot <= v_product_slot;
-    v_term_entry <= v_product_entry;
-    v_wire_term <= (28'(v_wire_slice[2]) <<< 8) + (28'(v_wire_slice[1]) <<< 4) + 28'(v_wire_slice[0]);
-    v_height_term <= (28'(v_height_slice[2]) <<< 8) + (28'(v_height_slice[1]) <<< 4) + 28'(v_height_slice[0]);
-    v_term_charge <= v_product_charge;
+    v_term_slot <= v_partial_slot;
+    v_term_entry <= v_partial_entry;
+    v_wire_term <= (28'(v_partial_wire) <<< 4) + 28'(v_low_wire);
+    v_height_term <= (28'(v_partial_height) <<< 4) + 28'(v_low_height);
+    v_term_charge <= v_partial_charge;
   end
 
   // Entry writes
@@ -396,7 +421,7 @@ module pair_scheduler
     end
   end
 
-  // Offsets are written from the data stage, three cycles ahead of the products, and a slot is
+  // Offsets are written from the data stage, four cycles ahead of the products, and a slot is
   // marked ready two cycles before its last offset is written. The read pipeline has fixed
   // latency, so a U hit admitted on the registered readiness reaches the tick test one cycle
   // after that write, and its lane reads the products four cycles after that.
@@ -682,6 +707,29 @@ module pair_scheduler
     end
   end
 
+  // Digit selects of the queue head, a copy for each coefficient, loaded with what the head
+  // will hold after the edge, so that the product stage starts from flops
+  logic [WIRE_BITS-1:0] head_wire_next;
+  logic [2:0][5:0] u_wire_selects;
+  logic [2:0][5:0] u_height_selects;
+
+  always_comb begin
+    if (queue_write[0]) begin
+      head_wire_next = u_read_data[HIT_WIRE_LSB +: WIRE_BITS];
+    end else if (u_queue_pop) begin
+      head_wire_next = u_queue_wire[1];
+    end else begin
+      head_wire_next = u_queue_wire[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      u_wire_selects[k] <= digit_selects(head_wire_next[4*k +: 4]);
+      u_height_selects[k] <= digit_selects(head_wire_next[4*k +: 4]);
+    end
+  end
+
   // U products in three 4-bit wire slices, tick range clamped to 0..31
   logic [5:0] range_low;
   logic [5:0] range_high;
@@ -699,8 +747,8 @@ module pair_scheduler
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      u_wire_slice[k] <= digit_product(u_wire_coeff, u_wire_triple, digit_selects(u_queue_wire[0][4*k +: 4]));
-      u_height_slice[k] <= digit_product(u_height_coeff, u_height_triple, digit_selects(u_queue_wire[0][4*k +: 4]));
+      u_wire_slice[k] <= digit_product(u_wire_coeff, u_wire_triple, u_wire_selects[k]);
+      u_height_slice[k] <= digit_product(u_height_coeff, u_height_triple, u_height_selects[k]);
     end
     product_offset <= u_queue_offset[0];
     product_charge <= u_queue_charge[0];
@@ -846,8 +894,8 @@ module pair_scheduler
       .height_min       (height_min),
       .height_max       (height_max),
       .charge_shift     (charge_shift),
-      .lane_valid       (lane_valid[l]),
       .lane_vote        (lane_vote[l]),
+      .lane_request     (lane_request[l]),
       .lane_pop         (lane_pop[l]),
       .pair_check       (pair_check[l])
     );

@@ -215,8 +215,8 @@ module peak_readout
 
   assign head = pending[pending_read];
 
-  // Result register. The results come from banks along the whole strip, so only the
-  // select is done in the arrival cycle.
+  // Result register. The results come registered from banks along the whole strip, zero
+  // from every bank but the one that answers, so only an OR is done in the arrival cycle.
   entry_t arrived;
   entry_t result;
   logic result_valid;
@@ -224,9 +224,7 @@ module peak_readout
   always_comb begin
     arrived = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (lookup_result_valid[b]) begin
-        arrived = arrived | lookup_result[b];
-      end
+      arrived = arrived | lookup_result[b];
     end
   end
 

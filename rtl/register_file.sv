@@ -187,93 +187,110 @@ module register_file
   assign late_events = 2'(late_q[0]) + 2'(late_q[1]) + 2'(late_q[2]);
   assign discard_events = 2'(discard_q[0]) + 2'(discard_q[1]) + 2'(discard_q[2]);
 
-  // Up to 16 banks apply a vote in one cycle, so the vote count gets a stage of its own
-  logic [4:0] vote_sum;
+  // Up to 16 banks apply a vote in one cycle, so the vote count is summed in three stages:
+  // four banks at a time, then pairs of those sums, then the total
+  logic [3:0][2:0] vote_quarter;
+  logic [1:0][3:0] vote_half;
   logic [4:0] vote_events;
 
-  always_comb begin
-    vote_sum = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      vote_sum = vote_sum + 5'(vote_q[b]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    vote_events <= vote_sum;
+    for (int g = 0; g < 4; g++) begin
+      vote_quarter[g] <= 3'(vote_q[4*g]) + 3'(vote_q[4*g+1]) + 3'(vote_q[4*g+2]) + 3'(vote_q[4*g+3]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      vote_half[h] <= 4'(vote_quarter[2*h]) + 4'(vote_quarter[2*h+1]);
+    end
+    vote_events <= 5'(vote_half[0]) + 5'(vote_half[1]);
   end
 
-  // Counters
+  // Counters. Each is kept as two 16-bit halves. The upper half loads a copy of itself plus
+  // one, made in advance, when the lower half carries, so no 32-bit carry chain is left. The
+  // lower half carries at most once in 4096 cycles, long after the copy has caught up.
+  localparam int EVENT_COUNTERS = 10 + N_LANES;
+  localparam int COUNT_OVERFLOW = 0;
+  localparam int COUNT_TIMEOUTS = 3;
+  localparam int COUNT_WIRE_DROPS = 4;
+  localparam int COUNT_LATE = 5;
+  localparam int COUNT_DISCARDS = 6;
+  localparam int COUNT_WINDOWS = 7;
+  localparam int COUNT_POINTS = 8;
+  localparam int COUNT_VOTES = 9;
+  localparam int COUNT_LANE_CHECKS = 10;
+
   logic clear;
-  logic [31:0] overflow_count [3];
-  logic [31:0] timeout_count;
-  logic [31:0] wire_drop_count;
-  logic [31:0] late_count;
-  logic [31:0] discard_count;
-  logic [31:0] window_count;
-  logic [31:0] point_count;
-  logic [31:0] vote_count;
-  logic [31:0] first_check;
-  logic [31:0] last_check;
-  logic check_seen;
-  logic [31:0] lane_checks [N_LANES];
+  logic [EVENT_COUNTERS-1:0][4:0] event_step;
+  logic [EVENT_COUNTERS-1:0][31:0] event_count;
+  logic [EVENT_COUNTERS-1:0][15:0] upper_next;
+  logic [EVENT_COUNTERS-1:0][16:0] lower_sum;
 
   assign clear = reset || counters_clear;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      for (int p = 0; p < 3; p++) begin
-        overflow_count[p] <= '0;
-      end
-      timeout_count <= '0;
-      wire_drop_count <= '0;
-      late_count <= '0;
-      discard_count <= '0;
-      window_count <= '0;
-      point_count <= '0;
-      vote_count <= '0;
-    end else begin
-      for (int p = 0; p < 3; p++) begin
-        overflow_count[p] <= overflow_count[p] + 32'(overflow_q[p]);
-      end
-      timeout_count <= timeout_count + 32'(timeout_events);
-      wire_drop_count <= wire_drop_count + 32'(wire_drop_q);
-      late_count <= late_count + 32'(late_events);
-      discard_count <= discard_count + 32'(discard_events);
-      window_count <= window_count + 32'(window_q);
-      point_count <= point_count + 32'(point_q);
-      vote_count <= vote_count + 32'(vote_events);
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      event_step[COUNT_OVERFLOW + p] = 5'(overflow_q[p]);
+    end
+    event_step[COUNT_TIMEOUTS] = 5'(timeout_events);
+    event_step[COUNT_WIRE_DROPS] = 5'(wire_drop_q);
+    event_step[COUNT_LATE] = 5'(late_events);
+    event_step[COUNT_DISCARDS] = 5'(discard_events);
+    event_step[COUNT_WINDOWS] = 5'(window_q);
+    event_step[COUNT_POINTS] = 5'(point_q);
+    event_step[COUNT_VOTES] = vote_events;
+    for (int l = 0; l < N_LANES; l++) begin
+      event_step[COUNT_LANE_CHECKS + l] = 5'(check_q[l]);
+    end
+    for (int c = 0; c < EVENT_COUNTERS; c++) begin
+      lower_sum[c] = {1'b0, event_count[c][15:0]} + 17'(event_step[c]);
     end
   end
 
-  // Pair checks per lane and the cycle stamps of the first and latest check
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < EVENT_COUNTERS; c++) begin
+      if (clear) begin
+        event_count[c] <= '0;
+        upper_next[c] <= 16'd1;
+      end else begin
+        event_count[c][15:0] <= lower_sum[c][15:0];
+        if (lower_sum[c][16]) begin
+          event_count[c][31:16] <= upper_next[c];
+        end
+        upper_next[c] <= event_count[c][31:16] + 16'd1;
+      end
+    end
+  end
+
+  // Free-running cycle count, split in the same way
   logic [31:0] cycle_count;
+  logic [15:0] cycle_upper_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cycle_count <= '0;
+      cycle_upper_next <= 16'd1;
     end else begin
-      cycle_count <= cycle_count + 1'b1;
+      cycle_count[15:0] <= cycle_count[15:0] + 16'd1;
+      if (cycle_count[15:0] == '1) begin
+        cycle_count[31:16] <= cycle_upper_next;
+      end
+      cycle_upper_next <= cycle_count[31:16] + 16'd1;
     end
   end
+
+  // Cycle stamps of the first and latest pair check
+  logic [31:0] first_check;
+  logic [31:0] last_check;
+  logic check_seen;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       first_check <= '0;
       last_check <= '0;
       check_seen <= 1'b0;
-      for (int l = 0; l < N_LANES; l++) begin
-        lane_checks[l] <= '0;
-      end
-    end else begin
-      if (|check_q) begin
-        last_check <= cycle_count;
-        check_seen <= 1'b1;
-        if (!check_seen) begin
-          first_check <= cycle_count;
-        end
-      end
-      for (int l = 0; l < N_LANES; l++) begin
-        lane_checks[l] <= lane_checks[l] + 32'(check_q[l]);
+    end else if (|check_q) begin
+      last_check <= cycle_count;
+      check_seen <= 1'b1;
+      if (!check_seen) begin
+        first_check <= cycle_count;
       end
     end
   end
@@ -301,23 +318,23 @@ module register_file
       REG_CHARGE_SHIFT: read_word[3:0] = geometry.charge_shift;
       REG_THRESHOLD: read_word[COUNT_BITS-1:0] = threshold;
       REG_TIMEOUT: read_word[15:0] = timeout;
-      REG_OVERFLOW_U: read_word = overflow_count[0];
-      REG_OVERFLOW_V: read_word = overflow_count[1];
-      REG_OVERFLOW_C: read_word = overflow_count[2];
-      REG_TIMEOUTS: read_word = timeout_count;
-      REG_WIRE_DROPS: read_word = wire_drop_count;
-      REG_LATE_WORDS: read_word = late_count;
-      REG_START_DISCARDS: read_word = discard_count;
-      REG_WINDOWS: read_word = window_count;
-      REG_SPACE_POINTS: read_word = point_count;
-      REG_VOTES: read_word = vote_count;
+      REG_OVERFLOW_U: read_word = event_count[COUNT_OVERFLOW];
+      REG_OVERFLOW_V: read_word = event_count[COUNT_OVERFLOW + 1];
+      REG_OVERFLOW_C: read_word = event_count[COUNT_OVERFLOW + 2];
+      REG_TIMEOUTS: read_word = event_count[COUNT_TIMEOUTS];
+      REG_WIRE_DROPS: read_word = event_count[COUNT_WIRE_DROPS];
+      REG_LATE_WORDS: read_word = event_count[COUNT_LATE];
+      REG_START_DISCARDS: read_word = event_count[COUNT_DISCARDS];
+      REG_WINDOWS: read_word = event_count[COUNT_WINDOWS];
+      REG_SPACE_POINTS: read_word = event_count[COUNT_POINTS];
+      REG_VOTES: read_word = event_count[COUNT_VOTES];
       REG_READOUT_LATENCY: read_word[3:0] = latency_q;
       REG_FIRST_CHECK: read_word = first_check;
       REG_LAST_CHECK: read_word = last_check;
       default: begin
         for (int l = 0; l < N_LANES; l++) begin
           if (held_address == REG_LANE_CHECKS + 8'(l)) begin
-            read_word = lane_checks[l];
+            read_word = event_count[COUNT_LANE_CHECKS + l];
           end
         end
       end

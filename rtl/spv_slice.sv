@@ -424,8 +424,8 @@ module spv_slice
   );
 
   // Pair scheduler and lanes
-  logic [N_LANES-1:0] lane_valid;
   vote_t [N_LANES-1:0] lane_vote;
+  logic [N_LANES-1:0][BANKS-1:0] lane_request;
   logic [N_LANES-1:0] lane_pop;
 
   pair_scheduler #(
@@ -448,8 +448,8 @@ module spv_slice
     .v_read_select (read_select[1]),
     .v_read_index  (read_index[1]),
     .v_read_data   (read_data[1]),
-    .lane_valid    (lane_valid),
     .lane_vote     (lane_vote),
+    .lane_request  (lane_request),
     .lane_pop      (lane_pop),
     .pair_check    (pair_check)
   );
@@ -467,8 +467,8 @@ module spv_slice
   ) u_crossbar (
     .clk                (core_clk),
     .reset              (reset_crossbar),
-    .lane_valid         (lane_valid),
     .lane_vote          (lane_vote),
+    .lane_request       (lane_request),
     .lane_pop           (lane_pop),
     .bank_push          (bank_push),
     .bank_vote          (bank_vote),

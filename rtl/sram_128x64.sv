@@ -9,8 +9,7 @@ module sram_128x64 (
   input  logic [63:0] write_data,
   output logic [63:0] read_data,     // macro output: valid after the edge that sampled a read
 
-  // MBIST takes the macro over while active; expect is compared with the data read by
-  // the read issued one cycle earlier
+  // MBIST takes the macro over while active; expect comes with its read
   input  logic mbist_active,
   input  logic mbist_write,
   input  logic mbist_read,
@@ -51,19 +50,28 @@ module sram_128x64 (
     .ce_in   (macro_enable)
   );
 
-  // Compare and sticky fail flag
+  // Compare and sticky fail flag. The expect bit is copied here to keep the broadcast net
+  // off the compare. The macro output goes straight into a compare per byte, which fits
+  // behind its 240 ps access time, and the byte flags are ORed into the fail flag a cycle later.
   logic mbist_check;
+  logic check_expect;
+  logic [7:0] byte_fail;
 
   always_ff @(posedge clk) begin
     mbist_check <= mbist_active & mbist_read;
+    check_expect <= mbist_expect;
   end
 
-  // The compare works on the macro output directly, without a capture register. The read
-  // data arrives about 240 ps after the edge, which leaves room for the XOR and the OR tree.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      byte_fail[i] <= mbist_check && (read_data[8*i +: 8] != {8{check_expect}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (mbist_clear_fail) begin
       mbist_fail <= 1'b0;
-    end else if (mbist_check && (read_data != {64{mbist_expect}})) begin
+    end else if (byte_fail != '0) begin
       mbist_fail <= 1'b1;
     end
   end

@@ -14,8 +14,8 @@ module vote_crossbar
   input  logic reset,
 
   // lane FIFO heads
-  input  logic [N_LANES-1:0] lane_valid,
   input  vote_t [N_LANES-1:0] lane_vote,
+  input  logic [N_LANES-1:0][BANKS-1:0] lane_request,   // one-hot bank of each valid head vote
   output logic [N_LANES-1:0] lane_pop,
 
   // bank queues
@@ -23,7 +23,7 @@ module vote_crossbar
   output bank_vote_t [BANKS-1:0] bank_vote,
   input  logic [BANKS-1:0][1:0] bank_credit_return,   // up to two credits per cycle
 
-  output logic idle                  // nothing in flight and every credit home
+  output logic idle                  // nothing in flight and every credit home, a cycle before
 );
 
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
@@ -41,7 +41,7 @@ module vote_crossbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < N_LANES; l++) begin
-        request[b][l] = lane_valid[l] && (lane_vote[l].bank == 4'(b));
+        request[b][l] = lane_request[l][b];
       end
     end
   end
@@ -138,12 +138,15 @@ module vote_crossbar
     end
   end
 
-  // The credit flag is registered beside its counter, from the counter's next value
-  logic [BANKS-1:0][CREDIT_BITS-1:0] credits_next;
+  // The credit flag is registered beside its counter, from the counter's next value. Both
+  // outcomes of the grant are summed while the arbiter runs, so the grant only selects.
+  logic [BANKS-1:0][CREDIT_BITS-1:0] credits_kept;
+  logic [BANKS-1:0][CREDIT_BITS-1:0] credits_spent;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credits_next[b] = credits[b] - CREDIT_BITS'(granted[b]) + CREDIT_BITS'(credit_back[b]);
+      credits_kept[b] = credits[b] + CREDIT_BITS'(credit_back[b]);
+      credits_spent[b] = credits_kept[b] - CREDIT_BITS'(1);
     end
   end
 
@@ -154,20 +157,28 @@ module vote_crossbar
       end
       has_credit <= '1;
     end else begin
-      credits <= credits_next;
       for (int b = 0; b < BANKS; b++) begin
-        has_credit[b] <= (credits_next[b] != '0);
+        credits[b] <= granted[b] ? credits_spent[b] : credits_kept[b];
+        has_credit[b] <= granted[b] ? (credits_kept[b] != CREDIT_BITS'(1)) : (credits_kept[b] != '0);
       end
     end
   end
 
-  // Every vote in a stage or a bank queue holds a credit, so full counters and no grant in
-  // this cycle mean that nothing is in flight.
+  // Every vote in a stage or a bank queue holds a credit, so full counters and no grant in a
+  // cycle mean that nothing was in flight. Each bank's flag is registered beside its counter
+  // and the AND over the strip gets a cycle of its own, so idle follows a cycle later. The
+  // sequencer reads idle only once the lanes are empty and stay so, when no grant can follow.
+  logic [BANKS-1:0] bank_quiet;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      bank_quiet <= '0;
       idle <= 1'b0;
     end else begin
-      idle <= (granted == '0) && (credits == {BANKS{CREDIT_BITS'(QUEUE_DEPTH)}});
+      for (int b = 0; b < BANKS; b++) begin
+        bank_quiet[b] <= !granted[b] && (credits[b] == CREDIT_BITS'(QUEUE_DEPTH));
+      end
+      idle <= &bank_quiet;
     end
   end
 
