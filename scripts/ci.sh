@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Checks of every landing: locked limits, testbench, coverage and mutants, the flow at full
+# size through detailed routing, early sign-off and the floorplan check on the placed design,
+# routed slack and router violations against the pending list, and equivalence with the RTL.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/spv_slice.toml
+results=build/pnr/results/asap7/spv_slice/base
+reports=build/pnr/reports/asap7/spv_slice/base
+logs=build/pnr/logs/asap7/spv_slice/base
+step() { echo; echo "== $*"; }
+
+step "locked limits"
+signoff lock
+
+step "macro views"
+make --no-print-directory test-views
+
+step "design, testbench, coverage and mutants"
+signoff run "$config" --only lock,design,bench,coverage,mutants
+
+step "synthesis"
+make --no-print-directory synth
+
+step "layout through detailed routing"
+make --no-print-directory finish place-timing layout-picture-routed
+
+step "floorplan and scan targets on the placed design"
+make --no-print-directory check-floorplan
+
+step "early sign-off on the placed design"
+make --no-print-directory early
+
+step "routed slack and router violations against the pending list"
+python3 scripts/flow_status.py --timing "$reports/6_final_timing.rpt" \
+  --route-log "$logs/5_2_route.log" --pending signoff/pending
+
+step "equivalence: RTL to synthesized netlist to routed netlist"
+make --no-print-directory equiv
+
+echo
+echo "CI PASS"
