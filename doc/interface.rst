@@ -416,7 +416,7 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - [3:0]
      - 0
      - largest cycle count from a C-hit buffer read to sp_valid, over the points that went
-       straight into sp_data (7 without backpressure)
+       straight into sp_data (8 without backpressure)
    * - 0x1B
      - FIRST_CHECK
      - ro

@@ -20,6 +20,13 @@ macros: 16 accumulator banks of 256x64 and six hit buffers of 128x64.
 Work is organised in windows of 32 ticks. For a tick ``t`` the window is ``t[15:5]`` and the
 offset within the window is ``t[4:0]``. Windows are numbered modulo 2048.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that sets the outline (445.2 x 111.3 um, die area
+49,551 um2). From then on the outline never grows, and an RTL change needs a reason from a
+report, a review or a failing test.
+
 Data flow
 =========
 
@@ -378,8 +385,9 @@ the mux lies in the loop from the merge register through the adders back into th
 register. That loop must close in one cycle, and at about 300 ps it does. An operation two
 slots later reads after the write and needs no forwarding.
 
-A lookup reads in an even slot and writes nothing. Its entry comes back exactly three cycles
-after the lookup reaches the bank. It never needs forwarding, because the votes of its own
+A lookup reads in an even slot and writes nothing. Its entry comes back exactly four cycles
+after the lookup reaches the bank, registered at the bank and zero in cycles without a result,
+so the readout only ORs the 16 banks' results. It never needs forwarding, because the votes of its own
 window have drained before readout starts, the interlock keeps votes of the next window off its
 word, and a scrub never changes an entry that carries the readout window's tag.
 
@@ -413,15 +421,18 @@ it up. Edges are counted from the edge at which the C buffer macro samples the r
    * - 5
      - read data registered
    * - 6
-     - entry selected at the bank, result registered at the readout
+     - entry selected and registered at the bank
    * - 7
+     - results of the 16 banks ORed, result registered at the readout
+   * - 8
      - tag compared with the readout window's tag, threshold compare, space point registered,
        sp_valid high
 
 The readout reads one C hit every other cycle and times the reads so that each lookup reaches
 the banks just before an even slot, so a lookup never waits for its slot. A lookup takes the
-slot ahead of any vote, so votes never delay it either. The count is 7 cycles, one below the
-limit, and the latency run measures 7. READOUT_LATENCY records the largest count over the points
+slot ahead of any vote, so votes never delay it either. The count is 8 cycles, exactly the limit, and
+the latency run measures 8. The result register at the bank costs the spare cycle, because the
+unregistered result crossing up to 220 um of strip missed the clock by 196 ps at placement. READOUT_LATENCY records the largest count over the points
 that went straight into sp_data. 128 C hits take about 256 cycles.
 
 The output stage holds six points: a 4-entry queue, a skid register and the sp_data register.
@@ -458,8 +469,9 @@ Timeout
 A plane lags when some other plane's current window is at least two windows later than its own.
 Its timeout counter advances only in cycles when the plane lags, its hit_*_ready is 1 and its
 hit_*_valid is 0. It restarts at 0 on any accepted word of the plane and when the plane stops
-lagging. When it is at or above TIMEOUT (if not 0), the plane's window W is closed as if a
-marker of W+1 had arrived, the closed window is flagged and TIMEOUTS counts one.
+lagging. After at least TIMEOUT such cycles (if TIMEOUT is not 0) the plane's window W is
+closed as if a marker of W+1 had arrived, the closed window is flagged and TIMEOUTS counts one.
+The lag flag is registered, so the close comes one to three cycles after the TIMEOUT-th cycle.
 
 Backpressure never advances the counter. For example, if the cluster builder holds sp_ready
 low, the C buffers stay full with the window in readout and the next one, hit_c_ready is low,
@@ -759,8 +771,10 @@ Floorplan
 
 The outline is a 4:1 strip between the hit finders (north) and the cluster builder (south). It
 is set so that cells, taps and macros fill 62% of the core, and rounded to the placement grid
-(0.054 x 0.270 um sites). Until RTL freeze the outline below is an estimate. At freeze it is
-computed from the placed design, and from then on it never grows. The sketch is not to scale.
+(0.054 x 0.270 um sites). The outline was computed at RTL freeze from the placed design and
+never grows: a trial placement at 440 x 110 um held 29,972 um2 of cells, taps and macros
+(63.6%), so 62% needs 48,342 um2 of core, and the frozen die is 445.2 x 111.3 um
+(49,551 um2, core 443.0 x 109.1 um inside a 1.08 um margin). The sketch is not to scale.
 
 .. code-block:: text
 
@@ -842,19 +856,18 @@ Sizes and margins
    * - macro area
      - 13,403 um2
      - 16 x 702.24 + 6 x 361.15
-   * - core area (estimate)
-     - about 38,400 um2
-     - (13,403 + 80,000 x 0.13) / 0.62, with 0.13 um2 per cell including taps until
-       synthesis gives the figure
-   * - outline (estimate)
-     - about 390 x 98 um
-     - 4:1 from the core area, 363 rows of 0.27 um
+   * - core area (frozen)
+     - 48,342 um2
+     - 29,972 um2 placed (cells, taps, macros) / 0.62
+   * - outline (frozen)
+     - 445.2 x 111.3 um
+     - 4:1 from the core area plus a 1.08 um margin
    * - cell density outside macros
-     - about 42%
-     - 10,400 um2 of cells in 38,220 - 13,403 um2
+     - about 47%
+     - 16,569 um2 of cells and taps in 48,342 - 13,403 um2
    * - bumps
-     - 16
-     - 8 columns x 2 rows inside 390 x 98 um
+     - 27
+     - 9 columns x 3 rows (y = 0, 50, 100) inside 445.2 x 111.3 um
    * - IR limit at workload power
      - 2.4%
      - 3% / 1.25
@@ -865,7 +878,7 @@ Sizes and margins
      - about 4.4 of 8 per cycle
      - Lane-rate budget
    * - lookup
-     - 7 of 8 cycles
+     - 8 of 8 cycles
      - Lookup
    * - hit input path
      - 412 ps

@@ -34,10 +34,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*
 # Outline
 # A 4:1 strip set at RTL freeze from 62% utilization (cells, taps and macros over the core),
 # rounded to the placement grid (0.054 um sites, 0.27 um rows) inside a 1.08 um margin.
+# Frozen: the placed design held 29,972 um2 (63.6% of a 440 x 110 um trial), so 62% needs
+# 48,342 um2 of core, which a 445.2 x 111.3 um die gives. The outline never grows.
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT = 4
-export OUTLINE_WIDTH ?= 390
-export OUTLINE_HEIGHT ?= 98
+export OUTLINE_WIDTH ?= 445.2
+export OUTLINE_HEIGHT ?= 111.3
 CORE_MARGIN_UM = 1.08
 CORE_SITES := $(shell awk 'BEGIN { printf "%d", ($(OUTLINE_WIDTH) - 2 * $(CORE_MARGIN_UM)) / 0.054 + 1e-6 }')
 CORE_ROWS := $(shell awk 'BEGIN { printf "%d", ($(OUTLINE_HEIGHT) - 2 * $(CORE_MARGIN_UM)) / 0.27 + 1e-6 }')
