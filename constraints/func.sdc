@@ -77,13 +77,35 @@ set_max_delay 666.667 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # West edge: test pins
-# Every scan chain begins and ends on a core_clk flop, so the scan ports are timed on core_clk.
-set west_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set west_outputs [get_ports {scan_out[*]}]
+set west_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_reference -max 300 $west_inputs
 set_input_delay {*}$core_reference -min 0 $west_inputs
-set_output_delay {*}$core_reference -max 300 $west_outputs
-set_output_delay {*}$core_reference -min 0 $west_outputs
+
+# West edge: scan ports
+# One chain starts on the reg_clk flops, so each port takes the clock of the flop at its end of
+# the chain in the stitched netlist. Before the stitch a port reaches no flop and takes core_clk.
+# test_mode gates scan_out to 0 here, so its fanin is traced through the gate.
+set reg_flop_pins [lmap pin [concat [all_registers -clock reg_clk -data_pins] [all_registers -clock reg_clk -clock_pins]] {get_full_name $pin}]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[get_property $port direction] eq "input"} {
+    set chain_end [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set chain_end [get_fanin -to $port -startpoints_only -flat -trace_arcs all]
+  }
+  set reference $core_reference
+  foreach pin $chain_end {
+    if {[get_full_name $pin] in $reg_flop_pins} {
+      set reference $reg_reference
+    }
+  }
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$reference -max 300 $port
+    set_input_delay {*}$reference -min 0 $port
+  } else {
+    set_output_delay {*}$reference -max 300 $port
+    set_output_delay {*}$reference -min 0 $port
+  }
+}
 
 # Register port crossing
 # Request and acknowledge pass two-flop synchronizers, and the address, data and read data are

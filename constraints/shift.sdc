@@ -21,6 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode: the tester drives the resets past their synchronizers, and every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while it shifts, so no reset path is timed here.
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -41,9 +43,8 @@ set core_reference [at_mean_arrival core_clk]
 set reg_reference [at_mean_arrival reg_clk]
 
 # core_clk ports
-# Every scan chain begins and ends on a core_clk flop, so the scan ports are timed on core_clk.
-set core_inputs [get_ports {hit_u_valid hit_v_valid hit_c_valid hit_u_data[*] hit_v_data[*] hit_c_data[*] sp_ready core_rst_n scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {hit_u_ready hit_v_ready hit_c_ready sp_valid sp_data[*] scan_out[*]}]
+set core_inputs [get_ports {hit_u_valid hit_v_valid hit_c_valid hit_u_data[*] hit_v_data[*] hit_c_data[*] sp_ready core_rst_n scan_en test_mode}]
+set core_outputs [get_ports {hit_u_ready hit_v_ready hit_c_ready sp_valid sp_data[*]}]
 set_input_delay {*}$core_reference -max 2000 $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max 2000 $core_outputs
@@ -56,6 +57,31 @@ set_input_delay {*}$reg_reference -max 2000 $reg_inputs
 set_input_delay {*}$reg_reference -min 0 $reg_inputs
 set_output_delay {*}$reg_reference -max 2000 $reg_outputs
 set_output_delay {*}$reg_reference -min 0 $reg_outputs
+
+# Scan ports
+# One chain starts on the reg_clk flops, so each port takes the clock of the flop at its end of
+# the chain in the stitched netlist. Before the stitch a port reaches no flop and takes core_clk.
+set reg_flop_pins [lmap pin [concat [all_registers -clock reg_clk -data_pins] [all_registers -clock reg_clk -clock_pins]] {get_full_name $pin}]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[get_property $port direction] eq "input"} {
+    set chain_end [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set chain_end [get_fanin -to $port -startpoints_only -flat -trace_arcs all]
+  }
+  set reference $core_reference
+  foreach pin $chain_end {
+    if {[get_full_name $pin] in $reg_flop_pins} {
+      set reference $reg_reference
+    }
+  }
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$reference -max 2000 $port
+    set_input_delay {*}$reference -min 0 $port
+  } else {
+    set_output_delay {*}$reference -max 2000 $port
+    set_output_delay {*}$reference -min 0 $port
+  }
+}
 
 # Crossing between the clock domains
 # The tester drives the two clocks on separate channels. The chains pass between the domains

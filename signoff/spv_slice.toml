@@ -68,12 +68,6 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer into its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets in step with the shift clocks"
-
 # Register port crossing
 [[crossing]]
 scheme = "synchroniser"
