@@ -75,21 +75,21 @@ set sources [dict create VDD {} VSS {}]
 foreach bump $bumps {
   set net [dict get $bump net]
   lassign [dict get $bump landing] llx lly urx ury
-  set fed 0
+  set fed {}
   foreach strap [expr {[dict exists $straps $net] ? [dict get $straps $net] : {}}] {
     lassign $strap x0 y0 x1 y1
     set low [expr {max($y0, $lly)}]
     set high [expr {min($y1, $ury)}]
-    if {$x0 >= $llx && $x1 <= $urx && $low < $high} {
+    if {$x0 >= $llx && $x1 <= $urx && $low < $high && $x0 ni $fed} {
       dict lappend sources $net [list [expr {($x0 + $x1) / 2.0}] [expr {($low + $high) / 2.0}]]
       set pin [odb::dbBPin_create [dict get $terms $net]]
       odb::dbBox_create $pin $m9 [expr {round($x0 * $dbu)}] [expr {round($low * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($high * $dbu)}]
       $pin setPlacementStatus FIRM
-      incr fed
+      lappend fed $x0
     }
   }
-  if {$fed == 0} {
+  if {[llength $fed] == 0} {
     utl::error FLW 931 "Bump [dict get $bump name] ($net) has no M9 strap of its net under its landing."
   }
 }

@@ -19,40 +19,45 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
 
 # M8 and M9 carry power only
-# M9 straps run under the bump columns: a VDD and a VSS strap east of each site, or west of it
-# where the outline ends within the landing. Every landing then has straps of both nets.
-set m9_width 1.6
+# We size them at the dense-shower power, about 90 mW or 129 mA a rail at 0.7 V over
+# 440 x 110 um (2.7 uA/um2). Each rail has one bump per 5,000 um2, so an inner bump carries
+# about 13 mA, and the VSS bump at (400, 50), which also feeds the 40 um east of the last
+# column, about 16 mA. Sign-off reads M7 to M9 at 0.40 ohm/sq.
+# Current that spreads from a feed of radius a over a bump's share of radius b (about 50 um)
+# drops I R / 2 pi (ln(b/a) - 0.5) in a mesh of R ohm/sq a rail. A sparse grid, with one
+# 1.6 um M9 strap a rail per bump column and 1.6 um of M8 every 12 um, is about 3.9 ohm/sq and
+# drops 34 mV from one 1.6 um feed a bump (31 mV measured), against 16.8 mV for the whole stack.
+# M9 straps of 1.5 um on 2.5 um centres with the nets alternating cover 30% of the area a
+# rail (1.3 ohm/sq), and put three straps of each net under every 16 um landing, whose feed
+# is then about 4 um in radius: 16 mA drops 7 mV. M8 at 1.8 um (under the two-cut width of
+# 1.805) and 1.0 um spacing (the rule above 1 um of width) on 5.7 um pairs is 1.3 ohm/sq too,
+# and meets every M7 strap every 5.7 um. That leaves about 10 mV for M1 to M7 and the vias
+# (13.4 mV measured in all, at a cluster of clock buffers).
+set m9_width 1.5
 set m9_spacing 1.0
-set m9_near 1.5
-set m9_pair [expr {2 * $m9_width + $m9_spacing}]
+set m9_pitch [expr {2 * ($m9_width + $m9_spacing)}]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / $dbu}]
-set core_x1 [expr {[$core xMax] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
-set columns [lsort -real -unique [lmap bump $bumps {dict get $bump x}]]
-set east_columns {}
-set west_columns {}
-foreach x $columns {
-  if {$x + $m9_near + $m9_pair <= $core_x1 && $x + $m9_near >= $core_x0} {
-    lappend east_columns $x
-  } else {
-    lappend west_columns $x
-  }
+
+# Every bump site lies midway between a VDD strap and the VSS strap east of it, so the
+# pattern repeats at each column when the bump pitch is a multiple of the strap pitch.
+set m9_first [expr {fmod(fmod(-$m9_pitch / 4.0 - $core_x0, $m9_pitch) + $m9_pitch, $m9_pitch)}]
+if {$m9_first < $m9_width / 2} {
+  set m9_first [expr {$m9_first + $m9_pitch}]
 }
 
 # The grid ends the M9 straps at their last via to M8, so M8 pairs run along the bottom and
-# the top of the core, with the rest about 12 um apart between them.
-set m8_pair [expr {2 * 1.6 + 1.0}]
+# the top of the core, with the rest evenly between them.
+set m8_width 1.8
+set m8_spacing 1.0
+set m8_pair [expr {2 * $m8_width + $m8_spacing}]
 set m8_span [expr {$core_height - $m8_pair}]
-set m8_pitch [expr {$m8_span / floor($m8_span / 12.0)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset 0.8
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
-  -offset [expr {[lindex $east_columns 0] + $m9_near + $m9_width / 2 - $core_x0}] \
-  -number_of_straps [expr {2 * [llength $east_columns]}]
-foreach x $west_columns {
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
-    -offset [expr {$x - $m9_near - $m9_pair + $m9_width / 2 - $core_x0}] -number_of_straps 2
-}
+set m8_pitch [expr {$m8_span / floor($m8_span / ($m8_pair + $m8_spacing))}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$m8_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+  -offset $m9_first
 
 # Vias
 # The default via arrays break the cut spacing of V6 and V8, so those cuts get a wider pitch.
