@@ -2,43 +2,43 @@
 [power]
 sources.VDD = [
   ["M9", 3.750, 4.540],
-  ["M9", 3.750, 99.001],
+  ["M9", 3.750, 99.676],
   ["M9", 53.750, 50.000],
   ["M9", 48.750, 50.000],
   ["M9", 43.750, 50.000],
   ["M9", 103.750, 4.540],
   ["M9", 98.750, 4.540],
   ["M9", 93.750, 4.540],
-  ["M9", 103.750, 99.001],
-  ["M9", 98.750, 99.001],
-  ["M9", 93.750, 99.001],
+  ["M9", 103.750, 99.676],
+  ["M9", 98.750, 99.676],
+  ["M9", 93.750, 99.676],
   ["M9", 153.750, 50.000],
   ["M9", 148.750, 50.000],
   ["M9", 143.750, 50.000],
   ["M9", 203.750, 4.540],
   ["M9", 198.750, 4.540],
   ["M9", 193.750, 4.540],
-  ["M9", 203.750, 99.001],
-  ["M9", 198.750, 99.001],
-  ["M9", 193.750, 99.001],
+  ["M9", 203.750, 99.676],
+  ["M9", 198.750, 99.676],
+  ["M9", 193.750, 99.676],
   ["M9", 253.750, 50.000],
   ["M9", 248.750, 50.000],
   ["M9", 243.750, 50.000],
   ["M9", 303.750, 4.540],
   ["M9", 298.750, 4.540],
   ["M9", 293.750, 4.540],
-  ["M9", 303.750, 99.001],
-  ["M9", 298.750, 99.001],
-  ["M9", 293.750, 99.001],
+  ["M9", 303.750, 99.676],
+  ["M9", 298.750, 99.676],
+  ["M9", 293.750, 99.676],
   ["M9", 353.750, 50.000],
   ["M9", 348.750, 50.000],
   ["M9", 343.750, 50.000],
   ["M9", 403.750, 4.540],
   ["M9", 398.750, 4.540],
   ["M9", 393.750, 4.540],
-  ["M9", 403.750, 99.001],
-  ["M9", 398.750, 99.001],
-  ["M9", 393.750, 99.001],
+  ["M9", 403.750, 99.676],
+  ["M9", 398.750, 99.676],
+  ["M9", 393.750, 99.676],
 ]
 sources.VSS = [
   ["M9", 6.250, 50.000],

@@ -1010,9 +1010,73 @@ module spv_slice_tb;
     for (int w = 0; w < 24; w++)
       stimulus.turnover_window(715 + w, w % 13, w % 2, 3, 6);
     drain(739);
+    queue_merge_rounds(740, 6);
+    queue_merge_rounds(752, 16, 1'b1);
     check_counters();
     expect_seen(counts_saturated, "saturated count");
     expect_seen(sums_saturated, "saturated charge sum");
+  endtask
+
+  // Votes merged in the bank queues. A window of markers holds its readout in group 0, so every vote of the
+  // next window waits in its bank queue and the later votes to an entry merge into it. Each bank takes eight
+  // entries a round, so two rounds use all sixteen queue slots. Entries next to each other get two and three
+  // votes, the order swapping every two rounds, and the charges of two votes add past 255. In the saturating
+  // form each bank takes seven entries a round. The second gets 32 votes, so its increment saturates in the
+  // queue, while its neighbours get one to three. The head entry takes a single vote, because a vote meeting
+  // the head in an even slot opens a new entry. Sixteen rounds move the saturating entry through every slot,
+  // and the slot after it last held a head entry, not a saturated one, since its next entry may come late.
+  task automatic queue_merge_rounds(int first_window, int rounds, bit saturating = 1'b0);
+    settings_t s;
+    int entry_offsets [7] = '{0, 4, 8, 12, 16, 20, 24};
+    int entry_votes [7] = '{1, 32, 2, 3, 2, 3, 2};
+    s.geometry.ku = 4096;
+    s.geometry.kv = 0;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 0;
+    s.geometry.hv = 0;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = 0;
+    s.geometry.h_max = 0;
+    s.geometry.tolerance = 0;
+    s.geometry.charge_shift = 0;
+    s.threshold = 0;
+    write_settings(s);
+    for (int r = 0; r < rounds; r++) begin
+      int held;
+      int window;
+      held = first_window + 2 * r;
+      window = held + 1;
+      sp_hold_low = 1'b1;
+      stimulus.push_marker(PLANE_U, held);
+      stimulus.push_marker(PLANE_V, held);
+      for (int i = 0; i < 8; i++)
+        stimulus.push_hit(PLANE_C, held, i % 4, $urandom_range(511), 5);
+      if (saturating) begin
+        for (int k = 0; k < 7; k++)
+          for (int b = 0; b < 16; b++)
+            stimulus.push_hit(PLANE_U, window, entry_offsets[k], 16 * k + b, $urandom_range(127, 60));
+        for (int k = 0; k < 7; k++)
+          for (int j = 0; j < entry_votes[k]; j++)
+            stimulus.push_hit(PLANE_V, window, entry_offsets[k], $urandom_range(511), $urandom_range(127, 60));
+        for (int k = 0; k < 7; k++)
+          for (int b = 0; b < 16; b++)
+            stimulus.push_hit(PLANE_C, window, entry_offsets[k], 16 * k + b, 5);
+      end else begin
+        for (int i = 0; i < 128; i++)
+          stimulus.push_hit(PLANE_U, window, i / 4, i, $urandom_range(127, 60));
+        for (int o = 0; o < 32; o++)
+          for (int j = 0; j < 2 + (o / 4 + r / 2) % 2; j++)
+            stimulus.push_hit(PLANE_V, window, o, $urandom_range(511), $urandom_range(127, 60));
+        for (int i = 0; i < 128; i++)
+          stimulus.push_hit(PLANE_C, window, i / 4, i, 5);
+      end
+      for (int p = 0; p < 3; p++)
+        stimulus.push_marker(p, window + 1);
+      wait_streams_empty();
+      wait_core(1500);
+      sp_hold_low = 1'b0;
+      wait_idle();
+    end
   endtask
 
   // Scrub guard: a tag's window votes across one bank and the tag comes round again while that bank is kept
@@ -1020,9 +1084,11 @@ module spv_slice_tb;
   // so part of the bank keeps the entries. Seven windows of lookups in that bank then keep its scrub slow while
   // the other banks make their two passes, and the ninth window looks the entries up with no votes of its own:
   // counts must read 0. Nine empty windows first use every tag once (tag 7 counts as in use from reset to the
-  // first readout), and a quiet spell before each round lets every other tag clear.
+  // first readout), and a quiet spell before each round lets every other tag clear. Round r tests tag r + 1
+  // (modulo 8), so eight rounds take every tag once.
   task automatic scrub_guard_rounds(int first_window, int rounds);
     settings_t s;
+    int round_banks [8] = '{6, 11, 0, 5, 10, 15, 4, 11};
     s.geometry.ku = 4096;
     s.geometry.kv = 0;
     s.geometry.c0 = 0;
@@ -1047,7 +1113,7 @@ module spv_slice_tb;
       wait_idle();
       wait_core(1200);
       base = first_window + 9 + 9 * r;
-      bank = (6 + 5 * r) % 16;
+      bank = round_banks[r % 8];
       sp_hold_low = 1'b1;
       for (int g = 0; g < 4; g++)
         stimulus.push_hit(PLANE_V, base, 8 * g, $urandom_range(511), $urandom_range(400, 10));
@@ -1081,7 +1147,7 @@ module spv_slice_tb;
     settings_t s;
     logic [31:0] value;
     int polls;
-    scrub_guard_rounds(155, 4);
+    scrub_guard_rounds(119, 8);
     s = shower_settings();
     s.threshold = 0;
     write_settings(s);
@@ -1185,8 +1251,22 @@ module spv_slice_tb;
       else
         stimulus.random_window(1500 + w, 48, 48, 48);
     end
+
+    // Start with TIMEOUT 1 and C idle after its first word. Before the start every plane's window reads 0,
+    // and 0 is more than one window after 1500, so a lead taken from a plane that has not started would
+    // close C's window 1500 by timeout. No plane passes 1500 until TIMEOUT is off again.
+    reg_write(REG_TIMEOUT, 1);
+    take_limit[PLANE_U] = 48;
+    take_limit[PLANE_V] = 48;
+    take_limit[PLANE_C] = 1;
     wait_clear_done();
     enable_ports();
+    while (words_taken[PLANE_U] < 48 || words_taken[PLANE_V] < 48 || words_taken[PLANE_C] < 1)
+      @(negedge core_clk);
+    wait_core(50);
+    reg_write(REG_TIMEOUT, 0);
+    for (int p = 0; p < 3; p++)
+      take_limit[p] = -1;
     for (int k = 0; k < 14; k++) begin
       wait_core($urandom_range(700, 150));
       choice = $urandom_range(3);
@@ -1335,6 +1415,28 @@ module spv_slice_tb;
     check_counters();
     expect_seen(points_flagged, "flagged space point");
     expect_seen(sums_saturated, "saturated charge sum");
+
+    // 5 to 13: every pair votes, 16,384 votes a window, so VOTES carries out of its lower half twice
+    s.geometry.ku = 4096;
+    s.geometry.kv = 0;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 0;
+    s.geometry.hv = 0;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = 0;
+    s.geometry.h_max = 0;
+    s.geometry.tolerance = 31;
+    write_settings(s);
+    for (int w = 5; w < 14; w++) begin
+      for (int i = 0; i < 128; i++)
+        stimulus.push_hit(PLANE_U, w, i / 4, i, $urandom_range(199, 20));
+      for (int j = 0; j < 128; j++)
+        stimulus.push_hit(PLANE_V, w, j / 4, $urandom_range(511), $urandom_range(199, 20));
+      for (int i = 0; i < 8; i++)
+        stimulus.push_hit(PLANE_C, w, 4 * i, 16 * i + i, 5);
+    end
+    drain(14);
+    check_counters();
   endtask
 
   // Random windows, skipped windows, markers, overflow and register writes, many windows
@@ -1408,6 +1510,8 @@ module spv_slice_tb;
       "workload": watchdog_cycles = 60000;
       "reset_sweep": watchdog_cycles = 150000;
       "mbist": watchdog_cycles = 60000;
+      "hot_bank": watchdog_cycles = 120000;
+      "limits": watchdog_cycles = 120000;
       default: watchdog_cycles = 60000;
     endcase
     $display("test %s, core_clk %0.6f ns, reg_clk %0.4f ns", test_name, core_period, reg_period);
