@@ -5,7 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_DIR)
 
-# Libraries of the corner, the flow's issues of them
+# Libraries of the corner, as the flow lists them
 set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[0-2\]*]] {

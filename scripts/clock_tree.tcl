@@ -145,10 +145,10 @@ foreach clock [all_clocks] {
     append line [format ", %d macro clock pins at %.1f to %.1f ps" \
       [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
   }
-  set brief [format "%s skew %.1f ps insertion %.1f ps" $name $skew $mean]
+  set clock_line [format "%s skew %.1f ps insertion %.1f ps" $name $skew $mean]
   if {$missing > 0} {
     append line ", $missing registers with no rising arrival"
-    append brief ", $missing registers with no rising arrival"
+    append clock_line ", $missing registers with no rising arrival"
     incr failures
   }
   if {$others > 0} {
@@ -173,7 +173,7 @@ foreach clock [all_clocks] {
     }
     append line [format ", slew %.1f ps at %s, %d of %d pins over %g ps" \
       $worst $worst_pin $over [llength $tree_pins] $limit]
-    append brief [format " slew %.1f ps (%d pins over %g)" $worst $over $limit]
+    append clock_line [format " slew %.1f ps (%d pins over %g)" $worst $over $limit]
     if {$over > 0} {
       incr failures
     }
@@ -181,7 +181,7 @@ foreach clock [all_clocks] {
     append line ", no clock-path slew limit"
   }
   puts $report $line
-  lappend summary $brief
+  lappend summary $clock_line
 }
 close $report
 
