@@ -52,8 +52,8 @@ comma := ,
 space := $() $()
 EQUIV_LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(EQUIV_LIBERTY)),'$(lib)'))
 
-# Each job runs in the real folder $(1). Scan and the clock gates' test enable are compared
-# with scan_en and test_mode held at 0.
+# Each job runs in the real folder $(1). Scan is compared with scan_en held at 0, and test_mode
+# is left free, so that a capture in test mode must match the RTL too.
 define equiv_run
 	cd "$$(readlink -f $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E "Verdict" run.log; exit $$status
