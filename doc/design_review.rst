@@ -56,7 +56,7 @@ Plan review
      - serious
      - Each lane has its own index and stall, there are two V blocks (current and prefetch), and
        the vote FIFO absorbs collisions. The specification budgets the rate.
-     - ``workload`` (``FIGURE lane_pair_rate`` 0.763), model/lane_rate.py,
+     - ``workload`` (``FIGURE lane_pair_rate`` 0.765), model/lane_rate.py,
        runs/synthesis_trial.rst
    * - O5
      - With no V hits for 20 windows, no window closes, voting stops and U and C hold ready
@@ -271,24 +271,35 @@ The cases worked, in short:
        passed holds votes of passed groups behind it.
      - minor
      - None. Readout passes a group in about 32 cycles, and merging keeps repeats from filling
-       the queue, so the wait is part of the measured 0.763.
+       the queue, so the wait is part of the measured 0.765.
      - ``workload``
    * - M3
-     - The lane-rate model (model/lane_rate.py) does not merge votes. It predicts 0.574 at six
-       lanes and 0.435 at eight, below the goal, while the RTL measures 0.763 and 0.649. The
-       margin thus rests on the RTL run alone.
+     - The lane-rate model (model/lane_rate.py) follows the scheme planned before the RTL and
+       does not merge votes. It predicts 0.574 at six lanes and 0.435 at eight, below the goal,
+       while the ``workload`` run measures 0.765 at six lanes. The margin thus rests on the RTL
+       run alone.
      - minor
-     - None in the design. The specification gives the model as the bound of the planned
-       scheme and takes the workload run as the figure.
-     - ``workload`` (``FIGURE lane_pair_rate`` 0.763), runs/synthesis_trial.rst
+     - None in the design. The model now follows the built scheme cycle by cycle: the
+       scheduler's block tasks and V block slots, the lanes' stall and vote FIFOs, the
+       crossbar's grants and credits, the merging bank queues, the interlock, the readout and
+       the sequencer. ``python3 model/lane_rate.py`` predicts 0.765 at six lanes, as the
+       ``workload`` run measures, and 0.653 at eight, against 0.649 from the ``workload`` run
+       at eight lanes (spv_slice specification, section Units). With ``--check 0.765
+       --tolerance 2`` it fails when the two six-lane figures differ by more than 2%, which is
+       several times the 0.001 by which the model's own sp_ready draws move its figure.
+     - ``workload`` (``FIGURE lane_pair_rate`` 0.765),
+       ``python3 model/lane_rate.py --check 0.765 --tolerance 2``
    * - M4
      - V is silent while U and C carry every window. The timeout closes V's windows while U
        and C run two windows ahead, but once U and C stop with window x+1 open, V is one window
        behind in x, the two-window timeout never fires, and window x, complete on U and C, waits
        until a word of x+2 arrives on U or C.
      - serious
-     - Open. The interface duty of one word per window and plane keeps U and C moving, so the
-       case arises when they also stop. A fix must close x without closing windows that a
-       healthy but slow plane is still filling.
-     - none yet. A run with V silent and U and C ending in x+1 must be added once the rule
-       is settled.
+     - None. The interface asks for at least one word per window and plane, so U and C reach
+       x+2 a window later and V is then timed out in x. Where U and C stop as well, the
+       interface gives the wait as the outcome, and the run confirms it. Closing x earlier
+       would also close windows that a healthy but slow plane is still filling.
+     - ``quiet`` (V silent from window 230, U and C ending in 235, TIMEOUT 64). Window 234
+       waits 1,024 cycles with no space point and TIMEOUTS, WINDOWS and STATUS unchanged.
+       One U word of 236 then times V out in 234, which reads out its 20 C hits at count 0
+       with the window flag. Passes.

@@ -14,7 +14,7 @@ votes leaves the slice as a 128-bit space point.
 
 The slice is built flat in ASAP7 and runs at 1.5 GHz (core_clk period 666.7 ps at SS,
 0.63 V, 100 C). The clock rate is set by the hit links, which deliver one 64-bit hit per cycle
-and plane. With its six pair lanes it synthesizes to about 82,700 cells, and it holds 22 SRAM
+and plane. With its six pair lanes it synthesizes to about 85,800 cells, and it holds 22 SRAM
 macros: 16 accumulator banks of 256x64 and six hit buffers of 128x64.
 
 Work is organised in windows of 32 ticks. For a tick ``t`` the window is ``t[15:5]`` and the
@@ -126,7 +126,7 @@ nearest 80,000, as long as the lane rate meets 0.7, and logic is never added or 
 reach a size. The slice uses six lanes. Trial synthesis gave 61,877 cells at eight lanes with
 the first 4-entry bank queues, but with eight lanes the workload run measures only 0.649 pair
 checks per cycle on its slowest lane, even with merging queues. Six lanes with the 16-entry
-merging queues synthesize to about 82,700 cells and measure 0.763. Six is therefore the count
+merging queues synthesize to about 85,800 cells and measure 0.765. Six is therefore the count
 nearest the planned size that meets 0.7, and the planned size of about 80,000 cells stands.
 
 Formats
@@ -587,56 +587,83 @@ workload fills every plane's buffer each window (128 hits), and every U hit has 
 hits within tolerance. The figure is the lowest, over lanes, of pair checks divided by the
 cycles from the first to the last pair check of the run, both included.
 
-The workload run measures 0.763 at six lanes (lanes 0.763 to 0.777). It applies 67,101 votes in
-about 15,300 cycles, about 4.4 votes per cycle, against 8 for all 16 banks. In a shower,
+The workload run measures 0.765 at six lanes (lanes 0.765 to 0.769). It applies 67,101 votes in
+about 14,700 cycles, about 4.6 votes per cycle, against 8 for all 16 banks. In a shower,
 however, the pairs of one track cross on the same wire and tick, so a few banks take a large
 share of a window's votes. A bank retires one operation per two cycles, so without merging
 those banks fill, their credits run out, and every lane whose FIFO head waits for them stalls.
 With merging, repeated votes to one entry share one bank slot, and their credits return six
 cycles after the grant. Before the bank queues merged votes, the workload measured 0.43 at eight
-lanes. With merging it measures 0.649 at eight lanes and 0.763 at six.
+lanes. With merging it measured 0.649 at eight lanes in the trial synthesis, and it measures 0.765 at six.
 
-The cycle model of the lanes (model/lane_rate.py, run as ``python3 model/lane_rate.py``, about
-a second) replays the workload's stimulus through the scheme planned before the RTL: two shared
-V blocks, 4-entry bank queues without merging, and two cycles each way for votes and credits.
-It predicts:
+The cycle model of the lanes (model/lane_rate.py, run as ``python3 model/lane_rate.py``, a few
+seconds) replays the workload run's stimulus, with the same generator, seed and 20 windows,
+through the scheme as built: the scheduler's block-by-block tasks, its two V block slots and its
+task queue, the lanes with their registered stall and 4-vote FIFOs, the crossbar's grants and
+credits, the merging bank queues with their slots, the interlock and the scrub, the readout of
+the window before, and the sequencer's close of voting, settle time and tag guard. It leaves out
+the hit input, which the run keeps ahead of voting, and draws sp_ready from a random stream of
+its own. It predicts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 12 22 22 22 22
 
    * - N_LANES
      - lowest lane rate
      - pair checks per cycle, all lanes
+     - lane cycles with the vote FIFO full
+     - lane cycles between windows
    * - 2
-     - 0.923
-     - 1.85
+     - 0.956
+     - 1.91
+     - 1.6%
+     - 2.7%
    * - 3
-     - 0.859
-     - 2.59
+     - 0.910
+     - 2.74
+     - 4.4%
+     - 3.9%
    * - 4
-     - 0.759
-     - 3.11
-   * - 5
-     - 0.668
-     - 3.37
-   * - 6
-     - 0.574
+     - 0.877
      - 3.51
+     - 6.7%
+     - 5.0%
+   * - 5
+     - 0.817
+     - 4.10
+     - 11.1%
+     - 5.9%
+   * - 6
+     - 0.765
+     - 4.60
+     - 15.1%
+     - 6.8%
    * - 7
-     - 0.509
-     - 3.63
+     - 0.701
+     - 4.99
+     - 19.4%
+     - 7.5%
    * - 8
-     - 0.435
-     - 3.70
+     - 0.653
+     - 5.27
+     - 23.9%
+     - 8.0%
 
-The model's total rate flattens at about 3.5 to 3.7 checks per cycle, because the banks that a
-track's votes land on are saturated, so it predicts 0.574 at six lanes and 0.435 at eight. That
-agrees with the RTL before merging (0.43 at eight lanes), but the model does not merge votes, so
-it is a bound for the planned scheme and not a prediction for the slice as built. The measured
-0.763 is the figure that counts. A lane whose votes all go to one entry runs close to one pair
-per cycle, and one whose votes go to many entries of one bank at one pair per two cycles, for as
-long as that lasts.
+At six lanes the model gives 0.765, the figure of the workload run, and at eight lanes 0.653,
+against 0.649 measured at eight lanes in the trial synthesis (see Units).
+``python3 model/lane_rate.py --check 0.765 --tolerance 2`` exits non-zero when the model's
+six-lane figure differs from the measured one by more than 2%. Other sp_ready streams move the
+model's figure by at most 0.001 at six lanes and 0.003 at eight (``--sp-ready-seed`` 1 to 10).
+The 2%, 0.015 at six lanes, is several times that spread and small against the margin of 0.065
+over the goal of 0.7.
+
+In the model a lane at six lanes spends 15% of the cycles stalled on a full vote FIFO and 7%
+between windows (about 53 cycles per window for the drain, the close, the settle time and the
+scheduler's start). Credits seldom run out, since a merged vote's credit is back six cycles
+after its grant. The FIFO fills because a bank grants one vote per cycle and the pairs of one
+track cross on the same wire and tick, so several lanes wait on the same bank at once. Both
+shares grow with the lane count, which takes the rate down to 0.653 at eight lanes.
 
 The scrub guard costs nothing in this workload. A tag's window finishes readout about six
 windows (about 4,500 cycles) before the tag is used again, and with about 60% of slot pairs free a scrub

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Checks of every landing: locked limits, testbench, coverage and mutants, the flow at full
-# size through detailed routing, early sign-off and the floorplan check on the placed design,
-# routed slack and router violations against the pending list, and equivalence with the RTL.
+# Checks of every landing: locked limits, testbench, coverage and mutants, the lane-rate model,
+# the flow at full size through detailed routing, early sign-off and the floorplan check on the
+# placed design, routed slack and router violations against the pending list, and equivalence
+# with the RTL.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,6 +20,11 @@ make --no-print-directory test-views
 
 step "design, testbench, coverage and mutants"
 signoff run "$config" --only lock,design,bench,coverage,mutants
+
+step "lane-rate model against the workload run"
+measured=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["bench_lane_pair_rate"])' \
+  build/signoff/spv_slice/report.json)
+python3 model/lane_rate.py --check "$measured" --tolerance 2
 
 step "synthesis"
 make --no-print-directory synth

@@ -238,7 +238,7 @@ module spv_slice_tb;
 
     for (int p = 0; p < 3; p++)
       drive_plane(p);
-    if (reset_acted && scan_out !== 8'h00)
+    if (reset_acted && !test_mode && scan_out !== 8'h00)
       note_error($sformatf("scan_out 0x%02h in functional mode", scan_out));
 
     // Space-point monitor
@@ -556,6 +556,14 @@ module spv_slice_tb;
     if (amount == 0)
       note_error($sformatf("no %s in this run", what));
   endtask
+
+  function automatic int window_points(int window);
+    int found;
+    found = 0;
+    foreach (model.observed[k])
+      found += model.observed[k].data[10:0] == window;
+    return found;
+  endfunction
 
   task automatic finish_run();
     if (model.errors > 0 || errors > 0)
@@ -1142,11 +1150,14 @@ module spv_slice_tb;
   endtask
 
   // Scrub guard rounds; quiet plane with markers, silent plane closed by timeout, and sp_ready held low; V silent
-  // while U and C deliver every window
+  // while U and C deliver every window, and then while they stop one window ahead of it
   task automatic run_quiet();
     settings_t s;
     logic [31:0] value;
     int polls;
+    int windows_done;
+    longint points_before;
+    int v_ready_cycles;
     scrub_guard_rounds(119, 8);
     s = shower_settings();
     s.threshold = 0;
@@ -1213,6 +1224,61 @@ module spv_slice_tb;
     wait_core(400);
     expect_register('h13, 11, "TIMEOUTS with V silent and every window on U and C");
     drain(230);
+
+    // V silent from 230 while U and C deliver 230 to 235 and then stop. V times out in 230 to 233 and is left
+    // one window behind in 234, which is not a lag, so window 234 waits although U and C have closed it.
+    for (int w = 230; w < 236; w++)
+      stimulus.random_window(w, 20, 0, 20);
+    polls = 0;
+    do begin
+      wait_core(100);
+      reg_read('h13, value);
+      if (++polls > 200)
+        fail($sformatf("V silent before U and C stop: TIMEOUTS %0d, expected 15", value));
+    end while (value < 15);
+    for (int k = 0; k < 4; k++)
+      model.timeout_close(PLANE_V, $realtime);
+    wait_streams_empty();
+    wait_idle();
+    windows_done = model.segment.order.size() - model.segment.clear_index;
+    points_before = points_seen;
+    v_ready_cycles = 0;
+    for (int k = 0; k < 16 * 64; k++) begin
+      @(negedge core_clk);
+      v_ready_cycles += hit_ready[PLANE_V] === 1'b1 && hit_valid[PLANE_V] === 1'b0;
+    end
+    $display("window 234 waiting: V ready and idle in %0d of %0d cycles", v_ready_cycles, 16 * 64);
+    expect_register('h13, 15, "TIMEOUTS with V one window behind U and C");
+    expect_register('h17, windows_done, "WINDOWS with window 234 waiting");
+    expect_register(REG_STATUS, 32'h20, "STATUS with window 234 waiting");
+    if (points_seen != points_before || window_points(234) != 0)
+      note_error($sformatf("window 234 read out without a word of 236: %0d points, %0d of window 234",
+                           points_seen - points_before, window_points(234)));
+
+    // One word of 236 on U alone puts V two windows behind, so 234 closes by timeout and every collection hit
+    // reads out at count 0, flagged
+    stimulus.push_marker(PLANE_U, 236);
+    polls = 0;
+    do begin
+      wait_core(100);
+      reg_read('h13, value);
+      if (++polls > 50)
+        fail($sformatf("window 234 not timed out after a word of 236: TIMEOUTS %0d, expected 16", value));
+    end while (value < 16);
+    model.timeout_close(PLANE_V, $realtime);
+    wait_streams_empty();
+    wait_idle();
+    expect_register('h13, 16, "TIMEOUTS after a word of 236");
+    expect_register('h17, windows_done + 1, "WINDOWS after a word of 236");
+    if (window_points(234) != 20)
+      note_error($sformatf("window 234 gave %0d space points, expected 20", window_points(234)));
+    foreach (model.observed[k]) begin
+      logic [127:0] point;
+      point = model.observed[k].data;
+      if (point[10:0] == 234 && (point[45:41] != 0 || !point[54]))
+        note_error($sformatf("window 234 point %s, expected count 0 and the window flag", point_text(point)));
+    end
+    drain(237);
     check_counters();
     expect_seen(points_flagged, "flagged space point");
   endtask
@@ -1512,6 +1578,7 @@ module spv_slice_tb;
       "mbist": watchdog_cycles = 60000;
       "hot_bank": watchdog_cycles = 120000;
       "limits": watchdog_cycles = 120000;
+      "quiet": watchdog_cycles = 80000;
       default: watchdog_cycles = 60000;
     endcase
     $display("test %s, core_clk %0.6f ns, reg_clk %0.4f ns", test_name, core_period, reg_period);

@@ -58,7 +58,7 @@ routing, GDS and hand-off views, the project's own checks, and RTL freeze (decla
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`) |
 | `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | rebuilds to GDS, runs the sign-off command and then the project's own checks (`scripts/signoff_checks.sh`); about 40 minutes, outside CI |
-| `python3 model/lane_rate.py` | the cycle model of the planned lane scheduling |
+| `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.765 and 0.653); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
 from the committed files. Open items stand in `signoff/pending`, one row each with its figure.
