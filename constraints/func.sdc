@@ -112,9 +112,14 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # held while the other side samples them. The bound keeps each held word within one core_clk
 # period of its qualifier.
 set_max_delay 666.667 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# The captured value of a held word is stable, and a synchronizer tolerates any arrival.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Same bound for the acknowledge and the read data on their way back.
 set_max_delay 666.667 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# Same reason as in the other direction.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  # The captured value of a held word is stable, and a synchronizer tolerates any arrival.
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+} else {
+  # The layout repairs hold on the crossing as the shift mode checks it, where both clocks rise
+  # together. Both modes align the two clocks' edges at zero, so the checks are the same.
+  set_false_path -hold -to [get_pins {u_register_file.u_request_sync.stage1*/D u_register_port.u_acknowledge_sync.stage1*/D}]
+}

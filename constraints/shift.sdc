@@ -17,8 +17,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Shift: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the shift paths, the capture paths and the scan_en tree are all
+# timed here at the tester's rate. It is a core_clk input below.
 # Test mode: the tester drives the resets past their synchronizers, and every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets inactive while it shifts, so no reset path is timed here.
@@ -84,13 +84,8 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 }
 
 # Crossing between the clock domains
-# The tester drives the two clocks on separate channels. The chains pass between the domains
-# only through lockup latches, and the functional crossing keeps its synchronizers, so both
-# directions keep the functional bound of one core_clk period.
-set_max_delay 666.667 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# A synchronizer's first stage and a lockup latch tolerate any arrival.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Same bound towards reg_clk.
-set_max_delay 666.667 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# Same reason as in the other direction.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The tester drives both clocks from one timebase, rising together, so the two are timed as
+# synchronous clocks with no exception between them. The chain passes from the reg_clk flops to
+# the core_clk flops through a lockup latch, and its hold is checked on the same edge.
+# Only the functional synchronizers' first stages take any arrival from the other domain.
+set_false_path -hold -to [get_pins {u_register_file.u_request_sync.stage1*/D u_register_port.u_acknowledge_sync.stage1*/D}]

@@ -703,11 +703,14 @@ front end's sits in core_clk.
 Modes
 -----
 
-In func, scan_en and test_mode are 0. In shift, scan_en and test_mode are 1 and both clocks run
-at 200 MHz from the tester. Full scan covers every flop except the first stage of each
-synchronizer, on 8 chains balanced within 10%. The reg_clk flops join a core_clk chain behind a
-lockup latch. Clock gates are ICG cells whose test enable is ``scan_en | test_mode``. In
-test_mode the reset synchronizers are bypassed, so the tester drives reset from the pin.
+In func, scan_en and test_mode are 0. In shift, test_mode is 1, scan_en is 1 while the chains
+shift and 0 for a capture, and both clocks run at 200 MHz from the tester, rising together.
+Full scan covers every flop except the first stage of each synchronizer, on 8 chains balanced
+within 10%. The reg_clk flops join a core_clk chain behind a lockup latch. The clock gates in
+front of the SRAMs open on ``scan_en | test_mode``. The clock gates that synthesis puts in place
+of register enables open on ``scan_en`` alone, so that a capture in test mode loads exactly
+the registers that the RTL loads. In test_mode the reset synchronizers are bypassed, so the
+tester drives reset from the pin.
 
 Core reset
 ----------

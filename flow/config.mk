@@ -11,7 +11,8 @@ export NUM_CORES ?= 8
 
 # Inputs
 # The netlist comes from synthesis and the constraints are the functional mode's. With
-# FLOW_SCAN_EN_FREE the constraints leave scan_en free, so that shift paths get hold repair.
+# FLOW_SCAN_EN_FREE the constraints leave scan_en free and keep hold on the register port
+# crossing, so that the shift and capture paths get the hold repair that the shift mode needs.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/spv_slice.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_SCAN_EN_FREE = 1

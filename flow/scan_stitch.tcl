@@ -259,6 +259,14 @@ foreach flops $chains {
 foreach flop $reg_flops {
   lappend items [list {*}[lrange $flop 0 1] [[lindex $flop 2] findITerm SE]]
 }
+# The clock gates' test enables hang on scan_en since synthesis, and join the tree too.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [centre [$iterm getInst]] x y
+    lappend items [list $x $y $iterm]
+  }
+}
 set level 0
 set buffers 0
 set tree {}
@@ -288,7 +296,6 @@ while {[llength $items] > $fanout} {
   set items $parents
   incr level
 }
-set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach item $items {
   drive [lindex $item 2] $scan_en_net
 }

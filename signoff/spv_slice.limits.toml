@@ -109,3 +109,8 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 13402
+
+# Outline frozen at RTL freeze: 445.2 x 111.3 um from 62% utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 49552
