@@ -30,7 +30,7 @@ sdc = ["constraints/shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, which drive scan_out"
@@ -88,3 +88,8 @@ reason = "loaded before the acknowledge rises and held until the request falls, 
 [[rebuilt]]
 committed = "signoff/spv_slice.power.toml"
 built = "build/pnr/power_sources.toml"
+
+# The committed bump map must be the one of the layout just built
+[[rebuilt]]
+committed = "flow/spv_slice.bumps"
+built = "build/pnr/spv_slice.bumps"
