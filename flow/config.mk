@@ -92,7 +92,9 @@ export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 export CTS_CLOCK_SLEW = 70
-export SRAM_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The SRAM clock gates drive the macro clock pins. An x4 gate gave them 86 ps of slew at the
+# slow corner, over the tree's limit, and the x8 gives about 46 ps.
+export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SRAM_CLOCK_TAP_LEVELS ?= 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)" \
