@@ -41,10 +41,13 @@ equiv: equiv-synth equiv-final
 ci:
 	scripts/ci.sh
 
-# Full sign-off from a clean build, then the project's own checks
+# Full sign-off from a clean build, then the project's own checks. Both always run, and the
+# target fails at the end if either failed.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
-	scripts/signoff_checks.sh
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	scripts/signoff_checks.sh || status=1; \
+	exit $$status
 
 own-checks:
 	scripts/signoff_checks.sh

@@ -39,11 +39,14 @@ check-scan-balance:
 		--balance-pct 10 --plusargs $(CHECK_CHAIN_ARGS)
 
 # Clock skew, insertion delay and clock-path slew of the routed design
+# The slew limit is the one the tree is built to, taken from the layout settings.
+CHECK_CLOCK_SLEW_PS ?= $(shell sed -n 's/^export CTS_CLOCK_SLEW = *//p' flow/config.mk)
+
 .PHONY: check-clock-tree
 check-clock-tree:
 	@FLOW_HOME=$(CHECK_FLOW_HOME) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
-		CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" CHECK_THREADS=$(CHECK_THREADS) \
-		$(RUN_CHECK) clock_tree $(CHECK_DIR)/logs/clock_tree.log 3600 $(CHECK_DEF) $(CHECK_MACRO_LIBS) -- \
+		CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" CHECK_THREADS=$(CHECK_THREADS) CHECK_CLOCK_SLEW_PS=$(CHECK_CLOCK_SLEW_PS) \
+		$(RUN_CHECK) clock_tree $(CHECK_DIR)/logs/clock_tree.log 3600 $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_MACRO_LIBS) -- \
 		scripts/clock_tree.sh $(CHECK_DIR)/clock/clock_tree.rpt $(CHECK_MODES)
 
 # IR drop at 1.25 times the workload power, from the sign-off command's figures
@@ -109,9 +112,8 @@ check-selftest: $(CHECK_CELL_MODELS)
 	$(call expect_failure,no IR figure,no ir_drop_pct,$(SELFTEST_MAKE) check-ir-margin \
 		CHECK_DIR=$(SELFTEST) CHECK_SIGNOFF_REPORT=$(SELFTEST)/ir_missing.json)
 
-	{ cat constraints/func.sdc; echo 'set_max_transition 20 -clock_path [get_clocks core_clk]'; } > $(SELFTEST)/func.sdc
 	$(call expect_failure,clock-path slew limit of 20 ps,pins over 20,CHECK_CORNERS=slow $(SELFTEST_MAKE) check-clock-tree \
-		CHECK_DIR=$(SELFTEST) CHECK_MODES=func:$(SELFTEST)/func.sdc)
+		CHECK_DIR=$(SELFTEST) CHECK_MODES=func:constraints/func.sdc CHECK_CLOCK_SLEW_PS=20)
 
 	@cat $(SELFTEST)/results.txt
 	@if grep -q ": missed" $(SELFTEST)/results.txt; then \

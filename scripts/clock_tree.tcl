@@ -3,6 +3,7 @@ source flow/layout_views.tcl
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set report [open $::env(CHECK_REPORT) a]
+set slew_limit $::env(CHECK_CLOCK_SLEW_PS)
 
 # Libraries of the corner
 set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -16,38 +17,42 @@ foreach lib $::env(CHECK_MACRO_LIBS) {
 }
 read_def $::env(CHECK_DEF)
 
-# Clock-path slew limits are taken from the constraints as they are read, so that
-# variables and sourced files count too.
-set clock_path_limits {}
-foreach command {::sta::set_max_transition ::set_max_transition} {
+# Test pins free
+# The timer gives no rising edge behind a clock gate whose test enable is held at 1, as the
+# SRAM gates' is in shift. The test pins reach the clock paths only at the gates' enables, so
+# the arrivals are read with them free, which is the open gate's timing.
+set test_ports [get_ports {scan_en test_mode}]
+foreach command {::sta::set_case_analysis ::set_case_analysis} {
   rename $command ${command}_constraint
-  proc $command {args} [string map [list @COMMAND@ ${command}_constraint] {
-    if {"-clock_path" in $args} {
-      set value [lsearch -inline -regexp $args {^[0-9.]+$}]
-      foreach clock [lindex $args end] {
-        lappend ::clock_path_limits [get_property $clock full_name] $value
+  proc $command {value objects} [string map [list @COMMAND@ ${command}_constraint] {
+    set kept {}
+    foreach object $objects {
+      if {$object ni $::test_ports} {
+        lappend kept $object
       }
     }
-    uplevel 1 [list @COMMAND@ {*}$args]
+    if {[llength $kept] > 0} {
+      @COMMAND@ $value $kept
+    }
   }]
 }
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed design
-if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
+read_spef $::env(CHECK_SPEF)
 
 # Sinks: register clock pins, and macro clock pins apart
-set registers [all_registers -clock_pins]
 set macro_pins {}
 set macros [get_cells -quiet -filter "ref_name =~ fakeram*"]
 if {[llength $macros] > 0} {
   set macro_pins [get_pins -of_objects $macros -filter "name == clk"]
+}
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  if {$pin ni $macro_pins} {
+    lappend registers $pin
+  }
 }
 set is_sink {}
 foreach pin [concat $registers $macro_pins] {
@@ -140,12 +145,17 @@ foreach clock [all_clocks] {
 
   set line [format "%s %s %s: %d registers, insertion mean %.1f ps (%.1f to %.1f), skew %.1f ps, %d tree cells" \
     $mode $corner $name $count $mean $earliest $latest $skew $cells]
-  lassign [arrivals_of $macro_pins $name] macro_arrivals
+  set clock_line [format "%s skew %.1f ps insertion %.1f ps" $name $skew $mean]
+  lassign [arrivals_of $macro_pins $name] macro_arrivals macro_missing
   if {[llength $macro_arrivals] > 0} {
     append line [format ", %d macro clock pins at %.1f to %.1f ps" \
       [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
   }
-  set clock_line [format "%s skew %.1f ps insertion %.1f ps" $name $skew $mean]
+  if {$macro_missing > 0} {
+    append line ", $macro_missing macro clock pins with no rising arrival"
+    append clock_line ", $macro_missing macro clock pins with no rising arrival"
+    incr failures
+  }
   if {$missing > 0} {
     append line ", $missing registers with no rising arrival"
     append clock_line ", $missing registers with no rising arrival"
@@ -155,30 +165,31 @@ foreach clock [all_clocks] {
     append line ", $others other loads"
   }
 
-  # Slew at every pin of the tree, where the constraints limit it
-  if {[dict exists $clock_path_limits $name]} {
-    set limit [dict get $clock_path_limits $name]
-    set worst 0.0
-    set worst_pin ""
-    set over 0
-    foreach pin $tree_pins {
-      set slew [get_property $pin slew_max]
-      if {$slew > $limit} {
-        incr over
-      }
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
-      }
-    }
-    append line [format ", slew %.1f ps at %s, %d of %d pins over %g ps" \
-      $worst $worst_pin $over [llength $tree_pins] $limit]
-    append clock_line [format " slew %.1f ps (%d pins over %g)" $worst $over $limit]
-    if {$over > 0} {
+  # Slew at every pin of the tree
+  # The tree is built to this limit at the slow corner, and every corner is held to it.
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin $tree_pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      puts $report "$mode $corner $name: no slew at [get_full_name $pin]"
       incr failures
+      continue
     }
-  } else {
-    append line ", no clock-path slew limit"
+    if {$slew > $slew_limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  append line [format ", clock-path slew %.1f ps at %s, %d of %d pins over %g ps" \
+    $worst $worst_pin $over [llength $tree_pins] $slew_limit]
+  append clock_line [format " slew %.1f ps (%d pins over %g)" $worst $over $slew_limit]
+  if {$over > 0} {
+    incr failures
   }
   puts $report $line
   lappend summary $clock_line

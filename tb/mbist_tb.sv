@@ -121,6 +121,15 @@ module mbist_tb;
   // Register port, four-phase on reg_clk
   int errors = 0;
 
+  // Macro of each fail-map bit, as the register map gives it
+  function automatic string macro_label(int bit_index);
+    string planes = "UVC";
+    if (bit_index < 16)
+      return $sformatf("accumulator bank %0d", bit_index);
+    return $sformatf("%s hit buffer %0d", planes.substr((bit_index - 16) / 2, (bit_index - 16) / 2),
+                     (bit_index - 16) % 2);
+  endfunction
+
   task automatic reg_transfer(input logic write, input logic [7:0] address,
                               input logic [31:0] data, output logic [31:0] read_data);
     int waited;
@@ -201,6 +210,11 @@ module mbist_tb;
       errors++;
     end
 
+    // March result of every macro, by its bit of the fail map
+    for (int bit_index = 0; bit_index < MACROS; bit_index++) begin
+      $display("mbist: bit %0d %s: %s", bit_index, macro_label(bit_index), fail_map[bit_index] ? "fail" : "pass");
+    end
+
     // Coverage of every macro
     exercised = 0;
     foreach (macro_words[name]) begin
@@ -208,11 +222,10 @@ module mbist_tb;
       if (written_zero[path].num() == macro_words[path] && written_one[path].num() == macro_words[path]
           && was_read[path].num() == macro_words[path]) begin
         exercised++;
-      end else begin
-        $display("mbist: %s words written 0: %0d, written 1: %0d, read: %0d of %0d", path,
-                 written_zero[path].num(), written_one[path].num(), was_read[path].num(),
-                 macro_words[path]);
       end
+      $display("mbist: %s words written 0: %0d, written 1: %0d, read: %0d of %0d", path,
+               written_zero[path].num(), written_one[path].num(), was_read[path].num(),
+               macro_words[path]);
     end
     if (exercised != MACROS || macro_words.num() != MACROS) begin
       $display("mbist: %0d of %0d macros accessed, %0d fully exercised", macro_words.num(), MACROS,
