@@ -43,14 +43,48 @@ ci:
 
 # Full sign-off from a clean build, then the project's own checks. Both always run, and the
 # target fails at the end if either failed.
+SIGNOFF_ARGS ?=
+
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
 	scripts/signoff_checks.sh
+
+# Static IR drop at 1.25 times the workload power, outside CI
+# Each cell takes its power from the sign-off's table and each macro its specified power, all
+# scaled, and the grid is fed at the bump map's points alone. The analysis runs in OpenROAD, as
+# the sign-off's IR check does, because the router's own solver gave 12% less drop on VDD from
+# the same inputs. The inputs are tested in the recipe, since make would run the layout for a
+# missing DEF.
+IR_DEF ?= $(PNR_RESULTS)/6_final.def
+IR_POWER ?= build/signoff/spv_slice/power/instances.tsv
+IR_SOURCES ?= $(PNR_DIR)/power_sources.toml
+IR_MACRO_POWER ?= signoff/spv_slice.limits.toml
+IR_OUT ?= build/ir_report
+IR_SCALE ?= 1.25
+IR_SUPPLY ?= 0.7
+IR_LIMIT_PCT ?= 3
+IR_SOLVER ?= openroad
+IR_THREADS ?= 4
+
+.PHONY: ir-report
+ir-report:
+	@for input in $(IR_DEF) $(IR_POWER) $(IR_SOURCES) $(IR_MACRO_POWER); do \
+		test -s $$input || { echo "ir-report: FAIL, no input $$input"; exit 1; }; \
+	done
+	rm -rf $(IR_OUT)
+	mkdir -p $(IR_OUT)
+	python3 scripts/ir_loads.py --power $(IR_POWER) --sources $(IR_SOURCES) --macro-power $(IR_MACRO_POWER) \
+		--scale $(IR_SCALE) --supply $(IR_SUPPLY) --out $(IR_OUT) > $(IR_OUT)/loads.log
+	FLOW_HOME=$(FLOW_HOME) IR_DEF=$(IR_DEF) IR_OUT=$(IR_OUT) IR_SUPPLY=$(IR_SUPPLY) \
+		$(IR_SOLVER) -no_splash -threads $(IR_THREADS) -exit flow/ir_report.tcl > $(IR_OUT)/analysis.log 2>&1 \
+		|| { tail -5 $(IR_OUT)/analysis.log; echo "ir-report: FAIL, the analysis stopped"; exit 1; }
+	python3 scripts/ir_drop_report.py --out $(IR_OUT) --supply $(IR_SUPPLY) --scale $(IR_SCALE) \
+		--limit-pct $(IR_LIMIT_PCT) --inputs layout=$(IR_DEF) power=$(IR_POWER) sources=$(IR_SOURCES)
 
 clean:
 	rm -rf build/synth build/views build/pnr build/checks build/signoff
