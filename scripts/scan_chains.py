@@ -46,15 +46,19 @@ for item in text.split(";"):
 
 
 def buffered(net):
-    """The net ahead of any buffers that drive this one."""
+    """The net ahead of any buffers and inverter pairs that drive this one."""
+    inverted = False
     for _ in range(1000):
         if net in aliases:
             net = aliases[net]
         elif net in drivers and drivers[net][1].startswith(("BUF", "HB")):
             net = drivers[net][2]["A"]
+        elif net in drivers and drivers[net][1].startswith(("INV", "CKINV")):
+            inverted = not inverted
+            net = drivers[net][2]["A"]
         else:
-            return net
-    return net
+            break
+    return f"!{net}" if inverted else net
 
 
 def trace(chain):
