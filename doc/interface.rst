@@ -35,12 +35,12 @@ Ports
      - in
      - 1
      - async
-     - active low, at least 8 core_clk cycles, 300 ps to its synchronizer
+     - active low, at least 8 core_clk cycles, reaches its synchronizer within 666.7 ps
    * - ``reg_rst_n``
      - in
      - 1
      - async
-     - active low, at least 8 reg_clk cycles, 300 ps to its synchronizer
+     - active low, at least 8 reg_clk cycles, reaches its synchronizer within 666.7 ps
    * - ``hit_u_valid``, ``hit_v_valid``, ``hit_c_valid``
      - in
      - 1

@@ -83,29 +83,88 @@ $(PNR_REPORTS)/routed.png: $(PNR_RESULTS)/6_final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 		$(LAYOUT_VIEWER) -no_splash -exit flow/layout_picture.tcl > $(PNR_REPORTS)/routed_picture.log 2>&1
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode, and
+# the routed layout itself as database and DEF. HANDOFF_LAYOUT may name a copy of a routed
+# layout, which is then taken as it is.
 # The timing models come from constraints without set_driving_cell, since the driver named
 # there would otherwise be counted into every arc of the model.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(PNR_RESULTS)/6_final.odb \
-	HANDOFF_SPEF=$(PNR_RESULTS)/6_final.spef HANDOFF_MACRO_LIBS="$(VIEW_LIBS)"
+HANDOFF_LAYOUT ?= $(PNR_RESULTS)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_FILES := spv_slice.gds spv_slice.lef $(HANDOFF_CORNERS:%=spv_slice_%.lib) spv_slice.v \
+	spv_slice.spef $(HANDOFF_MODES:%=spv_slice_%.sdc) spv_slice.odb spv_slice.def manifest.txt
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
+	HANDOFF_SPEF=$(HANDOFF_LAYOUT)/6_final.spef HANDOFF_MACRO_LIBS="$(VIEW_LIBS)"
+HANDOFF_RUN = $(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/handoff_views.tcl
 
 .PHONY: handoff
-handoff: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.spef \
-  $(PNR_RESULTS)/6_final.gds flow/handoff_views.tcl constraints/func.sdc $(VIEW_LIBS)
+handoff: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_LAYOUT)/6_final.v \
+  $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_views.tcl \
+  $(HANDOFF_MODES:%=constraints/%.sdc) $(VIEW_LIBS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
-	cp $(PNR_RESULTS)/6_final.gds $(HANDOFF_DIR)/spv_slice.gds
-	cp $(PNR_RESULTS)/6_final.v $(HANDOFF_DIR)/spv_slice.v
-	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/spv_slice.spef
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/spv_slice.gds
+	cp $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF_DIR)/spv_slice.v
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_DIR)/spv_slice.spef
+	cp $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/spv_slice.odb
+	cp $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_DIR)/spv_slice.def
+	$(HANDOFF_ENV) HANDOFF_VIEW=abstract HANDOFF_CORNER=ss $(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/abstract.log 2>&1
+	for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_ENV) HANDOFF_VIEW=sdc HANDOFF_CORNER=ss HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$$mode.sdc \
+			$(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/logs/timing_model.sdc
-	$(HANDOFF_ENV) HANDOFF_VIEW=abstract HANDOFF_CORNER=slow HANDOFF_SDC=constraints/func.sdc \
-		$(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/handoff_views.tcl \
-		> $(HANDOFF_DIR)/logs/abstract.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/logs/timing_model.sdc \
-			$(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/handoff_views.tcl \
-			> $(HANDOFF_DIR)/logs/liberty_$$corner.log 2>&1 || exit 1; \
+			$(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/liberty_$$corner.log 2>&1 || exit 1; \
 	done
+	{ \
+	echo "# spv_slice hand-off views of $(abspath $(HANDOFF_LAYOUT))/6_final.odb" \
+		"($$(date -u -r $(HANDOFF_LAYOUT)/6_final.odb '+%Y-%m-%d %H:%M UTC')), checkout $$(git describe --always --dirty)"; \
+	echo "# file	made by	corner	mode"; \
+	echo "spv_slice.gds	the layout flow's GDS merge, SRAM cells empty	-	-"; \
+	echo "spv_slice.lef	write_abstract_lef -bloat_occupied_layers	-	-"; \
+	for corner in $(HANDOFF_CORNERS); do \
+		echo "spv_slice_$$corner.lib	write_timing_model with the extracted parasitics	$$corner	func"; \
+	done; \
+	echo "spv_slice.v	the layout flow's final netlist	-	-"; \
+	echo "spv_slice.spef	the layout flow's extraction	-	-"; \
+	for mode in $(HANDOFF_MODES); do \
+		echo "spv_slice_$$mode.sdc	write_sdc of constraints/$$mode.sdc with the clock tree built	ss	$$mode"; \
+	done; \
+	echo "spv_slice.odb	copy of the routed database	-	-"; \
+	echo "spv_slice.def	copy of the routed DEF	-	-"; \
+	} > $(HANDOFF_DIR)/manifest.txt
 	ls $(HANDOFF_DIR)
+
+# Read-back of every hand-off view with the tools of an integrator
+# The timer only warns where a constraint names an object that the netlist lacks, so such a
+# warning fails the check as an error does.
+READBACK_OPENROAD ?= openroad
+READBACK_STA ?= sta
+PYTHON_EXE ?= python3
+READBACK_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MACRO_LIBS="$(VIEW_LIBS)" PYTHON_EXE=$(PYTHON_EXE)
+READBACK_LOGS = $(HANDOFF_DIR)/logs/readback
+
+.PHONY: handoff-check
+handoff-check:
+	for file in $(HANDOFF_FILES); do \
+		test -s $(HANDOFF_DIR)/$$file || { echo "missing view $(HANDOFF_DIR)/$$file"; exit 1; }; \
+	done
+	rm -f $(READBACK_LOGS)_*.log
+	$(READBACK_ENV) READBACK_STEP=macro $(READBACK_OPENROAD) -no_splash -exit scripts/handoff_readback.tcl \
+		> $(READBACK_LOGS)_macro.log 2>&1 || { tail -20 $(READBACK_LOGS)_macro.log; false; }
+	$(READBACK_ENV) READBACK_STEP=gds tclsh scripts/handoff_readback.tcl \
+		> $(READBACK_LOGS)_gds.log 2>&1 || { tail -20 $(READBACK_LOGS)_gds.log; false; }
+	for mode in $(HANDOFF_MODES); do \
+		$(READBACK_ENV) READBACK_STEP=timing READBACK_MODE=$$mode $(READBACK_STA) -no_splash -exit scripts/handoff_readback.tcl \
+			> $(READBACK_LOGS)_timing_$$mode.log 2>&1 || { tail -20 $(READBACK_LOGS)_timing_$$mode.log; exit 1; }; \
+	done
+	$(READBACK_ENV) READBACK_STEP=def $(READBACK_OPENROAD) -no_splash -exit scripts/handoff_readback.tcl \
+		> $(READBACK_LOGS)_def.log 2>&1 || { tail -20 $(READBACK_LOGS)_def.log; false; }
+	$(READBACK_ENV) READBACK_STEP=database $(OPENROAD_EXE) -no_splash -exit scripts/handoff_readback.tcl \
+		> $(READBACK_LOGS)_database.log 2>&1 || { tail -20 $(READBACK_LOGS)_database.log; false; }
+	! grep -E '^(\[ERROR|Error|Traceback)| not found' $(READBACK_LOGS)_*.log
+	grep -h '^readback' $(READBACK_LOGS)_*.log > $(HANDOFF_DIR)/readback.txt
+	cat $(HANDOFF_DIR)/readback.txt

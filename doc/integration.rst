@@ -1,0 +1,525 @@
+===========================
+spv_slice integration notes
+===========================
+
+Each ``spv_slice`` is a hard block of 445.176 x 111.24 um in ASAP7, and the chip places ten of
+them. A slice takes three hit streams from the hit finders on its north edge and sends space
+points to the cluster builder on its south edge, both on core_clk at 1.5 GHz. The chip
+controller reaches its registers through a 4-phase port on reg_clk at 250 MHz on the east
+edge, and the tester reaches its scan chains on the west edge. The slice has no power ring and
+no supply pins of its own at the edge. It is fed only through its bump landings on M9, which
+the chip's bumps must meet.
+
+The behaviour at the ports and the register map are given in the spv_slice interface. The
+figures here are from the sign-off run of commit 7e9f684, recorded in Sign-off at the frozen
+outline, unless a table names another source.
+
+Placement
+=========
+
+The slice is a rectangle of 445.176 x 111.24 um (49,521 um2) with its origin at the lower left.
+Its abstract blocks every layer in use over the whole outline, M1 to M9 and the Vt layers, so
+the top cannot route across a slice and must keep its own cells and wires outside it. Inside,
+signals use M1 to M7, and M8 and M9 carry power only.
+
+The bump map is aligned to the slice's origin (see Power), and the outline is not a multiple of
+the 50 um bump pitch, so a mirrored or rotated slice would have its landings off the chip's
+bump grid. Each slice must therefore be placed in R0 with its origin on a VDD bump site of the
+chip. On a chip bump array that alternates the same way, two slices must be an even number of
+bump pitches apart in x and y together. For example, slices side by side fit at a pitch of
+500 um, or at 450 um with every other slice 50 um higher.
+
+Ports
+=====
+
+Every port but the supplies is a pin on the edge, on M5 on the north and south edges and on M4
+on the east and west edges. The positions below are those of the 7e9f684 layout. The exact
+shapes are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 14 40
+
+   * - port
+     - dir
+     - width
+     - edge, layer
+     - position (um)
+   * - ``hit_u_valid``, ``hit_u_data``, ``hit_u_ready``
+     - in, in, out
+     - 1, 64, 1
+     - north, M5
+     - x 164.2 to 174.1
+   * - ``hit_v_valid``, ``hit_v_data``, ``hit_v_ready``
+     - in, in, out
+     - 1, 64, 1
+     - north, M5
+     - x 217.6 to 224.6
+   * - ``core_clk``
+     - in
+     - 1
+     - north, M5
+     - x 221.7
+   * - ``hit_c_valid``, ``hit_c_data``, ``hit_c_ready``
+     - in, in, out
+     - 1, 64, 1
+     - north, M5
+     - x 271.0 to 277.6
+   * - ``sp_valid``, ``sp_data``, ``sp_ready``
+     - out, out, in
+     - 1, 128, 1
+     - south, M5
+     - x 212.6 to 228.7
+   * - ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - in, in, in, in, in, out, out
+     - 1, 1, 1, 8, 32, 1, 32
+     - east, M4
+     - y 46.2 to 110.1
+   * - ``core_rst_n``, ``reg_rst_n``
+     - in
+     - 1 each
+     - east, M4
+     - y 93.8 and 99.7
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - west, M4
+     - y 46.2 to 104.7
+
+sp_data[127:57] are held at zero by the space-point format and reg_wdata[31:24] are not
+read, so the timing models have no arc for them.
+
+Budgets
+-------
+
+Each budget is an external delay that counts from the mean clock arrival at the slice's own
+registers, not from the clock pin. Every input is driven by a BUFx2_ASAP7_75t_R and every
+output drives 5 fF. Every output comes straight from a flop, and every input goes to a flop
+through at most a short mux. The minimum delay is 0 on every port, against the same
+reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - func (max input / output delay)
+     - shift (max input / output delay)
+   * - ``hit_*_valid``, ``hit_*_data``
+     - core_clk
+     - 235 ps input
+     - 2.0 ns input
+   * - ``hit_*_ready``
+     - core_clk
+     - 300 ps output
+     - 2.0 ns output
+   * - ``sp_ready``
+     - core_clk
+     - 330 ps input
+     - 2.0 ns input
+   * - ``sp_valid``, ``sp_data``
+     - core_clk
+     - 270 ps output
+     - 2.0 ns output
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - 2.2 ns input
+     - 2.0 ns input
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - 2.2 ns output
+     - 2.0 ns output
+   * - ``core_rst_n``, ``reg_rst_n``
+     - none
+     - asynchronous, at most 666.7 ps from the pin to its synchronizer, hold not checked
+     - held at 1
+   * - ``scan_en``
+     - core_clk
+     - held at 0
+     - 2.0 ns input
+   * - ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - clock of the chain's end flop
+     - 300 ps input or output
+     - 2.0 ns input or output
+
+Every chain begins and ends on core_clk flops except chain 6, which begins on the reg_clk flops,
+so scan_in[6] is timed on reg_clk. For example, a hit finder whose flops see core_clk at the
+same time as the slice's registers must deliver hit_u_data to the pin within 235 ps of that
+edge, clock to output and wire included. The slice then has 412 ps of the period for its own
+path from the pin.
+
+Pin timing in the models
+------------------------
+
+The Liberty models hold the slice's own clock tree, so they give times at the pins against the
+clock edge at the slice's clock pin. The table gives them for the 7e9f684 layout, from a
+one-instance top with propagated clocks (run record Hand-off views and their read-back). An
+input must arrive between the earliest and the latest time after the edge, and an output
+changes between its earliest time and its valid time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports, after the edge at the pin (ps)
+     - SS
+     - TT
+     - FF
+   * - ``hit_*_valid``, ``hit_*_data``, earliest / latest
+     - 236.1 / 612.8
+     - 184.9 / 646.8
+     - 153.8 / 665.8
+   * - ``sp_ready``, earliest / latest
+     - 184.5 / 706.9
+     - 151.9 / 718.3
+     - 132.4 / 720.9
+   * - ``hit_*_ready``, earliest / valid
+     - 440.0 / 502.7
+     - 327.7 / 366.6
+     - 260.9 / 288.6
+   * - ``sp_valid``, ``sp_data``, earliest / valid
+     - 414.1 / 520.4
+     - 301.7 / 372.4
+     - 237.6 / 289.1
+   * - ``reg_*`` inputs, earliest / latest
+     - 159.3 / 3,511.5
+     - 134.6 / 3,666.9
+     - 119.5 / 3,760.4
+   * - ``reg_ack``, ``reg_rdata``, earliest / valid
+     - 347.4 / 382.2
+     - 255.3 / 276.2
+     - 202.1 / 216.5
+
+The two views agree once the insertion is counted. At SS the registers see core_clk 348.3 ps
+after the pin on average, so a hit input with 235 ps of budget may reach the pin 583 ps after
+the edge, and the model allows 612.8 ps. A top that clocks a slice's pin and its hit finder at
+the same instant must delay the hit inputs by at least 236.1 ps at SS and 153.8 ps at FF. The
+top's tree should rather reach each slice's clock pin earlier than the flops around it, by
+about the slice's insertion.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 14 28
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - uncertainty (setup / hold)
+     - insertion at SS / TT / FF, skew at SS
+   * - core_clk
+     - north, x 221.7
+     - 666.7 ps
+     - 5 ns
+     - 20 / 8 ps
+     - 348.3 / 258.9 / 208.3 ps, 56.7 ps
+   * - reg_clk
+     - east, y 91.7
+     - 4 ns
+     - 5 ns
+     - 120 / 8 ps
+     - 258.6 / 197.2 / 161.9 ps, 16.6 ps
+
+The insertion is the mean arrival at the registers from the clock pin, and the skew includes
+the SRAM clock pins (own check ``clock_tree``, func mode, run of commit 7e9f684). The sign-off's
+own clock check gives 324 ps of insertion and 29 ps of skew at SS, 38 ps of clock-pin slew at
+TT (limit 60 ps) and 10.6 ps of skew among the port registers. Both trees are built
+inside the slice, so the chip delivers one clock net to each pin.
+
+In functional mode core_clk runs at 1.5 GHz and reg_clk at 250 MHz, and the two are
+asynchronous. The only crossing is the register port's 4-phase handshake, in which the request
+and the acknowledge pass 2-flop synchronizers and the address, data and read data are held
+while the other side samples them. Each direction is bounded to one core_clk period (666.7 ps)
+without clock latency, and its hold is not checked. The chip may therefore derive the two
+clocks from any sources.
+
+In shift mode both clocks come from the tester at 200 MHz, from one timebase and rising
+together, and the slice is timed with the two as synchronous clocks. The scan chain passes from
+the reg_clk flops to the core_clk flops through a lockup latch, and its hold is checked on the
+shared edge. Only the first stages of the two handshake synchronizers take any arrival. The
+constraints take the two edges as aligned at the slice's pins, with only the clock uncertainty
+between them, so the chip must deliver them aligned in shift.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pin. Each passes a 2-flop synchronizer and is
+applied synchronously, because the scan flops have no asynchronous reset. reg_rst_n passes one
+synchronizer into reg_clk and another into core_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - reset
+     - minimum low time
+     - alone
+   * - core_rst_n
+     - 8 core_clk cycles (5.3 ns)
+     - Resets the core from the fourth rising core_clk edge after the pin falls, and releases
+       it on the fourth edge after it rises. Every hit_*_ready and sp_valid is 0, a space point
+       on offer is withdrawn, registers and counters take their reset values, the buffers and
+       queues empty and the accumulator is cleared afterwards. The SRAMs keep their contents.
+       A register access caught by the reset is dropped and served after it, and a read
+       already served completes with its value.
+   * - reg_rst_n
+     - 8 reg_clk cycles (32 ns)
+     - Resets the register port's front end only. reg_ack falls, the transfer in flight is
+       abandoned and its write may or may not have been done. The core keeps running, with its
+       traffic, registers and counters untouched, and takes no access while the port is in
+       reset.
+
+When both are applied, each must meet its own length, and they may end in either order. The
+reasons for the lengths are in the spv_slice specification, section Minimum reset lengths, and
+the outcome of a reset during a transfer in the spv_slice interface, section Where requests
+meet. The constraints give the reset pins no input delay and bound each pin to its
+synchronizer by 666.7 ps, so the chip times its reset tree up to the pins by its own rules.
+In test mode the synchronizers are bypassed and the pins act directly, and the tester holds
+both at 1 while it shifts.
+
+Power
+=====
+
+The slice is fed only from its bump map. The layout writes the map for the outline with
+``flow/bumps.tcl`` to ``build/pnr/spv_slice.bumps``, and the feed points under the landings to
+``build/pnr/power_sources.toml``. The map of the frozen outline is committed as
+``flow/spv_slice.bumps``. Bumps sit on a 50 um grid aligned to the slice's origin, at the sites
+(50i, 50j) um that fall inside the outline, edges included. The net is VDD where i + j is even
+and VSS where it is odd, which gives 27 bumps, 14 VDD and 13 VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10 10 10 10 10
+
+   * - y / x (um)
+     - 0
+     - 50
+     - 100
+     - 150
+     - 200
+     - 250
+     - 300
+     - 350
+     - 400
+   * - 100
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 50
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 0
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Each bump has a 16 x 16 um landing centred on its site and clipped to the outline, so the
+landings of the x = 0 column are 8 um wide and those of the y = 0 row 8 um tall. The supply
+pins are the pieces of the slice's own M9 straps under the landings, 1.5 um wide, one under
+each edge landing of the x = 0 column and three under every other. That gives 38 VDD and 37
+VSS pins, and the chip's bump must cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - value
+     - source
+   * - power at the dense-shower workload (TT, 0.7 V)
+     - 90.2 mW (macros 29.0, clock 28.7)
+     - sign-off power, 7e9f684
+   * - static IR drop at the workload, VDD / VSS
+     - 1.97% / 1.92% (limit 2.4%)
+     - sign-off ir, 7e9f684
+   * - the same at 1.25 times the power
+     - 2.46% / 2.40% (limit 3%)
+     - own check ``ir_margin``, 7e9f684
+   * - the drop solved at 1.25 times the power, VDD / VSS
+     - 17.20 mV, 2.457% / 16.82 mV, 2.403% of 0.7 V
+     - run record Static IR drop at 1.25 times the workload power, 7e9f684
+   * - macro power assumed
+     - 1.5 mW per 256x64, 0.8 mW per 128x64, 28.8 mW in all
+     - specification
+
+The specification allows 3% of static drop on each rail at 1.25 times the workload power, and
+the drop is linear in the current, so the limit at the workload itself is 2.4%. The slice uses
+2.46% of VDD and 2.40% of VSS of that 3% at 1.25 times the load, measured from its landings to
+its cells, and the grid solved at that load gives the same. The worst pins are clock buffers
+in the channels between two 256x64 banks. The bumps, the package and the chip's own grid are not included. The macro power
+assumes that every macro is accessed in every cycle. The kit's
+macro Liberty carries a placeholder clock-pin energy of about four times that, so the slice's
+SRAM timing views are built without power tables, and the chip's power analysis must take the
+same assumption. Ten slices draw about 0.9 W at the workload.
+
+Test and scan
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - pin
+     - dir
+     - use
+   * - ``test_mode``
+     - in
+     - 0 in functional mode. At 1 it bypasses the reset synchronizers, so that the tester
+       drives the resets from the pins, opens the clock gates in front of the SRAMs and lets
+       scan_out through.
+   * - ``scan_en``
+     - in
+     - 1 while the chains shift and 0 for a capture. It also opens every clock gate, those that
+       synthesis puts in place of register enables included.
+   * - ``scan_in[7:0]``
+     - in
+     - serial input of each chain
+   * - ``scan_out[7:0]``
+     - out
+     - serial output of each chain, through an AND with test_mode, so it reads 0 in
+       functional mode
+
+Full scan covers every flop except the first stage of each synchronizer, 23,429 flops on 8
+chains of 2,928 to 2,929 (own check ``scan_balance``, 7e9f684). Every flop passes its inverted
+output to the next scan input, and the layout's repair may add inverters on the way, so the
+inversion of each chain from scan_in to scan_out is traced in the netlist. The table gives it
+for the netlist of 7e9f684.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - chain
+     - flops
+     - order from scan_in
+     - inverts
+   * - 0 to 4
+     - 2,929 each
+     - core_clk flops only
+     - yes
+   * - 5, 7
+     - 2,928 each
+     - core_clk flops only
+     - no
+   * - 6
+     - 2,928
+     - 69 reg_clk flops of the register port, the lockup latch ``scan_lockup_6`` (DLLx1,
+       transparent while reg_clk is low), then 2,859 core_clk flops
+     - no
+
+The layout writes the order of every chain to ``build/pnr/scan_chains.tsv``, one flop a line
+with its chain, position, instance, cell and clock, and the lockup latch with position ``-``. A
+pattern tool takes the chains from there and from the netlist.
+
+A test runs as follows:
+
+1. Hold test_mode at 1 and both resets at 1 for the whole test.
+2. Set scan_en to 1 and clock both clocks together at up to 200 MHz, 2,929 cycles to load and
+   unload every chain.
+3. Set scan_en to 0 and apply the capture edges, then set scan_en to 1 again for the next
+   shift.
+4. Before functional use, set test_mode to 0 and apply both resets for their minimum lengths,
+   since the shift leaves pattern data in every register.
+
+scan_en is timed as a core_clk input with 2.0 ns of budget in shift, and the layout buffers it
+to every scan flop and clock gate.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views under ``build/handoff/`` from the routed layout in
+``build/pnr/results/asap7/spv_slice/base/``, with a manifest that names the layout and the
+checkout. ``make handoff-check`` reads each back and writes ``readback.txt`` beside them. The
+views behind the figures here were made from the routed layout of the sign-off run of commit
+7e9f684, with the constraints of commit d936708, and their read-back is in the run record
+Hand-off views and their read-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16 22
+
+   * - file
+     - made by
+     - corner, mode
+     - for
+   * - ``spv_slice.gds``
+     - the layout flow's GDS merge, the SRAM cells empty
+     -
+     - the chip's GDS merge
+   * - ``spv_slice.lef``
+     - abstract of the routed layout, every used layer blocked
+     -
+     - floorplan and routing of the top
+   * - ``spv_slice_ss.lib``, ``spv_slice_tt.lib``, ``spv_slice_ff.lib``
+     - timing model of the routed layout with its extracted parasitics, one corner a session,
+       from the functional constraints without the driving cell
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C); func
+     - timing of the top with the slice as a macro
+   * - ``spv_slice.v``
+     - the layout flow's final netlist, with scan and clock trees
+     -
+     - flat timing and simulation
+   * - ``spv_slice.spef``
+     - the layout flow's extraction of the routed layout
+     -
+     - flat timing
+   * - ``spv_slice_func.sdc``, ``spv_slice_shift.sdc``
+     - the timer's copy of each mode's constraints from the routed layout with the clock tree
+       built, the budgets tied to a register of the slice
+     - SS; func or shift
+     - timing the slice alone, flat
+   * - ``spv_slice.odb``, ``spv_slice.def``
+     - copies of the routed database and DEF
+     -
+     - ECOs in the place-and-route tool (database) or in OpenROAD (DEF)
+
+The Liberty models are for functional mode only. Shift, which the timing models cannot hold,
+is timed flat from the netlist, the SPEF and the shift SDC. The two SDCs name pins inside the
+slice, so they serve flat timing of one slice and not the top's own constraints.
+
+Known limitations
+=================
+
+- The SRAM timing views are typical only, at every corner, and their delays are derated by 10%
+  each way in place of a slow and a fast view. Every figure that rests on an SRAM path,
+  inside the slice and in its models, is an estimate.
+- The fakeram macros have LEF views only, so the GDS holds the 22 SRAM cells empty. The chip's
+  GDS needs real macro layouts in their place before it can be checked.
+- The timing models leave out the exceptions that end on a pin (``-to`` or ``-through``), so
+  they can be tighter than the slice. They hold no arc for scan_en, test_mode and scan_out.
+- The static IR figures cover the slice from its landings to its cells. The macro power is an
+  assumption, not a model of the SRAMs.
+- A plane that sends nothing while the other two have stopped leaves a complete window
+  waiting, as the spv_slice interface gives under Where requests meet. The hit finders must
+  send at least one word per window and plane.
+- In the 7e9f684 layout, shift timing left 15,907 core_clk registers behind clock gates held
+  open by test_mode without a rising clock arrival, and the register port crossing was not yet
+  checked for hold in shift. The constraints and the clock gates have since changed for both.

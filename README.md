@@ -75,4 +75,5 @@ versions and which tool runs each step.
 - `doc/specification.rst`: the specification, with floorplan, clocking and the derived sizes
 - `doc/interface.rst`: ports, registers and protocols, and the outcome where requests meet
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
+- `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
 - `runs/`: the table of runs and a record of each run that decided something
