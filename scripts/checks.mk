@@ -97,8 +97,8 @@ check-selftest: $(CHECK_CELL_MODELS)
 		CHECK_DIR=$(SELFTEST) CHECK_MACRO_MODELS="$(SELFTEST)/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv")
 
 	python3 scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(SELFTEST)/scan/chains.args
-	perl -0pe 's/\.A\([^()]*\),(\s*)\.Y\(scan_out\[0\]\)/.A(scan_in[0]),$$1.Y(scan_out[0])/' $(CHECK_NETLIST) \
-		> $(SELFTEST)/bypassed.v
+	perl -pe 's/(\sscan_out_buffer_0 \(\.A\()[^()]*\)/$${1}scan_in[0])/' $(CHECK_NETLIST) > $(SELFTEST)/bypassed.v
+	! cmp -s $(CHECK_NETLIST) $(SELFTEST)/bypassed.v
 	$(call expect_failure,chain 0 bypassed in the shift,lose or change,$(SELFTEST_MAKE) check-scan-shift \
 		CHECK_DIR=$(SELFTEST) CHECK_NETLIST=$(SELFTEST)/bypassed.v)
 	$(call expect_failure,chain 0 bypassed in the balance,chain 0,$(SELFTEST_MAKE) check-scan-balance \
