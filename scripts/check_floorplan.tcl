@@ -207,16 +207,21 @@ proc test_mode_gate {inst input} {
       continue
     }
     set net [$iterm getNet]
+    set inverted 0
     for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
       foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "test_mode"} {
+        if {[$bterm getName] eq "test_mode" && !$inverted} {
           return 1
         }
       }
       set next "NULL"
       foreach term [$net getITerms] {
-        if {[$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+        set driver [[[$term getInst] getMaster] getName]
+        if {[$term isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $driver]} {
           set next [[[$term getInst] findITerm A] getNet]
+          if {[regexp {^(INV|CKINV)} $driver]} {
+            set inverted [expr {!$inverted}]
+          }
         }
       }
       set net $next
