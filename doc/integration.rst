@@ -11,8 +11,8 @@ no supply pins of its own at the edge. It is fed only through its bump landings 
 the chip's bumps must meet.
 
 The behaviour at the ports and the register map are given in the spv_slice interface. The
-figures here are from the sign-off run of commit 7e9f684, recorded in Sign-off at the frozen
-outline, unless a table names another source.
+figures here are from the whole sign-off of commit 2648af1, recorded in Closure to SIGNOFF
+PASS, unless a table names another source.
 
 Placement
 =========
@@ -33,7 +33,7 @@ Ports
 =====
 
 Every port but the supplies is a pin on the edge, on M5 on the north and south edges and on M4
-on the east and west edges. The positions below are those of the 7e9f684 layout. The exact
+on the east and west edges. The positions below are the placement points of the pins in the routed DEF of 2648af1. The exact
 shapes are in the abstract.
 
 .. list-table::
@@ -54,12 +54,12 @@ shapes are in the abstract.
      - in, in, out
      - 1, 64, 1
      - north, M5
-     - x 217.6 to 224.6
+     - x 217.6 to 224.5
    * - ``core_clk``
      - in
      - 1
      - north, M5
-     - x 221.7
+     - x 221.9
    * - ``hit_c_valid``, ``hit_c_data``, ``hit_c_ready``
      - in, in, out
      - 1, 64, 1
@@ -69,7 +69,7 @@ shapes are in the abstract.
      - out, out, in
      - 1, 128, 1
      - south, M5
-     - x 212.6 to 228.7
+     - x 212.5 to 227.2
    * - ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``
      - in, in, in, in, in, out, out
@@ -80,12 +80,12 @@ shapes are in the abstract.
      - in
      - 1 each
      - east, M4
-     - y 93.8 and 99.7
+     - y 81.1 and 80.8
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 8, 8
      - west, M4
-     - y 46.2 to 104.7
+     - y 46.2 to 102.3
 
 sp_data[127:57] are held at zero by the space-point format and reg_wdata[31:24] are not
 read, so the timing models have no arc for them.
@@ -158,7 +158,7 @@ Pin timing in the models
 ------------------------
 
 The Liberty models hold the slice's own clock tree, so they give times at the pins against the
-clock edge at the slice's clock pin. The table gives them for the 7e9f684 layout, from a
+clock edge at the slice's clock pin. The table gives them for the layout of 2648af1, from a
 one-instance top with propagated clocks (run record Hand-off views and their read-back). An
 input must arrive between the earliest and the latest time after the edge, and an output
 changes between its earliest time and its valid time.
@@ -172,34 +172,34 @@ changes between its earliest time and its valid time.
      - TT
      - FF
    * - ``hit_*_valid``, ``hit_*_data``, earliest / latest
-     - 236.1 / 612.8
-     - 184.9 / 646.8
-     - 153.8 / 665.8
+     - 241.7 / 627.6
+     - 185.1 / 655.6
+     - 152.4 / 667.4
    * - ``sp_ready``, earliest / latest
-     - 184.5 / 706.9
-     - 151.9 / 718.3
-     - 132.4 / 720.9
+     - 195.3 / 713.1
+     - 155.8 / 721.2
+     - 133.0 / 722.9
    * - ``hit_*_ready``, earliest / valid
-     - 440.0 / 502.7
-     - 327.7 / 366.6
-     - 260.9 / 288.6
+     - 452.9 / 494.4
+     - 327.1 / 352.4
+     - 256.0 / 275.8
    * - ``sp_valid``, ``sp_data``, earliest / valid
-     - 414.1 / 520.4
-     - 301.7 / 372.4
-     - 237.6 / 289.1
+     - 409.1 / 514.8
+     - 297.8 / 368.4
+     - 234.4 / 286.1
    * - ``reg_*`` inputs, earliest / latest
-     - 159.3 / 3,511.5
-     - 134.6 / 3,666.9
-     - 119.5 / 3,760.4
+     - 160.7 / 3,422.6
+     - 137.7 / 3,614.5
+     - 121.3 / 3,728.0
    * - ``reg_ack``, ``reg_rdata``, earliest / valid
-     - 347.4 / 382.2
-     - 255.3 / 276.2
-     - 202.1 / 216.5
+     - 342.1 / 381.8
+     - 253.8 / 278.3
+     - 201.7 / 220.7
 
-The two views agree once the insertion is counted. At SS the registers see core_clk 348.3 ps
-after the pin on average, so a hit input with 235 ps of budget may reach the pin 583 ps after
-the edge, and the model allows 612.8 ps. A top that clocks a slice's pin and its hit finder at
-the same instant must delay the hit inputs by at least 236.1 ps at SS and 153.8 ps at FF. The
+The two views agree once the insertion is counted. At SS the registers see core_clk 340.5 ps
+after the pin on average, so a hit input with 235 ps of budget may reach the pin 576 ps after
+the edge, and the model allows 627.6 ps. A top that clocks a slice's pin and its hit finder at
+the same instant must delay the hit inputs by at least 241.7 ps at SS and 152.4 ps at FF. The
 top's tree should rather reach each slice's clock pin earlier than the flops around it, by
 about the slice's insertion.
 
@@ -217,22 +217,23 @@ Clocks
      - uncertainty (setup / hold)
      - insertion at SS / TT / FF, skew at SS
    * - core_clk
-     - north, x 221.7
+     - north, x 221.9
      - 666.7 ps
      - 5 ns
      - 20 / 8 ps
-     - 348.3 / 258.9 / 208.3 ps, 56.7 ps
+     - 340.5 / 253.2 / 204.2 ps, 37.4 ps
    * - reg_clk
-     - east, y 91.7
+     - east, y 87.2
      - 4 ns
      - 5 ns
      - 120 / 8 ps
-     - 258.6 / 197.2 / 161.9 ps, 16.6 ps
+     - 253.8 / 196.3 / 163.8 ps, 12.4 ps
 
 The insertion is the mean arrival at the registers from the clock pin, and the skew includes
-the SRAM clock pins (own check ``clock_tree``, func mode, run of commit 7e9f684). The sign-off's
-own clock check gives 324 ps of insertion and 29 ps of skew at SS, 38 ps of clock-pin slew at
-TT (limit 60 ps) and 10.6 ps of skew among the port registers. Both trees are built
+the SRAM clock pins (own check ``clock_tree``, both modes alike, run of commit 2648af1). The
+worst clock-path slew is 59.0 ps at SS, against the 70 ps to which the tree is built. The
+sign-off's own clock check gives 315 ps of insertion and 34 ps of skew at SS, 36 ps of
+clock-pin slew at TT (limit 60 ps) and at most 19.5 ps of skew among the port registers. Both trees are built
 inside the slice, so the chip delivers one clock net to each pin.
 
 In functional mode core_clk runs at 1.5 GHz and reg_clk at 250 MHz, and the two are
@@ -355,26 +356,26 @@ VSS pins, and the chip's bump must cover them.
      - value
      - source
    * - power at the dense-shower workload (TT, 0.7 V)
-     - 90.2 mW (macros 29.0, clock 28.7)
-     - sign-off power, 7e9f684
+     - 92.1 mW (macros 29.0, clock 30.5)
+     - sign-off power, 2648af1
    * - static IR drop at the workload, VDD / VSS
-     - 1.97% / 1.92% (limit 2.4%)
-     - sign-off ir, 7e9f684
+     - 1.72% / 1.82% (limit 2.4%)
+     - sign-off ir, 2648af1
    * - the same at 1.25 times the power
-     - 2.46% / 2.40% (limit 3%)
-     - own check ``ir_margin``, 7e9f684
+     - 2.16% / 2.27% (limit 3%)
+     - own check ``ir_margin``, 2648af1
    * - the drop solved at 1.25 times the power, VDD / VSS
-     - 17.20 mV, 2.457% / 16.82 mV, 2.403% of 0.7 V
-     - run record Static IR drop at 1.25 times the workload power, 7e9f684
+     - 15.09 mV, 2.156% / 15.90 mV, 2.272% of 0.7 V
+     - run record Static IR drop at 1.25 times the workload power, 2648af1
    * - macro power assumed
      - 1.5 mW per 256x64, 0.8 mW per 128x64, 28.8 mW in all
      - specification
 
 The specification allows 3% of static drop on each rail at 1.25 times the workload power, and
 the drop is linear in the current, so the limit at the workload itself is 2.4%. The slice uses
-2.46% of VDD and 2.40% of VSS of that 3% at 1.25 times the load, measured from its landings to
-its cells, and the grid solved at that load gives the same. The worst pins are clock buffers
-in the channels between two 256x64 banks. The bumps, the package and the chip's own grid are not included. The macro power
+2.16% of VDD and 2.27% of VSS of that 3% at 1.25 times the load, measured from its landings to
+its cells, and the grid solved at that load gives the same. The worst pins lie in the channels
+between two macros. The bumps, the package and the chip's own grid are not included. The macro power
 assumes that every macro is accessed in every cycle. The kit's
 macro Liberty carries a placeholder clock-pin energy of about four times that, so the slice's
 SRAM timing views are built without power tables, and the chip's power analysis must take the
@@ -408,10 +409,10 @@ Test and scan
        functional mode
 
 Full scan covers every flop except the first stage of each synchronizer, 23,429 flops on 8
-chains of 2,928 to 2,929 (own check ``scan_balance``, 7e9f684). Every flop passes its inverted
+chains of 2,928 to 2,929 (own check ``scan_balance``, 2648af1). Every flop passes its inverted
 output to the next scan input, and the layout's repair may add inverters on the way, so the
 inversion of each chain from scan_in to scan_out is traced in the netlist. The table gives it
-for the netlist of 7e9f684.
+for the netlist of 2648af1.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +460,7 @@ Hand-off views
 ``build/pnr/results/asap7/spv_slice/base/``, with a manifest that names the layout and the
 checkout. ``make handoff-check`` reads each back and writes ``readback.txt`` beside them. The
 views behind the figures here were made from the routed layout of the sign-off run of commit
-7e9f684, with the constraints of commit d936708, and their read-back is in the run record
-Hand-off views and their read-back.
+2648af1, and their read-back is in the run record Hand-off views and their read-back.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +520,7 @@ Known limitations
 - A plane that sends nothing while the other two have stopped leaves a complete window
   waiting, as the spv_slice interface gives under Where requests meet. The hit finders must
   send at least one word per window and plane.
-- In the 7e9f684 layout, shift timing left 15,907 core_clk registers behind clock gates held
-  open by test_mode without a rising clock arrival, and the register port crossing was not yet
-  checked for hold in shift. The constraints and the clock gates have since changed for both.
+- With test_mode held at 1, the timer as installed gives no rising clock edge behind the SRAM
+  clock gates, whose test enable is then a constant 1. A plain OpenSTA session with the shift
+  constraints therefore leaves the 1,024 data inputs of the banks' ``read_word`` registers
+  unconstrained. The sign-off's timer times them (+4.67 ns at SS in shift).

@@ -88,3 +88,33 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,801
      - signoff_final.rst
+   * - scan_en timed in shift, crossing hold kept
+     - d936708
+     - sign-off timing
+     - +23.4
+     - 0
+     - +20.0
+     - 9
+     - 0
+     - 85,801
+     - signoff_closure.rst
+   * - x8 SRAM clock gates
+     - e2ec28c
+     - sign-off timing
+     - +28.1
+     - 0
+     - +19.0
+     - 4
+     - 0
+     - 85,801
+     - signoff_closure.rst
+   * - closure, whole sign-off (SIGNOFF PASS)
+     - 2648af1
+     - sign-off
+     - +28.1
+     - 0
+     - +19.0
+     - 4
+     - 0
+     - 85,779
+     - signoff_closure.rst

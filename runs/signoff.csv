@@ -3,16 +3,16 @@ spv_slice,bench_lane_pair_rate,0.765
 spv_slice,bench_readout_latency,8
 spv_slice,bench_workload_end_ns,10661.4
 spv_slice,bench_workload_start_ns,441.4
-spv_slice,cell_area_um2,17805
+spv_slice,cell_area_um2,17717.6
 spv_slice,core_area_um2,48324.2
 spv_slice,die_area_um2,49521.4
-spv_slice,excepted_endpoints,284
-spv_slice,exceptions,15
-spv_slice,hold_slack_ns,0.007705
+spv_slice,excepted_endpoints,150
+spv_slice,exceptions,11
+spv_slice,hold_slack_ns,0.007661
 spv_slice,max_delays_ns,0.666667
 spv_slice,period_ns,0.666667
-spv_slice,power_mw,90.1598
-spv_slice,setup_slack_ns,0.013152
+spv_slice,power_mw,92.0659
+spv_slice,setup_slack_ns,0.028115
 spv_slice,synth_cells,85779
-spv_slice,timed_endpoints,103285
-spv_slice,wire_length_um,771416
+spv_slice,timed_endpoints,129779
+spv_slice,wire_length_um,769093

@@ -9,55 +9,59 @@ space point when the vote count reaches the threshold. The block is implemented 
 at 1.5 GHz (666.7 ps at SS, 0.63 V, 100 C) with 22 SRAM macros, and its power grid is fed only
 from the bump map.
 
-![Routed layout](runs/layout.png)
+![Routed layout of commit 2648af1](runs/layout.png)
 
 ## Targets and results
 
-Figures from commit 7e9f684, sign-off run recorded in `runs/signoff_final.rst`.
+Figures from the whole sign-off of commit 2648af1 (`make signoff` on a clean checkout),
+recorded in `runs/signoff_closure.rst`, unless the row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS with 5% OCV, every mode | slack >= 0 | +13.2 ps func, +342.8 ps shift | sign-off slack |
-| hold at SS, TT and FF | slack >= 0 | +7.7 ps worst (func FF) | sign-off slack |
-| SLVT share of cells | at most 32% | 7.3% | own check `slvt_share` |
-| static IR drop at 1.25 x workload power | at most 3% per rail | 2.46% VDD, 2.40% VSS | sign-off ir, own check `ir_margin` |
+| setup at SS with 5% OCV, every mode | slack >= 0 | +28.1 ps func, +844.2 ps shift | sign-off slack |
+| hold at SS, TT and FF, every mode | slack >= 0 | +7.7 ps worst (FF) | sign-off slack |
+| SLVT share of cells | at most 32% | 8.2% | own check `slvt_share` |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 2.16% VDD, 2.27% VSS | `make ir-report` (`runs/ir_report.rst`); sign-off ir 1.72% and 1.82% at 1x |
 | lane pair rate, dense shower | at least 0.7 per lane | 0.765 | bench `+test=workload` |
 | readout latency | at most 8 cycles | 8 | bench `+test=latency` |
-| scan chain balance | within 10% | 8 chains of 2,928 to 2,929 flops | own check `scan_balance` |
-| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` |
-| clock-pin slew at typical | at most 60 ps | 38 ps | sign-off clocks |
+| scan chain balance | within 10% | 8 chains of 2,928 to 2,929 flops | own checks `scan_balance`, `scan_shift` |
+| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` (`runs/mbist_netlist.rst`) |
+| clock-path slew, every corner and mode | at most 70 ps (tree build limit) | 59.0 ps (SS) | own check `clock_tree` |
+| clock-pin slew at typical | at most 60 ps | 36 ps | sign-off clocks |
 | DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing |
 | macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals |
+| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals |
 | size (planned about 80,000 cells) | at most 160,000 | 85,779 synthesized | sign-off size |
 
-Outline (frozen at RTL freeze): 445.2 x 111.3 um, 49,521 um2, 62.0% utilization of the core.
-Power at the workload is 90.2 mW.
+Outline (frozen at RTL freeze): 445.2 x 111.3 um, 62.0% utilization of the core. Power at the
+workload is 92.1 mW.
 
 ## Status
 
-Not signed off: the whole sign-off run ended SIGNOFF FAIL with 28 checks passed and one
-failed (gatesim, the test-mode part of the bench run `reset_reg` on both netlists). The open
-items stand in `signoff/pending` with their figures:
+Signed off. The whole sign-off of commit 2648af1 gave SIGNOFF PASS (29 checks passed, frozen,
+antenna, levels, faults and record not applicable) and the project's own checks passed, all
+nine. `signoff/pending` is empty.
 
-- gatesim `reset_reg` on the synthesized and routed netlists (test-mode part only).
-- own check `clock_tree` in shift mode, where the timer gives no rising arrival behind the
-  clock gates whose test enable is held at 1.
+Release 1.0 is the commit that records this run and carries these documents, titled "Release
+1.0: record the closure sign-off". It differs from 2648af1 only in documents, run records,
+`runs/signoff.csv` and the floorplan check that CI runs, none of which the sign-off reads. Its `signoff run signoff/spv_slice.toml --release` run is recorded in
+`runs/release.rst` by the commit after it.
 
-Closed: specification, reference and lane-rate models, full RTL at six lanes with combining
-bank queues, the self-checking testbench (twelve runs, 30 of 30 mutants, coverage over 90%),
-constraints for both modes, synthesis, floorplan, bump map and power grid, scan, clock tree,
-routing, GDS and hand-off views, the project's own checks, and RTL freeze (declared in
-`doc/specification.rst`).
+Known limits, with their reasons, are listed in `doc/integration.rst` (section Known
+limitations): the SRAM timing views are typical only, so paths through the macros are
+estimates, and the macros are empty in the GDS, which has their LEF only.
 
 ## Build and test
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 15 minutes) |
+| `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants, the lane-rate model against the workload run, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 15 minutes) |
 | `make` | synthesis and placement with a picture |
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`) |
-| `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | rebuilds to GDS, runs the sign-off command and then the project's own checks (`scripts/signoff_checks.sh`); about 40 minutes, outside CI |
+| `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest |
+| `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `build/handoff/readback.txt` |
+| `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI) |
+| `make signoff` | rebuilds to GDS, runs the sign-off command and then the project's own checks (`scripts/signoff_checks.sh`); and fails at the end if either failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about an hour, outside CI |
 | `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.765 and 0.653); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
