@@ -118,3 +118,13 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,779
      - signoff_closure.rst
+   * - release 1.0, --release run (SIGNOFF PASS)
+     - 3fe55df
+     - sign-off
+     - +28.1
+     - 0
+     - +19.0
+     - 4
+     - 0
+     - 85,779
+     - release.rst

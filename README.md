@@ -42,10 +42,10 @@ Signed off. The whole sign-off of commit 2648af1 gave SIGNOFF PASS (29 checks pa
 antenna, levels, faults and record not applicable) and the project's own checks passed, all
 nine. `signoff/pending` is empty.
 
-Release 1.0 is the commit that records this run and carries these documents, titled "Release
-1.0: record the closure sign-off". It differs from 2648af1 only in documents, run records,
-`runs/signoff.csv` and the floorplan check that CI runs, none of which the sign-off reads. Its `signoff run signoff/spv_slice.toml --release` run is recorded in
-`runs/release.rst` by the commit after it.
+Release 1.0 is commit 3fe55df. It differs from 2648af1 only in documents, run records,
+`runs/signoff.csv` and the floorplan check that CI runs, none of which the sign-off reads. On
+it, `signoff run signoff/spv_slice.toml --release` gave SIGNOFF PASS with 30 checks passed and
+nothing open (`runs/release.rst`), and CI passed on a clean clone.
 
 Known limits, with their reasons, are listed in `doc/integration.rst` (section Known
 limitations): the SRAM timing views are typical only, so paths through the macros are
