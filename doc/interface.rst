@@ -259,6 +259,13 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - [2] counters_clear
      -
      - write 1 to clear every counter at 0x10 to 0x2F, reads 0
+   * -
+     -
+     - w
+     - [3] close_windows
+     -
+     - write 1 to close every open window, up to the latest window that any plane has reached,
+       so that the windows of a run's end are read out (see Closing the windows), reads 0
    * - 0x01
      - STATUS
      - ro
@@ -472,6 +479,44 @@ LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).
      - buffers_empty
      - no hit buffer holds hits
 
+Closing the windows
+-------------------
+
+A plane closes its current window only when a word of a later window arrives, or by the
+timeout when it lags two windows behind another plane. When the hit finders stop at the end of
+a run, the last window of every plane therefore stays open, and a window that is complete on
+two planes can wait for the third. A write of 1 to CONTROL.close_windows reads out everything
+that is buffered. It is a CONTROL write like any other, so bit 0 sets enable. Write 0x9 at the
+end of a run, which keeps the hit ports open, and clear enable only once the windows have been
+read out. A write of 0x8 closes the ports within two cycles, so words that a hit finder still
+offers are not taken: their windows close without them, and they count as late words when the
+ports open again. The rules are in the specification, section Closing the windows:
+
+* A plane holds a word when it has taken a word (a hit or a marker) of its current window, or
+  has one waiting at its input. In the cycle after the write is done in the core, if some plane
+  holds a word, the slice takes L, the latest window that such a plane has reached or holds a
+  word of, and every plane closes each of its windows up to L as if a marker of the next window
+  had arrived. If no plane holds a word, or no start window has been found since the core reset,
+  the command does nothing.
+* A closed window holds what its plane had received. A window that the command closes on a plane
+  that sent no word of it is flagged, as the timeout flags it. Where every plane sent a word of
+  the window, its space points are bit for bit those that marker words of the next window on
+  every plane would have given.
+* No counter counts the command. WINDOWS counts each window once its readout has completed, as
+  for any window, and TIMEOUTS does not count the command's closes.
+* Afterwards the current window of every plane is L+1. A word of L or an earlier window is a
+  late word, discarded and counted in LATE_WORDS, or in START_DISCARDS if it is also earlier
+  than the start window while the start check lasts (512 windows from the start). A word of L+1
+  is stored in L+1. A word of a later window closes L+1, which holds nothing, and opens its own
+  window, as usual.
+* A plane closes one window a cycle while it has a free buffer, so with sp_ready high the
+  command has closed every window within a few cycles. Once STATUS reads sequencer_idle 1 and
+  buffers_empty 1 after the write has been acknowledged, every window up to L has been read out;
+  the last space point may still wait in sp_data while sp_ready is low.
+
+Windows are numbered modulo 2048. A run whose ticks start again from an earlier window than L+1
+needs a core reset first, or its words are late words until its windows are later than L.
+
 KU to CHARGE_SHIFT are copied into working registers when voting on a window starts, and
 THRESHOLD when its readout starts, so a write never splits a window. The vote and lookup rules
 that use them are in the specification, sections Voting and Voting and readout.
@@ -545,7 +590,44 @@ Where requests meet
        cycles. The window is flagged and TIMEOUTS counts it. Later words of that window are
        late words. A plane one window behind is not timed out, so when the other planes stop
        with window x+1 open and the plane silent in x, window x waits until they send a word of
-       x+2 (open, see the design review).
+       x+2, or until CONTROL.close_windows is written, which closes x and x+1 on every plane.
+   * - close_windows while hits still flow
+     - L is taken from the planes' state in the cycle after the write is done in the core, words
+       waiting at their inputs included. A plane closes a window only with no word waiting at
+       its head: a waiting word is handled first, and a word of a later window closes the window
+       as usual. Words of windows up to L that a plane takes before it has closed that window
+       are stored. Those taken later, or in the cycle of the close, are late words. The windows
+       closed are read out with the flag rule above. The command is meant for the end of a run.
+   * - close_windows while sp_ready is low
+     - A plane needs a free buffer for each window that it opens on the way to L+1, so a plane
+       whose two buffers are taken waits until readout frees one. Words waiting at its input
+       count for L. The command is kept until every plane has passed L, and the space points
+       leave when sp_ready returns. With 0x9 nothing is lost.
+   * - close_windows during MBIST
+     - An MBIST start is accepted only with every buffer empty, so the open windows hold no hits.
+       If a plane holds a marker of its current window, the command closes the windows up to L;
+       they wait until MBIST and the clear after it are over and are then read out with no
+       space point, and WINDOWS counts them. Otherwise the command does nothing. MBIST goes on.
+   * - close_windows with counters_clear
+     - Written in the same write, the counters clear first, and WINDOWS counts the closed
+       windows from 0 as their readouts complete. During the accumulator clear after a core
+       reset no start window has been found, so the command does nothing.
+   * - close_windows twice in a row
+     - Once the first command has closed a plane's windows, that plane holds no word. The second
+       command does nothing if no plane holds a word. Otherwise L counts only the planes that
+       hold a word, so while the first is still closing the second finds the same L, and after
+       new words it closes up to their window as the first did. A repeated write therefore closes
+       no window that holds nothing.
+   * - close_windows in the first cycle after a core reset
+     - No start window has been found, so the command does nothing. The access itself is served
+       as after any reset.
+   * - core reset just after close_windows
+     - The reset empties the buffers and ends the command, as it ends any window. Space points
+       not yet read out are lost, as with any core reset.
+   * - register port reset just after close_windows
+     - The write may or may not have been done. If reg_req is still high when both domains are
+       out of reset, the write is served as a new transfer, and a repeated command does nothing
+       more, as above.
    * - core reset during a register transfer
      - A request that arrives during the reset is served after it ends. A request served
        before the reset keeps reg_ack until reg_req falls and returns the value read before the

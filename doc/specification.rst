@@ -205,7 +205,8 @@ Space point
    * - [53:46]
      - charge sum
    * - [54]
-     - window flag: some plane overflowed or was closed by timeout in this window
+     - window flag: some plane overflowed, was closed by timeout, or was closed by
+       close_windows without having sent a word, in this window
    * - [55]
      - count saturated (count = 31)
    * - [56]
@@ -477,6 +478,53 @@ Backpressure never advances the counter. For example, if the cluster builder hol
 low, the C buffers stay full with the window in readout and the next one, hit_c_ready is low,
 and the C plane falls behind U and V. Its counter stays still, so the waiting C hits are only
 delayed.
+
+Closing the windows
+-------------------
+
+At the end of a run the hit finders stop, and no later word closes the last window of each
+plane. A plane one window behind the others is not timed out either, so a window that is
+complete on two planes can wait for a word two windows later. CONTROL.close_windows (ECO 1)
+closes them. The write is a pulse: the bit reads 0, and the write sets enable from its bit 0
+as any CONTROL write does.
+
+Each plane keeps a flag, has_word, that is set when the plane takes a word (a hit or a marker,
+stored or dropped) of its current window and cleared when that window closes. A plane holds a
+word when has_word is set or a word waits in its input skid. Each plane registers whether it
+holds a word and its reach, the later of its current window and the window of the newest word
+waiting. The command is taken a cycle after the write is done in the core, against these
+registers, that is against the planes' state in the cycle after the write. If some plane holds
+a word, L is the latest reach of the planes that hold one, and the planes start closing.
+Otherwise the command does nothing. No plane holds a word before the start window is found, so
+the command does nothing then either.
+
+While closing, a plane whose current window W is not later than L, with W open and no word at
+its head, closes W as if a marker of W+1 had arrived: the buffer is closed, the plane's
+current window becomes W+1, and a free buffer opens for it. A word at the head is handled first
+by the rules of Plane windows, and a word of a window later than W closes W in the usual way.
+The plane is done once its current window is later than L, normally L+1, and the slice then
+takes words of L and earlier as late words. While a plane has no free buffer it waits. Each
+plane has two buffers and a lagging plane is at most one window behind when the run stops, so
+with sp_ready high the closes take a few cycles.
+
+A window closed this way on a plane whose has_word was clear is flagged, as a timeout flags it,
+since the plane sent nothing of that window. A window closed on a plane that had sent a word of
+it is not flagged for that reason. Where every plane sent a word of the window, its space points
+are therefore bit for bit those that marker words of the next window on every plane would have
+given. If the timeout fires on a plane in the same cycle, the close is the timeout's: the window
+is flagged and TIMEOUTS counts it. TIMEOUTS does not count the command's own closes, and no
+counter counts the command; WINDOWS counts the closed windows as their readouts complete.
+
+A second command finds no word held once the first has closed every plane's windows, so it
+does nothing unless words have come in between. Since L counts only the planes that hold a
+word, a second command while a plane is still taking words of L finds the same L, and no empty
+window is closed. A window that a command closes during MBIST waits until MBIST and the clear
+after it are over, because the sequencer starts no window while MBIST runs or ends.
+
+In the M4 case of the design review (spv_slice design review, section Review of vote merging and six lanes), U and C
+stop with window x+1 open and V is silent in x. The command takes L = x+1, V closes x and x+1
+(both flagged, since V sent nothing of them), U and C close x+1, and the sequencer reads out x
+and then x+1.
 
 Start window after reset
 ------------------------
@@ -941,3 +989,58 @@ which must be at most 8. No other run prints it. The other runs are ``reset_core
 ``reset_reg``, ``reset_sweep``, ``random_start``, ``hot_bank``, ``quiet``, ``regwrite``,
 ``mbist``, ``limits`` and ``soak``, and every run checks every space point and the counters
 against the reference model.
+
+ECO 1
+=====
+
+Release 1.0 is signed off, so the close command (see Closing the windows) is added as a
+functional ECO on its routed database, as a block that has been handed off takes a late change.
+The RTL, model and bench of release 1.0 stay as they are, and ``make finish`` still rebuilds
+release 1.0's database. The change is kept as patches in eco/eco1/ against the frozen RTL, model
+and bench, and ``make eco-rtl`` applies them to copies under build/eco1/src.
+
+The layout change is made in four steps, each a make target:
+
+#. ``make eco-synth`` synthesizes the patched RTL with the release's settings.
+#. ``make eco-patch`` compares the routed netlist of release 1.0 with the new one. Registers keep
+   their names in both, so a random simulation of both netlists, cut at registers, macros and
+   ports, finds the registers whose next state has changed. For each of them, and for the clock
+   gates whose enable has changed, the new netlist's fan-in cone is copied, cut wherever it
+   reaches a net that the routed netlist already has (found by equal simulation values).
+   Registers that only the new netlist has are added as scan flops.
+#. ``make eco`` runs the ECO stage on the routed database. It adds the copied cells beside the
+   logic that they join, stitches the new flops into the nearest scan chain, legalizes only the
+   new cells with every other cell locked, takes out fillers only where a new cell lands, repairs
+   setup and hold in the touched cones only, and routes the touched nets again. It then runs
+   the flow's final report and GDS for the result, and removes the six leaf clock buffers of
+   release 1.0 that drive no load.
+#. Equivalence proves the routed result equal to the synthesized patched RTL.
+
+The patch as synthesized from the reviewed change has 754 gates to copy and 89 new registers:
+close_windows in the register file, close_request, close_start and the 11 bits of close_target
+in the top level, and closing, has_word, holds_word and the 11 bits each of reach_window and
+newest_window in every plane. close_target and newest_window are loaded through clock gates in
+the synthesized netlist. The ECO keeps the clock tree, so these 44 registers take a select in
+front of D instead, with an inverter for the held value, and one inverter for each of the four
+enables (92 cells). That is 935 cells and 233 reconnected pins (193 data pins and 40 clock gate
+enables). The patch touches 1,440 nets itself, and the new flops' clock, scan-enable and scan-in
+pins and the selects add 359 more. The ECO's own targets follow from these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - bound
+     - derivation
+   * - cells_added
+     - at most 1,900
+     - the 935 cells of the patch and at most one repair or hold buffer for each, 1,870,
+       rounded up. Fillers are not counted
+   * - cells_moved
+     - 0
+     - every cell of release 1.0 is locked while the new cells are legalized and repaired
+   * - nets_rerouted
+     - at most 2,800
+     - the 1,799 nets that the patch touches and one more for each repair or hold buffer, at
+       most 935, 2,734 in all, rounded up
