@@ -87,3 +87,29 @@ equiv-final: equiv-synth $(EQUIV_FINAL_NETLIST)
 	python3 tools/netlist_port_to_wire.py scan_out < $(EQUIV_FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/netlist.v
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" tools/equiv_netlists.yaml > $(EQUIV_FINAL_DIR)/job.yaml
 	$(call equiv_run,$(EQUIV_FINAL_DIR))
+
+# ECO 1: its synthesized netlist against its patched RTL, then its routed netlist against that
+# netlist. The scan outputs are taken off both, as for the release.
+EQUIV_ECO_SYNTH_DIR = $(ECO_SYNTH_DIR)/equiv
+EQUIV_ECO_FINAL_DIR = $(ECO_SYNTH_DIR)/equiv_final
+
+.PHONY: equiv-eco equiv-eco-synth equiv-eco-final
+equiv-eco: equiv-eco-synth equiv-eco-final
+
+equiv-eco-synth: eco-synth
+	rm -rf $(EQUIV_ECO_SYNTH_DIR)
+	mkdir -p $(EQUIV_ECO_SYNTH_DIR)/in
+	cp $(ECO_SYNTH_NETLIST) $(EQUIV_ECO_SYNTH_DIR)/in/netlist.v
+	cp $(ECO_SYNTH_DIR)/reference/spv_slice.v $(EQUIV_ECO_SYNTH_DIR)/in/reference.v
+	cp $(ECO_SYNTH_DIR)/reference/spv_slice.v.boxes $(EQUIV_ECO_SYNTH_DIR)/in/reference.v.boxes
+	cp -r $(ECO_SYNTH_DIR)/hints $(EQUIV_ECO_SYNTH_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@HINTS@|'in/hints'|" tools/equiv.yaml > $(EQUIV_ECO_SYNTH_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_ECO_SYNTH_DIR))
+
+equiv-eco-final: eco-synth eco
+	rm -rf $(EQUIV_ECO_FINAL_DIR)
+	mkdir -p $(EQUIV_ECO_FINAL_DIR)/in
+	python3 tools/netlist_port_to_wire.py scan_out < $(ECO_SYNTH_NETLIST) > $(EQUIV_ECO_FINAL_DIR)/in/golden.v
+	python3 tools/netlist_port_to_wire.py scan_out < $(ECO_RESULTS)/6_final.v > $(EQUIV_ECO_FINAL_DIR)/in/netlist.v
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" tools/equiv_netlists.yaml > $(EQUIV_ECO_FINAL_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_ECO_FINAL_DIR))
