@@ -1,0 +1,95 @@
+# ECO 1: the close command, as a functional change on the routed database of release 1.0
+# The frozen RTL, model and bench stay as they are; eco/eco1/ holds the change as patches, which
+# eco-rtl applies to copies under build/eco1/src. The layout starts from the released database
+# that make finish rebuilds.
+ECO_NAME := eco1
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
+ECO_DESIGN := eco/$(ECO_NAME)/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/spv_slice.v
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_RESULTS := $(ECO_PNR_DIR)/results/asap7/spv_slice/$(ECO_NAME)
+ECO_REPORTS := $(ECO_PNR_DIR)/reports/asap7/spv_slice/$(ECO_NAME)
+ECO_THREADS ?= 8
+
+ECO_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_VTS := LVT RVT SLVT
+ECO_SLOW_LIBS = $(foreach vt,$(ECO_VTS),$(wildcard $(ECO_KIT_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(abspath $(VIEW_LIBS))
+ECO_FAST_LIBS = $(foreach vt,$(ECO_VTS),$(wildcard $(ECO_KIT_LIBS)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) $(abspath $(VIEW_LIBS))
+ECO_FILL_CELLS := $(foreach tag,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(tag)))
+
+.PHONY: eco-rtl eco-synth eco-patch eco eco-picture
+
+# Patched copies of the RTL, the model and the bench
+eco-rtl: $(ECO_DIR)/src.stamp
+
+$(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_DESIGN) $(RTL_FILES) $(wildcard model/* tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch --quiet --directory=$(ECO_SRC) -p1 < $$patch || exit 1; \
+	done
+	touch $@
+
+# The changed RTL, synthesized as the release was
+eco-synth: $(ECO_DIR)/synth.stamp
+
+$(ECO_DIR)/synth.stamp: $(ECO_DIR)/src.stamp constraints/func.sdc tools/synth.tcl $(VIEW_LIBS)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	touch $@
+
+# The patch: the registers whose next state changed, and the gates to copy for them
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+
+$(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def \
+  scripts/eco_patch.py scripts/netlist_sim.py
+	python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(PNR_DIR)/scan_chains.tsv \
+		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) \
+		> $(ECO_PATCH_DIR).log 2>&1 || { tail -5 $(ECO_PATCH_DIR).log; exit 1; }
+	cat $(ECO_PATCH_DIR).log
+
+# The ECO stage on the released database, then the flow's final report and GDS for it
+eco: $(ECO_RESULTS)/6_final.gds eco-picture
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tcl $(PNR_RESULTS)/6_final.odb flow/eco.tcl $(VIEW_LIBS)
+	rm -rf $(ECO_PNR_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)
+	GRT_ADJUST_M2=0.35 GRT_ADJUST_M3=0.25 GRT_ADJUST_UPPER=0.15 \
+	ECO_BASE_ODB=$(PNR_RESULTS)/6_final.odb ECO_SDC=$(PNR_RESULTS)/6_final.sdc \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_OUT=$(ECO_RESULTS) ECO_START_DEF=$(PNR_RESULTS)/6_final.def \
+		$(OPENROAD_EXE) -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl \
+		> $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)/6_0_eco.log 2>&1 \
+		|| { tail -20 $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)/6_0_eco.log; exit 1; }
+	cp $(ECO_PATCH_DIR)/scan_chains.tsv $(ECO_PNR_DIR)/scan_chains.tsv
+	cp $(ECO_RESULTS)/frozen.toml $(ECO_PNR_DIR)/frozen.toml
+	cp $(PNR_DIR)/power_sources.toml $(PNR_DIR)/spv_slice.bumps $(ECO_PNR_DIR)/
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_PNR_DIR) FLOW_VARIANT=$(ECO_NAME) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ECO_THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_SYNTH_NETLIST)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+  $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+	@:
+
+# Picture of the touched area, the new cells in red
+ECO_PICTURE_LEFS = $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+eco-picture: $(ECO_REPORTS)/eco_area.png
+
+$(ECO_REPORTS)/eco_area.png: $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $< $(ECO_RESULTS)/eco_cells.txt $@ --lef $(ECO_PICTURE_LEFS)
