@@ -322,6 +322,9 @@ def net_place(simulation, net):
 
 
 def pick(candidates, near):
+    # Ports reach logic only through their input buffers, so a buffered copy is preferred.
+    buffered = [net for net in candidates if net not in old.netlist.inputs]
+    candidates = buffered or candidates
     if near is None or not positions:
         return min(candidates, key=lambda n: (len(old.loads.get(n, [])), n))
     def distance(net):
@@ -555,8 +558,10 @@ for entry in patch["cells"]:
 used_scan = set()
 for entry in new_registers:
     x, y = place[entry["name"]]
-    clock_from = nearest((x, y), core_flops)
+    # The flop that the new one precedes in the chain also lends it its clock leaf, so that the
+    # scan path between them has no skew to repair.
     scan_before = nearest((x, y), [n for n in core_flops if n not in used_scan])
+    clock_from = scan_before
     used_scan.add(scan_before)
     output = net_name({"new": entry["output"]["QN"]})
     data = net_name(entry["data"])
