@@ -83,25 +83,37 @@ $(PNR_REPORTS)/routed.png: $(PNR_RESULTS)/6_final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 		$(LAYOUT_VIEWER) -no_splash -exit flow/layout_picture.tcl > $(PNR_REPORTS)/routed_picture.log 2>&1
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode, and
-# the routed layout itself as database and DEF. HANDOFF_LAYOUT may name a copy of a routed
-# layout, which is then taken as it is.
+# Hand-off views: GDS, LEF, Liberty for each corner and for scan shift at SS and FF, netlist,
+# SPEF, the SDC of each mode, and the routed layout itself as database and DEF. HANDOFF_LAYOUT
+# may name a copy of a routed layout, which is then taken as it is.
 # The timing models come from constraints without set_driving_cell, since the driver named
 # there would otherwise be counted into every arc of the model.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(PNR_RESULTS)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_FILES := spv_slice.gds spv_slice.lef $(HANDOFF_CORNERS:%=spv_slice_%.lib) spv_slice.v \
+# constraints/shift.sdc holds test_mode and both resets at 1, so the shift models have no arc
+# on them. The top must hold them there too while it shifts.
+HANDOFF_SHIFT_CORNERS := ss ff
+HANDOFF_SHIFT_STATIC := test_mode core_rst_n reg_rst_n
+HANDOFF_FILES := spv_slice.gds spv_slice.lef $(HANDOFF_CORNERS:%=spv_slice_%.lib) \
+	$(HANDOFF_SHIFT_CORNERS:%=spv_slice_shift_%.lib) spv_slice.v \
 	spv_slice.spef $(HANDOFF_MODES:%=spv_slice_%.sdc) spv_slice.odb spv_slice.def manifest.txt
+HANDOFF_LAYOUT_FILES := $(foreach type,odb def v spef gds,$(HANDOFF_LAYOUT)/6_final.$(type))
+# Only the default layout is brought up to date first. A layout named on the command line is
+# never rebuilt, because the ECO's rules would otherwise start it again from the release.
+ifeq ($(origin HANDOFF_LAYOUT),file)
+HANDOFF_LAYOUT_DEPENDENCIES := $(HANDOFF_LAYOUT_FILES)
+endif
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
 	HANDOFF_SPEF=$(HANDOFF_LAYOUT)/6_final.spef HANDOFF_MACRO_LIBS="$(VIEW_LIBS)"
 HANDOFF_RUN = $(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/handoff_views.tcl
 
 .PHONY: handoff
-handoff: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_LAYOUT)/6_final.v \
-  $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_views.tcl \
-  $(HANDOFF_MODES:%=constraints/%.sdc) $(VIEW_LIBS)
+handoff: $(HANDOFF_LAYOUT_DEPENDENCIES) flow/handoff_views.tcl $(HANDOFF_MODES:%=constraints/%.sdc) $(VIEW_LIBS)
+	for file in $(HANDOFF_LAYOUT_FILES); do \
+		test -s $$file || { echo "missing layout $$file"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
 	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/spv_slice.gds
@@ -117,7 +129,12 @@ handoff: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_L
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/logs/timing_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/logs/timing_model.sdc \
-			$(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/liberty_$$corner.log 2>&1 || exit 1; \
+			HANDOFF_MODEL=spv_slice_$$corner $(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/liberty_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -v '^set_driving_cell' constraints/shift.sdc > $(HANDOFF_DIR)/logs/timing_model_shift.sdc
+	for corner in $(HANDOFF_SHIFT_CORNERS); do \
+		$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/logs/timing_model_shift.sdc \
+			HANDOFF_MODEL=spv_slice_shift_$$corner $(HANDOFF_RUN) > $(HANDOFF_DIR)/logs/liberty_shift_$$corner.log 2>&1 || exit 1; \
 	done
 	{ \
 	echo "# spv_slice hand-off views of $(abspath $(HANDOFF_LAYOUT))/6_final.odb" \
@@ -128,6 +145,9 @@ handoff: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_L
 	for corner in $(HANDOFF_CORNERS); do \
 		echo "spv_slice_$$corner.lib	write_timing_model with the extracted parasitics	$$corner	func"; \
 	done; \
+	for corner in $(HANDOFF_SHIFT_CORNERS); do \
+		echo "spv_slice_shift_$$corner.lib	write_timing_model with the extracted parasitics	$$corner	shift"; \
+	done; \
 	echo "spv_slice.v	the layout flow's final netlist	-	-"; \
 	echo "spv_slice.spef	the layout flow's extraction	-	-"; \
 	for mode in $(HANDOFF_MODES); do \
@@ -135,6 +155,7 @@ handoff: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_L
 	done; \
 	echo "spv_slice.odb	copy of the routed database	-	-"; \
 	echo "spv_slice.def	copy of the routed DEF	-	-"; \
+	echo "# static pins of the shift models, held at 1 with no arc: $(HANDOFF_SHIFT_STATIC)"; \
 	} > $(HANDOFF_DIR)/manifest.txt
 	ls $(HANDOFF_DIR)
 
@@ -144,7 +165,8 @@ handoff: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_L
 READBACK_OPENROAD ?= openroad
 READBACK_STA ?= sta
 PYTHON_EXE ?= python3
-READBACK_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MACRO_LIBS="$(VIEW_LIBS)" PYTHON_EXE=$(PYTHON_EXE)
+READBACK_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MACRO_LIBS="$(VIEW_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
+	HANDOFF_SHIFT_CORNERS="$(HANDOFF_SHIFT_CORNERS)" HANDOFF_SHIFT_STATIC="$(HANDOFF_SHIFT_STATIC)"
 READBACK_LOGS = $(HANDOFF_DIR)/logs/readback
 
 .PHONY: handoff-check
@@ -155,6 +177,8 @@ handoff-check:
 	rm -f $(READBACK_LOGS)_*.log
 	$(READBACK_ENV) READBACK_STEP=macro $(READBACK_OPENROAD) -no_splash -exit scripts/handoff_readback.tcl \
 		> $(READBACK_LOGS)_macro.log 2>&1 || { tail -20 $(READBACK_LOGS)_macro.log; false; }
+	$(READBACK_ENV) READBACK_STEP=shift $(READBACK_STA) -no_splash -exit scripts/handoff_readback.tcl \
+		> $(READBACK_LOGS)_shift.log 2>&1 || { grep -E '^(readback|Error)' $(READBACK_LOGS)_shift.log; false; }
 	$(READBACK_ENV) READBACK_STEP=gds tclsh scripts/handoff_readback.tcl \
 		> $(READBACK_LOGS)_gds.log 2>&1 || { tail -20 $(READBACK_LOGS)_gds.log; false; }
 	for mode in $(HANDOFF_MODES); do \

@@ -38,4 +38,5 @@ if {$view eq "sdc"} {
 }
 
 # Timing model
-write_timing_model -library_name spv_slice_$corner $output/spv_slice_$corner.lib
+set model $::env(HANDOFF_MODEL)
+write_timing_model -library_name $model $output/$model.lib

@@ -22,6 +22,25 @@ proc record_setup_check {label} {
   }
 }
 
+proc record_windows {corners groups} {
+  foreach corner $corners {
+    foreach {label ports side} $groups {
+      # A path goes stale at the next search, so its figures are taken at once.
+      set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay max -scenes $corner -sort_by_slack] 0]
+      set late [get_property $path slack]
+      set period [get_property [get_property $path endpoint_clock] period]
+      set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay min -scenes $corner -sort_by_slack] 0]
+      set early [get_property $path slack]
+      if {$side eq "-from"} {
+        set window "earliest [format %.1f [expr {-$early}]] ps, latest [format %.1f $late] ps"
+      } else {
+        set window "earliest [format %.1f $early] ps, valid [format %.1f [expr {$period - $late}]] ps"
+      }
+      record "$corner $label $window after the edge"
+    }
+  }
+}
+
 # Kit LEFs
 if {$step in {macro def}} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -141,24 +160,159 @@ if {$step eq "macro"} {
     sp_outputs {sp_valid sp_data[*]} -to
     reg_outputs {reg_ack reg_rdata[*]} -to
   }
-  foreach corner $corners {
-    foreach {label ports side} $groups {
-      # A path goes stale at the next search, so its figures are taken at once.
-      set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay max -scenes $corner -sort_by_slack] 0]
-      set late [get_property $path slack]
-      set period [get_property [get_property $path endpoint_clock] period]
-      set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay min -scenes $corner -sort_by_slack] 0]
-      set early [get_property $path slack]
-      if {$side eq "-from"} {
-        set window "earliest [format %.1f [expr {-$early}]] ps, latest [format %.1f $late] ps"
-      } else {
-        set window "earliest [format %.1f $early] ps, valid [format %.1f [expr {$period - $late}]] ps"
-      }
-      record "$corner $label $window after the edge"
-    }
-  }
+  record_windows $corners $groups
   report_checks -scenes ss -path_delay max
   report_checks -scenes ff -path_delay min
+  exit
+}
+
+# Shift models, a corner per scene
+if {$step eq "shift"} {
+  set corners $::env(HANDOFF_SHIFT_CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $views/spv_slice_shift_$corner.lib
+  }
+
+  # Each scan_in bit needs setup and hold against one clock, scan_en both checks, and each
+  # scan_out bit a clock-to-output arc. A model that lacks any of them fails the check.
+  set missing {}
+  foreach corner $corners {
+    set library spv_slice_shift_$corner
+    set cell [lindex [get_lib_cells $library/spv_slice] 0]
+    set clocks {}
+    set widths {}
+    foreach port [get_lib_pins $library/spv_slice/*] {
+      set name [get_name $port]
+      if {[get_property $port is_register_clock]} {
+        lappend clocks $name
+      }
+      if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+        dict lappend widths $bus $name
+      }
+    }
+    set roles {}
+    set checks {}
+    foreach arcs [$cell timing_arc_sets] {
+      dict incr roles [$arcs role]
+      set from [$arcs from]
+      if {$from ne "NULL" && [$from name] in $clocks} {
+        dict lappend checks [[$arcs to] name] "[$arcs role] [$from name]"
+      }
+    }
+    record "Liberty $library: area [format %.1f [get_property $cell area]] um2,\
+      [llength [$cell timing_arc_sets]] arc sets ($roles), clocks $clocks"
+
+    foreach {group needs label} {
+      scan_in {setup hold} "setup and hold"
+      scan_en {setup hold} "setup and hold"
+      scan_out {{Reg Clk to Q}} "clock to output"
+    } {
+      if {[dict exists $widths $group]} {
+        set bits [dict get $widths $group]
+      } else {
+        set bits [lmap port [get_lib_pins -quiet $library/spv_slice/$group] {get_name $port}]
+      }
+      set timed 0
+      set against {}
+      set count 0
+      foreach bit $bits {
+        set found [expr {[dict exists $checks $bit] ? [dict get $checks $bit] : {}}]
+        incr count [llength $found]
+        set complete {}
+        foreach clock $clocks {
+          if {0 ni [lmap need $needs {expr {"$need $clock" in $found}}]} {
+            lappend complete $clock
+          }
+        }
+        if {[llength $complete]} {
+          incr timed
+          foreach clock $complete {
+            dict incr against $clock
+          }
+        } else {
+          lappend missing "$library $bit $label"
+        }
+      }
+      if {![llength $bits]} {
+        lappend missing "$library $group port"
+      }
+      if {[dict exists $widths $group]} {
+        set per_clock [join [lmap {clock number} $against {list $clock $number}] {, }]
+        record "$library $group: $timed of [llength $bits] bits with $label[expr {$timed ? " ($per_clock)" : ""}],\
+          $count arc sets"
+      } elseif {$timed} {
+        record "$library $group: $label against [join [dict keys $against] {, }], $count arc sets"
+      } else {
+        record "$library $group: no $label, $count arc sets"
+      }
+    }
+
+    # Static pins get no arc in shift, only their load
+    set static {}
+    foreach name $::env(HANDOFF_SHIFT_STATIC) {
+      set count 0
+      foreach arcs [$cell timing_arc_sets] {
+        set from [$arcs from]
+        if {[[$arcs to] name] eq $name || ($from ne "NULL" && [$from name] eq $name)} {
+          incr count
+        }
+      }
+      set capacitance [get_property [get_lib_pins $library/spv_slice/$name] capacitance]
+      lappend static "$name $count arc sets [format %.2f $capacitance] fF"
+    }
+    record "$library static pins: [join $static {, }]"
+  }
+  if {[llength $missing]} {
+    foreach item $missing {
+      record "missing $item"
+    }
+    error "the shift models lack [llength $missing] scan arcs"
+  }
+
+  # One-instance top, ports as the last model has them
+  set ports {}
+  set connections {}
+  foreach port [get_lib_pins $library/spv_slice/*] {
+    set name [get_name $port]
+    if {[regexp {\[} $name]} {
+      continue
+    }
+    set direction [get_property $port direction]
+    if {[dict exists $widths $name]} {
+      lappend ports "$direction \[[expr {[llength [dict get $widths $name]] - 1}]:0\] $name"
+    } else {
+      lappend ports "$direction $name"
+    }
+    lappend connections ".$name\($name\)"
+  }
+  set top $views/logs/spv_top_shift.v
+  set file [open $top w]
+  puts $file "module spv_top ([join $ports {, }]);"
+  puts $file "  spv_slice u_slice ([join $connections {, }]); endmodule"
+  close $file
+  read_verilog $top
+  link_design spv_top
+  record "top: [llength [get_cells *]] instance of [get_property [get_cells u_slice] ref_name], [llength [get_ports *]] ports"
+
+  # Tester clocks with no budget outside the block
+  # The tester runs both clocks from one timebase, so they stay synchronous, as in the shift SDC.
+  create_clock -name core_clk -period 5000 [get_ports core_clk]
+  create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+  set_propagated_clock [all_clocks]
+  set_input_delay 0 -clock core_clk [get_ports {scan_en scan_in[*]}]
+  set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
+  record "clocks [lmap clock [all_clocks] {format {%s %.3f ns} [get_name $clock] [expr {[get_property $clock period] / 1000.0}]}]"
+
+  # Window at the scan pins against the clock edge at the clock pin
+  set groups {
+    scan_in {scan_in[*]} -from
+    scan_en {scan_en} -from
+    scan_out {scan_out[*]} -to
+  }
+  record_windows $corners $groups
+  report_checks -scenes [lindex $corners 0] -path_delay max -from [get_ports {scan_en scan_in[*]}]
+  report_checks -scenes [lindex $corners end] -path_delay min -to [get_ports {scan_out[*]}]
   exit
 }
 
