@@ -586,16 +586,19 @@ if arguments.chain_order:
         if row.startswith("#"):
             header.append(row)
             continue
-        chain, _, instance, cell, clock = row.split("\t")
+        chain, position, instance, cell, clock = row.split("\t")
         for name, master in inserted.pop(instance, []):
-            chains[chain].append((name, master, clock))
-        chains[chain].append((instance, cell, clock))
+            chains[chain].append((name, master, clock, True))
+        chains[chain].append((instance, cell, clock, position != "-"))
     if inserted:
         sys.exit(f"eco patch: scan neighbours not in the chain order: {sorted(inserted)[:3]}")
     rows = header[:]
     for chain in sorted(chains, key=int):
-        for position, (instance, cell, clock) in enumerate(chains[chain], 1):
-            rows.append(f"{chain}\t{position}\t{instance}\t{cell}\t{clock}")
+        position = 0
+        for instance, cell, clock, counted in chains[chain]:
+            # lockup latches keep their unnumbered place
+            position += counted
+            rows.append(f"{chain}\t{position if counted else '-'}\t{instance}\t{cell}\t{clock}")
     (arguments.out / "scan_chains.tsv").write_text("\n".join(rows) + "\n")
-    lengths = {chain: len(members) for chain, members in chains.items()}
+    lengths = {chain: sum(1 for member in members if member[3]) for chain, members in chains.items()}
     print(f"scan chains: lengths {min(lengths.values())} to {max(lengths.values())}")
