@@ -93,3 +93,9 @@ eco-picture: $(ECO_REPORTS)/eco_area.png
 
 $(ECO_REPORTS)/eco_area.png: $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py $< $(ECO_RESULTS)/eco_cells.txt $@ --lef $(ECO_PICTURE_LEFS)
+
+# Mutants of the new logic: each must fail some run of the patched bench
+.PHONY: eco-mutants
+eco-mutants: eco-rtl
+	python3 scripts/eco_mutants.py --design $(ECO_DESIGN) --source $(ECO_SRC) \
+		--mutants eco/$(ECO_NAME)/mutants.txt --out $(ECO_DIR)/mutants
