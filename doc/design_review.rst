@@ -8,7 +8,9 @@ plan. The findings fall into ordinary operation (O), limits, errors and mode cha
 budgets (B). A second reading of the plan found six more cases, numbered 1 to 6. Every fix is
 now part of the spv_slice specification or the spv_slice interface. The change to vote merging
 and six lanes, made after the first synthesis, was reviewed in the same way, and its findings
-are numbered M1 to M4.
+are numbered M1 to M4. The close command of ECO 1 was reviewed before it was built into the
+layout; its findings are numbered R1 to R6, and those that writing its testbench turned up T1
+and T2.
 
 Bench runs are named by their ``+test`` argument. Physical runs are named by their record in
 runs/ (runs/placement_trial.rst, runs/synthesis_trial.rst) or by the sign-off check that
@@ -295,11 +297,117 @@ The cases worked, in short:
        behind in x, the two-window timeout never fires, and window x, complete on U and C, waits
        until a word of x+2 arrives on U or C.
      - serious
-     - None. The interface asks for at least one word per window and plane, so U and C reach
-       x+2 a window later and V is then timed out in x. Where U and C stop as well, the
-       interface gives the wait as the outcome, and the run confirms it. Closing x earlier
-       would also close windows that a healthy but slow plane is still filling.
-     - ``quiet`` (V silent from window 230, U and C ending in 235, TIMEOUT 64). Window 234
-       waits 1,024 cycles with no space point and TIMEOUTS, WINDOWS and STATUS unchanged.
-       One U word of 236 then times V out in 234, which reads out its 20 C hits at count 0
-       with the window flag. Passes.
+     - ECO 1 adds CONTROL.close_windows, which run control writes at the end of a run
+       (spv_slice interface, section Closing the windows). It closes every plane's windows up
+       to the latest one that a plane holding a word has reached, so x and x+1 are read out
+       at once, flagged where V sent nothing. Without the command the wait stays as the
+       interface gives it: closing x by timer alone would also close windows that a healthy
+       but slow plane is still filling.
+     - ``quiet`` (V silent from window 230, U and C ending in 235, TIMEOUT 64): window 234
+       waits 1,024 cycles with no space point, and one U word of 236 then times V out in 234.
+       ``close_m4`` (ECO 1): U and C stop with x+1 open and V silent in x, then the command;
+       every space point of x and x+1 is checked against the model. Both pass.
+
+Review of ECO 1
+===============
+
+The close command was reviewed before it was built into the layout, by a reviewer who had no
+part in it and who was given the requirements, the specification and the change. The reviewer
+worked the cases below through the RTL by hand and ran most of them on the patched RTL in a
+small bench of its own. The cases that came out sound were the M4 case once the planes had
+settled, the same across the wrap from window 2047 to 0, a timeout in the cycle of a close,
+the start window, the command in the first cycle after a core reset and with either reset
+just after it, the command together with counters_clear, both buffers of a plane in use, the
+sequencer's snapshot and readiness logic, and the window numbers taken afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The command acted only where a plane had taken a word of its current window. At the
+       end of a run with TIMEOUT 64, V's last word in 229 and U and C sending markers up to
+       235, U and C still held the markers of 234 and 235 in their input skids, waiting for
+       a buffer, and no plane had taken a word. The command did nothing and the slice stayed
+       in the M4 state. With sp_ready low and every buffer full the command was dropped the
+       same way, and a word of a later window waiting in a skid did not count towards L.
+     - serious
+     - A plane holds a word when it has taken one of its current window or one waits at its
+       input. Each plane registers that and its reach, the later of its current window and the
+       window of the last word accepted, and L is the latest reach of the planes that hold a
+       word (spv_slice specification, section Closing the windows).
+     - ``close_m4`` (its last sub-case is the reviewer's case), ``close_stall``
+   * - R2
+     - The interface suggested 0x8, which clears enable in the same write. With sp_ready low
+       and 118 hits of window 12 still offered at hit_c, the ports closed, window 12 closed
+       with the 2 hits in the skid, and the 118 came later as late words.
+     - serious
+     - The interface now gives 0x9 as the end-of-run write, to clear enable only once the
+       windows are read out, and says what 0x8 does to words still offered.
+     - ``close_stall`` (0x9), ``close_m4`` (0x8 closes the ports)
+   * - R3
+     - A second command while a plane was still taking words of L found another plane already
+       in L+1 and took L+1 as its target, so every plane closed an empty, flagged L+1, and a
+       next run starting in L+1 lost its words as late words.
+     - minor
+     - L counts only the planes that hold a word, so the second command finds the same L.
+     - ``close_repeat``, ``close_stall``
+   * - R4
+     - A window that the command closes during MBIST could start voting in the cycle in which
+       MBIST ends, while the clear after it runs.
+     - minor
+     - The sequencer starts no window in that cycle either (``!mbist_finished`` in its launch).
+     - ``close_mbist``
+   * - R5
+     - After the command, a word earlier than the start window counts in START_DISCARDS and
+       not in LATE_WORDS for 512 windows after the start, unlike the new text.
+     - minor
+     - The interface says so, and the model counts such words as start discards.
+     - none: no run sends a word before the start window after a command
+   * - R6
+     - The interface did not say what becomes of a word taken in the cycle in which its
+       window is closed by the command. It is a late word.
+     - minor
+     - The interface says so, under close_windows while hits still flow.
+     - ``close_flow``
+
+The reviewer also found that a target taken from the U plane's registered lead, as a later
+draft did for timing, is a cycle old and can leave a window open that C entered just before
+the command. The built version registers every plane's reach and takes the command a cycle
+late against those registers, so L describes the cycle after the write.
+
+Writing the testbench from the specification found two more cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - With sp_ready low and C's link leaving gaps of 30% once sp_ready returns, C closes
+       window 442 in the first cycle its head is empty and takes 27 of its 30 waiting hits as
+       late words. The interface had said that nothing is lost with 0x9.
+     - minor
+     - None in the design, since the slice cannot know that more words of a window are still
+       to come. The interface now says that the command is for the end of a run and that a
+       word reaching a plane after its close is late, as while hits flow.
+     - ``close_stall`` (a link without gaps, nothing lost)
+   * - T2
+     - The reach of a plane counts a word of a later window that waits at its input. The
+       first runs never wrote the command while such a word waited, so the mutant that drops
+       the term (``reach_ignores_skid``) survived them.
+     - minor
+     - A better test: the last sub-case of ``close_m4`` ends with U's and C's markers of 234
+       and 235 waiting in their skids while V is timed out, and the command lands 11 core
+       cycles after the last word. The bench checks from the ports that both skid words still
+       wait, then that 232 to 235 are read out and every plane is in 236.
+     - ``close_m4``

@@ -509,6 +509,8 @@ ports open again. The rules are in the specification, section Closing the window
   than the start window while the start check lasts (512 windows from the start). A word of L+1
   is stored in L+1. A word of a later window closes L+1, which holds nothing, and opens its own
   window, as usual.
+* The command is meant for the end of a run, once every hit finder has presented its last
+  word. A word that reaches a plane after the plane has closed its window is a late word.
 * A plane closes one window a cycle while it has a free buffer, so with sp_ready high the
   command has closed every window within a few cycles. Once STATUS reads sequencer_idle 1 and
   buffers_empty 1 after the write has been acknowledged, every window up to L has been read out;
@@ -602,7 +604,10 @@ Where requests meet
      - A plane needs a free buffer for each window that it opens on the way to L+1, so a plane
        whose two buffers are taken waits until readout frees one. Words waiting at its input
        count for L. The command is kept until every plane has passed L, and the space points
-       leave when sp_ready returns. With 0x9 nothing is lost.
+       leave when sp_ready returns. With 0x9 and the hit finders holding their last words at
+       the ports, nothing is lost. A plane closes its window in the first cycle in which no
+       word waits at its head, so a hit finder that leaves gaps while it still sends words of
+       that window loses the rest to late words, as while hits still flow.
    * - close_windows during MBIST
      - An MBIST start is accepted only with every buffer empty, so the open windows hold no hits.
        If a plane holds a marker of its current window, the command closes the windows up to L;

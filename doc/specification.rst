@@ -990,6 +990,14 @@ which must be at most 8. No other run prints it. The other runs are ``reset_core
 ``mbist``, ``limits`` and ``soak``, and every run checks every space point and the counters
 against the reference model.
 
+ECO 1 adds six runs of the close command on the patched bench: ``close_m4`` (the M4 case of
+the design review), ``close_flow`` (words still flowing), ``close_stall`` (sp_ready low),
+``close_mbist``, ``close_repeat`` (twice in a row, after new words and with counters_clear) and
+``close_reset`` (the first cycle after a core reset, and either reset just after the write).
+``close_windows`` runs all six with a core reset between them. The sign-off takes at most
+twelve runs in a bench, which the released runs fill, so the six stand as a second bench of
+the same top in the ECO's sign-off configuration.
+
 ECO 1
 =====
 
