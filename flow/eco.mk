@@ -94,8 +94,12 @@ eco-picture: $(ECO_REPORTS)/eco_area.png
 $(ECO_REPORTS)/eco_area.png: $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py $< $(ECO_RESULTS)/eco_cells.txt $@ --lef $(ECO_PICTURE_LEFS)
 
-# Mutants of the new logic: each must fail some run of the patched bench
+# Mutants of the new logic: each must fail some run of the patched bench, the close runs of
+# the ECO's second bench included
+ECO_CLOSE_RUNS := $(foreach run,m4 flow stall mbist repeat reset,+test=close_$(run))
+ECO_MUTANT_OPTIONS ?= --jobs 2 --build-threads 2
 .PHONY: eco-mutants
 eco-mutants: eco-rtl
 	python3 scripts/eco_mutants.py --design $(ECO_DESIGN) --source $(ECO_SRC) \
-		--mutants eco/$(ECO_NAME)/mutants.txt --out $(ECO_DIR)/mutants
+		--mutants eco/$(ECO_NAME)/mutants.txt --out $(ECO_DIR)/mutants $(ECO_MUTANT_OPTIONS) \
+		--add-runs $(ECO_CLOSE_RUNS)

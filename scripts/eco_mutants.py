@@ -18,6 +18,7 @@ parser.add_argument("--source", type=pathlib.Path, required=True, help="folder o
 parser.add_argument("--mutants", type=pathlib.Path, required=True)
 parser.add_argument("--out", type=pathlib.Path, required=True)
 parser.add_argument("--runs", nargs="*", help="plusargs entries to run, by default all of design.json")
+parser.add_argument("--add-runs", nargs="*", default=[], help="plusargs entries run besides those")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--build-threads", type=int, default=4)
 parser.add_argument("--run-seconds", type=int, default=120)
@@ -25,7 +26,7 @@ arguments = parser.parse_args()
 
 design = json.loads(arguments.design.read_text())
 bench = design["bench"]
-runs = arguments.runs or bench["plusargs"]
+runs = (arguments.runs or bench["plusargs"]) + arguments.add_runs
 period = design["clocks"][0]["period_ns"]
 source = arguments.source.resolve()
 
