@@ -26,7 +26,7 @@ for path in arguments.lef:
         elif words[:1] == ["SIZE"] and macro:
             sizes[macro] = (float(words[1]), float(words[3]))
 
-new_names = set(arguments.cells.read_text().split())
+new_names = {name.replace("\\", "") for name in arguments.cells.read_text().split()}
 component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 scale = 1000.0
 cells = []
