@@ -128,3 +128,33 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,779
      - release.rst
+   * - release 1.0 leg of make signoff (SIGNOFF PASS, own checks 9 of 9)
+     - 173fbcf
+     - sign-off
+     - +28.1
+     - 0
+     - +19.0
+     - 4
+     - 0
+     - 85,779
+     - eco1.rst
+   * - ECO 1 stage, the flow's final report
+     - 680d556
+     - ECO layout
+     - +5.4
+     - 0
+     - +5.6
+     - 16 edges of 1 track (incremental)
+     - 0
+     - 86,477
+     - eco1.rst
+   * - ECO 1, whole sign-off (SIGNOFF PASS)
+     - 680d556
+     - sign-off
+     - +14.1
+     - 0
+     - +19.0
+     - 16 edges of 1 track (incremental)
+     - 0
+     - 86,477
+     - eco1.rst
