@@ -14,6 +14,31 @@ The behaviour at the ports and the register map are given in the spv_slice inter
 figures here are from the whole sign-off of commit 2648af1, recorded in Closure to SIGNOFF
 PASS, unless a table names another source.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with the close command (ECO 1), made on release 1.0's routed
+database. For the chip it changes the following:
+
+* CONTROL bit 3, close_windows, is new. Run control writes 0x9 at the end of a run, once every
+  hit finder has presented its last word, and then waits for STATUS to read sequencer_idle and
+  buffers_empty, after which every window has been read out. The spv_slice interface gives the
+  rules (section Closing the windows) and the outcome against traffic, backpressure, MBIST and
+  resets (Where requests meet).
+* The hand-off views are those of the ECO's layout, written by ``make handoff
+  HANDOFF_LAYOUT=build/eco1/pnr/results/asap7/spv_slice/eco1 HANDOFF_DIR=build/eco1/handoff``
+  and read back by ``make handoff-check`` (run record ECO 1). The set gains the Liberty models
+  of scan shift at SS and FF.
+* The outline, pins, pin order, bump map, power grid and the clock tree's structure are those
+  of release 1.0, as the frozen check shows. The placement of every released cell is
+  unchanged; 1,460 new cells stand where fillers were.
+* The scan chains hold 89 more flops, 2,928 to 2,965 a chain, in the order that
+  ``build/eco1/pnr/scan_chains.tsv`` gives.
+* Timing, power and IR figures change as the run record ECO 1 gives: setup +14.1 ps func, +836.1 ps shift (release 1.0: +28.1 ps func, +844.2 ps shift), hold +5.7 ps (func/FF) (+7.7 ps), power 92.3 mW (92.1 mW), IR drop at 1.25x 2.16% VDD, 2.23% VSS (2.16% and 2.27%).
+
+The figures in the other sections are release 1.0's, from the whole sign-off of commit 2648af1,
+unless they say otherwise. Release 1.0's layout still signs off unchanged (run record ECO 1).
+
 Placement
 =========
 
@@ -483,6 +508,10 @@ views behind the figures here were made from the routed layout of the sign-off r
        from the functional constraints without the driving cell
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C); func
      - timing of the top with the slice as a macro
+   * - ``spv_slice_shift_ss.lib``, ``spv_slice_shift_ff.lib``
+     - the same from the shift constraints
+     - SS, FF; shift
+     - timing the top's scan paths to the slices
    * - ``spv_slice.v``
      - the layout flow's final netlist, with scan and clock trees
      -
@@ -501,9 +530,19 @@ views behind the figures here were made from the routed layout of the sign-off r
      -
      - ECOs in the place-and-route tool (database) or in OpenROAD (DEF)
 
-The Liberty models are for functional mode only. Shift, which the timing models cannot hold,
-is timed flat from the netlist, the SPEF and the shift SDC. The two SDCs name pins inside the
-slice, so they serve flat timing of one slice and not the top's own constraints.
+The functional models time the slice in its application. The shift models time the tester's
+paths to the slices: setup and hold of scan_in and scan_en, and clock to output of scan_out,
+692 arc sets each. test_mode and both resets are held at 1 through a test, so the shift
+constraints give them no arc, and the top must hold them there while it shifts. The two SDCs
+name pins inside the slice, so they serve flat timing of one slice and not the top's own
+constraints.
+
+The layout flow reads constraints/func.sdc with the variable FLOW_SCAN_EN_FREE set, which
+leaves scan_en free so that the flow sees the shift paths and repairs their hold, and keeps a
+hold check on the register-port crossing. The sign-off, the hand-off SDCs and every timing
+model are made without it: scan_en is then held at 0 by case analysis, and the crossing's hold
+is a false path. The ECO stage repairs against the flow's own copy of the constraints, the same
+variant as the layout, and adds no switch of its own.
 
 Known limitations
 =================
@@ -514,12 +553,15 @@ Known limitations
 - The fakeram macros have LEF views only, so the GDS holds the 22 SRAM cells empty. The chip's
   GDS needs real macro layouts in their place before it can be checked.
 - The timing models leave out the exceptions that end on a pin (``-to`` or ``-through``), so
-  they can be tighter than the slice. They hold no arc for scan_en, test_mode and scan_out.
+  they can be tighter than the slice. The functional models hold no arc for scan_en,
+  test_mode and scan_out, which the shift models time, and no model has an arc for test_mode
+  or the resets in shift, where they are static.
 - The static IR figures cover the slice from its landings to its cells. The macro power is an
   assumption, not a model of the SRAMs.
 - A plane that sends nothing while the other two have stopped leaves a complete window
-  waiting, as the spv_slice interface gives under Where requests meet. The hit finders must
-  send at least one word per window and plane.
+  waiting until run control writes close_windows (release 1.1). Release 1.0 has no such
+  command, so there the hit finders must send at least one word per window and plane up to
+  the end of a run.
 - With test_mode held at 1, the timer as installed gives no rising clock edge behind the SRAM
   clock gates, whose test enable is then a constant 1. A plain OpenSTA session with the shift
   constraints therefore leaves the 1,024 data inputs of the banks' ``read_word`` registers

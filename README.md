@@ -9,44 +9,58 @@ space point when the vote count reaches the threshold. The block is implemented 
 at 1.5 GHz (666.7 ps at SS, 0.63 V, 100 C) with 22 SRAM macros, and its power grid is fed only
 from the bump map.
 
-![Routed layout of commit 2648af1](runs/layout.png)
+Release 1.1 adds CONTROL.close_windows, which reads out every window still buffered at the
+end of a run. It was built as a functional ECO (ECO 1) on the routed database of release 1.0,
+whose RTL, constraints and layout scripts stay frozen.
 
-## Targets and results
+![Routed layout of release 1.1 (ECO 1 on release 1.0), commit 680d556](runs/layout_eco1.png)
 
-Figures from the whole sign-off of commit 2648af1 (`make signoff` on a clean checkout),
-recorded in `runs/signoff_closure.rst`, unless the row names another run.
+## Targets and results of release 1.1
+
+Figures of the ECO'd layout from its whole sign-off on a clean clone of commit 680d556
+(`signoff run signoff/spv_slice_eco1.toml --record`), recorded in `runs/eco1.rst`, unless the
+row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS with 5% OCV, every mode | slack >= 0 | +28.1 ps func, +844.2 ps shift | sign-off slack |
-| hold at SS, TT and FF, every mode | slack >= 0 | +7.7 ps worst (FF) | sign-off slack |
-| SLVT share of cells | at most 32% | 8.2% | own check `slvt_share` |
-| static IR drop at 1.25 x workload power | at most 3% per rail | 2.16% VDD, 2.27% VSS | `make ir-report` (`runs/ir_report.rst`); sign-off ir 1.72% and 1.82% at 1x |
-| lane pair rate, dense shower | at least 0.7 per lane | 0.765 | bench `+test=workload` |
-| readout latency | at most 8 cycles | 8 | bench `+test=latency` |
-| scan chain balance | within 10% | 8 chains of 2,928 to 2,929 flops | own checks `scan_balance`, `scan_shift` |
-| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` (`runs/mbist_netlist.rst`) |
-| clock-path slew, every corner and mode | at most 70 ps (tree build limit) | 59.0 ps (SS) | own check `clock_tree` |
-| clock-pin slew at typical | at most 60 ps | 36 ps | sign-off clocks |
-| DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing |
-| macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals |
-| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals |
-| size (planned about 80,000 cells) | at most 160,000 | 85,779 synthesized | sign-off size |
+| setup at SS with 5% OCV, every mode | slack >= 0 | +14.1 ps func, +836.1 ps shift | sign-off slack, 680d556 |
+| hold at SS, TT and FF, every mode | slack >= 0 | +5.7 ps worst (func FF) | sign-off slack, 680d556 |
+| SLVT share of cells | at most 32% | 8.98% | own check `slvt_share`, 680d556 |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 2.16% VDD, 2.23% VSS | `make ir-report` on the ECO's layout, 680d556 |
+| lane pair rate, dense shower | at least 0.7 per lane | 0.765 | bench `+test=workload`, 680d556 |
+| readout latency | at most 8 cycles | 8 | bench `+test=latency`, 680d556 |
+| scan chain balance | within 10% | 8 chains of 2,928 to 2,965 flops (1.25%) | own checks `scan_balance`, `scan_shift`, 680d556 |
+| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist`, 680d556 |
+| clock-path slew, every corner and mode | at most 70 ps (tree build limit) | 66.2 ps (SS) | own check `clock_tree`, 680d556 |
+| DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing, 680d556 |
+| frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | 7 of 7 items pass | sign-off frozen, 680d556 |
+| cells added by the ECO | at most 1,900 | 1,460 | sign-off frozen, 680d556 |
+| released cells moved | 0 | 0 | sign-off frozen, 680d556 |
+| nets rerouted by the ECO | at most 2,800 | 2,454 | sign-off frozen, 680d556 |
+| macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals, 680d556 |
+| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals, 680d556 |
+| size (planned about 80,000 cells) | at most 160,000 | 86,477 synthesized | sign-off size, 680d556 |
 
-Outline (frozen at RTL freeze): 445.2 x 111.3 um, 62.0% utilization of the core. Power at the
-workload is 92.1 mW.
+Outline (frozen at RTL freeze): 445.2 x 111.3 um. Power at the workload is 92.3 mW.
 
 ## Status
 
-Signed off. The whole sign-off of commit 2648af1 gave SIGNOFF PASS (29 checks passed, frozen,
-antenna, levels, faults and record not applicable) and the project's own checks passed, all
-nine. `signoff/pending` is empty.
+ECO 1 is built and its layout signs off. On a clean clone of commit 680d556,
+`make finish eco` rebuilt release 1.0 and applied the ECO, and `signoff run
+signoff/spv_slice_eco1.toml --record` gave SIGNOFF PASS (30 checks passed; antenna, levels,
+faults and record not applicable), with the own checks on the ECO's layout: PASS, 9 of 9. The
+release 1.0 leg of `make signoff` on a clean clone of 173fbcf, whose release inputs are those of
+680d556, gave SIGNOFF PASS (29 checks) and its own checks passed, all nine, with the figures of
+release 1.0. `signoff/pending` is empty. The record is `runs/eco1.rst`.
 
-Release 1.0 is commit 3fe55df. It differs from 2648af1 only in documents, run records,
-`runs/signoff.csv` and the floorplan check that CI runs, none of which the sign-off reads. On
-it, `signoff run signoff/spv_slice.toml --release` gave SIGNOFF PASS with 30 checks passed and
-nothing open (`runs/release.rst`), and CI passed on a clean clone.
+Release 1.1 is commit e39bb65, which adds the ECO's recorded figures to `runs/signoff.csv`.
+The `--release` run of the ECO configuration on it was started at once; its outcome follows below when it has finished.
 
+Not done as the definition of release 1.1 asks: the two legs of `make signoff` ran as two
+commands on two clean clones (173fbcf and 680d556) rather than as one `make signoff` on one
+checkout, because one whole run takes about two hours.
+
+Release 1.0 (commit 3fe55df) stays as it was, and `make finish` still rebuilds its database.
 Known limits, with their reasons, are listed in `doc/integration.rst` (section Known
 limitations): the SRAM timing views are typical only, so paths through the macros are
 estimates, and the macros are empty in the GDS, which has their LEF only.
@@ -55,13 +69,17 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants, the lane-rate model against the workload run, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 15 minutes) |
+| `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants, the lane-rate model against the workload run, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist; then for ECO 1 its testbench, coverage and mutants, the ECO stage, its routed slack and router violations, and its equivalence (about 20 minutes) |
 | `make` | synthesis and placement with a picture |
-| `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`) |
-| `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest |
-| `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `build/handoff/readback.txt` |
-| `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI) |
-| `make signoff` | rebuilds to GDS, runs the sign-off command and then the project's own checks (`scripts/signoff_checks.sh`); and fails at the end if either failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about an hour, outside CI |
+| `make finish` | release 1.0's layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`) |
+| `make eco-rtl` | applies `eco/eco1/*.patch` to copies of the RTL, model and bench under `build/eco1/src` |
+| `make eco` | synthesizes the patched RTL, finds the patch against release 1.0's routed netlist, and runs the ECO stage on its database, to GDS (`build/eco1/pnr/results/asap7/spv_slice/eco1/6_final.*`), with a picture of the touched area (about 6 minutes after `make finish`) |
+| `make equiv-eco` | proves the patched RTL's synthesized netlist and the ECO's routed netlist equal to the patched RTL |
+| `make eco-mutants` | the mutants of the new logic in `eco/eco1/mutants.txt` against the patched bench (about 10 minutes) |
+| `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF and of scan shift at SS and FF, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest; `HANDOFF_LAYOUT=build/eco1/pnr/results/asap7/spv_slice/eco1 HANDOFF_DIR=build/eco1/handoff` writes the ECO's |
+| `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `readback.txt` beside them |
+| `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI); `IR_DEF`, `IR_POWER` and `IR_OUT` select the ECO's layout |
+| `make signoff` | rebuilds release 1.0 to GDS and applies the ECO, runs the sign-off command on both configurations and the project's own checks on both layouts, and fails at the end if any of them failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about two hours, outside CI |
 | `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.765 and 0.653); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
@@ -76,8 +94,9 @@ versions and which tool runs each step.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and the derived sizes
-- `doc/interface.rst`: ports, registers and protocols, and the outcome where requests meet
+- `doc/specification.rst`: the specification, with floorplan, clocking, the derived sizes and ECO 1
+- `doc/interface.rst`: ports, registers and protocols, the close command, and the outcome where requests meet
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
-- `runs/`: the table of runs and a record of each run that decided something
+- `eco/eco1/`: the change of ECO 1 as patches against the frozen RTL, model and bench, its design file and its mutants
+- `runs/`: the table of runs and a record of each run that decided something; `runs/eco1.rst` is ECO 1's
