@@ -54,7 +54,10 @@ release 1.0 leg of `make signoff` on a clean clone of 173fbcf, whose release inp
 release 1.0. `signoff/pending` is empty. The record is `runs/eco1.rst`.
 
 Release 1.1 is commit e39bb65, which adds the ECO's recorded figures to `runs/signoff.csv`.
-The `--release` run of the ECO configuration on it was started at once; its outcome follows below when it has finished.
+Its release run, `signoff run signoff/spv_slice_eco1.toml --release` on a clean clone, was
+started but had not finished when this was landed, so release 1.1 is not yet signed off by its
+own definition: that run stays to be made, and until then release 1.1 goes out as the best ECO'd
+database, whose `--record` run above passed.
 
 Not done as the definition of release 1.1 asks: the two legs of `make signoff` ran as two
 commands on two clean clones (173fbcf and 680d556) rather than as one `make signoff` on one
