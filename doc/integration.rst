@@ -18,7 +18,10 @@ Release 1.1
 ===========
 
 Release 1.1 is release 1.0 with the close command (ECO 1), made on release 1.0's routed
-database. For the chip it changes the following:
+database. It is commit 088b321, signed off by one ``make signoff SIGNOFF_ARGS="--release -j 5"``
+on a clean clone: SIGNOFF PASS on both configurations with the release bars and nothing open,
+and the own checks passed on both layouts (run record Release 1.1). For the chip it changes the
+following:
 
 * CONTROL bit 3, close_windows, is new. Run control writes 0x9 at the end of a run, once every
   hit finder has presented its last word, and then waits for STATUS to read sequencer_idle and

@@ -158,3 +158,23 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 86,477
      - eco1.rst
+   * - release 1.1, make signoff with --release, release 1.0 leg (SIGNOFF PASS, own checks 9 of 9)
+     - 088b321
+     - sign-off
+     - +28.1
+     - 0
+     - +19.0
+     - 4
+     - 0
+     - 85,779
+     - release_1_1.rst
+   * - release 1.1, make signoff with --release, ECO 1 leg (SIGNOFF PASS, own checks 9 of 9)
+     - 088b321
+     - sign-off
+     - +14.1
+     - 0
+     - +19.0
+     - 16 edges of 1 track (incremental)
+     - 0
+     - 86,477
+     - release_1_1.rst

@@ -17,51 +17,51 @@ whose RTL, constraints and layout scripts stay frozen.
 
 ## Targets and results of release 1.1
 
-Figures of the ECO'd layout from its whole sign-off on a clean clone of commit 680d556
-(`signoff run signoff/spv_slice_eco1.toml --record`), recorded in `runs/eco1.rst`, unless the
-row names another run.
+Release 1.1 is commit 088b321. Figures of the ECO'd layout from its release run, `make signoff
+SIGNOFF_ARGS="--release -j 5"` on a clean clone of 088b321, recorded in `runs/release_1_1.rst`,
+unless the row names another run. Every figure equals that of the ECO's first whole sign-off
+(680d556, `runs/eco1.rst`), whose design inputs are the same.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS with 5% OCV, every mode | slack >= 0 | +14.1 ps func, +836.1 ps shift | sign-off slack, 680d556 |
-| hold at SS, TT and FF, every mode | slack >= 0 | +5.7 ps worst (func FF) | sign-off slack, 680d556 |
-| SLVT share of cells | at most 32% | 8.98% | own check `slvt_share`, 680d556 |
+| setup at SS with 5% OCV, every mode | slack >= 0 | +14.1 ps func, +836.1 ps shift | sign-off slack, 088b321 |
+| hold at SS, TT and FF, every mode | slack >= 0 | +5.7 ps worst (func FF) | sign-off slack, 088b321 |
+| SLVT share of cells | at most 32% | 8.98% | own check `slvt_share`, 088b321 |
 | static IR drop at 1.25 x workload power | at most 3% per rail | 2.16% VDD, 2.23% VSS | `make ir-report` on the ECO's layout, 680d556 |
-| lane pair rate, dense shower | at least 0.7 per lane | 0.765 | bench `+test=workload`, 680d556 |
-| readout latency | at most 8 cycles | 8 | bench `+test=latency`, 680d556 |
-| scan chain balance | within 10% | 8 chains of 2,928 to 2,965 flops (1.25%) | own checks `scan_balance`, `scan_shift`, 680d556 |
-| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist`, 680d556 |
-| clock-path slew, every corner and mode | at most 70 ps (tree build limit) | 66.2 ps (SS) | own check `clock_tree`, 680d556 |
-| DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing, 680d556 |
-| frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | 7 of 7 items pass | sign-off frozen, 680d556 |
-| cells added by the ECO | at most 1,900 | 1,460 | sign-off frozen, 680d556 |
-| released cells moved | 0 | 0 | sign-off frozen, 680d556 |
-| nets rerouted by the ECO | at most 2,800 | 2,454 | sign-off frozen, 680d556 |
-| macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals, 680d556 |
-| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals, 680d556 |
-| size (planned about 80,000 cells) | at most 160,000 | 86,477 synthesized | sign-off size, 680d556 |
+| lane pair rate, dense shower | at least 0.7 per lane | 0.765 | bench `+test=workload`, 088b321 |
+| readout latency | at most 8 cycles | 8 | bench `+test=latency`, 088b321 |
+| scan chain balance | within 10% | 8 chains of 2,928 to 2,965 flops (1.25%) | own checks `scan_balance`, `scan_shift`, 088b321 |
+| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist`, 088b321 |
+| clock-path slew, every corner and mode | at most 70 ps (tree build limit) | 66.2 ps (SS) | own check `clock_tree`, 088b321 |
+| DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing, 088b321 |
+| frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | 7 of 7 items pass | sign-off frozen, 088b321 |
+| cells added by the ECO | at most 1,900 | 1,460 | sign-off frozen, 088b321 |
+| released cells moved | 0 | 0 | sign-off frozen, 088b321 |
+| nets rerouted by the ECO | at most 2,800 | 2,454 | sign-off frozen, 088b321 |
+| macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals, 088b321 |
+| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals, 088b321 |
+| size (planned about 80,000 cells) | at most 160,000 | 86,477 synthesized | sign-off size, 088b321 |
 
 Outline (frozen at RTL freeze): 445.2 x 111.3 um. Power at the workload is 92.3 mW.
 
 ## Status
 
-ECO 1 is built and its layout signs off. On a clean clone of commit 680d556,
-`make finish eco` rebuilt release 1.0 and applied the ECO, and `signoff run
-signoff/spv_slice_eco1.toml --record` gave SIGNOFF PASS (30 checks passed; antenna, levels,
-faults and record not applicable), with the own checks on the ECO's layout: PASS, 9 of 9. The
-release 1.0 leg of `make signoff` on a clean clone of 173fbcf, whose release inputs are those of
-680d556, gave SIGNOFF PASS (29 checks) and its own checks passed, all nine, with the figures of
-release 1.0. `signoff/pending` is empty. The record is `runs/eco1.rst`.
+Release 1.1 (commit 088b321) is signed off. On a clean clone of 088b321, one `make signoff
+SIGNOFF_ARGS="--release -j 5"` synthesized the frozen RTL, rebuilt release 1.0 to GDS, applied
+the ECO, and ran the sign-off command with its release bars on both configurations and the
+project's own checks on both layouts, in 1 h 47 min:
 
-Release 1.1 is commit e39bb65, which adds the ECO's recorded figures to `runs/signoff.csv`.
-Its release run, `signoff run signoff/spv_slice_eco1.toml --release` on a clean clone, was
-started but had not finished when this was landed, so release 1.1 is not yet signed off by its
-own definition: that run stays to be made, and until then release 1.1 goes out as the best ECO'd
-database, whose `--record` run above passed.
+- release 1.0 (`signoff/spv_slice.toml`): SIGNOFF PASS, 30 checks passed (frozen, antenna,
+  levels and faults not applicable), own checks 9 of 9, with release 1.0's figures;
+- ECO 1 (`signoff/spv_slice_eco1.toml`): SIGNOFF PASS, 31 checks passed (antenna, levels and
+  faults not applicable), own checks 9 of 9.
 
-Not done as the definition of release 1.1 asks: the two legs of `make signoff` ran as two
-commands on two clean clones (173fbcf and 680d556) rather than as one `make signoff` on one
-checkout, because one whole run takes about two hours.
+Nothing is open: `signoff/pending` is empty, and each leg's record check found its figures
+within tolerance of the rows in `runs/signoff.csv` (they are equal). The record is `runs/release_1_1.rst`; the ECO itself,
+its touched area, paths before and after, IR and what failed on the way are in `runs/eco1.rst`.
+The IR report at 1.25 times the workload power, the hand-off views' read-back and the mutants
+of the new logic ran on 680d556, whose design inputs are those of 088b321, and were not run
+again on 088b321.
 
 Release 1.0 (commit 3fe55df) stays as it was, and `make finish` still rebuilds its database.
 Known limits, with their reasons, are listed in `doc/integration.rst` (section Known
