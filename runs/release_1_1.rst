@@ -45,9 +45,9 @@ Not applicable, with the command's reasons: frozen on the release 1.0 leg (that 
 freezes nothing), antenna (the kit has no antenna rules), levels (the slice is one flat level)
 and faults (neither configuration plants project faults).
 
-Not run in this command: ``make ir-report`` at 1.25 times the workload power (its figures for
-the ECO's layout, 2.16% and 2.23%, are from 680d556, run record ECO 1), ``make handoff`` and
-``make handoff-check`` on the ECO's layout (also 680d556), and ``make eco-mutants`` (19 of 19
-on 680d556). The design inputs of 680d556 and 088b321 are the same: the commits between them
-change only documents, run records, ``runs/signoff.csv`` and the equivalence log excerpt under
-``tools/``.
+After it, in the same clone of 088b321, ``make ir-report`` on the ECO's layout at 1.25 times
+the workload power gave 2.162% on VDD and 2.228% on VSS, as on 680d556; ``make handoff`` and
+``make handoff-check`` on the ECO's layout wrote the views and read them back, each read-back
+line equal to that of 680d556; and ``make eco-mutants`` caught 19 of 19 mutants of the new
+logic. Their lines are in ``reports/release_1_1_after.txt``. CI (``make ci``) passed on a
+clean clone of f536eb7, the commit that records this run.

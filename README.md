@@ -27,7 +27,7 @@ unless the row names another run. Every figure equals that of the ECO's first wh
 | setup at SS with 5% OCV, every mode | slack >= 0 | +14.1 ps func, +836.1 ps shift | sign-off slack, 088b321 |
 | hold at SS, TT and FF, every mode | slack >= 0 | +5.7 ps worst (func FF) | sign-off slack, 088b321 |
 | SLVT share of cells | at most 32% | 8.98% | own check `slvt_share`, 088b321 |
-| static IR drop at 1.25 x workload power | at most 3% per rail | 2.16% VDD, 2.23% VSS | `make ir-report` on the ECO's layout, 680d556 |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 2.16% VDD, 2.23% VSS | `make ir-report` on the ECO's layout, 088b321 |
 | lane pair rate, dense shower | at least 0.7 per lane | 0.765 | bench `+test=workload`, 088b321 |
 | readout latency | at most 8 cycles | 8 | bench `+test=latency`, 088b321 |
 | scan chain balance | within 10% | 8 chains of 2,928 to 2,965 flops (1.25%) | own checks `scan_balance`, `scan_shift`, 088b321 |
@@ -59,9 +59,9 @@ project's own checks on both layouts, in 1 h 47 min:
 Nothing is open: `signoff/pending` is empty, and each leg's record check found its figures
 within tolerance of the rows in `runs/signoff.csv` (they are equal). The record is `runs/release_1_1.rst`; the ECO itself,
 its touched area, paths before and after, IR and what failed on the way are in `runs/eco1.rst`.
-The IR report at 1.25 times the workload power, the hand-off views' read-back and the mutants
-of the new logic ran on 680d556, whose design inputs are those of 088b321, and were not run
-again on 088b321.
+After it, in the same clone, `make ir-report` on the ECO's layout (2.16% VDD, 2.23% VSS at
+1.25 times the workload power), `make handoff` with `make handoff-check` on the ECO's layout,
+and `make eco-mutants` (19 of 19 caught) passed as well.
 
 Release 1.0 (commit 3fe55df) stays as it was, and `make finish` still rebuilds its database.
 Known limits, with their reasons, are listed in `doc/integration.rst` (section Known
