@@ -3,7 +3,8 @@
 // plane's current window. A later window closes the open buffer and opens the next free one,
 // an idle lagging plane is closed by timeout, and the sequencer frees buffers once they are
 // processed. After reset the first word is held until all planes have one, and words older
-// than the common start window are discarded.
+// than the common start window are discarded. On the close command the plane closes its
+// windows up to the command's target, one a cycle, as if marker words had arrived (ECO 1).
 module hit_ingest
   import spv_pkg::*;
 (
@@ -26,6 +27,12 @@ module hit_ingest
   output logic started,              // start window passed, current_window is valid
   input  logic [WINDOW_BITS-1:0] lead_window,  // the latest current_window of the other two planes
   input  logic lead_valid,
+
+  // closing the windows (ECO 1)
+  input  logic close_start,          // pulse: close every window up to close_target
+  input  logic [WINDOW_BITS-1:0] close_target,
+  output logic holds_word,           // a word of the current window taken, or one waiting
+  output logic [WINDOW_BITS-1:0] reach_window,  // the current window, or a later one waiting
 
   // buffer writes
   output logic write_enable,
@@ -137,7 +144,22 @@ module hit_ingest
   // the timeout waits for the skid to drain, so it never overtakes an accepted word
   assign fire_timeout = started && open_valid && !head_valid && (timeout != '0)
                         && (idle_count >= timeout);
-  assign close_open = take_later || fire_timeout;
+  // Closing the windows: while the command is active and the current window is not later than
+  // its target, an open window with no word waiting at the head is closed as if a marker of
+  // the next window had arrived. A waiting word is handled first.
+  logic closing;
+  logic has_word;
+  logic [WINDOW_BITS-1:0] close_distance;
+  logic close_passed;
+  logic close_now;
+  logic step_close;
+
+  assign close_distance = window - close_target;
+  assign close_passed = (close_distance != '0) && !close_distance[WINDOW_BITS-1];
+  assign close_now = closing && !close_passed && started && open_valid && !head_valid;
+  assign step_close = fire_timeout || close_now;
+
+  assign close_open = take_later || step_close;
   assign other_free = !busy[!open_select];
   assign allocate = started && !open_valid && (busy != 2'b11);
 
@@ -267,8 +289,11 @@ module hit_ingest
       // close the open buffer
       if (close_open) begin
         buffer_closed[open_select] <= 1'b1;
-        if (fire_timeout) begin
-          buffer_flag[open_select] <= 1'b1;
+        if (step_close) begin
+          // a plane that sent no word of the window has it flagged
+          if (fire_timeout || !has_word) begin
+            buffer_flag[open_select] <= 1'b1;
+          end
           window <= window + 1'b1;
         end else begin
           window <= head_window;
@@ -300,7 +325,7 @@ module hit_ingest
           buffer_count[b] <= '0;
           buffer_flag[b] <= 1'b0;
           if (close_open) begin
-            buffer_window[b] <= fire_timeout ? window + 1'b1 : head_window;
+            buffer_window[b] <= step_close ? window + 1'b1 : head_window;
           end else if (!started) begin
             buffer_window[b] <= start_window;
           end else begin
@@ -318,6 +343,54 @@ module hit_ingest
 
   assign current_window = window;
   assign oldest_closed_select = (buffer_closed == 2'b11) ? older_select : buffer_closed[1];
+
+  // Close command state. has_word is set by any word of the current window, marker or hit,
+  // and cleared when the window closes. The command stays active until the current window is
+  // later than its target.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      has_word <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      if (close_open) begin
+        has_word <= 1'b0;
+      end else if (take_current) begin
+        has_word <= 1'b1;
+      end
+      if (close_start) begin
+        closing <= 1'b1;
+      end else if (close_passed) begin
+        closing <= 1'b0;
+      end
+    end
+  end
+
+  // What the plane holds for the close command, registered for the compare across the planes.
+  // Words arrive in window order, so the newest word waiting is the last one accepted, whose
+  // window is kept from the port rather than picked out of the skid.
+  logic [WINDOW_BITS-1:0] newest_window;
+  logic [WINDOW_BITS-1:0] newest_distance;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      newest_window <= hit_data[HIT_TICK_LSB+OFFSET_BITS +: WINDOW_BITS];
+    end
+  end
+
+  assign newest_distance = newest_window - window;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      holds_word <= 1'b0;
+    end else begin
+      holds_word <= started && (has_word || head_valid);
+    end
+    if (head_valid && (newest_distance != '0) && !newest_distance[WINDOW_BITS-1]) begin
+      reach_window <= newest_window;
+    end else begin
+      reach_window <= window;
+    end
+  end
 
   // Timeout counter. The lag flag is registered as well, so the counter follows a new lead
   // two cycles late. The flag is dropped for the cycle after a window change, because the

@@ -23,6 +23,7 @@ module register_file
   output logic enable,
   output logic mbist_start,          // pulse, accepted start
   output logic counters_clear,       // pulse
+  output logic close_windows,        // pulse: close every open window (ECO 1)
   input  logic mbist_busy,
   input  logic mbist_done,
   input  logic [MACROS-1:0] mbist_fail_map,
@@ -114,12 +115,15 @@ module register_file
       mbist_start <= 1'b0;
       mbist_refused <= 1'b0;
       counters_clear <= 1'b0;
+      close_windows <= 1'b0;
     end else begin
       mbist_start <= 1'b0;
       counters_clear <= 1'b0;
+      close_windows <= 1'b0;
       if (control_write) begin
         enable <= held_data[0];
         counters_clear <= held_data[2];
+        close_windows <= held_data[3];
         if (held_data[1]) begin
           mbist_start <= mbist_allowed;
           mbist_refused <= !mbist_allowed;

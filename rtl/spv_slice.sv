@@ -125,6 +125,7 @@ module spv_slice
   logic enable;
   logic mbist_start;
   logic counters_clear;
+  logic close_windows;
   logic mbist_busy;
   logic mbist_finished;
   logic mbist_done;
@@ -162,6 +163,7 @@ module spv_slice
     .enable          (enable),
     .mbist_start     (mbist_start),
     .counters_clear  (counters_clear),
+    .close_windows   (close_windows),
     .mbist_busy      (mbist_busy),
     .mbist_done      (mbist_done),
     .mbist_fail_map  (mbist_fail_map),
@@ -247,6 +249,8 @@ module spv_slice
   logic [2:0] oldest_closed_select;
   logic [2:0][1:0] release_buffer;
   logic [2:0] plane_empty;
+  logic close_start;
+  logic [WINDOW_BITS-1:0] close_target;
 
   assign buffers_empty = &plane_empty;
 
@@ -281,6 +285,46 @@ module spv_slice
     end
   end
 
+  // Closing the windows (ECO 1). The command is taken a cycle late, against the planes'
+  // registered state of the cycle after the write. If some plane holds a word, the latest
+  // window that such a plane has reached or holds a word of becomes the target up to which
+  // every plane closes its windows.
+  logic [2:0] holds_word;
+  logic [2:0][WINDOW_BITS-1:0] reach_window;
+  logic close_request;
+  logic [WINDOW_BITS-1:0] latest_window;
+  logic close_accept;
+
+  // The three compares run side by side, and the choice among the planes that hold a word
+  // follows them.
+  logic u_over_v;
+  logic u_over_c;
+  logic v_over_c;
+  logic [2:0] choose;
+
+  assign u_over_v = later_window(reach_window[1], reach_window[0]) == reach_window[0];
+  assign u_over_c = later_window(reach_window[2], reach_window[0]) == reach_window[0];
+  assign v_over_c = later_window(reach_window[2], reach_window[1]) == reach_window[1];
+  assign choose[0] = holds_word[0] && (!holds_word[1] || u_over_v) && (!holds_word[2] || u_over_c);
+  assign choose[1] = !choose[0] && holds_word[1] && (!holds_word[2] || v_over_c);
+  assign choose[2] = !choose[0] && !choose[1];
+  assign latest_window = choose[0] ? reach_window[0] : (choose[1] ? reach_window[1] : reach_window[2]);
+
+  assign close_accept = close_request && (holds_word != 3'b000);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      close_request <= 1'b0;
+      close_start <= 1'b0;
+    end else begin
+      close_request <= close_windows;
+      close_start <= close_accept;
+    end
+    if (close_accept) begin
+      close_target <= latest_window;
+    end
+  end
+
   // Read ports of the three hit buffers
   logic [2:0] read_enable;
   logic [2:0] read_select;
@@ -311,6 +355,10 @@ module spv_slice
       .started              (started[plane]),
       .lead_window          (lead_window[plane]),
       .lead_valid           (lead_valid[plane]),
+      .close_start          (close_start),
+      .close_target         (close_target),
+      .holds_word           (holds_word[plane]),
+      .reach_window         (reach_window[plane]),
       .write_enable         (write_enable[plane]),
       .write_select         (write_select[plane]),
       .write_index          (write_index[plane]),

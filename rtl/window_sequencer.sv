@@ -252,7 +252,7 @@ module window_sequencer
 
   assign settled = settle_count == '0;
   assign launch = next_ready && settled && !voting && !voted && !clearing && !mbist_busy
-                  && tag_clean[tag_count];
+                  && !mbist_finished && tag_clean[tag_count];
 
   // pending readout of the voting window
   logic [WINDOW_BITS-1:0] vote_window;

@@ -114,3 +114,9 @@ min = 13402
 [[goal]]
 figure = "die_area_um2"
 max = 49552
+
+# Power at the dense-shower workload (TT, 0.7 V, macros as above) from release 2.0 on:
+# at most 85 mW, 8% below release 1.1's 92.3 mW
+[[goal]]
+figure = "power_mw"
+max = 85.0

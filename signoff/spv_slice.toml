@@ -28,6 +28,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The close command's runs. The sign-off takes at most twelve runs in a bench, which the
+# released runs fill, so they form a second bench of the same top.
+[[extra_bench]]
+top = "spv_slice_tb"
+files = ["model/spv_model_pkg.sv", "tb/spv_stimulus_pkg.sv", "tb/spv_slice_tb.sv"]
+plusargs = ["+test=close_m4", "+test=close_flow", "+test=close_stall", "+test=close_mbist", "+test=close_repeat", "+test=close_reset"]
+timescale = "1ns/1ps"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
