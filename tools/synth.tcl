@@ -33,10 +33,10 @@ flow_source $platform/setRC.tcl
 # reset: DFFHQx4 and the falling-edge and set/reset flops have none. The fractional sizes
 # are barred as in the platform's settings, so that the layout's repair knows every cell.
 # The layout swaps flops for scan flops and inserts the lockup latches, so latches, scan
-# flops and all clock gates but the one the RTL instantiates stay out.
+# flops stay out, and of the clock gates only the plain RVT ones stay in.
 set_dont_use {
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL*
-  ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67DC* ICGx4DC* ICGx5p33DC* ICGx6p67DC* ICGx8DC*
+  ICGx*_ASAP7_75t_L ICGx*_ASAP7_75t_SL ICGx*DC_ASAP7_75t_R
   *x1p*_ASAP7* *xp*_ASAP7*
 }
 
@@ -53,8 +53,10 @@ set_keep_hierarchy -ports reset_sync
 
 # Clock gates for register enables, beside those the RTL instantiates at the SRAMs. gatesyn
 # ties their test enable low, and clock_gate_test_enable.py joins it to that of the RTL's gates.
+# A gate's clock pin loads the tree as much as four or five registers, so each gate takes up to
+# SYNTH_GATE_MAX_BITS registers, and is a size that drives them without a buffer behind it.
 if {$::env(SYNTH_CLOCK_GATING)} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R
+  set_clock_gating -cells $::env(SYNTH_GATE_CELL) -max_bits $::env(SYNTH_GATE_MAX_BITS)
 }
 
 # Design

@@ -13,8 +13,11 @@ SYNTH_THREADS ?= 4
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_EFFORT ?= high
 SYNTH_CLOCK_GATING ?= 1
+SYNTH_GATE_CELL ?= ICGx3_ASAP7_75t_R
+SYNTH_GATE_MAX_BITS ?= 24
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) VIEWS_DIR=$(VIEWS_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING)
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
+	SYNTH_GATE_CELL=$(SYNTH_GATE_CELL) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -31,8 +34,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/clock_
 # Layouts pass between laypnr and OpenROAD as DEF, since OpenROAD can't read laypnr's database.
 OPENROAD_EXE := $(shell command -v laypnr)
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The port budgets count
-# from the mean arrival, so the port registers must stay close to it.
-export CTS_TOOL_ARGS := -max_skew 30
+# from the mean arrival, so the port registers must stay close to it. At 30 ps it reserved 56 ps
+# for routing and built 12 levels with three loads a buffer; 66 ps is the limit that it names as
+# leaving room. -load_ratio 1.0 aims the leaves at the slew limit instead of 0.6 of it.
+export CTS_TOOL_ARGS := -max_skew 66 -load_ratio 1.0
 
 # Simulation: Poppy, four-state, or as Verilator with its own build folder
 SIM := poppy sim --threads 4
