@@ -85,6 +85,17 @@ export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
 
+# Spare cells
+# 48 groups of 16, in ECO 1's proportions of flops, inverters, AND-OR, OR-AND and simple gates,
+# at RVT for their leakage. The grid is 12 by 4 over the core, each point moved off the macros.
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/spare_cells.tcl
+export SPARE_COLUMNS = 12
+export SPARE_ROWS = 4
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_GROUP = DFFHQNx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 AO21x1_ASAP7_75t_R 2 \
+  AO32x1_ASAP7_75t_R 2 AO221x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 2 OA211x2_ASAP7_75t_R 1 \
+  OA21x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+
 # Clock tree
 # The SRAM clock pins are off while the tree is built. The flow's own repair after the tree is
 # skipped: the hook reads the constraints again first, since the port budgets follow the tree.
@@ -96,9 +107,12 @@ export CTS_CLOCK_SLEW = 70
 # slow corner, over the tree's limit, and the x8 gives about 46 ps.
 export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SRAM_CLOCK_TAP_LEVELS ?= 1
+# Small buffers may drive the small clusters behind clock gates. The root buffer is also the one
+# put behind a gate that needs one, so it is an x12 and not an x24.
+CTS_BUFFERS = BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list "BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)" \
-  -root_buf BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG) $(CTS_TOOL_ARGS)
+  -buf_list "$(CTS_BUFFERS:%=%_ASAP7_75t_$(PRIMARY_VT_TAG))" \
+  -root_buf BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
@@ -139,7 +153,7 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(LAYOUT_DIR)/pdn.tcl $(LAYOUT_DIR)/bump
   $(SETTINGS_DIR)/grid.settings
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl $(LAYOUT_DIR)/spare_cells.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(LAYOUT_DIR)/cts_setup.tcl $(LAYOUT_DIR)/cts_repair.tcl \
   $(LAYOUT_DIR)/stage_report.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_report.tcl
