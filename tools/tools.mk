@@ -93,8 +93,8 @@ equiv-final: equiv-synth $(EQUIV_FINAL_NETLIST)
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" tools/equiv_netlists.yaml > $(EQUIV_FINAL_DIR)/job.yaml
 	$(call equiv_run,$(EQUIV_FINAL_DIR))
 
-# ECO 1: its synthesized netlist against its patched RTL, then its routed netlist against that
-# netlist. The scan outputs are taken off both, as for the release.
+# The ECO named by ECO_NAME: its synthesized netlist against its patched RTL, then its routed
+# netlist against that netlist. The scan outputs are taken off both, as for the release.
 EQUIV_ECO_SYNTH_DIR = $(ECO_SYNTH_DIR)/equiv
 EQUIV_ECO_FINAL_DIR = $(ECO_SYNTH_DIR)/equiv_final
 
