@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 
-.PHONY: all lint views test-views bench early equiv ci signoff own-checks own-checks-eco clean
+.PHONY: all lint views test-views bench early equiv ci signoff own-checks clean
 
 all: place layout-picture
 
@@ -46,25 +46,14 @@ ci:
 # target fails at the end if either failed.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and ECO 1 are signed off in turn, each with its own checks on its own layout.
-ECO_SIGNOFF_CONFIG := signoff/spv_slice_eco1.toml
-ECO_CHECK_VARS = CHECK_DIR=build/eco1/checks CHECK_RESULTS=$(ECO_RESULTS) \
-	CHECK_CHAIN_ORDER=$(ECO_PNR_DIR)/scan_chains.tsv CHECK_SIGNOFF_REPORT=build/signoff/spv_slice_eco1/report.json \
-	CHECK_RTL="$(ECO_RTL_FILES)"
-
-signoff: finish eco
+signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_checks.sh || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	env $(ECO_CHECK_VARS) scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
 	scripts/signoff_checks.sh
-
-own-checks-eco: eco
-	env $(ECO_CHECK_VARS) scripts/signoff_checks.sh
 
 # Static IR drop at 1.25 times the workload power, outside CI
 # Each cell takes its power from the sign-off's table and each macro its specified power, all

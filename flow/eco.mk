@@ -1,11 +1,28 @@
-# ECO 1: the close command, as a functional change on the routed database of release 1.0
-# The frozen RTL, model and bench stay as they are; eco/eco1/ holds the change as patches, which
-# eco-rtl applies to copies under build/eco1/src. The layout starts from the released database
-# that make finish rebuilds.
-ECO_NAME := eco1
+# Functional ECO on the released routed database that make finish rebuilds
+# The ECO named by ECO_NAME is held in eco/$(ECO_NAME)/ (see eco/README.rst), and eco-rtl
+# applies its patches to copies of the RTL, model and bench under build/$(ECO_NAME)/src.
+ECO_NAME ?=
+ECO_GOALS := eco-rtl eco-synth eco-patch eco eco-picture eco-mutants equiv-eco equiv-eco-synth equiv-eco-final
+
+# Name check, only when an ECO target is asked for
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_NAME)),)
+$(error ECO_NAME is not set: name the ECO held in eco/<name>/, for example make eco ECO_NAME=eco2)
+endif
+ifneq ($(words $(ECO_NAME)),1)
+$(error ECO_NAME must be one word, not "$(ECO_NAME)")
+endif
+ifeq ($(wildcard eco/$(ECO_NAME)/),)
+$(error there is no folder eco/$(ECO_NAME)/ for ECO_NAME=$(ECO_NAME))
+endif
+ifeq ($(wildcard eco/$(ECO_NAME)/design.json),)
+$(error eco/$(ECO_NAME)/ has no design.json)
+endif
+endif
+
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_DESIGN := eco/$(ECO_NAME)/design.json
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -48,7 +65,7 @@ eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 
 $(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def \
   scripts/eco_patch.py scripts/netlist_sim.py
-	python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+	ECO_NAME=$(ECO_NAME) python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(PNR_DIR)/scan_chains.tsv \
 		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) \
 		> $(ECO_PATCH_DIR).log 2>&1 || { tail -5 $(ECO_PATCH_DIR).log; exit 1; }
@@ -60,7 +77,7 @@ eco: $(ECO_RESULTS)/6_final.gds eco-picture
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tcl $(PNR_RESULTS)/6_final.odb flow/eco.tcl $(VIEW_LIBS)
 	rm -rf $(ECO_PNR_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)
-	GRT_ADJUST_M2=0.35 GRT_ADJUST_M3=0.25 GRT_ADJUST_UPPER=0.15 \
+	GRT_ADJUST_M2=0.35 GRT_ADJUST_M3=0.25 GRT_ADJUST_UPPER=0.15 ECO_NAME=$(ECO_NAME) \
 	ECO_BASE_ODB=$(PNR_RESULTS)/6_final.odb ECO_SDC=$(PNR_RESULTS)/6_final.sdc \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_OUT=$(ECO_RESULTS) ECO_START_DEF=$(PNR_RESULTS)/6_final.def \
@@ -94,12 +111,14 @@ eco-picture: $(ECO_REPORTS)/eco_area.png
 $(ECO_REPORTS)/eco_area.png: $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py $< $(ECO_RESULTS)/eco_cells.txt $@ --lef $(ECO_PICTURE_LEFS)
 
-# Mutants of the new logic: each must fail some run of the patched bench, the close runs of
-# the ECO's second bench included
-ECO_CLOSE_RUNS := $(foreach run,m4 flow stall mbist repeat reset,+test=close_$(run))
+# Mutants of the new logic: each must fail some run of the patched bench. The runs of
+# design.json are joined by ECO_EXTRA_RUNS, a shell word for each plusargs entry, which by
+# default holds the lines of eco/$(ECO_NAME)/runs.txt.
+ECO_RUNS_FILE := eco/$(ECO_NAME)/runs.txt
+ECO_EXTRA_RUNS ?= $(if $(wildcard $(ECO_RUNS_FILE)),$(shell sed -e '/^\s*\#/d' -e '/^\s*$$/d' -e 's/^\s*//' -e 's/\s*$$//' -e "s/.*/'&'/" $(ECO_RUNS_FILE)))
 ECO_MUTANT_OPTIONS ?= --jobs 2 --build-threads 2
 .PHONY: eco-mutants
 eco-mutants: eco-rtl
 	python3 scripts/eco_mutants.py --design $(ECO_DESIGN) --source $(ECO_SRC) \
 		--mutants eco/$(ECO_NAME)/mutants.txt --out $(ECO_DIR)/mutants $(ECO_MUTANT_OPTIONS) \
-		--add-runs $(ECO_CLOSE_RUNS)
+		--add-runs $(ECO_EXTRA_RUNS)

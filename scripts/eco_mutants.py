@@ -36,6 +36,8 @@ def fail(message):
     sys.exit(1)
 
 
+if not arguments.mutants.is_file():
+    fail(f"no mutant list {arguments.mutants}")
 mutants = []
 for number, line in enumerate(arguments.mutants.read_text().splitlines(), 1):
     if not line.strip() or line.startswith("#"):

@@ -4,7 +4,9 @@ to copy into the routed layout."""
 import argparse
 import glob
 import json
+import os
 import pathlib
+import re
 import sys
 from collections import defaultdict
 
@@ -22,7 +24,13 @@ parser.add_argument("--seeds", type=int, nargs="+", default=[1],
 parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="inputs held constant")
 parser.add_argument("--def-file", help="the old layout, for choosing among equal nets by distance")
 parser.add_argument("--chain-order", type=pathlib.Path, help="scan chain order of the old layout")
+parser.add_argument("--name", default=os.environ.get("ECO_NAME", ""),
+                    help="the ECO's name, which prefixes new cells and nets (default: $ECO_NAME)")
 arguments = parser.parse_args()
+if not re.fullmatch(r"[A-Za-z][A-Za-z0-9_]*", arguments.name):
+    sys.exit(f"eco patch: the ECO's name {arguments.name!r} must be a letter followed by letters, digits or "
+             f"underscores (--name or ECO_NAME)")
+PREFIX = arguments.name
 
 WIDTH = arguments.width
 MASK = (1 << WIDTH) - 1
@@ -264,7 +272,6 @@ for gate, members in gate_groups(new, common).items():
 # Old nets by signature. Clock nets, the scan enable and constants are no candidates.
 positions = {}
 if arguments.def_file:
-    import re
     component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(arguments.def_file) as handle:
         inside = False
@@ -488,10 +495,10 @@ def net_name(reference):
     if "old" in reference:
         return reference["old"]
     if "tie" in reference:
-        return f"eco1_tie{reference['tie']}"
+        return f"{PREFIX}_tie{reference['tie']}"
     key = reference["new"]
     if key not in net_names:
-        net_names[key] = "eco1_net" + "".join(c if c.isalnum() or c == "_" else "_" for c in key)
+        net_names[key] = f"{PREFIX}_net" + "".join(c if c.isalnum() or c == "_" else "_" for c in key)
     return net_names[key]
 
 
@@ -550,11 +557,11 @@ for reference in sorted({net_name(r) for e in patch["cells"] for r in e["pins"].
                         | {net_name({"new": n}) for e in new_registers for n in e["output"].values()}):
     lines.append(f"eco_net {{{reference}}}")
 for tie in sorted({r["tie"] for e in patch["cells"] for r in e["pins"].values() if "tie" in r}):
-    lines.append(f"eco_tie {{eco1_tie{tie}}} {tie} {centre[0]} {centre[1]}")
+    lines.append(f"eco_tie {{{PREFIX}_tie{tie}}} {tie} {centre[0]} {centre[1]}")
 for entry in patch["cells"]:
     x, y = place[entry["name"]]
     pins = " ".join(f"{pin} {{{net_name(reference)}}}" for pin, reference in entry["pins"].items())
-    lines.append(f"eco_cell {{eco1{entry['name']}}} {entry['master']} {x:.0f} {y:.0f} {{{pins}}}")
+    lines.append(f"eco_cell {{{PREFIX}{entry['name']}}} {entry['master']} {x:.0f} {y:.0f} {{{pins}}}")
 used_scan = set()
 for entry in new_registers:
     x, y = place[entry["name"]]

@@ -1,0 +1,59 @@
+Functional ECOs
+===============
+
+A functional ECO changes a signed-off layout without a new place and route. We start from the
+routed database that ``make finish`` rebuilds, copy in the logic of the changed registers and
+route only the nets that the change touched. The release's RTL, model and bench stay frozen
+while the ECO is under way, so the change is kept here as patches against them, in a folder
+named after the ECO (``eco2`` for ECO 2). Every ECO target takes that name as ``ECO_NAME``.
+
+Contents of a folder
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - contents
+   * - ``*.patch``
+     - the change, against ``rtl/``, ``model/`` and ``tb/`` of the release that it patches,
+       applied with ``patch -p1`` in the order of their names
+   * - ``design.json``
+     - the design file of the patched design, whose sources lie under ``build/<name>/src``
+   * - ``mutants.txt``
+     - mutants of the new logic, one a line as ``FILE|ORIGINAL|REPLACEMENT|NAME``, where FILE
+       is relative to the patched sources and ORIGINAL occurs exactly once in it
+   * - ``runs.txt``
+     - optional, bench runs that ``eco-mutants`` adds to those of ``design.json``, one
+       plusargs entry a line (``#`` starts a comment)
+
+Running an ECO
+--------------
+
+.. code-block:: sh
+
+   make eco ECO_NAME=eco2 ECO_THREADS=4
+   make equiv-eco ECO_NAME=eco2
+   make eco-mutants ECO_NAME=eco2
+
+``make eco`` runs ``eco-rtl``, ``eco-synth``, ``eco-patch`` and the stage in turn, and writes
+everything under ``build/<name>/``. The layout, with the flow's final report, GDS and a picture
+of the touched area, is in ``build/<name>/pnr/results/asap7/spv_slice/<name>/``. The patch is
+found by random simulation of the routed netlist against the synthesized patched RTL, so
+``equiv-eco`` must pass before the result is trusted.
+
+The name must be a letter followed by letters, digits or underscores, because it prefixes the
+new cells and nets (``eco2_net...``, ``eco2_held_...``) and the new fillers (``ECO2_FILLER_``).
+An ECO on a layout that already holds another ECO needs a name of its own, because equal
+prefixes would give two cells the same name.
+
+Signing off
+-----------
+
+An ECO is signed off by a configuration of its own in ``signoff/``. It includes the frozen
+table that the stage writes to ``build/<name>/pnr/frozen.toml``, with the unloaded clock buffers
+that were removed and the new registers as its only exceptions, and the ECO's bounds on cells
+added, cells moved and nets rerouted. A committed copy of the table is compared with the one
+just built. Once the change is folded into the RTL, the folder and that configuration leave the
+tree, and the run record stays in ``runs/``. ECO 1 (``runs/eco1.rst``) was done this way.

@@ -75,14 +75,14 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 | `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants, the lane-rate model against the workload run, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist; then for ECO 1 its testbench, coverage and mutants, the ECO stage, its routed slack and router violations, and its equivalence (about 20 minutes) |
 | `make` | synthesis and placement with a picture |
 | `make finish` | release 1.0's layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`) |
-| `make eco-rtl` | applies `eco/eco1/*.patch` to copies of the RTL, model and bench under `build/eco1/src` |
-| `make eco` | synthesizes the patched RTL, finds the patch against release 1.0's routed netlist, and runs the ECO stage on its database, to GDS (`build/eco1/pnr/results/asap7/spv_slice/eco1/6_final.*`), with a picture of the touched area (about 6 minutes after `make finish`) |
-| `make equiv-eco` | proves the patched RTL's synthesized netlist and the ECO's routed netlist equal to the patched RTL |
-| `make eco-mutants` | the mutants of the new logic in `eco/eco1/mutants.txt` against the patched bench (about 10 minutes) |
+| `make eco-rtl ECO_NAME=<name>` | applies `eco/<name>/*.patch` to copies of the RTL, model and bench under `build/<name>/src`; every ECO target needs ECO_NAME and stops when `eco/<name>/` or its `design.json` is missing |
+| `make eco ECO_NAME=<name>` | synthesizes the patched RTL, finds the patch against the routed netlist that `make finish` builds, and runs the ECO stage on that database, to GDS (`build/<name>/pnr/results/asap7/spv_slice/<name>/6_final.*`), with a picture of the touched area; the new cells, nets and fillers take the ECO's name as prefix, and the stage writes the sign-off's frozen table for the ECO (`build/<name>/pnr/frozen.toml`); about 3 minutes after `make finish` with `ECO_THREADS=4` |
+| `make equiv-eco ECO_NAME=<name>` | proves the patched RTL's synthesized netlist and the ECO's routed netlist equal to the patched RTL |
+| `make eco-mutants ECO_NAME=<name>` | the mutants of the new logic in `eco/<name>/mutants.txt` against the patched bench, with the runs of `eco/<name>/design.json` and those listed in `eco/<name>/runs.txt` (one plusargs entry a line), or in `ECO_EXTRA_RUNS` on the command line (one shell word each); about 13 minutes |
 | `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF and of scan shift at SS and FF, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest; `HANDOFF_LAYOUT=build/eco1/pnr/results/asap7/spv_slice/eco1 HANDOFF_DIR=build/eco1/handoff` writes the ECO's |
 | `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `readback.txt` beside them |
 | `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI); `IR_DEF`, `IR_POWER` and `IR_OUT` select the ECO's layout |
-| `make signoff` | rebuilds release 1.0 to GDS and applies the ECO, runs the sign-off command on both configurations and the project's own checks on both layouts, and fails at the end if any of them failed; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about two hours, outside CI |
+| `make signoff` | rebuilds the layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, and fails at the end if either failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--record` renews `runs/signoff.csv`); outside CI |
 | `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.765 and 0.653); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
@@ -101,5 +101,5 @@ versions and which tool runs each step.
 - `doc/interface.rst`: ports, registers and protocols, the close command, and the outcome where requests meet
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
-- `eco/eco1/`: the change of ECO 1 as patches against the frozen RTL, model and bench, its design file and its mutants
+- `eco/`: one folder for each functional ECO under way (`eco/<name>/`), with its patches against the RTL, model and bench of the release that it patches, its design file, its mutants and any extra runs (`eco/README.rst`)
 - `runs/`: the table of runs and a record of each run that decided something; `runs/eco1.rst` is ECO 1's
