@@ -133,7 +133,9 @@ module accumulator_bank
   end
 
   always_ff @(posedge clk) begin
-    arrival_vote <= push_vote;
+    if (push) begin
+      arrival_vote <= push_vote;
+    end
   end
 
   // Combining. A new entry for a word and entry is only made when no waiting entry behind the
@@ -175,10 +177,11 @@ module accumulator_bank
     end
   end
 
+  // The matches are read only in the arrival cycle, so they load with the push
   always_ff @(posedge clk) begin
     if (reset) begin
       key_match <= '0;
-    end else begin
+    end else if (push) begin
       key_match <= push_match & occupied_next;
     end
   end
@@ -226,8 +229,12 @@ module accumulator_bank
   logic [GROUP_BITS:0] group_passed;
   logic [QUEUE_DEPTH-1:0] entry_blocked;
 
+  // Votes read the copy only during a readout. It loads in reset as well, so that the first
+  // readout after a reset starts from the readout's idle value.
   always_ff @(posedge clk) begin
-    group_passed <= readout_group_done;
+    if (reset || readout_active) begin
+      group_passed <= readout_group_done;
+    end
   end
 
   always_comb begin
@@ -252,7 +259,9 @@ module accumulator_bank
 
   assign write_slot = merge_valid && merge_op.merge;
 
-  // Queue pointers
+  // Queue pointers. The fill and the occupied flags change only with an arrival or in a
+  // read slot, which both come from flops, so they load then and the compares stay out of
+  // their enable.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
@@ -266,8 +275,10 @@ module accumulator_bank
       if (vote_slot) begin
         queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + FILL_BITS'(enqueue) - FILL_BITS'(vote_slot);
-      queue_occupied <= occupied_next;
+      if (arrival_valid || select_phase) begin
+        queue_count <= queue_count + FILL_BITS'(enqueue) - FILL_BITS'(vote_slot);
+        queue_occupied <= occupied_next;
+      end
     end
   end
 
@@ -402,25 +413,39 @@ module accumulator_bank
   logic [3:0] target_from_read;
   logic [3:0] target_from_merged;
 
-  always_ff @(posedge clk) begin
-    read_op <= select_op;
-    data_op <= read_op;
-    merge_op <= data_op;
-    data_address <= sram_address;
-    merge_address <= data_address;
-    data_forward <= read_valid && read_op.merge && merge_valid && merge_op.merge
-                    && (sram_address == merge_address);
-    merge_forward <= data_forward;
-    for (int e = 0; e < 4; e++) begin
-      target_from_read[e] <= !data_forward && (data_op.entry == 2'(e));
-      target_from_merged[e] <= data_forward && (data_op.entry == 2'(e));
-    end
-  end
-
+  // Each stage loads only behind a valid operation, since every reader of a stage checks
+  // that stage's valid flag. An operation can only be selected in a read slot.
   logic [WORD_BITS-1:0] read_word;
 
   always_ff @(posedge clk) begin
-    read_word <= sram_read_data;
+    if (select_phase) begin
+      read_op <= select_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      data_op <= read_op;
+      data_address <= sram_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      read_word <= sram_read_data;
+      merge_op <= data_op;
+      merge_address <= data_address;
+      for (int e = 0; e < 4; e++) begin
+        target_from_read[e] <= !data_forward && (data_op.entry == 2'(e));
+        target_from_merged[e] <= data_forward && (data_op.entry == 2'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_forward <= read_valid && read_op.merge && merge_valid && merge_op.merge
+                    && (sram_address == merge_address);
+    merge_forward <= data_forward;
   end
 
   // Merge
@@ -456,8 +481,12 @@ module accumulator_bank
   logic [TAG_BITS-1:0] reading_tag;
 
   always_ff @(posedge clk) begin
-    voting_tag <= vote_tag;
-    reading_tag <= read_tag;
+    if (vote_tag != voting_tag) begin
+      voting_tag <= vote_tag;
+    end
+    if (read_tag != reading_tag) begin
+      reading_tag <= read_tag;
+    end
   end
 
   // An entry with another window's tag counts as zero
@@ -503,7 +532,8 @@ module accumulator_bank
   // Lookups take no forwarding. The interlock keeps votes off a word group until the readout
   // has passed it, and a scrub leaves the readout window's entries as they are. The result
   // is registered here, zero when no lookup returns, because it crosses the strip to the
-  // readout, which only ORs the banks' results.
+  // readout, which only ORs the banks' results. It loads only for a result and to clear
+  // one in the cycle after.
   logic lookup_returned;
 
   always_ff @(posedge clk) begin
@@ -514,7 +544,9 @@ module accumulator_bank
     end else begin
       lookup_returned <= data_valid && !data_op.merge;
       lookup_result_valid <= lookup_returned;
-      lookup_result <= lookup_returned ? read_entry[merge_op.entry] : '0;
+      if (lookup_returned || lookup_result_valid) begin
+        lookup_result <= lookup_returned ? read_entry[merge_op.entry] : '0;
+      end
     end
   end
 

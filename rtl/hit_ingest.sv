@@ -406,13 +406,17 @@ module hit_ingest
     end
   end
 
+  // The counter moves only while the plane lags or to restart from a count. The link's valid
+  // arrives late, so it stays in the data and out of the enable.
+  logic idle_step;
+
+  assign idle_step = hit_ready && !hit_valid && (idle_count < timeout);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       idle_count <= '0;
-    end else if (accept || !lag_held || fire_timeout) begin
-      idle_count <= '0;
-    end else if (hit_ready && !hit_valid && (idle_count < timeout)) begin
-      idle_count <= idle_count + 1'b1;
+    end else if (lag_held || (idle_count != '0)) begin
+      idle_count <= (accept || !lag_held || fire_timeout) ? '0 : idle_count + 16'(idle_step);
     end
   end
 

@@ -46,14 +46,18 @@ module pair_lane
 
   // Local copies of the working geometry, to keep the broadcast nets to one load per lane.
   // They follow the scheduler's copy one cycle later, long before a window's first pair.
+  // The scheduler's copy changes only at a window start, when every lane has been without a
+  // task for a while, so the copies load only in cycles without a task.
   logic signed [15:0] lane_height_min;
   logic signed [15:0] lane_height_max;
   logic [3:0] lane_charge_shift;
 
   always_ff @(posedge clk) begin
-    lane_height_min <= height_min;
-    lane_height_max <= height_max;
-    lane_charge_shift <= charge_shift;
+    if (task_idle) begin
+      lane_height_min <= height_min;
+      lane_height_max <= height_max;
+      lane_charge_shift <= charge_shift;
+    end
   end
 
   // Queued task
@@ -176,10 +180,9 @@ module pair_lane
     end
   end
 
-  // Data registers load on every cycle without a stall, valid or not, so their enable is the
-  // stall flop alone.
+  // Data registers load only with a valid pair and no stall, both flops
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (emit) begin
       select_wire_term <= active_wire_term;
       select_height_term <= active_height_term;
       select_offset <= active_offset;
@@ -219,7 +222,7 @@ module pair_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (select_valid && !stall) begin
       sum_wire <= wire_upper;
       sum_height <= height_upper;
       sum_charge <= {1'b0, select_u_charge} + {1'b0, select_v_charge};
@@ -254,7 +257,7 @@ module pair_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (sum_valid && !stall) begin
       check_inside <= wire_inside && height_inside;
       check_vote <= vote;
     end

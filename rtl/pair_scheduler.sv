@@ -357,11 +357,16 @@ module pair_scheduler
     end
     v_product_slot <= v_digit_slot;
     v_product_entry <= v_digit_entry;
-    for (int k = 0; k < 3; k++) begin
-      v_wire_slice[k] <= digit_product(v_wire_coeff, v_wire_triple, v_wire_selects[k]);
-      v_height_slice[k] <= digit_product(v_height_coeff, v_height_triple, v_height_selects[k]);
-    end
     v_product_charge <= v_digit_charge;
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_digit_valid) begin
+      for (int k = 0; k < 3; k++) begin
+        v_wire_slice[k] <= digit_product(v_wire_coeff, v_wire_triple, v_wire_selects[k]);
+        v_height_slice[k] <= digit_product(v_height_coeff, v_height_triple, v_height_selects[k]);
+      end
+    end
   end
 
   // V terms in two adds: the two upper slices first, then the lowest slice
@@ -745,11 +750,21 @@ module pair_scheduler
     end
   end
 
+  // The products load only while the queue head may leave, the flop part of the pop
+  logic u_head_waits;
+
+  assign u_head_waits = u_queue_filled[0] && block_ready_delayed;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      u_wire_slice[k] <= digit_product(u_wire_coeff, u_wire_triple, u_wire_selects[k]);
-      u_height_slice[k] <= digit_product(u_height_coeff, u_height_triple, u_height_selects[k]);
+    if (u_head_waits) begin
+      for (int k = 0; k < 3; k++) begin
+        u_wire_slice[k] <= digit_product(u_wire_coeff, u_wire_triple, u_wire_selects[k]);
+        u_height_slice[k] <= digit_product(u_height_coeff, u_height_triple, u_height_selects[k]);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     product_offset <= u_queue_offset[0];
     product_charge <= u_queue_charge[0];
     product_low <= range_low[5] ? 5'd0 : range_low[4:0];

@@ -210,6 +210,9 @@ module register_file
   // Counters. Each is kept as two 16-bit halves. The upper half loads a copy of itself plus
   // one, made in advance, when the lower half carries, so no 32-bit carry chain is left. The
   // lower half carries at most once in 4096 cycles, long after the copy has caught up.
+  // A step is at most 16, so between two carries the lower half passes through every block
+  // of 4096 values. The copy loads only while the lower half is in 4096 to 8191, which it
+  // passes after every carry, and a counter that stays low never opens its gate.
   localparam int EVENT_COUNTERS = 10 + N_LANES;
   localparam int COUNT_OVERFLOW = 0;
   localparam int COUNT_TIMEOUTS = 3;
@@ -223,6 +226,7 @@ module register_file
 
   logic clear;
   logic [EVENT_COUNTERS-1:0][4:0] event_step;
+  logic [EVENT_COUNTERS-1:0] event_seen;
   logic [EVENT_COUNTERS-1:0][31:0] event_count;
   logic [EVENT_COUNTERS-1:0][15:0] upper_next;
   logic [EVENT_COUNTERS-1:0][16:0] lower_sum;
@@ -243,6 +247,19 @@ module register_file
     for (int l = 0; l < N_LANES; l++) begin
       event_step[COUNT_LANE_CHECKS + l] = 5'(check_q[l]);
     end
+    for (int p = 0; p < 3; p++) begin
+      event_seen[COUNT_OVERFLOW + p] = overflow_q[p];
+    end
+    event_seen[COUNT_TIMEOUTS] = |timeout_q;
+    event_seen[COUNT_WIRE_DROPS] = wire_drop_q;
+    event_seen[COUNT_LATE] = |late_q;
+    event_seen[COUNT_DISCARDS] = |discard_q;
+    event_seen[COUNT_WINDOWS] = window_q;
+    event_seen[COUNT_POINTS] = point_q;
+    event_seen[COUNT_VOTES] = |vote_events;
+    for (int l = 0; l < N_LANES; l++) begin
+      event_seen[COUNT_LANE_CHECKS + l] = check_q[l];
+    end
     for (int c = 0; c < EVENT_COUNTERS; c++) begin
       lower_sum[c] = {1'b0, event_count[c][15:0]} + 17'(event_step[c]);
     end
@@ -254,11 +271,15 @@ module register_file
         event_count[c] <= '0;
         upper_next[c] <= 16'd1;
       end else begin
-        event_count[c][15:0] <= lower_sum[c][15:0];
+        if (event_seen[c]) begin
+          event_count[c][15:0] <= lower_sum[c][15:0];
+        end
         if (lower_sum[c][16]) begin
           event_count[c][31:16] <= upper_next[c];
         end
-        upper_next[c] <= event_count[c][31:16] + 16'd1;
+        if (event_count[c][15:12] == 4'd1) begin
+          upper_next[c] <= event_count[c][31:16] + 16'd1;
+        end
       end
     end
   end

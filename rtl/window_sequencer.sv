@@ -411,8 +411,14 @@ module window_sequencer
   // outputs hold their value until the next window takes over, and the banks may spare
   // either one meanwhile, so a tag counts as in use while either output shows it. Two wraps
   // per bank are needed, since the first may end a pass that started before.
+  //
+  // A bank's counts move only on its wrap or when a tag comes into use. A tag comes into use
+  // in the first cycle of vote_start or readout_start, or after a clear, while scrub_enable
+  // is still low, so those cycles load every bank. The count of a tag in use is already 0
+  // in the other cycles.
   logic [BANKS-1:0] pass_seen;
   logic [TAGS-1:0][BANKS-1:0][1:0] wraps;
+  logic tag_moved;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -422,16 +428,20 @@ module window_sequencer
     end
   end
 
+  assign tag_moved = vote_start || readout_start || !scrub_enable;
+
   always_ff @(posedge clk) begin
     if (reset || clearing) begin
       wraps <= '1;
     end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          if ((vote_tag == TAG_BITS'(t)) || (read_tag == TAG_BITS'(t))) begin
-            wraps[t][b] <= 2'd0;
-          end else if (pass_seen[b] && !wraps[t][b][1]) begin
-            wraps[t][b] <= wraps[t][b] + 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (pass_seen[b] || tag_moved) begin
+          for (int t = 0; t < TAGS; t++) begin
+            if ((vote_tag == TAG_BITS'(t)) || (read_tag == TAG_BITS'(t))) begin
+              wraps[t][b] <= 2'd0;
+            end else begin
+              wraps[t][b] <= wraps[t][b] + 2'(pass_seen[b] && !wraps[t][b][1]);
+            end
           end
         end
       end

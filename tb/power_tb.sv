@@ -1,0 +1,670 @@
+// Register file counters over several carries of their lower halves, vote merging and the
+// scrub in one accumulator bank, the timeout count of one plane across a close, and the
+// sequencer's scrub guard after a clear
+module power_tb;
+  import spv_pkg::*;
+
+  localparam int N_LANES = 6;
+  localparam int COUNTERS = 10 + N_LANES;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+
+  always #0.333 clk = !clk;
+
+  // register access
+  logic request = 1'b0;
+  logic request_write = 1'b0;
+  logic [7:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic acknowledge;
+  logic [31:0] read_data;
+
+  // statistics pulses
+  logic [2:0] overflow_drop = '0;
+  logic [2:0] timeout_close = '0;
+  logic [2:0] late_word = '0;
+  logic [2:0] start_discard = '0;
+  logic wire_drop = 1'b0;
+  logic window_finished = 1'b0;
+  logic point_emitted = 1'b0;
+  logic [BANKS-1:0] vote_applied = '0;
+  logic [N_LANES-1:0] pair_check = '0;
+
+  logic enable;
+  logic mbist_start;
+  logic counters_clear;
+  logic close_windows;
+  geometry_t geometry;
+  logic [COUNT_BITS-1:0] threshold;
+  logic [15:0] timeout;
+
+  register_file #(.N_LANES(N_LANES)) dut (
+    .clk             (clk),
+    .reset           (reset),
+    .port_reset      (1'b0),
+    .request         (request),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge),
+    .read_data       (read_data),
+    .enable          (enable),
+    .mbist_start     (mbist_start),
+    .counters_clear  (counters_clear),
+    .close_windows   (close_windows),
+    .mbist_busy      (1'b0),
+    .mbist_done      (1'b0),
+    .mbist_fail_map  ('0),
+    .clear_busy      (1'b0),
+    .sequencer_idle  (1'b1),
+    .buffers_empty   (1'b1),
+    .geometry        (geometry),
+    .threshold       (threshold),
+    .timeout         (timeout),
+    .overflow_drop   (overflow_drop),
+    .timeout_close   (timeout_close),
+    .late_word       (late_word),
+    .start_discard   (start_discard),
+    .wire_drop       (wire_drop),
+    .window_finished (window_finished),
+    .point_emitted   (point_emitted),
+    .vote_applied    (vote_applied),
+    .latency_max     (4'd0),
+    .pair_check      (pair_check)
+  );
+
+  // One accumulator bank with its slot phase, idle tags and no readout
+  logic bank_phase;
+  logic push = 1'b0;
+  bank_vote_t push_vote = '0;
+  logic [1:0] credit_return;
+  logic lookup_valid = 1'b0;
+  logic [BANK_ADDR_BITS-1:0] lookup_address = '0;
+  logic [1:0] lookup_entry = '0;
+  logic lookup_result_valid;
+  entry_t lookup_result;
+  logic clear_start = 1'b0;
+  logic clear_busy;
+  logic bank_idle;
+  logic [TAG_BITS-1:0] vote_tag = '0;
+  logic [TAG_BITS-1:0] read_tag = 3'd7;
+  logic scrub_enable = 1'b0;
+  logic scrub_pass_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_phase <= 1'b0;
+    end else begin
+      bank_phase <= !bank_phase;
+    end
+  end
+
+  accumulator_bank #(.BANK(0)) bank (
+    .clk                 (clk),
+    .reset               (reset),
+    .test_enable         (1'b0),
+    .slot_phase          (bank_phase),
+    .push                (push),
+    .push_vote           (push_vote),
+    .credit_return       (credit_return),
+    .vote_tag            (vote_tag),
+    .read_tag            (read_tag),
+    .readout_active      (1'b0),
+    .readout_group_done  (4'd8),
+    .lookup_valid        (lookup_valid),
+    .lookup_address      (lookup_address),
+    .lookup_entry        (lookup_entry),
+    .lookup_result_valid (lookup_result_valid),
+    .lookup_result       (lookup_result),
+    .clear_start         (clear_start),
+    .clear_busy          (clear_busy),
+    .scrub_enable        (scrub_enable),
+    .scrub_pass_done     (scrub_pass_done),
+    .idle                (bank_idle),
+    .vote_applied        (),
+    .mbist_active        (1'b0),
+    .mbist_write         (1'b0),
+    .mbist_read          (1'b0),
+    .mbist_address       ('0),
+    .mbist_data          (1'b0),
+    .mbist_expect        (1'b0),
+    .mbist_clear_fail    (1'b0),
+    .mbist_fail          ()
+  );
+
+  // One plane, started alone, with its lead and the close command driven here
+  logic hit_valid = 1'b0;
+  logic [HIT_BITS-1:0] hit_data = '0;
+  logic hit_ready;
+  logic start_release = 1'b0;
+  logic first_word_held;
+  logic [WINDOW_BITS-1:0] plane_window;
+  logic plane_started;
+  logic [WINDOW_BITS-1:0] lead_window = '0;
+  logic lead_valid = 1'b0;
+  logic close_start = 1'b0;
+  logic [WINDOW_BITS-1:0] close_target = '0;
+  logic [2:0] plane_timeout_close;
+
+  hit_ingest plane (
+    .clk                  (clk),
+    .reset                (reset),
+    .hit_valid            (hit_valid),
+    .hit_data             (hit_data),
+    .hit_ready            (hit_ready),
+    .ports_open           (1'b1),
+    .timeout              (16'd20),
+    .start_release        (start_release),
+    .start_window         (WINDOW_BITS'(5)),
+    .first_word_held      (first_word_held),
+    .first_window         (),
+    .current_window       (plane_window),
+    .started              (plane_started),
+    .lead_window          (lead_window),
+    .lead_valid           (lead_valid),
+    .close_start          (close_start),
+    .close_target         (close_target),
+    .holds_word           (),
+    .reach_window         (),
+    .write_enable         (),
+    .write_select         (),
+    .write_index          (),
+    .write_data           (),
+    .buffer_closed        (),
+    .buffer_window        (),
+    .buffer_count         (),
+    .buffer_flag          (),
+    .oldest_closed_select (),
+    .release_buffer       (2'b00),
+    .empty                (),
+    .overflow_drop        (),
+    .timeout_close        (plane_timeout_close[0]),
+    .late_word            (),
+    .start_discard        ()
+  );
+
+  assign plane_timeout_close[2:1] = '0;
+
+  // The sequencer with three planes that always hold closed, empty windows, and idle voting
+  logic [2:0][WINDOW_BITS-1:0] next_window;
+  logic [2:0][1:0] seq_closed;
+  logic [2:0][1:0][WINDOW_BITS-1:0] seq_buffer_window;
+  logic [2:0] seq_oldest;
+  logic [2:0][1:0] seq_release;
+  logic [2:0][WINDOW_BITS-1:0] seq_plane_window;
+  logic seq_vote_start;
+  logic seq_readout_start;
+  logic seq_clear_busy;
+  logic seq_readout_done = 1'b0;
+  logic [BANKS-1:0] seq_pass_done = '0;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (reset) begin
+        seq_closed[p] <= 2'b11;
+        seq_buffer_window[p][0] <= WINDOW_BITS'(0);
+        seq_buffer_window[p][1] <= WINDOW_BITS'(1);
+        seq_oldest[p] <= 1'b0;
+        next_window[p] <= WINDOW_BITS'(2);
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (seq_release[p][b]) begin
+            seq_buffer_window[p][b] <= next_window[p];
+            seq_oldest[p] <= !b[0];
+          end
+        end
+        if (seq_release[p] != '0) begin
+          next_window[p] <= next_window[p] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      seq_plane_window[p] = next_window[p];
+    end
+  end
+
+  // the C buffer is released at the end of the readout
+  always_ff @(posedge clk) begin
+    seq_readout_done <= seq_readout_start;
+  end
+
+  window_sequencer sequencer (
+    .clk                  (clk),
+    .reset                (reset),
+    .enable               (1'b1),
+    .mbist_busy           (1'b0),
+    .mbist_finished       (1'b0),
+    .ports_open           (),
+    .clear_busy           (seq_clear_busy),
+    .idle                 (),
+    .slot_phase           (),
+    .plane_started        (3'b111),
+    .plane_window         (seq_plane_window),
+    .buffer_closed        (seq_closed),
+    .buffer_window        (seq_buffer_window),
+    .buffer_count         ('0),
+    .buffer_flag          ('0),
+    .oldest_closed_select (seq_oldest),
+    .release_buffer       (seq_release),
+    .first_word_held      (3'b111),
+    .first_window         ('0),
+    .start_release        (),
+    .start_window         (),
+    .vote_start           (seq_vote_start),
+    .u_select             (),
+    .u_count              (),
+    .v_select             (),
+    .v_count              (),
+    .scheduler_done       (1'b1),
+    .crossbar_idle        (1'b1),
+    .bank_idle            ('1),
+    .vote_tag             (),
+    .readout_start        (seq_readout_start),
+    .readout_window       (),
+    .readout_flag         (),
+    .c_select             (),
+    .c_count              (),
+    .readout_done         (seq_readout_done),
+    .read_tag             (),
+    .readout_active       (),
+    .clear_start          (),
+    .bank_clear_busy      ('0),
+    .scrub_enable         (),
+    .scrub_pass_done      (seq_pass_done),
+    .window_finished      ()
+  );
+
+  // Expected counts, in register order from OVERFLOW_U
+  logic [31:0] expected [COUNTERS];
+  int errors = 0;
+
+  function automatic logic [7:0] counter_address(input int c);
+    return (c < 10) ? REG_OVERFLOW_U + 8'(c) : REG_LANE_CHECKS + 8'(c - 10);
+  endfunction
+
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] value);
+    @(posedge clk);
+    request_write <= write;
+    request_address <= address;
+    request_data <= data;
+    request <= 1'b1;
+    do @(posedge clk); while (!acknowledge);
+    value = read_data;
+    request <= 1'b0;
+    do @(posedge clk); while (acknowledge);
+  endtask
+
+  // One cycle of random pulses, each line busy about nine cycles in ten
+  task automatic pulse_cycle();
+    logic [2:0] overflow;
+    logic [2:0] timeouts;
+    logic [2:0] late;
+    logic [2:0] discards;
+    logic [BANKS-1:0] votes;
+    logic [N_LANES-1:0] checks;
+    logic [2:0] singles;
+
+    overflow = 3'($urandom) | 3'($urandom) | 3'($urandom);
+    timeouts = 3'($urandom) | 3'($urandom) | 3'($urandom);
+    late = 3'($urandom) | 3'($urandom) | 3'($urandom);
+    discards = 3'($urandom) | 3'($urandom) | 3'($urandom);
+    votes = 16'($urandom) | 16'($urandom) | 16'($urandom);
+    checks = 6'($urandom) | 6'($urandom) | 6'($urandom);
+    singles = 3'($urandom) | 3'($urandom) | 3'($urandom);
+
+    @(posedge clk);
+    overflow_drop <= overflow;
+    timeout_close <= timeouts;
+    late_word <= late;
+    start_discard <= discards;
+    wire_drop <= singles[0];
+    window_finished <= singles[1];
+    point_emitted <= singles[2];
+    vote_applied <= votes;
+    pair_check <= checks;
+
+    for (int p = 0; p < 3; p++) begin
+      expected[p] += 32'(overflow[p]);
+    end
+    expected[3] += 32'($countones(timeouts));
+    expected[4] += 32'(singles[0]);
+    expected[5] += 32'($countones(late));
+    expected[6] += 32'($countones(discards));
+    expected[7] += 32'(singles[1]);
+    expected[8] += 32'(singles[2]);
+    expected[9] += 32'($countones(votes));
+    for (int l = 0; l < N_LANES; l++) begin
+      expected[10 + l] += 32'(checks[l]);
+    end
+  endtask
+
+  task automatic quiet_inputs();
+    @(posedge clk);
+    overflow_drop <= '0;
+    timeout_close <= '0;
+    late_word <= '0;
+    start_discard <= '0;
+    wire_drop <= 1'b0;
+    window_finished <= 1'b0;
+    point_emitted <= 1'b0;
+    vote_applied <= '0;
+    pair_check <= '0;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic check_counters(input string phase);
+    logic [31:0] value;
+    for (int c = 0; c < COUNTERS; c++) begin
+      access(1'b0, counter_address(c), '0, value);
+      if (value !== expected[c]) begin
+        $display("ERROR %s: counter at 0x%02h reads %0d, expected %0d", phase, counter_address(c), value,
+                 expected[c]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic run_counters(input int cycles, input string phase);
+    for (int i = 0; i < cycles; i++) begin
+      pulse_cycle();
+    end
+    quiet_inputs();
+    check_counters(phase);
+  endtask
+
+  // One lookup, sent while slot_phase is 1, with its result four cycles later
+  task automatic bank_lookup(input logic [BANK_ADDR_BITS-1:0] address, input logic [1:0] entry,
+                             output logic valid, output entry_t result);
+    do @(negedge clk); while (!bank_phase);
+    lookup_valid = 1'b1;
+    lookup_address = address;
+    lookup_entry = entry;
+    @(negedge clk);
+    lookup_valid = 1'b0;
+    repeat (3) @(negedge clk);
+    valid = lookup_result_valid;
+    result = lookup_result;
+  endtask
+
+  task automatic bank_clear();
+    @(posedge clk);
+    clear_start <= 1'b1;
+    @(posedge clk);
+    clear_start <= 1'b0;
+    do @(posedge clk); while (clear_busy);
+    repeat (6) @(posedge clk);
+  endtask
+
+  task automatic bank_vote(input logic [BANK_ADDR_BITS-1:0] address, input logic [1:0] entry,
+                           input logic [SUM_BITS-1:0] charge);
+    @(posedge clk);
+    push <= 1'b1;
+    push_vote <= '{address: address, entry: entry, charge: charge};
+    @(posedge clk);
+    push <= 1'b0;
+    do @(posedge clk); while (!bank_idle);
+  endtask
+
+  // An entry left by window tag 0 must be zeroed by the scrub once tag 0 is neither voting
+  // nor in readout. Here window 1 is in readout and nothing votes after it, which is how a
+  // run ends, so the vote tag stays at 1 while the readout tag moves from 0 to 1.
+  task automatic bank_scrub();
+    logic valid;
+    entry_t result;
+    entry_t voted;
+
+    voted.tag = 3'd0;
+    voted.count = 5'd1;
+    voted.sum = 8'd33;
+
+    bank_clear();
+    vote_tag <= 3'd0;
+    read_tag <= 3'd7;
+    bank_vote(8'h51, 2'd2, 8'd33);
+    bank_lookup(8'h51, 2'd2, valid, result);
+    if (!valid || (result !== voted)) begin
+      $display("ERROR bank: entry after the vote reads %h", result);
+      errors++;
+    end
+
+    // window 0 in readout, then window 1 voting and in readout
+    @(posedge clk);
+    read_tag <= 3'd0;
+    repeat (4) @(posedge clk);
+    vote_tag <= 3'd1;
+    repeat (4) @(posedge clk);
+    read_tag <= 3'd1;
+    repeat (4) @(posedge clk);
+
+    // two wraps make sure that one whole pass ran with these tags
+    scrub_enable <= 1'b1;
+    for (int wrap = 0; wrap < 2; wrap++) begin
+      do @(posedge clk); while (!scrub_pass_done);
+    end
+    scrub_enable <= 1'b0;
+    repeat (8) @(posedge clk);
+    bank_lookup(8'h51, 2'd2, valid, result);
+    if (!valid || (result !== '0)) begin
+      $display("ERROR bank: entry of tag 0 reads %h after a scrub pass with tags 1 and 1", result);
+      errors++;
+    end
+  endtask
+
+  // A burst of votes to two entries in turn. All but the first few merge on arrival into the
+  // entry waiting with the same key, so their credits come back at once, while a bank without
+  // merging returns one credit per slot pair.
+  task automatic bank_merge();
+    localparam int VOTES = 12;
+    int returned;
+    entry_t merged;
+    logic valid;
+    entry_t result;
+
+    merged.tag = 3'd0;
+    merged.count = 5'(VOTES / 2);
+    merged.sum = 8'(10 * VOTES / 2);
+
+    bank_clear();
+    returned = 0;
+    for (int i = 0; i < VOTES + 4; i++) begin
+      @(posedge clk);
+      push <= (i < VOTES);
+      push_vote <= (i % 2 == 0) ? '{address: 8'h2B, entry: 2'd1, charge: 8'd10}
+                                : '{address: 8'h2C, entry: 2'd3, charge: 8'd10};
+      returned += int'(credit_return);
+    end
+    push <= 1'b0;
+    if (returned < VOTES - 2) begin
+      $display("ERROR bank: %0d of %0d credits back by the fourth cycle after the burst", returned, VOTES);
+      errors++;
+    end
+
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk);
+      returned += int'(credit_return);
+    end
+    if (returned != VOTES) begin
+      $display("ERROR bank: %0d credits returned for %0d votes", returned, VOTES);
+      errors++;
+    end
+    if (!bank_idle) begin
+      $display("ERROR bank: not idle after the burst");
+      errors++;
+    end
+
+    bank_lookup(8'h2B, 2'd1, valid, result);
+    if (!valid || (result !== merged)) begin
+      $display("ERROR bank: lookup of 0x2B gives valid %0b, entry %h", valid, result);
+      errors++;
+    end
+    bank_lookup(8'h2C, 2'd3, valid, result);
+    if (!valid || (result !== merged)) begin
+      $display("ERROR bank: lookup of 0x2C gives valid %0b, entry %h", valid, result);
+      errors++;
+    end
+    @(negedge clk);
+    if (lookup_result_valid || (lookup_result != '0)) begin
+      $display("ERROR bank: lookup result not cleared after its cycle");
+      errors++;
+    end
+  endtask
+
+  // The plane lags for a few cycles, then the close command moves it on by one window while it
+  // still lags. The close restarts the timeout count, so the timeout comes a full TIMEOUT of
+  // 20 cycles after the close and not earlier. Both an even and an odd count are tried.
+  task automatic ingest_restart(input int lag_cycles);
+    int waited;
+
+    reset <= 1'b1;
+    start_release <= 1'b0;
+    lead_valid <= 1'b0;
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+
+    @(negedge clk);
+    hit_valid = 1'b1;
+    hit_data = '0;
+    hit_data[HIT_TICK_LSB +: TICK_BITS] = 16'(5 * 32 + 3);
+    hit_data[HIT_WIRE_LSB +: WIRE_BITS] = 12'd7;
+    while (!hit_ready) @(negedge clk);
+    @(negedge clk);
+    hit_valid = 1'b0;
+    do @(negedge clk); while (!first_word_held);
+    start_release = 1'b1;
+    do @(negedge clk); while (!plane_started);
+    repeat (4) @(negedge clk);
+
+    lead_window = WINDOW_BITS'(8);
+    lead_valid = 1'b1;
+    do @(negedge clk); while (plane.idle_count == '0);
+    repeat (lag_cycles - 1) @(negedge clk);
+    close_target = WINDOW_BITS'(5);
+    close_start = 1'b1;
+    @(negedge clk);
+    close_start = 1'b0;
+
+    waited = 1;
+    while (!plane_timeout_close[0] && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    // the close takes window 5 and the timeout window 6
+    if (plane_window != WINDOW_BITS'(7)) begin
+      $display("ERROR plane: window %0d after the close and the timeout, expected 7", plane_window);
+      errors++;
+    end
+    if (waited < 20 || waited >= 100) begin
+      $display("ERROR plane: timeout %0d cycles after a close at a count of %0d", waited, lag_cycles);
+      errors++;
+    end
+  endtask
+
+  // After a clear every tag is clean but tag 7, which both tag outputs show during the clear.
+  // With no scrub wrap the windows of tags 0 to 6 start and the eighth waits. Two wraps of
+  // every bank then free tag 7, and the windows go on.
+  task automatic sequencer_guard();
+    int launches;
+
+    launches = 0;
+    do @(negedge clk); while (seq_clear_busy);
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge clk);
+      launches += int'(seq_vote_start);
+    end
+    if (launches != 7) begin
+      $display("ERROR sequencer: %0d windows started after a clear without scrub wraps, expected 7", launches);
+      errors++;
+    end
+
+    for (int wrap = 0; wrap < 2; wrap++) begin
+      seq_pass_done = '1;
+      @(negedge clk);
+      seq_pass_done = '0;
+      repeat (20) @(negedge clk);
+    end
+    launches = 0;
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge clk);
+      launches += int'(seq_vote_start);
+    end
+    if (launches == 0) begin
+      $display("ERROR sequencer: no window started after two wraps of every bank");
+      errors++;
+    end
+  endtask
+
+  initial begin
+    string test;
+    logic [31:0] value;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "counters";
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      expected[c] = '0;
+    end
+
+    repeat (6) @(posedge clk);
+    reset <= 1'b0;
+    repeat (4) @(posedge clk);
+
+    if (test == "bank_merge") begin
+      bank_merge();
+    end else if (test == "sequencer_guard") begin
+      sequencer_guard();
+    end else if (test == "bank_scrub") begin
+      bank_scrub();
+    end else if (test == "ingest_restart") begin
+      ingest_restart(10);
+      ingest_restart(11);
+    end else begin
+      counters();
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  task automatic counters();
+    logic [31:0] value;
+
+    // Every counter carries its lower half at least twice, so the copy of the upper half
+    // must have followed the first carry.
+    run_counters(160000, "first run");
+    if (expected[0] < 32'd131072) begin
+      $display("ERROR the first run gave only %0d events per counter", expected[0]);
+      errors++;
+    end
+
+    // counters_clear restarts both halves and the copy
+    access(1'b1, REG_CONTROL, 32'h4, value);
+    quiet_inputs();
+    for (int c = 0; c < COUNTERS; c++) begin
+      expected[c] = '0;
+    end
+    check_counters("after counters_clear");
+    run_counters(140000, "after counters_clear and a second run");
+
+    // a core reset clears them too
+    @(posedge clk);
+    reset <= 1'b1;
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+    repeat (4) @(posedge clk);
+    for (int c = 0; c < COUNTERS; c++) begin
+      expected[c] = '0;
+    end
+    check_counters("after reset");
+    run_counters(70000, "after reset and a third run");
+  endtask
+
+endmodule
