@@ -38,6 +38,40 @@ early: $(PNR_RESULTS)/3_place.def
 # Equivalence of the layout's last netlist with the RTL
 equiv: equiv-synth equiv-final
 
+# The units' bench of the register enables added for power, each run on its own
+POWER_BENCH_DIR := build/power_bench
+POWER_BENCH_RUNS := counters bank_merge bank_scrub ingest_restart sequencer_guard
+.PHONY: power-bench
+power-bench:
+	rm -rf $(POWER_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module power_tb -j 4 \
+		--Mdir $(POWER_BENCH_DIR) -o power_tb $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv tb/power_tb.sv \
+		> $(POWER_BENCH_DIR).log 2>&1 || { tail -20 $(POWER_BENCH_DIR).log; exit 1; }
+	status=0; \
+	for run in $(POWER_BENCH_RUNS); do \
+		$(POWER_BENCH_DIR)/power_tb +test=$$run > $(POWER_BENCH_DIR)/$$run.log 2>&1; \
+		if grep -q '^BENCH PASS' $(POWER_BENCH_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(POWER_BENCH_DIR)/$$run.log; then \
+			echo "power-bench: $$run passed"; \
+		else \
+			echo "power-bench: $$run FAILED ($(POWER_BENCH_DIR)/$$run.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Mutants of the register enables added for power: each must fail some run of the released
+# bench, the close runs or the units' bench in tests/power_bench.toml (about 40 minutes)
+POWER_MUTANT_DIR := build/power_mutants
+POWER_MUTANT_OPTIONS ?= --jobs 3 --build-threads 2
+.PHONY: power-mutants
+power-mutants:
+	rm -rf $(POWER_MUTANT_DIR)
+	mkdir -p $(POWER_MUTANT_DIR)/src
+	cp -r rtl model tb $(POWER_MUTANT_DIR)/src/
+	python3 scripts/eco_mutants.py --design design.json --source $(POWER_MUTANT_DIR)/src \
+		--config $(SIGNOFF_CONFIG) --config tests/power_bench.toml --mutants tests/power_mutants.txt \
+		--out $(POWER_MUTANT_DIR)/mutants \
+		$(POWER_MUTANT_OPTIONS)
+
 # What CI runs on every landing
 ci:
 	scripts/ci.sh

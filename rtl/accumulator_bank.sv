@@ -229,12 +229,8 @@ module accumulator_bank
   logic [GROUP_BITS:0] group_passed;
   logic [QUEUE_DEPTH-1:0] entry_blocked;
 
-  // Votes read the copy only during a readout. It loads in reset as well, so that the first
-  // readout after a reset starts from the readout's idle value.
   always_ff @(posedge clk) begin
-    if (reset || readout_active) begin
-      group_passed <= readout_group_done;
-    end
+    group_passed <= readout_group_done;
   end
 
   always_comb begin
@@ -481,12 +477,8 @@ module accumulator_bank
   logic [TAG_BITS-1:0] reading_tag;
 
   always_ff @(posedge clk) begin
-    if (vote_tag != voting_tag) begin
-      voting_tag <= vote_tag;
-    end
-    if (read_tag != reading_tag) begin
-      reading_tag <= read_tag;
-    end
+    voting_tag <= vote_tag;
+    reading_tag <= read_tag;
   end
 
   // An entry with another window's tag counts as zero

@@ -416,7 +416,7 @@ module hit_ingest
     if (reset) begin
       idle_count <= '0;
     end else if (lag_held || (idle_count != '0)) begin
-      idle_count <= (accept || !lag_held || fire_timeout) ? '0 : idle_count + 16'(idle_step);
+      idle_count <= (accept || !lag_held || fire_timeout) ? '0 : (idle_step ? idle_count + 1'b1 : idle_count);
     end
   end
 

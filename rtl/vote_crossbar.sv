@@ -84,20 +84,15 @@ module vote_crossbar
 
   // Lane-side stage: the lanes' head votes and each bank's pick. The vote is selected above
   // the bank, so the pick drives only a few flops besides the lane pops. A pick loads only
-  // while its bank is asked for and a head vote only while its lane asks, because a grant
-  // needs both.
+  // while its bank is asked for, because a grant needs a request.
   logic [BANKS-1:0] launch_valid;
   logic [BANKS-1:0][N_LANES-1:0] launch_pick;
   bank_vote_t [N_LANES-1:0] launch_lane_vote;
   logic [BANKS-1:0] bank_asked;
-  logic [N_LANES-1:0] lane_asks;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_asked[b] = (request[b] != '0);
-    end
-    for (int l = 0; l < N_LANES; l++) begin
-      lane_asks[l] = (lane_request[l] != '0);
     end
   end
 
@@ -116,9 +111,7 @@ module vote_crossbar
       end
     end
     for (int l = 0; l < N_LANES; l++) begin
-      if (lane_asks[l]) begin
-        launch_lane_vote[l] <= {lane_vote[l].address, lane_vote[l].entry, lane_vote[l].charge};
-      end
+      launch_lane_vote[l] <= {lane_vote[l].address, lane_vote[l].entry, lane_vote[l].charge};
     end
   end
 
@@ -173,15 +166,6 @@ module vote_crossbar
     end
   end
 
-  // A counter moves only on a grant, which needs a request, or on a returned credit
-  logic [BANKS-1:0] credit_moves;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      credit_moves[b] = bank_asked[b] || (credit_back[b] != '0);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -190,10 +174,8 @@ module vote_crossbar
       has_credit <= '1;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (credit_moves[b]) begin
-          credits[b] <= granted[b] ? credits_spent[b] : credits_kept[b];
-          has_credit[b] <= granted[b] ? (credits_kept[b] != CREDIT_BITS'(1)) : (credits_kept[b] != '0);
-        end
+        credits[b] <= granted[b] ? credits_spent[b] : credits_kept[b];
+        has_credit[b] <= granted[b] ? (credits_kept[b] != CREDIT_BITS'(1)) : (credits_kept[b] != '0);
       end
     end
   end

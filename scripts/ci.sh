@@ -21,6 +21,9 @@ make --no-print-directory test-views
 step "design, testbench, coverage and mutants"
 signoff run "$config" --only lock,design,bench,coverage,mutants
 
+step "units' bench of the register enables"
+make --no-print-directory power-bench
+
 step "lane-rate model against the workload run"
 measured=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["bench_lane_pair_rate"])' \
   build/signoff/spv_slice/report.json)
