@@ -978,6 +978,248 @@ Port budgets count from the mean clock arrival at the port registers. Drivers ar
 BUFx2_ASAP7_75t_R and loads 5 fF. Every hit_*_ready, sp_valid, sp_data, reg_ack and reg_rdata
 comes straight from a flop, and every input goes to a flop through at most a short mux.
 
+Power
+=====
+
+The figure that the specification bounds is the workload power: the dense-shower run
+(``+test=workload``) on the routed netlist at TT (0.7 V, 25 C), with the routed parasitics, plus
+the macros' specified power (see Power grid). From release 2.0 on it must be at most 85.0 mW.
+Release 1.1 drew 92.3 mW, of which the macros take 29.0 mW that no change in the logic moves, so
+the goal asks for 7.3 of the other 63.3 mW.
+
+Where it went in release 1.1
+----------------------------
+
+The clock network took three quarters of what the logic draws. The breakdown is recorded with its
+method in the run record of release 1.1's power; the main classes are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - class
+     - mW
+     - what sets it
+   * - tree buffers at the full clock rate (1,927)
+     - 22.2
+     - 12 levels, most buffers driving 2 to 6 loads
+   * - register clock pins, ungated (7,639 registers)
+     - 13.5
+     - registers with no enable, loaded every cycle
+   * - tree buffers behind clock gates (2,885)
+     - 4.8
+     - one buffer, mostly an x24, behind nearly every gate
+   * - register clock pins, gated (15,885 registers)
+     - 4.5
+     - gates open in 10% of the cycles on average
+   * - clock gates (3,087)
+     - 3.6
+     - one gate for every 1 to 6 registers
+   * - logic, register data, hold and repair buffers
+     - 14.6
+     - the function
+   * - leakage
+     - 0.2
+     - at TT, four fifths of it in SLVT cells
+
+Three causes stand out. First, the tree builder was given a skew limit of 30 ps. It kept 56 ps of
+that back for routing, so it balanced with short, deep branches (levels 8 to 10 hold 1,560
+buffers and 18 mW). Second, an ICGx1 clock pin loads the tree with 2.27 fF, as much as four or
+five register clock pins (0.49 fF), and each gate served at most six registers. An ICGx1 cannot
+drive six registers within the slew limit, so the tree put a buffer behind it, the root buffer
+size in most cases. Third, about 7,600 registers load every cycle although their value is used
+only under a condition known a cycle ahead, or changes seldom. The largest groups are the
+accumulator read pipeline (read_word, the read, data and merge operation registers and their
+addresses: 2,200 registers, 4.9 mW), the vote arrival registers in the crossbar and the banks
+(576, 1.3 mW), the bank queue flags and match registers (800, 1.6 mW), and the event counters
+and window wrap counters (768, 1.4 mW).
+
+Fixes
+-----
+
+Each fix acts on one of these causes. The savings in the table were estimated on release 1.0's
+placement with the workload's activity, one fix after the other, except where noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 14 40
+
+   * - fix
+     - acts on
+     - estimate
+     - function and timing
+   * - clock tree skew limit 66 ps in place of 30, leaves aimed at the slew limit, x12 root
+     - tree buffers at the full rate, every unit
+     - 5.5 mW
+     - layout only. The built skew stays under 30 ps and the slew limit of 70 ps at SS is kept.
+       Hold is repaired as before
+   * - x2 to x6 tree buffers allowed
+     - tree buffers behind gates and at the leaves
+     - 2.0 mW
+     - layout only, within the same slew limit
+   * - clock gates of x3 drive, up to 24 registers each
+     - clock gates and the buffers behind them, every unit
+     - 2.9 mW for the drive alone
+     - each register keeps its enable. The x3 gate has the x1 gate's clock pin load and enable
+       setup, and a capture in test mode opens it on scan_en alone, as before
+   * - register enables in the RTL (see below)
+     - register clock pins, ungated, in the banks, crossbar, control and scheduler
+     - 8.9 mW, measured
+     - outputs are those of release 1.1 cycle for cycle, shown by the locked testbench. Each
+       enable comes from flops through at most two gates, and sign-off times every gate's
+       enable
+   * - spare cells (see below)
+     - leakage
+     - under 0.01 mW more
+     - not connected to any function, and out of the scan chains
+
+The first three fixes together took a trial of the release 1.1 RTL from 92.3 to 78.0 mW at
+sign-off, with setup slack of +20.5 ps and hold slack of +6.1 ps. The enables then took the
+trial from 78.0 to 69.1 mW.
+
+Power recovery after closure, that is smaller sizes and higher thresholds for cells with setup
+slack to spare, has little to work on here. Leakage is 0.1 mW at TT, and the logic and repair
+buffers together draw about 9 mW. The router's power recovery after the global-route repair
+changed no cell in three trials (a 10 ps margin, none, and with a price on power). Swapping
+every LVT register, gate and tree buffer of the routed trial to RVT was estimated at 0.6 mW,
+most of it in the tree, whose insertion delay it would lengthen. No recovery step is therefore
+in the flow. Synthesis keeps SLVT to the cells that need it (see the SLVT share in the run
+records), well under the 32% limit.
+
+Register enables
+~~~~~~~~~~~~~~~~
+
+Registers that loaded every cycle now load only when their value can change or will be read.
+Each enable is a flop, or one or two gates after flops, so that the clock gate gets it well
+ahead of its 50 ps setup at SS. The share of cycles open is measured on the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 8 20
+
+   * - registers
+     - bits
+     - enable
+     - open
+     - rests on
+   * - bank read_word, read_op, data_op, merge_op, data_address, merge_address,
+       target_from_read, target_from_merged
+     - 2,224
+     - the stage's valid (select_phase, read_valid, data_valid)
+     - 49%
+     - every reader of a stage checks its valid, forwarding included
+   * - bank arrival_vote, key_match
+     - 544
+     - push
+     - 24%
+     - both are read only in the cycle after the push
+   * - bank queue_count, queue_occupied
+     - 336
+     - arrival_valid or select_phase
+     - 62%
+     - they change only with an arrival or in a read slot
+   * - bank lookup_result
+     - 256
+     - lookup_returned or lookup_result_valid
+     - 2%
+     - it is zero except in the cycle after a lookup returns
+   * - crossbar launch_pick, bank_vote
+     - 96 + 288
+     - the bank has a request; launch_valid
+     - 24%
+     - a grant needs a request, and a bank reads its vote only behind launch_valid
+   * - register file event_count, lower halves
+     - 256
+     - the counter's event input
+     - 30%
+     - a step of zero leaves the count
+   * - register file upper_next
+     - 256
+     - lower half in 4,096 to 8,191
+     - 12%
+     - a step is at most 16, so the lower half passes that range between any two carries
+   * - sequencer wraps
+     - 256
+     - the bank's pass, vote_start, readout_start or scrub_enable low
+     - 3%
+     - a tag comes into use only in those cycles
+   * - scheduler V and U products
+     - 252
+     - v_digit_valid; the U head waiting for a ready block
+     - 15%, 70%
+     - each stage is read behind its valid
+   * - plane idle_count
+     - 48
+     - the plane lags or the count is not zero
+     - 0%
+     - a zero count that does not lag stays zero
+   * - lane geometry copies
+     - 216
+     - the lane has no task
+     - 22%
+     - the scheduler's copy changes only at a start, which needs every lane idle
+   * - lane select, sum and check stages (gated before)
+     - 1,392
+     - emit, select_valid and not stall, sum_valid and not stall
+     - 65% (was 87%)
+     - each stage is read behind its valid
+
+In all about 5,000 registers moved behind clock gates. The tag copies, the interlock copy, the
+lanes' head votes and the crossbar credits were tried and left to load every cycle. The tag
+copies have no reset, so an enable from their change compare would hold X for ever in a
+four-state run, and the others' gates would cover too few registers or open too often to pay
+for their own clock pin. The bank's SRAM address changes in nearly every cycle, since scrubs fill
+the free slots, and keeps no enable either.
+
+Five rules of the design hold these enables, and ``tb/power_tb.sv`` tests each on its unit:
+the counter step of at most 16 (``counters``), merging and scrubbing in one bank
+(``bank_merge``, ``bank_scrub``), the timeout count across a close (``ingest_restart``) and the
+sequencer's scrub guard after a clear (``sequencer_guard``). The mutants of every enable are in
+``tests/power_mutants.txt``, and ``make power-mutants`` runs them against the released runs, the
+close runs and that bench.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells for metal-only ECOs. ECO 1 needed 754 gates and 89 flops, of which
+40% were AND-OR cells, 17% inverters, 11% flops, 10% AND gates, 10% OR-AND cells and the rest
+simple gates. A spare group holds 16 cells in about those shares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - cell
+     - count
+     - share in ECO 1
+   * - DFFHQNx1
+     - 2
+     - flops, 11%
+   * - INVx1
+     - 3
+     - inverters, 17%
+   * - AO21x1, AO32x1, AO221x1
+     - 2, 2, 1
+     - AND-OR, 40%
+   * - AND2x2
+     - 2
+     - AND, 10%
+   * - OA211x2, OA21x2
+     - 1, 1
+     - OR-AND, 10%
+   * - OR2x2, NOR2x1
+     - 1, 1
+     - OR and NOR, 7%
+
+There are 48 groups on a 12 by 4 grid over the core, 37 um apart across. A point that falls on a
+macro moves by whole rows toward the core's centre until it clears the macro and its halo, so
+the groups stand in the logic band: 24 along its south edge above the accumulator macros, 12 in
+its middle and 12 near the north edge, below the hit macros where those stand. The 768 cells are
+about as many as ECO 1 added. Each group has its own tie-low cell, which holds every
+input and the flops' clock pins at 0, and the outputs stay open. The cells are RVT for their
+leakage and kept out of the scan chains and the repairs. ``scripts/spare_cells.py`` lists them,
+with their places, for the next ECO.
+
 Verification figures
 ====================
 
@@ -990,65 +1232,20 @@ which must be at most 8. No other run prints it. The other runs are ``reset_core
 ``mbist``, ``limits`` and ``soak``, and every run checks every space point and the counters
 against the reference model.
 
-ECO 1 adds six runs of the close command on the patched bench: ``close_m4`` (the M4 case of
-the design review), ``close_flow`` (words still flowing), ``close_stall`` (sp_ready low),
-``close_mbist``, ``close_repeat`` (twice in a row, after new words and with counters_clear) and
-``close_reset`` (the first cycle after a core reset, and either reset just after the write).
-``close_windows`` runs all six with a core reset between them. The sign-off takes at most
-twelve runs in a bench, which the released runs fill, so the six stand as a second bench of
-the same top in the ECO's sign-off configuration.
+Six more runs cover the close command: ``close_m4`` (the M4 case of the design review),
+``close_flow`` (words still flowing), ``close_stall`` (sp_ready low), ``close_mbist``,
+``close_repeat`` (twice in a row, after new words and with counters_clear) and ``close_reset``
+(the first cycle after a core reset, and either reset just after the write). ``close_windows``
+runs all six with a core reset between them. The sign-off takes at most twelve runs in a bench,
+which the other runs fill, so the six stand as a second bench of the same top.
 
 ECO 1
 =====
 
-Release 1.0 is signed off, so the close command (see Closing the windows) is added as a
-functional ECO on its routed database, as a block that has been handed off takes a late change.
-The RTL, model and bench of release 1.0 stay as they are, and ``make finish`` still rebuilds
-release 1.0's database. The change is kept as patches in eco/eco1/ against the frozen RTL, model
-and bench, and ``make eco-rtl`` applies them to copies under build/eco1/src.
+Release 1.1 carried the close command (see Closing the windows) as a functional ECO on release
+1.0's routed database, because release 1.0 had been handed off. The patch added 754 gates and 89
+registers, 1,460 cells in all with its repairs, moved no cell and rerouted 2,454 nets. Its run
+record keeps the figures. From release 2.0 the close command is part of the RTL, and the ECO's
+patches and sign-off configuration have left the tree. The ECO stage stays, for the next ECO on
+release 2.0's database, and ``eco/README.rst`` says how to run it.
 
-The layout change is made in four steps, each a make target:
-
-#. ``make eco-synth`` synthesizes the patched RTL with the release's settings.
-#. ``make eco-patch`` compares the routed netlist of release 1.0 with the new one. Registers keep
-   their names in both, so a random simulation of both netlists, cut at registers, macros and
-   ports, finds the registers whose next state has changed. For each of them, and for the clock
-   gates whose enable has changed, the new netlist's fan-in cone is copied, cut wherever it
-   reaches a net that the routed netlist already has (found by equal simulation values).
-   Registers that only the new netlist has are added as scan flops.
-#. ``make eco`` runs the ECO stage on the routed database. It adds the copied cells beside the
-   logic that they join, stitches the new flops into the nearest scan chain, legalizes only the
-   new cells with every other cell locked, takes out fillers only where a new cell lands, repairs
-   setup and hold in the touched cones only, and routes the touched nets again. It then runs
-   the flow's final report and GDS for the result, and removes the six leaf clock buffers of
-   release 1.0 that drive no load.
-#. Equivalence proves the routed result equal to the synthesized patched RTL.
-
-The patch as synthesized from the reviewed change has 754 gates to copy and 89 new registers:
-close_windows in the register file, close_request, close_start and the 11 bits of close_target
-in the top level, and closing, has_word, holds_word and the 11 bits each of reach_window and
-newest_window in every plane. close_target and newest_window are loaded through clock gates in
-the synthesized netlist. The ECO keeps the clock tree, so these 44 registers take a select in
-front of D instead, with an inverter for the held value, and one inverter for each of the four
-enables (92 cells). That is 935 cells and 233 reconnected pins (193 data pins and 40 clock gate
-enables). The patch touches 1,440 nets itself, and the new flops' clock, scan-enable and scan-in
-pins and the selects add 359 more. The ECO's own targets follow from these counts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - figure
-     - bound
-     - derivation
-   * - cells_added
-     - at most 1,900
-     - the 935 cells of the patch and at most one repair or hold buffer for each, 1,870,
-       rounded up. Fillers are not counted
-   * - cells_moved
-     - 0
-     - every cell of release 1.0 is locked while the new cells are legalized and repaired
-   * - nets_rerouted
-     - at most 2,800
-     - the 1,799 nets that the patch touches and one more for each repair or hold buffer, at
-       most 935, 2,734 in all, rounded up

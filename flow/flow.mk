@@ -83,6 +83,17 @@ $(PNR_REPORTS)/routed.png: $(PNR_RESULTS)/6_final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 		$(LAYOUT_VIEWER) -no_splash -exit flow/layout_picture.tcl > $(PNR_REPORTS)/routed_picture.log 2>&1
 
+# Spare cells of the routed layout, for the next metal-only ECO
+# 48 groups of 16 cells (the spare cell settings in config.mk), all of them still free.
+SPARE_CELLS_EXPECTED ?= 768
+
+.PHONY: spare-cells
+spare-cells: $(PNR_REPORTS)/spare_cells.tsv
+
+$(PNR_REPORTS)/spare_cells.tsv: $(PNR_RESULTS)/6_final.def scripts/spare_cells.py
+	mkdir -p $(@D)
+	python3 scripts/spare_cells.py $< --expect $(SPARE_CELLS_EXPECTED) --out $@
+
 # Hand-off views: GDS, LEF, Liberty for each corner and for scan shift at SS and FF, netlist,
 # SPEF, the SDC of each mode, and the routed layout itself as database and DEF. HANDOFF_LAYOUT
 # may name a copy of a routed layout, which is then taken as it is.
