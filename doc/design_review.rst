@@ -411,3 +411,73 @@ Writing the testbench from the specification found two more cases:
        cycles after the last word. The bench checks from the ports that both skid words still
        wait, then that 232 to 235 are read out and every plane is in 236.
      - ``close_m4``
+
+Review of the register enables for power
+========================================
+
+The enables that release 2.0 adds for power (see Power in the specification) were reviewed by
+a reviewer with no part in them, given the requirements, the specification and the change. The
+review looked for gating hazards in scan shift, enable timing at the clock gates at 1.5 GHz,
+enables that lose a load, reset priority and the MBIST path. It found no case where an output
+changes, and these findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 12 28 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The bank's tag copies have no reset and loaded only when the tag differed from the
+       copy. In a four-state run the compare with X is X, so a copy held X for ever, and a
+       bank's lookup result read X (shown on one bank in the simulator). The two-state bench
+       and the all-ones start of the netlist run hide it. Each gate also covered only three
+       registers against a clock pin of more than their load.
+     - lost state (four-state only)
+     - The copies load every cycle again.
+     - locked bench, ``reset_x`` own checks
+   * - P2
+     - The interlock copy's enable came from the sequencer across the strip, and its gate
+       covered four registers while open in much of the workload.
+     - timing risk
+     - The copy loads every cycle again.
+     - locked bench
+   * - P3
+     - The crossbar's bank votes take launch_valid from beside the lanes, up to about 200 um
+       away, as their enable.
+     - timing risk
+     - Kept, and read after layout: sign-off slack passes at every corner with every gate's
+       enable timed.
+     - sign-off slack
+   * - P4
+     - The credit counters' enable was three gate levels deep, and the lane votes' enable a
+       16-input OR. The credit gate covered six registers and opened whenever a lane asked.
+     - timing risk
+     - Both load every cycle again.
+     - locked bench
+   * - P5
+     - The plane timeout count took the late link valid through its incrementer.
+     - timing risk
+     - The valid now selects between the count and the count plus one.
+     - ``ingest_restart`` in ``tb/power_tb.sv``
+   * - P6
+     - The specification's power section lacked the enables' table and the rules they rest on.
+     - documentation
+     - Added (Register enables).
+     - none
+   * - P7
+     - The units' bench and the mutant run were not yet run by make or CI.
+     - documentation
+     - ``make power-bench`` (also in CI) and ``make power-mutants``.
+     - CI
+
+The reviewer checked in full, group by group, the bank arrival and match registers, queue
+flags, read pipeline and lookup result, the crossbar stages, the lane geometry copies and data
+stages, the event counters (a step of at most 16, clear and reset first, the 2^32 wrap) and the
+scrub wrap counts (a tag comes into use only at a window start or just after a clear), and
+found each sound. Synthesis and layout timing, power, the mutants, a four-state run of the
+whole slice with traffic and scan shift on a netlist were not part of the review; the later
+runs cover the last four (run record of the power spin, own checks).
