@@ -107,6 +107,7 @@ export CTS_CLOCK_SLEW = 70
 # slow corner, over the tree's limit, and the x8 gives about 46 ps.
 export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SRAM_CLOCK_TAP_LEVELS ?= 1
+export SRAM_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 # Small buffers may drive the small clusters behind clock gates. The root buffer is also the one
 # put behind a gate that needs one, so it is an x12 and not an x24.
 CTS_BUFFERS = BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f
@@ -139,9 +140,11 @@ SETTINGS_DIR := $(shell mkdir -p $(WORK_HOME) && echo $(WORK_HOME))
 NETLIST_SETTINGS := $(SYNTH_NETLIST_FILES) $(ASAP7_USE_VT)
 OUTLINE_SETTINGS := $(DIE_AREA) $(CORE_AREA)
 GRID_SETTINGS := $(M6_STRAP_PITCH)
+CTS_SETTINGS := $(CTS_ARGS)
 $(shell echo '$(NETLIST_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/netlist.settings || echo '$(NETLIST_SETTINGS)' > $(SETTINGS_DIR)/netlist.settings)
 $(shell echo '$(OUTLINE_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/outline.settings || echo '$(OUTLINE_SETTINGS)' > $(SETTINGS_DIR)/outline.settings)
 $(shell echo '$(GRID_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/grid.settings || echo '$(GRID_SETTINGS)' > $(SETTINGS_DIR)/grid.settings)
+$(shell echo '$(CTS_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/cts.settings || echo '$(CTS_SETTINGS)' > $(SETTINGS_DIR)/cts.settings)
 
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(SETTINGS_DIR)/netlist.settings
@@ -155,7 +158,7 @@ $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl $(LAYOUT_DIR)/spare_cells.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(LAYOUT_DIR)/cts_setup.tcl $(LAYOUT_DIR)/cts_repair.tcl \
-  $(LAYOUT_DIR)/stage_report.tcl
+  $(LAYOUT_DIR)/stage_report.tcl $(SETTINGS_DIR)/cts.settings
 $(STAGE_RESULTS)/5_1_grt.odb: $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_report.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(LAYOUT_DIR)/final_setup.tcl \
   $(LAYOUT_DIR)/final_report.tcl

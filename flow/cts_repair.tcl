@@ -24,6 +24,17 @@ foreach entry $::sram_clock_pins {
       $gate_clock disconnect
       $gate_clock connect $parent
     }
+
+    # The tree sized the buffer that now drives the gate for its own loads, down to an x2, so
+    # the gate's clock pin and its wire to the macro pushed that net's slew to 110 ps at SS.
+    # Such a buffer becomes an x12.
+    foreach driver_term [[$gate_clock getNet] getITerms] {
+      set driver [$driver_term getInst]
+      if {[$driver_term isOutputSignal]
+          && [regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] && $drive < 12} {
+        $driver swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_TAP_BUFFER)]
+      }
+    }
   }
 }
 
