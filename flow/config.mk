@@ -59,6 +59,9 @@ export MACRO_HALO = 2.0
 export TAPCELL_TCL = $(LAYOUT_DIR)/taps.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The pins are release 1.1's, so that the chip takes every later release unchanged. They are
+# placed and fixed with the floorplan, and the flow's pin placer leaves fixed pins where they are.
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/spv_slice_pins.tcl
 
 # Signals on M2 to M7 with M1 left to pin access, and M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
