@@ -853,6 +853,9 @@ is set so that cells, taps and macros fill 62% of the core, and rounded to the p
 never grows: a trial placement at 440 x 110 um held 29,972 um2 of cells, taps and macros
 (63.6%), so 62% needs 48,342 um2 of core, and the frozen die is 445.2 x 111.3 um
 (49,551 um2, core 443.0 x 109.1 um inside a 1.08 um margin). The sketch is not to scale.
+From release 2.0 the signal pins are fixed at release 1.1's positions, layers and sizes, which
+``flow/spv_slice_pins.tcl`` holds, written from release 1.1's hand-off LEF, so that the chip
+takes every later release unchanged.
 
 .. code-block:: text
 
@@ -1052,7 +1055,8 @@ placement with the workload's activity, one fix after the other, except where no
      - tree buffers at the full rate, every unit
      - 5.5 mW
      - layout only. The built skew stays under 30 ps and the slew limit of 70 ps at SS is kept.
-       Hold is repaired as before
+       Hold is repaired as before. The buffer ahead of each SRAM clock gate is made an x12,
+       since a small one put the gate's clock pin over the slew limit
    * - x2 to x6 tree buffers allowed
      - tree buffers behind gates and at the leaves
      - 2.0 mW
