@@ -178,3 +178,83 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 86,477
      - release_1_1.rst
+   * - trial 2: ICGx3 gates of up to 24, tree at 66 ps skew, x2 to x12 tree buffers, spare cells (whole sign-off: only goals and record fail, on release 1.1's pending row and figures; 77.97 mW)
+     - c411f01 + 16b2ace settings
+     - sign-off
+     - +20.5
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - 86,902
+     - power_spin.rst
+   * - trial 3: trial 2 with the router's power recovery at global route, three settings (no cell changed)
+     - c411f01 + 16b2ace settings
+     - route
+     - +15.1
+     - 0
+     - +1.2
+     - n/a
+     - 0
+     - 86,902
+     - power_spin.rst
+   * - trial 4: trial 2 with the register enables after review (power check: 69.11 mW; own checks 9 of 9)
+     - f919922
+     - route
+     - +6.5
+     - 0
+     - +7.4
+     - n/a
+     - 0
+     - 88,676
+     - power_spin.rst
+   * - record run 1 (own clock_tree fails: 110 ps slew ahead of the SRAM gates; sign-off clocks fails: one port register 0.24 ps over the port skew limit; 69.11 mW)
+     - 1aeea8b
+     - sign-off
+     - +16.5
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 88,676
+     - power_spin.rst
+   * - trial 7: x12 buffers ahead of the SRAM gates (own clock-path slew 62.0 ps; sign-off electrical fails: sp_ready met a gate with no buffer)
+     - c0b64ae
+     - sign-off, stopped
+     - +17.6 (flow)
+     - 0
+     - +6.8 (flow)
+     - n/a
+     - 0
+     - 88,676
+     - power_spin.rst
+   * - trial 8: port nets kept from the repairs (one load on every port; sign-off stopped once the pins were seen to have moved)
+     - 7d44207
+     - route
+     - +7.7 (flow)
+     - 0
+     - +3.0 (flow)
+     - n/a
+     - 0
+     - 88,676
+     - release_2_0.rst
+   * - trial 9: release 1.1's pins fixed (all 425 signal pins in place, abstract equal to release 1.1's; same DEF as the record run)
+     - fcd0428
+     - route
+     - +10.9 (flow)
+     - 0
+     - +8.3 (flow)
+     - n/a
+     - 0
+     - 88,676
+     - release_2_0.rst
+   * - record run 2: make signoff with --record on a clean clone (SIGNOFF PASS, 29 checks; own checks 9 of 9; 70.33 mW)
+     - fcd0428
+     - sign-off
+     - +16.7
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 88,676
+     - release_2_0.rst
