@@ -11,13 +11,51 @@ no supply pins of its own at the edge. It is fed only through its bump landings 
 the chip's bumps must meet.
 
 The behaviour at the ports and the register map are given in the spv_slice interface. The
-figures here are from the whole sign-off of commit 2648af1, recorded in Closure to SIGNOFF
-PASS, unless a table names another source.
+current release is 2.0, and its section below gives the figures that it changed. The other
+figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
+to SIGNOFF PASS, unless a table names another source.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the slice from its RTL, made to cut the power, at release 1.1's
+outline, pins and bump map. It is commit ecadd21. Its function is release 1.1's, with the
+close command now in the RTL, and it passes release 1.1's testbench and reference model
+unchanged. For the chip it changes the following:
+
+* Power at the dense-shower workload falls from 92.3 to 70.3 mW (TT, 0.7 V, macros 29.1 mW),
+  so ten slices draw about 0.70 W. The clock network draws 28.1 mW in place of 48.5. The
+  fixes are clock gates of x3 drive for up to 24 registers, a clock tree built with 66 ps of
+  skew in place of 30, smaller tree buffers, and enables on about 5,000 registers that loaded
+  every cycle (specification, section Power).
+* The abstract is the same. The hand-off LEF of release 2.0 matches release 1.1's in size,
+  in every pin's direction, use, layer and shape, and in the 75 supply pin shapes on M9 (run
+  record Release 2.0). The bump map, power grid and supply pins are unchanged, so the chip's
+  floorplan and grid take the new slice as they are.
+* Static IR drop at 1.25 times the new workload power is 1.83% on VDD and 1.75% on VSS
+  (release 1.1: 2.16% and 2.23%).
+* Setup slack at SS is +16.7 ps in func, hold slack +8.2 ps at worst. The clock tree's
+  insertion delay and skew change, so the top must take the new Liberty models, whose clock
+  arrivals differ from release 1.1's.
+* The layout carries 48 groups of 16 spare cells for metal-only ECOs, each on a tie-low cell
+  of its own, out of the scan chains. ``make spare-cells`` lists them with their places. They
+  draw only leakage, under 1 uW in all.
+* The scan chains hold 2,939 or 2,940 flops each, in the order that ``build/pnr/scan_chains.tsv``
+  gives. The ports and the shift-mode models are unchanged in kind: test_mode and both resets
+  are static at 1 in the shift models.
+* The close command (CONTROL bit 3) is in the RTL, with the same behaviour as in release 1.1.
+  The ECO's patches and its sign-off configuration have left the tree.
+
+The hand-off views are written by ``make handoff`` and read back by ``make handoff-check``
+from the release's routed layout. Release 1.1 stays buildable from its commit: ``git checkout
+088b321`` and ``make signoff SIGNOFF_ARGS=--release`` rebuild release 1.0, apply ECO 1 and sign
+both off, and ``make handoff HANDOFF_LAYOUT=build/eco1/pnr/results/asap7/spv_slice/eco1
+HANDOFF_DIR=build/eco1/handoff`` writes its views.
 
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0 with the close command (ECO 1), made on release 1.0's routed
+Release 1.1 was release 1.0 with the close command (ECO 1), made on release 1.0's routed
 database. It is commit 088b321, signed off by one ``make signoff SIGNOFF_ARGS="--release -j 5"``
 on a clean clone: SIGNOFF PASS on both configurations with the release bars and nothing open,
 and the own checks passed on both layouts (run record Release 1.1). For the chip it changes the
@@ -407,7 +445,8 @@ between two macros. The bumps, the package and the chip's own grid are not inclu
 assumes that every macro is accessed in every cycle. The kit's
 macro Liberty carries a placeholder clock-pin energy of about four times that, so the slice's
 SRAM timing views are built without power tables, and the chip's power analysis must take the
-same assumption. Ten slices draw about 0.9 W at the workload.
+same assumption. Ten slices of release 1.0 drew about 0.9 W at the workload, and ten of
+release 2.0 draw about 0.70 W (section Release 2.0).
 
 Test and scan
 =============

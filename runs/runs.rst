@@ -258,3 +258,13 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 88,676
      - release_2_0.rst
+   * - release 2.0, make signoff with --release on a clean clone (SIGNOFF PASS, 30 checks, record 19 of 19; own checks 9 of 9; 70.33 mW)
+     - ecadd21
+     - sign-off
+     - +16.7
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 88,676
+     - release_2_0.rst
