@@ -1221,8 +1221,9 @@ the groups stand in the logic band: 24 along its south edge above the accumulato
 its middle and 12 near the north edge, below the hit macros where those stand. The 768 cells are
 about as many as ECO 1 added. Each group has its own tie-low cell, which holds every
 input and the flops' clock pins at 0, and the outputs stay open. The cells are RVT for their
-leakage and kept out of the scan chains and the repairs. ``scripts/spare_cells.py`` lists them,
-with their places, for the next ECO.
+leakage and kept out of the scan chains and the repairs. The sign-off configuration needs no
+allowance for them, since none of its checks flags them, and names them in a comment.
+``make spare-cells`` lists them, with their places, for the next ECO.
 
 Verification figures
 ====================

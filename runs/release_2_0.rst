@@ -98,3 +98,8 @@ What failed on the way
   1.1 did, and differs only if the scheduler's copy changes while a lane holds a task, which the
   design never does (a start needs every lane idle). No run can tell it, and the project's own
   mutant of it is listed, not run, in ``tests/power_mutants.txt``.
+* The sign-off configuration was to name the spare cells in its allowances. No check flags
+  them: the structure check passes with them in, and an ``[[allow]]`` of ``constant_output``
+  for ``spare_*``, tried on the record run's build with ``--only structure``, failed as an entry
+  that matches no finding. So the configuration names them in a comment with their reason, and
+  their leakage counts in the power figure as every cell's does (under 0.5 uW).
