@@ -63,7 +63,8 @@ committed one, which the sign-off's rebuilt check compares with the one the layo
 After the sign-off
 ------------------
 
-In the same clone as the record run:
+In the same clone as the record run, whose routed DEF is byte for byte the release run's
+(the same MD5 sum), so that these figures are the release layout's:
 
 * ``make ir-report``: 1.828% on VDD and 1.745% on VSS at 1.25 times the workload power (87.9
   mW), against 3% (``reports/ir_report_2_0.txt``);
