@@ -157,10 +157,57 @@ The hit finders have three duties:
   no hits.
 * Valid and data are held until the transfer.
 
-The slice does not check tick order within a window. A hit that breaks it is still stored,
-but votes and space points of that window can be missed, because the V blocks and the vote
-interlock rely on the order. A plane that sends nothing for a window stalls the slice unless
+A hit that breaks tick order within its window is still stored, but votes and space points of
+that window can be missed, because the V blocks and the vote interlock rely on the order. From
+release 2.1 (ECO 2) each plane flags such a word in STATUS, so that run control can see that it
+happened (see Tick order). A plane that sends nothing for a window stalls the slice unless
 TIMEOUT is set (see Where requests meet).
+
+Tick order
+----------
+
+Each plane compares every word that it takes into its current window with the word that it
+took before it in that window. A word taken into the current window is a word of that window
+that the plane handles there: a hit that is stored, a hit dropped because the window is full,
+or a marker. If its offset ``tick[4:0]`` is lower than the earlier word's, the plane's
+order_error bit in STATUS (bit 7 for U, 8 for V, 9 for C) is set. Equal offsets are in order.
+The bit stays set until a core reset or counters_clear clears it, and reading STATUS leaves it
+alone. For example, a U plane that takes hits of window 40 with offsets 3, 7 and 5 sets bit 7
+at the third hit, and a marker of window 40 with offset 0 after them would set it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - word or event
+     - outcome for order_error
+   * - the first word that a plane takes into a window
+     - Compared with nothing, so it never sets the bit, whatever the offsets of the window
+       before. Order across a window's edge is not checked. A word of a later window first
+       closes the current one and is then the first word of its own window.
+   * - marker of the current window
+     - Taken into the window like a hit: compared, and the next word is compared with it.
+   * - hit dropped because its window already holds 128
+     - Taken into the window: compared, and the next word is compared with it.
+   * - late word, or a word discarded before the start window
+     - Not taken into the current window, so it is not compared and the next word is not
+       compared with it.
+   * - words after a window closed by the timeout or by close_windows
+     - The closed window's words that arrive later are late words. The first word taken into
+       the next window is compared with nothing. A word waiting at the plane's head when the
+       command acts is handled first, and compared as usual if it belongs to the current
+       window.
+   * - MBIST
+     - The hit ports are closed, so no word is taken. MBIST neither sets nor clears the bits.
+   * - counters_clear in the core cycle in which a word sets the bit
+     - The word wins and the bit stays set. The register port does not show that cycle, so a
+       word taken while a counters_clear write is in flight may or may not leave the bit set,
+       as an event may or may not be counted.
+   * - core reset
+     - Clears the bits.
+   * - register port reset
+     - Leaves the bits as they are, since they are core state. A STATUS read after it returns
+       them.
 
 Space points
 ------------
@@ -269,7 +316,7 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
    * - 0x01
      - STATUS
      - ro
-     - [6:0]
+     - [9:0]
      -
      - see STATUS bits
    * - 0x02
@@ -478,6 +525,16 @@ LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).
    * - 6
      - buffers_empty
      - no hit buffer holds hits
+   * - 7
+     - order_error_u
+     - the U plane took a word out of tick order within a window (see Tick order). Cleared by
+       a core reset and by counters_clear. Reads 0 before release 2.1
+   * - 8
+     - order_error_v
+     - the same for V
+   * - 9
+     - order_error_c
+     - the same for C
 
 Closing the windows
 -------------------

@@ -526,6 +526,55 @@ stop with window x+1 open and V is silent in x. The command takes L = x+1, V clo
 (both flagged, since V sent nothing of them), U and C close x+1, and the sequencer reads out x
 and then x+1.
 
+Tick order
+----------
+
+From release 2.1 each plane checks the tick order of the words that it takes into its current
+window (ECO 2). The ingest keeps the offset of the last word taken into W, and a word taken into
+W with a lower offset than that sets the plane's sticky order_error bit, which STATUS reads at
+bits 7 to 9. "Taken into W" is the has_word event of Closing the windows: a hit of W that is
+stored, a hit of W dropped on overflow, or a marker of W. The first word of a window finds
+has_word clear, so it is compared with nothing, and order across a window's edge is not
+checked. Late words and start discards are not taken into W, so they are neither compared nor
+kept as the last offset. A window closed by the timeout or the close command clears has_word
+as any close does. The interface's section Tick order gives the outcome of each case.
+
+The check runs in two stages, because the head decision that takes a word leaves no room for a
+compare in its own cycle (the take arrives about 120 ps before the registers' setup at the slow
+corner). The take and the head word's offset are registered first, and the offset is compared with
+the window's last offset a cycle later, so the bit is set in the second cycle after the word was
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - register
+     - bits
+     - loaded
+   * - taken
+     - 1 per plane
+     - every cycle, 1 when a word is taken into W
+   * - taken_later
+     - 1 per plane
+     - every cycle, 1 when a word is taken into W with has_word set
+   * - taken_offset
+     - 5 per plane
+     - every cycle, with the head word's offset
+   * - last_offset
+     - 5 per plane
+     - with taken_offset when taken is 1
+   * - order_error
+     - 1 per plane
+     - set when taken_later is 1 and taken_offset is below last_offset, else cleared by
+       counters_clear. Cleared by the plane's core reset
+
+A set wins over a counters_clear in the same cycle, because an order error that is lost is worse
+for run control than one that is reported late. The bits sit in the planes and are read across
+the strip into the STATUS read multiplexer, whose read data is registered in the register file.
+counters_clear comes from its register in the register file. A register port reset does not
+reach the core's state, so it leaves the bits alone.
+
 Start window after reset
 ------------------------
 
@@ -1054,9 +1103,9 @@ placement with the workload's activity, one fix after the other, except where no
    * - clock tree skew limit 66 ps in place of 30, leaves aimed at the slew limit, x12 root
      - tree buffers at the full rate, every unit
      - 5.5 mW
-     - layout only. The built skew stays under 30 ps and the slew limit of 70 ps at SS is kept.
-       Hold is repaired as before. The buffer ahead of each SRAM clock gate is made an x12,
-       since a small one put the gate's clock pin over the slew limit
+     - layout only. The built skew is at most 35.1 ps (core_clk at SS, see below) and the slew
+       limit of 70 ps at SS is kept. Hold is repaired as before. The buffer ahead of each SRAM
+       clock gate is made an x12, since a small one put the gate's clock pin over the slew limit
    * - x2 to x6 tree buffers allowed
      - tree buffers behind gates and at the leaves
      - 2.0 mW
@@ -1076,6 +1125,43 @@ placement with the workload's activity, one fix after the other, except where no
      - leakage
      - under 0.01 mW more
      - not connected to any function, and out of the scan chains
+
+The skew that the tree reached is given below by clock, mode and corner. It comes from the
+sign-off's own clock check in the release run of release 2.0, that is ``make signoff`` with
+the release bars on a clean clone of commit ecadd21, whose report is
+``build/checks/clock/clock_tree.rpt``. The skew is the spread of the clock arrivals at the
+registers. The two modes give the same figures, because the check reads the arrivals with the
+test pins free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - mode
+     - skew at SS (ps)
+     - skew at TT (ps)
+     - skew at FF (ps)
+   * - core_clk
+     - func
+     - 35.1
+     - 26.4
+     - 25.0
+   * - core_clk
+     - shift
+     - 35.1
+     - 26.4
+     - 25.0
+   * - reg_clk
+     - func
+     - 10.5
+     - 7.0
+     - 5.9
+   * - reg_clk
+     - shift
+     - 10.5
+     - 7.0
+     - 5.9
 
 The first three fixes together took a trial of the release 1.1 RTL from 92.3 to 78.0 mW at
 sign-off, with setup slack of +20.5 ps and hold slack of +6.1 ps. The enables then took the
