@@ -20,6 +20,12 @@ $(error eco/$(ECO_NAME)/ has no design.json)
 endif
 endif
 
+# An ECO's own settings: options of its patch, and whether it is made from spare cells alone
+-include eco/$(ECO_NAME)/settings.mk
+ECO_PATCH_OPTIONS ?=
+ECO_METAL_ONLY ?= 0
+ECO_SPARE_BAR ?=
+
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -28,6 +34,9 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/spv_slice.v
 ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_SPARE_DIR := $(ECO_DIR)/spares
+ECO_SPARE_KINDS := $(shell sed -n '/^export SPARE_GROUP/,/[^\\]$$/p' flow/config.mk | tr -d '\\' \
+	| tr ' ' '\n' | grep '_ASAP7_75t_' | grep -v '^DFF')
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_RESULTS := $(ECO_PNR_DIR)/results/asap7/spv_slice/$(ECO_NAME)
 ECO_REPORTS := $(ECO_PNR_DIR)/reports/asap7/spv_slice/$(ECO_NAME)
@@ -67,13 +76,45 @@ $(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PN
   scripts/eco_patch.py scripts/netlist_sim.py
 	ECO_NAME=$(ECO_NAME) python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(PNR_DIR)/scan_chains.tsv \
-		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) \
+		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) $(ECO_PATCH_OPTIONS) \
 		> $(ECO_PATCH_DIR).log 2>&1 || { tail -5 $(ECO_PATCH_DIR).log; exit 1; }
 	cat $(ECO_PATCH_DIR).log
 
 # The ECO stage on the released database, then the flow's final report and GDS for it
 eco: $(ECO_RESULTS)/6_final.gds eco-picture
 
+ifeq ($(ECO_METAL_ONLY),1)
+# Metal-only: the patch's logic is mapped onto the spare kinds, each mapped cell takes a free
+# spare near its connections, and only the router works on the layout.
+ECO_SPARE_LIBERTY := '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*'
+
+$(ECO_SPARE_DIR)/patch_logic.v: $(ECO_PATCH_DIR)/patch.tcl scripts/eco_spares.py eco/$(ECO_NAME)/settings.mk
+	mkdir -p $(ECO_SPARE_DIR)
+	python3 scripts/eco_spares.py logic --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
+		--name $(ECO_NAME) --out $(ECO_SPARE_DIR) --spare-kinds $(ECO_SPARE_KINDS) --bar $(ECO_SPARE_BAR)
+
+$(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def
+	python3 scripts/eco_spares.py assign --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
+		--name $(ECO_NAME) --out $(ECO_SPARE_DIR) --mapped $(ECO_SPARE_DIR)/patch_mapped.v \
+		--netlist $(PNR_RESULTS)/6_final.v --def-file $(PNR_RESULTS)/6_final.def \
+		--chain-order $(PNR_DIR)/scan_chains.tsv > $(ECO_SPARE_DIR)/assign.log 2>&1 \
+		|| { tail -5 $(ECO_SPARE_DIR)/assign.log; exit 1; }
+	cat $(ECO_SPARE_DIR)/assign.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPARE_DIR)/spare_patch.tcl $(PNR_RESULTS)/6_final.odb flow/eco_spares.tcl $(VIEW_LIBS)
+	rm -rf $(ECO_PNR_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)
+	GRT_ADJUST_M2=0.35 GRT_ADJUST_M3=0.25 GRT_ADJUST_UPPER=0.15 ECO_NAME=$(ECO_NAME) \
+	ECO_BASE_ODB=$(PNR_RESULTS)/6_final.odb ECO_SDC=$(PNR_RESULTS)/6_final.sdc \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+	ECO_PATCH_TCL=$(ECO_SPARE_DIR)/spare_patch.tcl ECO_OUT=$(ECO_RESULTS) ECO_START_DEF=$(PNR_RESULTS)/6_final.def \
+		$(OPENROAD_EXE) -no_splash -threads $(ECO_THREADS) -exit flow/eco_spares.tcl \
+		> $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)/6_0_eco.log 2>&1 \
+		|| { tail -20 $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)/6_0_eco.log; exit 1; }
+	cp $(ECO_SPARE_DIR)/scan_chains.tsv $(ECO_PNR_DIR)/scan_chains.tsv
+	cp $(ECO_RESULTS)/frozen.toml $(ECO_PNR_DIR)/frozen.toml
+	cp $(PNR_DIR)/power_sources.toml $(PNR_DIR)/spv_slice.bumps $(ECO_PNR_DIR)/
+else
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tcl $(PNR_RESULTS)/6_final.odb flow/eco.tcl $(VIEW_LIBS)
 	rm -rf $(ECO_PNR_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)
@@ -87,6 +128,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_DIR)/patch.tcl $(PNR_RESULTS)/6_final.o
 	cp $(ECO_PATCH_DIR)/scan_chains.tsv $(ECO_PNR_DIR)/scan_chains.tsv
 	cp $(ECO_RESULTS)/frozen.toml $(ECO_PNR_DIR)/frozen.toml
 	cp $(PNR_DIR)/power_sources.toml $(PNR_DIR)/spv_slice.bumps $(ECO_PNR_DIR)/
+endif
 
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_PNR_DIR) FLOW_VARIANT=$(ECO_NAME) \
@@ -122,3 +164,5 @@ eco-mutants: eco-rtl
 	python3 scripts/eco_mutants.py --design $(ECO_DESIGN) --source $(ECO_SRC) \
 		--mutants eco/$(ECO_NAME)/mutants.txt --out $(ECO_DIR)/mutants $(ECO_MUTANT_OPTIONS) \
 		--add-runs $(ECO_EXTRA_RUNS)
+
+include tools/eco.mk

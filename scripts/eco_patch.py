@@ -24,6 +24,9 @@ parser.add_argument("--seeds", type=int, nargs="+", default=[1],
 parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="inputs held constant")
 parser.add_argument("--def-file", help="the old layout, for choosing among equal nets by distance")
 parser.add_argument("--chain-order", type=pathlib.Path, help="scan chain order of the old layout")
+parser.add_argument("--resubstitute", action="store_true",
+                    help="patch a changed register as its old data OR a new register's output ANDed with an "
+                         "old net, where the simulations show that form, instead of copying its cone")
 parser.add_argument("--name", default=os.environ.get("ECO_NAME", ""),
                     help="the ECO's name, which prefixes new cells and nets (default: $ECO_NAME)")
 arguments = parser.parse_args()
@@ -422,13 +425,108 @@ for name in sorted(changed_set):
     patched_data.add(name)
     if old_gate_of.get(name) is None and new.clock_path(new.netlist.instances[name][1]["CLK"])[0]:
         sys.exit(f"eco patch: {name} is gated only in the new netlist")
+# A register whose new data only adds terms to its old data, each a new register's output
+# gated by a net that the old netlist has (a new bit in a read multiplexer, say), keeps its old
+# cone and takes one AND-OR gate in front of D.
+resubstituted = 0
+
+
+def resubstitute(name, old_data, new_data):
+    global resubstituted
+    old_value = old.value(old_data)
+    new_value = new.value(new_data)
+    if old_value & ~new_value & MASK:
+        return None
+    added_terms = new_value & ~old_value & MASK
+    if not added_terms:
+        return None
+    for register in added:
+        cell, pins = new.netlist.instances[register]
+        for pin in ("QN", "Q"):
+            if pin not in pins:
+                continue
+            output = new.source(pins[pin])
+            state = new.value(output)
+            for inverted in (True, False):
+                flag = (~state & MASK) if inverted else state
+                if added_terms & ~flag & MASK:
+                    continue
+                gates = [net for value, nets in by_signature.items() if value & flag == added_terms for net in nets]
+                cube = None
+                if not gates:
+                    # the added terms as a new register's output ANDed with literals of old
+                    # registers that are constant over every added term (an address decode, say)
+                    literals = []
+                    for register_name in old_flops:
+                        register_cell, register_pins = old.netlist.instances[register_name]
+                        if "QN" not in register_pins:
+                            continue
+                        register_state = old.state("reg:" + register_name)
+                        if not added_terms & ~register_state & MASK:
+                            literals.append((register_name, True))
+                        elif not added_terms & register_state:
+                            literals.append((register_name, False))
+                    value = flag
+                    for register_name, positive in literals:
+                        register_state = old.state("reg:" + register_name)
+                        value &= register_state if positive else ~register_state & MASK
+                    if not literals or value != added_terms:
+                        print(f"resubstitution of {name}: no single net and no cube of {len(literals)} literals")
+                        continue
+                    cube = sorted(literals)
+                resubstituted += 1
+                if cube:
+                    # each literal from the register's QN, inverted where the state itself is wanted
+                    terms = []
+                    for register_name, positive in cube:
+                        output_net = old.source(old.netlist.instances[register_name][1]["QN"])
+                        if positive:
+                            inverted_net = f"resub_lit_{resubstituted}_{len(terms)}"
+                            patch_cells[f"resub_lit_inv_{resubstituted}_{len(terms)}"] = {
+                                "name": f"resub_lit_inv_{resubstituted}_{len(terms)}", "master": "INVx1_ASAP7_75t_R",
+                                "pins": {"A": {"old": output_net}, "Y": {"new": inverted_net}}}
+                            terms.append({"new": inverted_net})
+                        else:
+                            terms.append({"old": output_net})
+                    while len(terms) > 1:
+                        joined = f"resub_and_{resubstituted}_{len(patch_cells)}"
+                        patch_cells[joined] = {"name": joined, "master": "AND2x2_ASAP7_75t_R",
+                                               "pins": {"A": terms[0], "B": terms[1], "Y": {"new": joined + "_y"}}}
+                        terms = terms[2:] + [{"new": joined + "_y"}]
+                    gate_reference = terms[0]
+                    gate_net = "cube of " + " ".join(("" if positive else "!") + register_name
+                                                     for register_name, positive in cube)
+                else:
+                    gate_net = pick(gates, positions.get(name))
+                    gate_reference = {"old": gate_net}
+                flag_reference = {"new": output}
+                if inverted:
+                    flag_net = f"resub_flag_{resubstituted}"
+                    patch_cells[f"resub_inv_{resubstituted}"] = {
+                        "name": f"resub_inv_{resubstituted}", "master": "INVx1_ASAP7_75t_R",
+                        "pins": {"A": flag_reference, "Y": {"new": flag_net}}}
+                    flag_reference = {"new": flag_net}
+                data_net = f"resub_data_{resubstituted}"
+                patch_cells[f"resub_ao_{resubstituted}"] = {
+                    "name": f"resub_ao_{resubstituted}", "master": "AO21x1_ASAP7_75t_R",
+                    "pins": {"A1": gate_reference, "A2": flag_reference, "B": {"old": old_data},
+                             "Y": {"new": data_net}}}
+                print(f"resubstituted {name}: old data {old_data} OR {gate_net} AND "
+                      f"{'NOT ' if inverted else ''}{register}/{pin}")
+                return {"new": data_net}
+    return None
+
+
 for name in sorted(patched_data):
     old_cell, old_pins = old.netlist.instances[name]
     new_cell, new_pins = new.netlist.instances[name]
     if old.value(old_pins["D"]) != new.value(new_pins["D"]):
-        connections.append({"instance": name, "pin": "D",
-                            "net": patch_net(new_pins["D"], positions.get(name)),
-                            "old_net": old_pins["D"]})
+        reference = None
+        if arguments.resubstitute:
+            reference = resubstitute(name, old_pins["D"], new_pins["D"])
+        if reference is None:
+            reference = patch_net(new_pins["D"], positions.get(name))
+        connections.append({"instance": name, "pin": "D", "net": reference, "old_net": old_pins["D"]})
 
 # new registers: the data they would load through a clock gate of their own is muxed in front
 new_registers = []

@@ -84,6 +84,17 @@ def trace(chain):
             flops.append(instance)
             inversions += 1
             net = pins["SI"]
+        elif cell.startswith("DFFHQN"):
+            # A spare flop that a metal-only ECO made a register: its scan mux is an AO21, AO32
+            # or AO221 with the scan enable on A1 and the chain on A2 (and A3 of an AO32).
+            mux = drivers.get(pins.get("D"))
+            if not mux or not mux[1].startswith(("AO21", "AO32", "AO221")) \
+                    or buffered(mux[2].get("A1", "")) != "scan_en" \
+                    or (mux[1].startswith("AO32") and mux[2].get("A3") != mux[2].get("A2")):
+                fail(f"chain {chain}: flop {instance} has no scan mux on scan_en in front of D")
+            flops.append(instance)
+            inversions += 1
+            net = mux[2]["A2"]
         elif cell.startswith("DLL"):
             net = pins["D"]
         elif cell.startswith("AND2") and "test_mode" in (buffered(pins["A"]), buffered(pins["B"])):

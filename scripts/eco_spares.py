@@ -1,0 +1,625 @@
+#!/usr/bin/env python3
+"""Metal-only ECO: the patch's logic as a module for mapping onto the spare kinds, then the mapped
+cells assigned to free spare cells of the routed layout."""
+import argparse
+import glob
+import json
+import pathlib
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+import netlist_sim  # noqa: E402
+
+parser = argparse.ArgumentParser()
+parser.add_argument("step", choices=["logic", "assign"])
+parser.add_argument("--patch", required=True, type=pathlib.Path, help="patch.json of the ECO patch")
+parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files or globs")
+parser.add_argument("--out", required=True, type=pathlib.Path)
+parser.add_argument("--mapped", type=pathlib.Path, help="the mapped module (assign)")
+parser.add_argument("--netlist", type=pathlib.Path, help="routed netlist of the start layout (assign)")
+parser.add_argument("--def-file", type=pathlib.Path, help="routed DEF of the start layout (assign)")
+parser.add_argument("--chain-order", type=pathlib.Path, help="scan chain order of the start layout (assign)")
+parser.add_argument("--name", required=True, help="the ECO's name, which prefixes new nets")
+parser.add_argument("--spare-prefix", default="spare_")
+parser.add_argument("--spare-kinds", nargs="*", default=[], help="the spare groups' gate kinds (logic)")
+parser.add_argument("--bar", nargs="*", default=[], help="mapper cells not to use, such as forms of a scarce kind (logic)")
+parser.add_argument("--flop", default="DFFHQNx1_ASAP7_75t_R")
+arguments = parser.parse_args()
+
+
+def fail(text):
+    sys.exit(f"eco spares: {text}")
+
+
+# What each cell of the mapper becomes on a spare: the spare's kind and, for each of its inputs,
+# the mapper cell's pin that it takes, or 0 where it stays on the group's tie-low cell. Joined
+# inputs make the wider cells serve as narrower ones, so the assignment can reach past a kind
+# that runs short near the logic.
+R = "_ASAP7_75t_R"
+REALIZE = {
+    "INVx1": [("INVx1", {"A": "A"}), ("NOR2x1", {"A": "A", "B": "A"})],
+    "BUFx2": [("AND2x2", {"A": "A", "B": "A"}), ("OR2x2", {"A": "A", "B": "A"}),
+              ("AO21x1", {"A1": "A", "A2": "A", "B": "0"}), ("AO32x1", {"A1": "A", "A2": "A", "A3": "A", "B1": "0", "B2": "0"})],
+    "AND2x2": [("AND2x2", {"A": "A", "B": "B"}), ("AO21x1", {"A1": "A", "A2": "B", "B": "0"}),
+               ("AO32x1", {"A1": "A", "A2": "B", "A3": "B", "B1": "0", "B2": "0"}),
+               ("OA21x2", {"A1": "A", "A2": "A", "B": "B"}), ("OA211x2", {"A1": "A", "A2": "A", "B": "B", "C": "B"})],
+    "OR2x2": [("OR2x2", {"A": "A", "B": "B"}), ("AO21x1", {"A1": "A", "A2": "A", "B": "B"}),
+              ("AO221x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B", "C": "0"}),
+              ("AO32x1", {"A1": "A", "A2": "A", "A3": "A", "B1": "B", "B2": "B"})],
+    "NOR2x1": [("NOR2x1", {"A": "A", "B": "B"})],
+    "AO21x1": [("AO21x1", {"A1": "A1", "A2": "A2", "B": "B"}),
+               ("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A2", "B1": "B", "B2": "B"}),
+               ("AO221x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B", "C": "0"})],
+    "AO22x1": [("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A2", "B1": "B1", "B2": "B2"}),
+               ("AO221x1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "C": "0"})],
+    "AO32x1": [("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2"})],
+    "AO221x1": [("AO221x1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "C": "C"})],
+    "AND3x1": [("AO32x1", {"A1": "A", "A2": "B", "A3": "C", "B1": "0", "B2": "0"}),
+               ("OA211x2", {"A1": "A", "A2": "A", "B": "B", "C": "C"})],
+    "OR3x1": [("AO221x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B", "C": "C"})],
+    "OA21x2": [("OA21x2", {"A1": "A1", "A2": "A2", "B": "B"}), ("OA211x2", {"A1": "A1", "A2": "A2", "B": "B", "C": "B"})],
+    "OA211x2": [("OA211x2", {"A1": "A1", "A2": "A2", "B": "B", "C": "C"})],
+}
+# The scan mux: scan enable on A1, the chain on A2 (and A3), the data with the inverted scan
+# enable on the B inputs, so that the data passes one level to the flop
+SCAN_MUX = [("AO32x1", {"A1": "se", "A2": "si", "A3": "si", "B1": "data", "B2": "sen"}),
+            ("AO221x1", {"A1": "se", "A2": "si", "B1": "data", "B2": "sen", "C": "0"})]
+SCAN_ENABLE_INVERTER = [("INVx1", {"A": "se"}), ("NOR2x1", {"A": "se", "B": "se"})]
+
+
+if not re.fullmatch(r"[A-Za-z][A-Za-z0-9_]*", arguments.name):
+    fail(f"the ECO's name {arguments.name!r} must be a letter followed by letters, digits or underscores")
+PREFIX = arguments.name
+arguments.out.mkdir(parents=True, exist_ok=True)
+patch = json.loads(arguments.patch.read_text())
+
+paths = []
+for pattern in arguments.liberty:
+    paths.extend(sorted(glob.glob(pattern)))
+CELLS = netlist_sim.liberty_cells(paths)
+
+
+def verilog_function(text, pins):
+    """A Liberty function as a Verilog expression over the wires given for its pins."""
+    parts = []
+    for match in re.finditer(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]|\S", text):
+        token = match.group(0)
+        if token in ("!", "*", "+", "^", "(", ")"):
+            parts.append({"!": "~", "*": "&", "+": "|"}.get(token, token))
+        elif token in ("0", "1"):
+            parts.append(f"1'b{token}")
+        elif re.match(r"[A-Za-z_]", token):
+            if parts and parts[-1] not in ("~", "&", "|", "^", "("):
+                parts.append("&")
+            parts.append(pins[token])
+        else:
+            fail(f"Liberty function {text!r}: unexpected {token!r}")
+    return " ".join(parts)
+
+
+# The module's ports stand for the layout's nets: old nets and the new registers' outputs in,
+# the reconnected pins' and the new registers' data out. Every port is a plain wire name, and
+# ports.json keeps what each stands for.
+def logic_step():
+    inputs = {}
+    wires = {}
+
+    def wire(reference):
+        if "tie" in reference:
+            return f"1'b{reference['tie']}"
+        if "old" in reference:
+            key = ("old", reference["old"])
+        else:
+            key = ("new", reference["new"])
+            if key in wires:
+                return wires[key]
+            if key not in register_outputs:
+                wires[key] = f"w{len(wires)}"
+                return wires[key]
+        if key not in inputs:
+            inputs[key] = f"i{len(inputs)}"
+        return inputs[key]
+
+    register_outputs = set()
+    for entry in patch["registers"]:
+        if set(entry["output"]) != {"QN"}:
+            fail(f"new register {entry['name']} has outputs {sorted(entry['output'])}, and the spare flops give QN")
+        register_outputs.add(("new", entry["output"]["QN"]))
+
+    body = []
+    for entry in patch["cells"]:
+        cell = entry["master"]
+        if cell not in CELLS:
+            fail(f"no Liberty for {cell}")
+        pins = {pin: wire(reference) for pin, reference in entry["pins"].items()
+                if pin in CELLS[cell]["inputs"]}
+        for pin in CELLS[cell]["inputs"]:
+            pins.setdefault(pin, "1'b0")
+        for pin, function in CELLS[cell]["outputs"].items():
+            if pin in entry["pins"]:
+                body.append(f"  assign {wire(entry['pins'][pin])} = {verilog_function(function, pins)};")
+
+    outputs = []
+    ports = {"inputs": {}, "outputs": {}}
+    for index, connection in enumerate(patch["connections"]):
+        port = f"c{index}"
+        outputs.append(port)
+        body.append(f"  assign {port} = {wire(connection['net'])};")
+        ports["outputs"][port] = {"connection": index}
+    for index, entry in enumerate(patch["registers"]):
+        # The spare flop's D takes the scan mux, which the assignment adds in front
+        port = f"d{index}"
+        outputs.append(port)
+        data = wire(entry["data"])
+        if entry["enable"]:
+            held = f"~{wire({'new': entry['output']['QN']})}"
+            data = f"({wire(entry['enable'])} ? {data} : {held})"
+        body.append(f"  assign {port} = {data};")
+        ports["outputs"][port] = {"register": index}
+    for key, port in inputs.items():
+        ports["inputs"][port] = {key[0]: key[1]}
+
+    names = sorted(ports["inputs"]) + outputs
+    lines = ["// Generated by scripts/eco_spares.py from the ECO patch; do not edit.",
+             f"module patch_logic ({', '.join(names)});"]
+    lines += [f"  input {port};" for port in sorted(ports["inputs"])]
+    lines += [f"  output {port};" for port in outputs]
+    lines += [f"  wire {name};" for name in sorted(wires.values())]
+    lines += body
+    lines.append("endmodule")
+    (arguments.out / "patch_logic.v").write_text("\n".join(lines) + "\n")
+    (arguments.out / "ports.json").write_text(json.dumps(ports, indent=1))
+    spare_kinds = {kind.replace(R, "") for kind in arguments.spare_kinds}
+    kinds = sorted(cell + R for cell, forms in REALIZE.items()
+                   if any(form[0] in spare_kinds for form in forms) and cell not in arguments.bar)
+    if not kinds:
+        fail("no spare kinds given (--spare-kinds)")
+    (arguments.out / "kinds.txt").write_text(" ".join(kinds) + "\n")
+    print(f"patch logic: {len(patch['cells'])} gates, {len(patch['registers'])} registers, "
+          f"{len(ports['inputs'])} inputs, {len(outputs)} outputs")
+
+
+def read_components(path):
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    places = {}
+    masters = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = component.match(line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (int(match.group(3)), int(match.group(4)))
+                    masters[name] = match.group(2)
+    return places, masters
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def mean(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def assign_step():
+    ports = json.loads((arguments.out / "ports.json").read_text())
+    mapped = netlist_sim.Netlist(str(arguments.mapped))
+    old = netlist_sim.Netlist(str(arguments.netlist))
+    places, masters = read_components(arguments.def_file)
+
+    # old netlist: drivers and loads
+    driver = {}
+    loads = defaultdict(list)
+    for name, (cell, pins) in old.instances.items():
+        for pin, net in pins.items():
+            if cell in CELLS and pin in CELLS[cell]["outputs"] or pin in ("QN", "Q", "GCLK", "Y", "L", "H"):
+                driver[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+
+    def old_net_points(net):
+        points = []
+        if net in driver:
+            points.append(places.get(driver[net][0]))
+        for instance, _ in loads.get(net, [])[:16]:
+            points.append(places.get(instance))
+        return [p for p in points if p]
+
+    # Free spares: every input on the group's tie net and the output on nothing
+    spare = re.compile(rf"^{re.escape(arguments.spare_prefix)}(\d+_\d+)_(\d+)$")
+    free = defaultdict(list)
+    tie_net = {}
+    for name, (cell, pins) in old.instances.items():
+        match = spare.match(name)
+        if not match:
+            continue
+        group = match.group(1)
+        low = f"{arguments.spare_prefix}{group}_low"
+        tie_net[name] = low
+        outputs = [pin for pin in pins if pin in CELLS.get(cell, {}).get("outputs", {}) or pin == "QN"]
+        if all(net == low for pin, net in pins.items() if pin not in outputs) and not outputs:
+            free[cell].append(name)
+    total_free = sum(len(names) for names in free.values())
+    print(f"free spares: {total_free} of kinds {', '.join(f'{k} {len(v)}' for k, v in sorted(free.items()))}")
+
+    # The mapped cells, each with the spare forms that can stand for it
+    alias = {}
+    for lhs, rhs in mapped.assigns:
+        alias[lhs] = rhs
+
+    def source(net):
+        seen = 0
+        while net in alias and seen < 100:
+            net = alias[net]
+            seen += 1
+        return net
+
+    cells = {}
+    for name, (cell, pins) in mapped.instances.items():
+        base = cell.replace(R, "")
+        if base not in REALIZE:
+            fail(f"the mapped logic uses {cell}, which no spare form stands for")
+        pins = {pin: source(net) for pin, net in pins.items()}
+        forms = [(kind + R, {spare_pin: ("0" if pin == "0" else pins[pin]) for spare_pin, pin in form.items()})
+                 for kind, form in REALIZE[base] if free.get(kind + R)]
+        if not forms:
+            fail(f"no free spare can stand for {cell}")
+        cells[name] = {"cell": cell, "forms": forms, "output": pins["Y"]}
+    registers = patch["registers"]
+    for index, entry in enumerate(registers):
+        cells[f"reg{index}"] = {"cell": arguments.flop, "register": index,
+                                "forms": [(arguments.flop, {"D": f"@d{index}", "CLK": "@clock"})],
+                                "output": f"@q{index}"}
+        forms = [(kind + R, {pin: {"se": "@se", "si": "@si", "data": source(f"d{index}"), "sen": f"@sen{index}"}.get(role, role)
+                             for pin, role in form.items()})
+                 for kind, form in SCAN_MUX if free.get(kind + R)]
+        cells[f"mux{index}"] = {"cell": "scan mux", "mux": index, "forms": forms, "output": f"@d{index}"}
+        cells[f"sen{index}"] = {"cell": "scan enable inverter", "sen": index, "output": f"@sen{index}",
+                                "forms": [(kind + R, {pin: f"@se{index}" for pin in form})
+                                          for kind, form in SCAN_ENABLE_INVERTER if free.get(kind + R)]}
+    print("patch cells: " + ", ".join(f"{cell} {count}" for cell, count in
+                                      sorted(defaultdict(int, {c: sum(1 for e in cells.values() if e["cell"] == c)
+                                                               for c in {e["cell"] for e in cells.values()}}).items())))
+
+    # Port meaning: a layout net, a new register's output, or a register's scan enable
+    register_of_output = {entry["output"]["QN"]: index for index, entry in enumerate(registers)}
+    port_old = {}
+    port_register = {}
+    port_scan_enable = {}
+    for port, meaning in ports["inputs"].items():
+        if "old" in meaning:
+            port_old[port] = meaning["old"]
+        elif "new" in meaning:
+            port_register[port] = register_of_output[meaning["new"]]
+        elif "scan_enable" in meaning:
+            port_scan_enable[port] = meaning["scan_enable"]
+
+    # Core flops on an ungated leaf of core_clk, chained from another flop: the new registers go
+    # into the chain ahead of the nearest, and take that flop's clock net and scan enable.
+    def clock_root(net):
+        for _ in range(200):
+            if net not in driver:
+                return net, False
+            instance, pin = driver[net]
+            cell = old.instances[instance][0]
+            if cell.startswith("ICG"):
+                return None, True
+            if cell.startswith(("BUF", "INV", "CKINV", "HB")):
+                net = old.instances[instance][1]["A"]
+                continue
+            return None, False
+        return None, False
+
+    core_flops = []
+    for name, (cell, pins) in old.instances.items():
+        if not cell.startswith("SDF") or name not in places or "SI" not in pins:
+            continue
+        root, gated = clock_root(pins["CLK"])
+        if root != "core_clk" or gated:
+            continue
+        if pins["SI"] not in driver or not old.instances[driver[pins["SI"]][0]][0].startswith("SDF"):
+            continue
+        core_flops.append(name)
+
+    # Nets between cells: each cell's fixed points (old nets' pins and reconnected pins) and its
+    # neighbours among the patch's cells
+    def cell_inputs(entry):
+        return {net for _, form in entry["forms"] for net in form.values() if net != "0"}
+
+    drivers_of = {entry["output"]: name for name, entry in cells.items()}
+    output_port_of = {}
+    for port, meaning in ports["outputs"].items():
+        if "register" in meaning:
+            output_port_of[port] = f"mux{meaning['register']}"
+    net_cells = defaultdict(set)
+    fixed = defaultdict(list)
+    for name, entry in cells.items():
+        for net in cell_inputs(entry) | {entry["output"]}:
+            if net in port_old:
+                fixed[name].extend(old_net_points(port_old[net]))
+            elif net in port_register:
+                net_cells[name].add(f"reg{port_register[net]}")
+                net_cells[f"reg{port_register[net]}"].add(name)
+            elif net in port_scan_enable:
+                continue
+            elif net in ports["outputs"]:
+                meaning = ports["outputs"][net]
+                if "connection" in meaning:
+                    fixed[name].append(places[patch["connections"][meaning["connection"]]["instance"]])
+                elif output_port_of[net] != name:
+                    net_cells[name].add(output_port_of[net])
+                    net_cells[output_port_of[net]].add(name)
+            elif net.startswith("@d"):
+                index = int(net[2:])
+                net_cells[name].add(f"mux{index}" if name.startswith("reg") else f"reg{index}")
+            elif net.startswith("@sen"):
+                index = int(net[4:])
+                net_cells[name].add(f"mux{index}" if name.startswith("sen") else f"sen{index}")
+            elif net.startswith("@") or net in ("1'b0", "1'b1"):
+                continue
+            elif net in drivers_of and drivers_of[net] != name:
+                net_cells[name].add(drivers_of[net])
+                net_cells[drivers_of[net]].add(name)
+    centre = mean(list(places.values()))
+    target = {name: (mean(fixed[name]) if fixed[name] else centre) for name in cells}
+    for _ in range(40):
+        for name in cells:
+            points = list(fixed[name]) + [target[other] for other in net_cells[name]]
+            if points:
+                target[name] = mean(points)
+
+    # Each cell takes the nearest free spare of any of its forms, registers first, then the
+    # cells most tied to fixed places; native forms win a tie
+    chosen = {}
+    form_of = {}
+    taken = set()
+
+    def candidates(name):
+        for rank, (kind, form) in enumerate(cells[name]["forms"]):
+            for spare_name in free[kind]:
+                if spare_name not in taken:
+                    yield rank, kind, form, spare_name
+
+    def cost(name, spare_name):
+        place = places[spare_name]
+        points = list(fixed[name]) + [places[chosen[o]] if o in chosen else target[o] for o in net_cells[name]]
+        return sum(distance(place, p) for p in points)
+
+    order = sorted(cells, key=lambda n: (not n.startswith("reg"), -len(fixed[n]), n))
+    for name in order:
+        options = list(candidates(name))
+        if not options:
+            fail(f"no free spare left for {name} ({cells[name]['cell']})")
+        rank, kind, form, best = min(options, key=lambda option: (cost(name, option[3]), option[0], option[3]))
+        chosen[name] = best
+        form_of[name] = (kind, form)
+        taken.add(best)
+
+    # Moves to free spares and swaps between cells while they shorten the nets' half perimeters.
+    # Each net is the set of patch cells on it with its fixed pins' box.
+    nets = defaultdict(set)
+    fixed_box = {}
+    for name, entry in cells.items():
+        for net in cell_inputs(entry) | {entry["output"]}:
+            key = net
+            if net.startswith(("@d", "@sen")):
+                key = net
+            elif net.startswith("@") or net in ("1'b0", "1'b1") or net in port_scan_enable:
+                continue
+            elif net in port_register:
+                key = f"@q{port_register[net]}"
+                nets[key].add(f"reg{port_register[net]}")
+            nets[key].add(name)
+            if net in port_old and key not in fixed_box:
+                points = old_net_points(port_old[net])
+                fixed_box[key] = (min(p[0] for p in points), min(p[1] for p in points),
+                                  max(p[0] for p in points), max(p[1] for p in points)) if points else None
+            elif net in ports["outputs"] and "connection" in ports["outputs"][net]:
+                point = places[patch["connections"][ports["outputs"][net]["connection"]]["instance"]]
+                fixed_box[key] = (*point, *point)
+    nets_of = defaultdict(list)
+    for key, members in nets.items():
+        for member in members:
+            nets_of[member].append(key)
+
+    def net_length(key):
+        weight = 4 if key.startswith(("@d", "@sen")) else 1
+        points = [places[chosen[member]] for member in nets[key]]
+        box = fixed_box.get(key)
+        if box:
+            points += [(box[0], box[1]), (box[2], box[3])]
+        if len(points) < 2:
+            return 0
+        return weight * (max(p[0] for p in points) - min(p[0] for p in points)
+                         + max(p[1] for p in points) - min(p[1] for p in points))
+
+    def local_length(names):
+        return sum(net_length(key) for key in {key for name in names for key in nets_of[name]})
+
+    def forms_for(name, spare_name):
+        kind = masters[spare_name] if spare_name in masters else None
+        return [form for form in cells[name]["forms"] if form[0] == kind]
+
+    spare_owner = {chosen[name]: name for name in chosen}
+    radius = 60000
+    for _ in range(12):
+        improved = 0
+        for name in sorted(cells):
+            here = places[chosen[name]]
+            best = (500, None)
+            kinds = {form[0] for form in cells[name]["forms"]}
+            for kind in kinds:
+                for spare_name in free[kind]:
+                    if distance(places[spare_name], here) > radius:
+                        continue
+                    owner = spare_owner.get(spare_name)
+                    if owner == name:
+                        continue
+                    if owner is not None and not forms_for(owner, chosen[name]):
+                        continue
+                    before = local_length([name] + ([owner] if owner else []))
+                    previous = chosen[name]
+                    chosen[name] = spare_name
+                    if owner:
+                        chosen[owner] = previous
+                    after = local_length([name] + ([owner] if owner else []))
+                    chosen[name] = previous
+                    if owner:
+                        chosen[owner] = spare_name
+                    if before - after > best[0]:
+                        best = (before - after, (spare_name, owner))
+            if best[1]:
+                spare_name, owner = best[1]
+                previous = chosen[name]
+                chosen[name] = spare_name
+                form_of[name] = forms_for(name, spare_name)[0]
+                spare_owner[spare_name] = name
+                if owner:
+                    chosen[owner] = previous
+                    form_of[owner] = forms_for(owner, previous)[0]
+                    spare_owner[previous] = owner
+                else:
+                    del spare_owner[previous]
+                    taken.discard(previous)
+                    taken.add(spare_name)
+                improved += 1
+        if not improved:
+            break
+    print(f"placement: {sum(net_length(key) for key in nets) / 1000:.0f} um of half perimeter over {len(nets)} nets")
+
+    # Scan neighbours: the nearest chained core flop to each new register
+    used_neighbours = set()
+    neighbour = {}
+    for index in range(len(registers)):
+        place = places[chosen[f"reg{index}"]]
+        options = [n for n in core_flops if n not in used_neighbours]
+        best = min(options, key=lambda n: (distance(places[n], place), n))
+        neighbour[index] = best
+        used_neighbours.add(best)
+
+    # The patch script: nets, then each spare's pins, then the reconnected pins of the layout
+    new_nets = {}
+
+    def layout_net(net, spare_name, index=None):
+        if net == "1'b0":
+            return tie_net[spare_name]
+        if net == "1'b1":
+            fail(f"a constant 1 on {spare_name}, which the spare groups have no tie-high for")
+        if net in port_old:
+            return port_old[net]
+        if net in port_register:
+            return f"{PREFIX}_q{port_register[net]}"
+        if net in port_scan_enable:
+            return old.instances[neighbour[port_scan_enable[net]]][1]["SE"]
+        if net.startswith("@sen"):
+            return f"{PREFIX}_sen{net[4:]}"
+        if net.startswith("@se"):
+            return old.instances[neighbour[int(net[3:])]][1]["SE"]
+        if net.startswith("@d"):
+            return f"{PREFIX}_d{net[2:]}"
+        if net.startswith("@q"):
+            return f"{PREFIX}_q{net[2:]}"
+        if net in ports["outputs"]:
+            meaning = ports["outputs"][net]
+            if "connection" in meaning:
+                return f"{PREFIX}_c{meaning['connection']}"
+            return f"{PREFIX}_f{meaning['register']}"
+        if net not in new_nets:
+            new_nets[net] = f"{PREFIX}_n{len(new_nets)}"
+        return new_nets[net]
+
+    lines = ["# Generated by scripts/eco_spares.py from the ECO patch and the mapped logic; do not edit."]
+    uses = []
+    for name in sorted(cells, key=lambda n: chosen[n]):
+        entry = cells[name]
+        spare_name = chosen[name]
+        kind, form = form_of[name]
+        if "register" in entry:
+            continue
+        pins = {pin: net for pin, net in form.items() if net != "0"}
+        pins["Y"] = entry["output"]
+        if "mux" in entry:
+            index = entry["mux"]
+            words = " ".join(f"{pin} {{{net if net in ('@se', '@si') else layout_net(net, spare_name)}}}"
+                             for pin, net in sorted(pins.items()))
+            uses.append(f"spare_scan_mux {{{spare_name}}} {{{neighbour[index]}}} {{{words}}}")
+            continue
+        words = " ".join(f"{pin} {{{layout_net(net, spare_name)}}}" for pin, net in sorted(pins.items()))
+        uses.append(f"spare_use {{{spare_name}}} {{{words}}}")
+    for index, entry in enumerate(registers):
+        uses.append(f"spare_register {{{chosen[f'reg{index}']}}} {{{PREFIX}_d{index}}} {{{PREFIX}_q{index}}} "
+                    f"{{{neighbour[index]}}}")
+    connections = [f"eco_connect {{{connection['instance']}}} {connection['pin']} {{{layout_net(source(f'c{index}'), None)}}}"
+                   for index, connection in enumerate(patch["connections"])]
+    nets = sorted({word for line in uses + connections for word in re.findall(r"\{(" + PREFIX + r"_[A-Za-z0-9_]+)\}", line)})
+    lines += [f"eco_net {{{net}}}" for net in nets]
+    lines += uses
+    lines += connections
+    (arguments.out / "spare_patch.tcl").write_text("\n".join(lines) + "\n")
+    (arguments.out / "nets.json").write_text(json.dumps(new_nets, indent=1))
+
+    # What each spare became, for the record
+    used = defaultdict(int)
+    with open(arguments.out / "spares_used.tsv", "w") as handle:
+        handle.write("# spare\tcell\tstands for\tx_um\ty_um\trole\n")
+        for name in sorted(cells, key=lambda n: chosen[n]):
+            entry = cells[name]
+            kind = form_of[name][0]
+            used[kind] += 1
+            if "register" in entry:
+                role = f"register {registers[entry['register']]['name']}"
+            elif "mux" in entry:
+                role = f"scan mux of {registers[entry['mux']]['name']}"
+            elif "sen" in entry:
+                role = f"scan enable inverter of {registers[entry['sen']]['name']}"
+            else:
+                role = "logic"
+            x, y = places[chosen[name]]
+            handle.write(f"{chosen[name]}\t{kind}\t{entry['cell']}\t{x / 1000:.3f}\t{y / 1000:.3f}\t{role}\n")
+    groups = {re.sub(r"_\d+$", "", chosen[n]) for n in cells}
+    worst = max(cells, key=lambda n: cost(n, chosen[n]) / max(len(fixed[n]) + len(net_cells[n]), 1))
+    worst_mean = cost(worst, chosen[worst]) / max(len(fixed[worst]) + len(net_cells[worst]), 1)
+    summary = {"spares": dict(used), "groups": sorted(groups), "registers": len(registers),
+               "neighbours": {registers[i]["name"]: neighbour[i] for i in neighbour},
+               "flops": {registers[i]["name"]: chosen[f"reg{i}"] for i in range(len(registers))}}
+    (arguments.out / "spares.json").write_text(json.dumps(summary, indent=1))
+    print("spares used: " + ", ".join(f"{kind} {count}" for kind, count in sorted(used.items())))
+    print(f"spares: {len(cells)} cells in {len(groups)} groups; longest mean connection {worst_mean / 1000:.1f} um "
+          f"({worst}, {chosen[worst]})")
+
+    # Chain order with each new register ahead of its neighbour
+    if arguments.chain_order:
+        inserted = {neighbour[i]: chosen[f"reg{i}"] for i in neighbour}
+        rows = []
+        chains = defaultdict(list)
+        for row in arguments.chain_order.read_text().splitlines():
+            if row.startswith("#"):
+                rows.append(row)
+                continue
+            chain, position, instance, cell, clock = row.split("\t")
+            if instance in inserted:
+                chains[chain].append((inserted[instance], arguments.flop, clock, True))
+            chains[chain].append((instance, cell, clock, position != "-"))
+        for chain in sorted(chains, key=int):
+            position = 0
+            for instance, cell, clock, counted in chains[chain]:
+                position += counted
+                rows.append(f"{chain}\t{position if counted else '-'}\t{instance}\t{cell}\t{clock}")
+        (arguments.out / "scan_chains.tsv").write_text("\n".join(rows) + "\n")
+        lengths = {chain: sum(1 for member in members if member[3]) for chain, members in chains.items()}
+        print(f"scan chains: lengths {min(lengths.values())} to {max(lengths.values())}")
+
+
+if arguments.step == "logic":
+    logic_step()
+else:
+    assign_step()
