@@ -62,10 +62,14 @@ REALIZE = {
     "OA21x2": [("OA21x2", {"A1": "A1", "A2": "A2", "B": "B"}), ("OA211x2", {"A1": "A1", "A2": "A2", "B": "B", "C": "B"})],
     "OA211x2": [("OA211x2", {"A1": "A1", "A2": "A2", "B": "B", "C": "C"})],
 }
-# The scan mux: scan enable on A1, the chain on A2 (and A3), the data with the inverted scan
-# enable on the B inputs, so that the data passes one level to the flop
-SCAN_MUX = [("AO32x1", {"A1": "se", "A2": "si", "A3": "si", "B1": "data", "B2": "sen"}),
-            ("AO221x1", {"A1": "se", "A2": "si", "B1": "data", "B2": "sen", "C": "0"})]
+# The scan mux is (scan_en | data) & (!scan_en | chain): an OA21 with the scan enable on A1 and
+# the data on A2, so the data passes one level to the flop, and an OR of the inverted scan
+# enable and the chain on B, off the functional path.
+SCAN_MUX = [("OA21x2", {"A1": "se", "A2": "data", "B": "chain"}),
+            ("OA211x2", {"A1": "se", "A2": "data", "B": "chain", "C": "chain"})]
+SCAN_CHAIN_OR = [("OR2x2", {"A": "sen", "B": "si"}), ("AO21x1", {"A1": "sen", "A2": "sen", "B": "si"}),
+                 ("AO32x1", {"A1": "sen", "A2": "sen", "A3": "sen", "B1": "si", "B2": "si"}),
+                 ("AO221x1", {"A1": "sen", "A2": "sen", "B1": "si", "B2": "si", "C": "0"})]
 SCAN_ENABLE_INVERTER = [("INVx1", {"A": "se"}), ("NOR2x1", {"A": "se", "B": "se"})]
 
 
@@ -279,10 +283,13 @@ def assign_step():
         cells[f"reg{index}"] = {"cell": arguments.flop, "register": index,
                                 "forms": [(arguments.flop, {"D": f"@d{index}", "CLK": "@clock"})],
                                 "output": f"@q{index}"}
-        forms = [(kind + R, {pin: {"se": "@se", "si": "@si", "data": source(f"d{index}"), "sen": f"@sen{index}"}.get(role, role)
-                             for pin, role in form.items()})
-                 for kind, form in SCAN_MUX if free.get(kind + R)]
-        cells[f"mux{index}"] = {"cell": "scan mux", "mux": index, "forms": forms, "output": f"@d{index}"}
+        roles = {"se": "@se", "si": "@si", "data": source(f"d{index}"), "sen": f"@sen{index}", "chain": f"@or{index}"}
+        cells[f"mux{index}"] = {"cell": "scan mux", "mux": index, "output": f"@d{index}",
+                                "forms": [(kind + R, {pin: roles.get(role, role) for pin, role in form.items()})
+                                          for kind, form in SCAN_MUX if free.get(kind + R)]}
+        cells[f"or{index}"] = {"cell": "scan chain OR", "chain_or": index, "output": f"@or{index}",
+                               "forms": [(kind + R, {pin: roles.get(role, role) for pin, role in form.items()})
+                                         for kind, form in SCAN_CHAIN_OR if free.get(kind + R)]}
         cells[f"sen{index}"] = {"cell": "scan enable inverter", "sen": index, "output": f"@sen{index}",
                                 "forms": [(kind + R, {pin: f"@se{index}" for pin in form})
                                           for kind, form in SCAN_ENABLE_INVERTER if free.get(kind + R)]}
@@ -363,7 +370,10 @@ def assign_step():
                 net_cells[name].add(f"mux{index}" if name.startswith("reg") else f"reg{index}")
             elif net.startswith("@sen"):
                 index = int(net[4:])
-                net_cells[name].add(f"mux{index}" if name.startswith("sen") else f"sen{index}")
+                net_cells[name].add(f"or{index}" if name.startswith("sen") else f"sen{index}")
+            elif net.startswith("@or"):
+                index = int(net[3:])
+                net_cells[name].add(f"mux{index}" if name.startswith("or") else f"or{index}")
             elif net.startswith("@") or net in ("1'b0", "1'b1"):
                 continue
             elif net in drivers_of and drivers_of[net] != name:
@@ -411,7 +421,7 @@ def assign_step():
     for name, entry in cells.items():
         for net in cell_inputs(entry) | {entry["output"]}:
             key = net
-            if net.startswith(("@d", "@sen")):
+            if net.startswith(("@d", "@sen", "@or")):
                 key = net
             elif net.startswith("@") or net in ("1'b0", "1'b1") or net in port_scan_enable:
                 continue
@@ -432,7 +442,7 @@ def assign_step():
             nets_of[member].append(key)
 
     def net_length(key):
-        weight = 4 if key.startswith(("@d", "@sen")) else 1
+        weight = 4 if key.startswith("@d") else 1
         points = [places[chosen[member]] for member in nets[key]]
         box = fixed_box.get(key)
         if box:
@@ -500,9 +510,12 @@ def assign_step():
     used_neighbours = set()
     neighbour = {}
     for index in range(len(registers)):
+        # a flop of the register's own unit first, so that the two share a clock leaf's branch
         place = places[chosen[f"reg{index}"]]
+        unit = registers[index]["name"].rsplit(".", 1)[0] + "."
         options = [n for n in core_flops if n not in used_neighbours]
-        best = min(options, key=lambda n: (distance(places[n], place), n))
+        own = [n for n in options if n.startswith(unit) and distance(places[n], place) < 40000]
+        best = min(own or options, key=lambda n: (distance(places[n], place), n))
         neighbour[index] = best
         used_neighbours.add(best)
 
@@ -522,6 +535,8 @@ def assign_step():
             return old.instances[neighbour[port_scan_enable[net]]][1]["SE"]
         if net.startswith("@sen"):
             return f"{PREFIX}_sen{net[4:]}"
+        if net.startswith("@or"):
+            return f"{PREFIX}_or{net[3:]}"
         if net.startswith("@se"):
             return old.instances[neighbour[int(net[3:])]][1]["SE"]
         if net.startswith("@d"):
@@ -547,8 +562,8 @@ def assign_step():
             continue
         pins = {pin: net for pin, net in form.items() if net != "0"}
         pins["Y"] = entry["output"]
-        if "mux" in entry:
-            index = entry["mux"]
+        if "mux" in entry or "chain_or" in entry:
+            index = entry.get("mux", entry.get("chain_or"))
             words = " ".join(f"{pin} {{{net if net in ('@se', '@si') else layout_net(net, spare_name)}}}"
                              for pin, net in sorted(pins.items()))
             uses.append(f"spare_scan_mux {{{spare_name}}} {{{neighbour[index]}}} {{{words}}}")
@@ -579,6 +594,8 @@ def assign_step():
                 role = f"register {registers[entry['register']]['name']}"
             elif "mux" in entry:
                 role = f"scan mux of {registers[entry['mux']]['name']}"
+            elif "chain_or" in entry:
+                role = f"scan chain OR of {registers[entry['chain_or']]['name']}"
             elif "sen" in entry:
                 role = f"scan enable inverter of {registers[entry['sen']]['name']}"
             else:

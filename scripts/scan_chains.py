@@ -85,16 +85,23 @@ def trace(chain):
             inversions += 1
             net = pins["SI"]
         elif cell.startswith("DFFHQN"):
-            # A spare flop that a metal-only ECO made a register: its scan mux is an AO21, AO32
-            # or AO221 with the scan enable on A1 and the chain on A2 (and A3 of an AO32).
+            # A spare flop that a metal-only ECO made a register. Its scan mux is an OA21 or
+            # OA211 with the scan enable on A1, whose B (and C) come from an OR of the inverted
+            # scan enable and the chain.
             mux = drivers.get(pins.get("D"))
-            if not mux or not mux[1].startswith(("AO21", "AO32", "AO221")) \
-                    or buffered(mux[2].get("A1", "")) != "scan_en" \
-                    or (mux[1].startswith("AO32") and mux[2].get("A3") != mux[2].get("A2")):
+            if not mux or not mux[1].startswith(("OA21x", "OA211x")) or buffered(mux[2].get("A1", "")) != "scan_en" \
+                    or (mux[1].startswith("OA211") and mux[2].get("C") != mux[2].get("B")):
                 fail(f"chain {chain}: flop {instance} has no scan mux on scan_en in front of D")
+            chain_or = drivers.get(mux[2]["B"])
+            inputs = set(net for pin, net in chain_or[2].items() if pin not in OUTPUT_PINS) if chain_or else set()
+            inverted = [net for net in inputs if buffered(net) == "!scan_en"]
+            others = [net for net in inputs - set(inverted) if not net.endswith("_low")]
+            if not chain_or or not chain_or[1].startswith(("OR2", "AO21", "AO32", "AO221")) \
+                    or len(inverted) != 1 or len(others) != 1:
+                fail(f"chain {chain}: the scan mux of {instance} has no OR of the inverted scan enable and the chain")
             flops.append(instance)
             inversions += 1
-            net = mux[2]["A2"]
+            net = others[0]
         elif cell.startswith("DLL"):
             net = pins["D"]
         elif cell.startswith("AND2") and "test_mode" in (buffered(pins["A"]), buffered(pins["B"])):
