@@ -1,6 +1,6 @@
 // Register file counters over several carries of their lower halves, vote merging and the
-// scrub in one accumulator bank, the timeout count of one plane across a close, and the
-// sequencer's scrub guard after a clear
+// scrub in one accumulator bank, the timeout count of one plane across a close, the
+// sequencer's scrub guard after a clear, and a pair lane's geometry copies while it holds a task
 module power_tb;
   import spv_pkg::*;
 
@@ -276,6 +276,65 @@ module power_tb;
     .scrub_enable         (),
     .scrub_pass_done      (seq_pass_done),
     .window_finished      ()
+  );
+
+  // One pair lane, popped here, with the scheduler's geometry driven here
+  logic lane_push = 1'b0;
+  logic signed [28:0] lane_wire_term = '0;
+  logic signed [28:0] lane_height_term = '0;
+  logic [OFFSET_BITS-1:0] lane_offset = '0;
+  logic [CHARGE_BITS-1:0] lane_charge = '0;
+  logic lane_slot = 1'b0;
+  logic [3:0] lane_first = '0;
+  logic [3:0] lane_last = '0;
+  logic lane_task_ready;
+  logic lane_task_idle;
+  logic lane_idle;
+  logic [31:0][27:0] lane_v_wire_term;
+  logic [31:0][27:0] lane_v_height_term;
+  logic [31:0][CHARGE_BITS-1:0] lane_v_charge;
+  logic signed [15:0] broadcast_height_min = -16'sd100;
+  logic signed [15:0] broadcast_height_max = 16'sd100;
+  logic [3:0] broadcast_charge_shift = 4'd0;
+  vote_t lane_vote;
+  logic [BANKS-1:0] lane_request;
+  logic lane_pop = 1'b0;
+  logic lane_pair_check;
+
+  // entry k lands in bank k mod 16 at height 50, with a charge of k + 1
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      lane_v_wire_term[k] = 28'(k) << 12;
+      lane_v_height_term[k] = 28'(50) << 12;
+      lane_v_charge[k] = CHARGE_BITS'(k + 1);
+    end
+  end
+
+  pair_lane lane (
+    .clk              (clk),
+    .reset            (reset),
+    .task_push        (lane_push),
+    .task_wire_term   (lane_wire_term),
+    .task_height_term (lane_height_term),
+    .task_offset      (lane_offset),
+    .task_charge      (lane_charge),
+    .task_slot        (lane_slot),
+    .task_first       (lane_first),
+    .task_last        (lane_last),
+    .task_ready       (lane_task_ready),
+    .task_idle        (lane_task_idle),
+    .slot_busy        (),
+    .idle             (lane_idle),
+    .v_wire_term      (lane_v_wire_term),
+    .v_height_term    (lane_v_height_term),
+    .v_charge         (lane_v_charge),
+    .height_min       (broadcast_height_min),
+    .height_max       (broadcast_height_max),
+    .charge_shift     (broadcast_charge_shift),
+    .lane_vote        (lane_vote),
+    .lane_request     (lane_request),
+    .lane_pop         (lane_pop),
+    .pair_check       (lane_pair_check)
   );
 
   // Expected counts, in register order from OVERFLOW_U
@@ -598,6 +657,131 @@ module power_tb;
     end
   endtask
 
+  task automatic lane_copies_equal(input logic signed [15:0] height_min,
+                                  input logic signed [15:0] height_max,
+                                  input logic [3:0] charge_shift, input string phase);
+    if (lane.lane_height_min !== height_min || lane.lane_height_max !== height_max
+        || lane.lane_charge_shift !== charge_shift) begin
+      $display("ERROR lane %s: copies %0d to %0d, shift %0d, expected %0d to %0d, shift %0d", phase,
+               lane.lane_height_min, lane.lane_height_max, lane.lane_charge_shift,
+               height_min, height_max, charge_shift);
+      errors++;
+    end
+  endtask
+
+  task automatic lane_push_task(input logic slot, input logic [3:0] last,
+                                input logic [OFFSET_BITS-1:0] offset);
+    while (!lane_task_ready) @(negedge clk);
+    lane_push = 1'b1;
+    lane_wire_term = '0;
+    lane_height_term = '0;
+    lane_offset = offset;
+    lane_charge = CHARGE_BITS'(20);
+    lane_slot = slot;
+    lane_first = 4'd0;
+    lane_last = last;
+    @(negedge clk);
+    lane_push = 1'b0;
+  endtask
+
+  // A lane's geometry copies load only while it has no task, since the scheduler changes the
+  // geometry only when every lane is idle. Here the geometry changes while the lane holds a
+  // queued and an active task and pairs pass its check stage, and is put back before the lane
+  // runs dry, so every vote must still come from the first geometry.
+  task automatic lane_geometry();
+    localparam int PAIRS = 24;
+    vote_t votes [$];
+    vote_t expected_vote;
+    int queued_cycles;
+    int active_cycles;
+    int checked_pairs;
+    int cycle;
+
+    repeat (4) @(negedge clk);
+    if (!lane_idle) begin
+      $display("ERROR lane: not idle after reset");
+      errors++;
+    end
+    lane_copies_equal(-16'sd100, 16'sd100, 4'd0, "idle after reset");
+
+    // 16 pairs of slot 0, then 8 of slot 1
+    lane_push_task(1'b0, 4'd15, 5'd4);
+    lane_push_task(1'b1, 4'd7, 5'd9);
+
+    // another geometry while the lane holds its tasks, with a pop every third cycle
+    broadcast_height_min = 16'sd60;
+    broadcast_height_max = 16'sd200;
+    broadcast_charge_shift = 4'd3;
+    queued_cycles = 0;
+    active_cycles = 0;
+    checked_pairs = 0;
+    cycle = 0;
+    while (active_cycles < 4 && cycle < 200) begin
+      lane_pop = (cycle % 3 == 0) && (lane_request != '0);
+      if (lane_pop) begin
+        votes.push_back(lane_vote);
+      end
+      @(negedge clk);
+      cycle++;
+      checked_pairs += int'(lane_pair_check);
+      if (lane_task_idle) begin
+        $display("ERROR lane: ran out of tasks while the geometry differed");
+        errors++;
+        break;
+      end
+      queued_cycles += int'(!lane_task_ready);
+      active_cycles += int'(lane_task_ready);
+      lane_copies_equal(-16'sd100, 16'sd100, 4'd0, "holding a task");
+    end
+    lane_pop = 1'b0;
+    if (queued_cycles == 0 || active_cycles < 4 || checked_pairs == 0) begin
+      $display("ERROR lane: %0d cycles queued, %0d active alone, %0d pairs checked under the other geometry",
+               queued_cycles, active_cycles, checked_pairs);
+      errors++;
+    end
+
+    // first geometry back, then drain
+    broadcast_height_min = -16'sd100;
+    broadcast_height_max = 16'sd100;
+    broadcast_charge_shift = 4'd0;
+    cycle = 0;
+    while (!lane_idle && cycle < 200) begin
+      lane_pop = (lane_request != '0);
+      if (lane_pop) begin
+        votes.push_back(lane_vote);
+      end
+      @(negedge clk);
+      cycle++;
+    end
+    lane_pop = 1'b0;
+
+    // every pair is inside the first geometry, so every pair votes
+    if (votes.size() != PAIRS) begin
+      $display("ERROR lane: %0d votes for %0d pairs", votes.size(), PAIRS);
+      errors++;
+    end
+    foreach (votes[i]) begin
+      if (i >= PAIRS) begin
+        break;
+      end
+      expected_vote.bank = 4'(i);
+      expected_vote.address = {5'(i >> 4), (i < 16) ? 3'd1 : 3'd2};
+      expected_vote.entry = (i < 16) ? 2'd0 : 2'd1;
+      expected_vote.charge = SUM_BITS'(21 + i);
+      if (votes[i] !== expected_vote) begin
+        $display("ERROR lane: vote %0d is %h, expected %h", i, votes[i], expected_vote);
+        errors++;
+      end
+    end
+
+    // idle, so the copies take a new geometry at the next edge
+    broadcast_height_min = -16'sd30;
+    broadcast_height_max = 16'sd70;
+    broadcast_charge_shift = 4'd1;
+    @(negedge clk);
+    lane_copies_equal(-16'sd30, 16'sd70, 4'd1, "idle with a new geometry");
+  endtask
+
   initial begin
     string test;
     logic [31:0] value;
@@ -619,6 +803,8 @@ module power_tb;
       sequencer_guard();
     end else if (test == "bank_scrub") begin
       bank_scrub();
+    end else if (test == "lane_geometry") begin
+      lane_geometry();
     end else if (test == "ingest_restart") begin
       ingest_restart(10);
       ingest_restart(11);
