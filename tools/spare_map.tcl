@@ -26,6 +26,9 @@ read_rtl -top [file rootname [file tail $source]] $source
 create_clock -name virtual -period 200
 set_input_delay 0 -clock virtual [all_inputs]
 set_output_delay 0 -clock virtual [all_outputs]
+
+# A spare drives at most x2, and its loads often stand in other groups
+set_max_fanout 3 [current_design]
 synthesize -effort high -goal speed
 report_cell_usage -flat
 report_self_check
