@@ -74,7 +74,7 @@ eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 
 $(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def \
   scripts/eco_patch.py scripts/netlist_sim.py
-	ECO_NAME=$(ECO_NAME) python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+	ECO_NAME=$(ECO_NAME) PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(PNR_DIR)/scan_chains.tsv \
 		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) $(ECO_PATCH_OPTIONS) \
 		> $(ECO_PATCH_DIR).log 2>&1 || { tail -5 $(ECO_PATCH_DIR).log; exit 1; }
@@ -90,12 +90,22 @@ ECO_SPARE_LIBERTY := '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*'
 
 $(ECO_SPARE_DIR)/patch_logic.v: $(ECO_PATCH_DIR)/patch.tcl scripts/eco_spares.py eco/$(ECO_NAME)/settings.mk
 	mkdir -p $(ECO_SPARE_DIR)
-	python3 scripts/eco_spares.py logic --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
+	PYTHONHASHSEED=0 python3 scripts/eco_spares.py logic --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
 		--name $(ECO_NAME) --out $(ECO_SPARE_DIR) --spare-kinds $(ECO_SPARE_KINDS) --bar $(ECO_SPARE_BAR)
 
-$(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def
-	python3 scripts/eco_spares.py assign --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
+# Slow-corner arrivals of the start layout's nets that the patch reads, for the assignment
+$(ECO_SPARE_DIR)/arrivals.tsv: $(ECO_SPARE_DIR)/patch_logic.v $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.spef \
+  flow/eco_arrivals.tcl $(VIEW_LIBS)
+	ECO_BASE_ODB=$(PNR_RESULTS)/6_final.odb ECO_SDC=$(PNR_RESULTS)/6_final.sdc ECO_BASE_SPEF=$(PNR_RESULTS)/6_final.spef \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_NETS=$(ECO_SPARE_DIR)/old_nets.txt ECO_ARRIVALS=$@ \
+		$(OPENROAD_EXE) -no_splash -threads $(ECO_THREADS) -exit flow/eco_arrivals.tcl > $(ECO_SPARE_DIR)/arrivals.log 2>&1 \
+		|| { tail -5 $(ECO_SPARE_DIR)/arrivals.log; exit 1; }
+
+$(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(ECO_SPARE_DIR)/arrivals.tsv \
+  $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def
+	PYTHONHASHSEED=0 python3 scripts/eco_spares.py assign --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
 		--name $(ECO_NAME) --out $(ECO_SPARE_DIR) --mapped $(ECO_SPARE_DIR)/patch_mapped.v \
+		--arrivals $(ECO_SPARE_DIR)/arrivals.tsv \
 		--netlist $(PNR_RESULTS)/6_final.v --def-file $(PNR_RESULTS)/6_final.def \
 		--chain-order $(PNR_DIR)/scan_chains.tsv > $(ECO_SPARE_DIR)/assign.log 2>&1 \
 		|| { tail -5 $(ECO_SPARE_DIR)/assign.log; exit 1; }

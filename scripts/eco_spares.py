@@ -26,6 +26,8 @@ parser.add_argument("--spare-prefix", default="spare_")
 parser.add_argument("--spare-kinds", nargs="*", default=[], help="the spare groups' gate kinds (logic)")
 parser.add_argument("--bar", nargs="*", default=[], help="mapper cells not to use, such as forms of a scarce kind (logic)")
 parser.add_argument("--flop", default="DFFHQNx1_ASAP7_75t_R")
+parser.add_argument("--arrivals", type=pathlib.Path,
+                    help="slow-corner arrivals of the start layout's nets that the patch reads (assign)")
 arguments = parser.parse_args()
 
 
@@ -175,6 +177,9 @@ def logic_step():
     lines.append("endmodule")
     (arguments.out / "patch_logic.v").write_text("\n".join(lines) + "\n")
     (arguments.out / "ports.json").write_text(json.dumps(ports, indent=1))
+    old_nets = sorted({meaning["old"] for meaning in ports["inputs"].values() if "old" in meaning}
+                      | {connection["old_net"] for connection in patch["connections"]})
+    (arguments.out / "old_nets.txt").write_text("\n".join(old_nets) + "\n")
     spare_kinds = {kind.replace(R, "") for kind in arguments.spare_kinds}
     kinds = sorted(cell + R for cell, forms in REALIZE.items()
                    if any(form[0] in spare_kinds for form in forms) and cell not in arguments.bar)
@@ -505,6 +510,167 @@ def assign_step():
         if not improved:
             break
     print(f"placement: {sum(net_length(key) for key in nets) / 1000:.0f} um of half perimeter over {len(nets)} nets")
+
+    # Timing-driven moves. A simple model at the slow corner: each spare's delay is an intrinsic
+    # figure of its kind plus 2.6 ps for every micron of its output net (1.4 ps for the x2 kinds),
+    # a start-layout net adds
+    # the same per micron from its driver, a new flop launches at 400 ps and every endpoint
+    # must arrive by 880 ps. The figures come from the router's paths of an earlier layout. It ranks placements; the router's timing decides.
+    if arguments.arrivals:
+        arrival_of = {}
+        for line in arguments.arrivals.read_text().splitlines():
+            if line.startswith("#") or not line.strip():
+                continue
+            net, value = line.split("\t")
+            arrival_of[net] = float(value)
+        intrinsic = {"INVx1": 18, "NOR2x1": 25, "AND2x2": 30, "OR2x2": 30, "AO21x1": 35, "AO32x1": 42,
+                     "AO221x1": 42, "OA21x2": 35, "OA211x2": 40}
+        per_um = 2.6e-3
+        strong = {"AND2x2", "OR2x2", "OA21x2", "OA211x2"}
+        launch, required = 400.0, 880.0
+        inputs_of = {}
+        order_timing = []
+        for name, entry in cells.items():
+            if "register" in entry:
+                continue
+            kind, form = form_of[name]
+            inputs_of[name] = sorted({net for net in form.values() if net != "0" and not net.startswith(("@se", "@si"))})
+        driver_cell = {cells[name]["output"]: name for name in cells}
+        for name in cells:
+            if "register" in cells[name]:
+                driver_cell[f"@q{cells[name]['register']}"] = name
+        for port, index in port_register.items():
+            driver_cell[port] = f"reg{index}"
+        sinks_of = defaultdict(list)
+        for name, nets_in in inputs_of.items():
+            for net in nets_in:
+                if net in driver_cell:
+                    sinks_of[driver_cell[net]].append(name)
+        for index in range(len(registers)):
+            sinks_of[f"mux{index}"].append(f"reg{index}")
+        endpoint_place = {}
+        for name, entry in cells.items():
+            output = entry["output"]
+            if output in ports["outputs"] and "connection" in ports["outputs"][output]:
+                endpoint_place[name] = places[patch["connections"][ports["outputs"][output]["connection"]]["instance"]]
+        old_driver_place = {}
+        for port, net in port_old.items():
+            if net in driver and driver[net][0] in places:
+                old_driver_place[port] = places[driver[net][0]]
+        seen = set()
+
+        def visit(name):
+            if name in seen or "register" in cells[name]:
+                return
+            seen.add(name)
+            for net in inputs_of[name]:
+                if net in driver_cell and "register" not in cells[driver_cell[net]]:
+                    visit(driver_cell[net])
+            order_timing.append(name)
+
+        for name in cells:
+            visit(name)
+
+        def out_length(name):
+            points = [places[chosen[name]]] + [places[chosen[sink]] for sink in sinks_of[name]]
+            if name in endpoint_place:
+                points.append(endpoint_place[name])
+            return max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+
+        def timing_cost():
+            arrival = {}
+            for index in range(len(registers)):
+                arrival[f"reg{index}"] = launch + per_um * out_length(f"reg{index}")
+            worst = 0.0
+            total = 0.0
+            for name in order_timing:
+                place = places[chosen[name]]
+                latest = launch
+                for net in inputs_of[name]:
+                    if net in driver_cell:
+                        latest = max(latest, arrival[driver_cell[net]])
+                    elif net in port_old:
+                        source_place = old_driver_place.get(net, place)
+                        latest = max(latest, arrival_of.get(port_old[net], launch) + per_um * distance(source_place, place))
+                kind = form_of[name][0].replace(R, "")
+                arrival[name] = latest + intrinsic.get(kind, 40) + per_um * (0.55 if kind in strong else 1.0) * out_length(name)
+                if name.startswith("mux") or name in endpoint_place:
+                    late = arrival[name] - required
+                    worst = max(worst, late)
+                    total += max(0.0, late + 20.0)
+            return total, worst
+
+        def sinks_and_self(name):
+            return [name]
+
+        for sweep in range(6):
+            before_total, before_worst = timing_cost()
+            moved = 0
+            for name in order_timing + [f"reg{index}" for index in range(len(registers))]:
+                here = places[chosen[name]]
+                current = timing_cost()[0]
+                best = (current - 1.0, None)
+                for kind in {form[0] for form in cells[name]["forms"]}:
+                    for spare_name in free[kind]:
+                        if distance(places[spare_name], here) > 80000:
+                            continue
+                        owner = spare_owner.get(spare_name)
+                        if owner == name or (owner is not None and (owner not in form_of or not forms_for(owner, chosen[name]))):
+                            continue
+                        previous = chosen[name]
+                        previous_form = form_of[name]
+                        chosen[name] = spare_name
+                        form_of[name] = forms_for(name, spare_name)[0]
+                        if owner:
+                            owner_form = form_of[owner]
+                            chosen[owner] = previous
+                            form_of[owner] = forms_for(owner, previous)[0]
+                        trial = timing_cost()[0]
+                        chosen[name] = previous
+                        form_of[name] = previous_form
+                        if owner:
+                            chosen[owner] = spare_name
+                            form_of[owner] = owner_form
+                        if trial < best[0]:
+                            best = (trial, (spare_name, owner))
+                if best[1]:
+                    spare_name, owner = best[1]
+                    previous = chosen[name]
+                    chosen[name] = spare_name
+                    form_of[name] = forms_for(name, spare_name)[0]
+                    spare_owner[spare_name] = name
+                    if owner:
+                        chosen[owner] = previous
+                        form_of[owner] = forms_for(owner, previous)[0]
+                        spare_owner[previous] = owner
+                    else:
+                        del spare_owner[previous]
+                        taken.discard(previous)
+                        taken.add(spare_name)
+                    moved += 1
+            after_total, after_worst = timing_cost()
+            print(f"timing sweep {sweep}: {moved} moves, estimated worst {before_worst:.0f} to {after_worst:.0f} ps past "
+                  f"the endpoints' time, total {before_total:.0f} to {after_total:.0f} ps")
+            if not moved:
+                break
+
+    # One scan-enable inverter serves every chain OR in its group: the others go back to the
+    # free spares
+    group_inverter = {}
+    for index in range(len(registers)):
+        group = re.sub(r"_\d+$", "", chosen[f"or{index}"])
+        if group not in group_inverter:
+            group_inverter[group] = index
+            continue
+        keep = group_inverter[group]
+        released = chosen.pop(f"sen{index}")
+        taken.discard(released)
+        del cells[f"sen{index}"]
+        kind, form = form_of[f"or{index}"]
+        form_of[f"or{index}"] = (kind, {pin: (f"@sen{keep}" if net == f"@sen{index}" else net)
+                                        for pin, net in form.items()})
+        cells[f"or{index}"]["forms"] = [form_of[f"or{index}"]]
+    print(f"scan enable inverters: {len(group_inverter)} for {len(registers)} registers")
 
     # Scan neighbours: the nearest chained core flop to each new register
     used_neighbours = set()
