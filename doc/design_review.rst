@@ -481,3 +481,129 @@ scrub wrap counts (a tag comes into use only at a window start or just after a c
 found each sound. Synthesis and layout timing, power, the mutants, a four-state run of the
 whole slice with traffic and scan shift on a netlist were not part of the review; the later
 runs cover the last four (run record of the power spin, own checks).
+
+Review of ECO 2
+===============
+
+The tick-order flags of ECO 2 (see Tick order and ECO 2 in the specification) were reviewed by a
+reviewer with no part in them, given the requirements, the specification, the interface, the
+patches and the ECO stage's scripts, with the layout of the third attempt in the run record of
+ECO 2. The reviewer traced the order rule at a window's edges, back-to-back takes, the close
+command, the timeout, late words, start discards, drops and markers, both resets,
+counters_clear and the four-state start through the RTL and the mapped logic, and found each
+sound. RTL, specification and interface agree. The reviewer timed that layout with extracted
+parasitics at SS in the router's timer (not the sign-off's) and checked hold at FF, and did not
+run equivalence, the bench, scan shift or the sign-off. These are the findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 30 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The layout misses setup at 1.5 GHz on 9 endpoints, -106.8 ps at worst, on paths from a
+       plane's taken and offset registers through the compare to order_error and last_offset.
+       x1 spares drive nets of 40 to 120 um between groups at 150 to 220 ps a level.
+     - fault
+     - Open. Two further attempts (the OA21 scan mux with one inverter a group, and a
+       timing-driven assignment) reached -65 to -127 ps at global route. The miss stands in
+       the pending list with the sign-off's figure.
+     - sign-off slack of ``spv_slice_eco2``
+   * - E2
+     - The read bits' AND-OR follows the old read multiplexer, so STATUS bits 8 and 9 miss by
+       12 to 17 ps. held_address is loaded two cycles before read_data, and no capture
+       happens during access or pending, so a two-cycle path from held_address to read_data
+       would be valid.
+     - fault
+     - Open. The exception needs a proof or a bench assertion of that stability, which has not
+       been written.
+     - sign-off slack
+   * - E3
+     - The columns around the planes cannot hold the patch with this mix: the scan muxes and
+       the logic need nearly every AND-OR spare there, and 32 of the 39 flops. A plane-by-plane
+       assignment failed for lack of spares.
+     - fault
+     - The mix for the next spin (specification, ECO 2).
+     - none
+   * - E4
+     - Each new flop took an AO32 or AO221 as its scan mux and an inverter of its own, 78 of
+       219 spares, and an AND-OR level on every data path.
+     - risk
+     - The scan mux is an OA21 with the data on A2 and an OR of the inverted scan enable and
+       the chain on B, and one inverter serves a group.
+     - scan trace and ``scan_shift`` own checks on the ECO layout
+   * - E5
+     - A new flop hangs on its scan neighbour's clock leaf, chosen by distance alone, which cost
+       about 40 ps of skew and variation on the worst path.
+     - risk
+     - The neighbour is a flop of the register's own unit where one stands within 40 um.
+     - sign-off slack and clocks
+   * - E6
+     - Existing paths lost 20 to 30 ps where the patch taps a plane's take, and up to 10 ps in
+       the banks. All still pass.
+     - risk
+     - Open: the stage does not report slack before and after on the tapped nets' sinks.
+     - sign-off slack
+   * - E7
+     - The stage writes the database with negative slack and reports only paths through spares.
+     - remark
+     - The sign-off judges every path, and the miss stands in the pending list.
+     - sign-off slack
+   * - E8
+     - Proposed mix for the next spin: scan flops, a strong buffer, inverting kinds, a tie-high,
+       and a grid over the planes' band.
+     - remark
+     - Taken into the specification (ECO 2, What the spare mix lacked).
+     - none
+   * - E9
+     - Checking stored hits only, from the buffer write registers, would take 18 flops against
+       39.
+     - remark
+     - Not taken: the order rule compares markers and dropped hits too.
+     - none
+   * - E10
+     - The specification said every flop is cleared by reset in one edge.
+     - remark
+     - Corrected in Minimum reset lengths.
+     - none
+   * - E11
+     - The scan trace did not check the data half of a spare scan mux.
+     - remark
+     - The trace requires the OR of the inverted scan enable and the chain.
+     - ``scan_balance`` own check
+   * - E12
+     - The interface's CONTROL row and counter paragraph did not name the order_error bits.
+     - remark
+     - Added.
+     - none
+   * - E13
+     - The specification had no ECO 2 section, and Spare cells said that spares stay out of
+       the chains.
+     - remark
+     - Added and corrected.
+     - none
+   * - E14
+     - No bench run exercised the new bits.
+     - risk
+     - The model and bench patches with the order runs, as a third bench of the sign-off.
+     - ``spv_slice_eco2`` bench
+   * - E15
+     - The read bits' patch was inferred from one random-simulation seed.
+     - risk
+     - Two seeds, and the sign-off's equivalence of the routed netlist with the patched RTL.
+     - sign-off equiv and rtl
+   * - E16
+     - New registers' inputs are picked among equal nets by load count, not distance.
+     - remark
+     - Open.
+     - none
+   * - E17
+     - The patch script still writes a chain order of its own, which the metal-only stage
+       does not use.
+     - remark
+     - Open; the stage uses the assignment's chain order.
+     - none

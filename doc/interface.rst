@@ -305,7 +305,8 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - w
      - [2] counters_clear
      -
-     - write 1 to clear every counter at 0x10 to 0x2F, reads 0
+     - write 1 to clear every counter at 0x10 to 0x2F and the order_error bits of STATUS,
+       reads 0
    * -
      -
      - w
@@ -490,8 +491,8 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - 0
      - pair checks of lane l, for l below N_LANES (the others read 0)
 
-The counters wrap at 2^32. They, READOUT_LATENCY, FIRST_CHECK and LAST_CHECK clear on a core
-reset and on counters_clear. The cycle count behind FIRST_CHECK and LAST_CHECK is a 32-bit
+The counters wrap at 2^32. They, READOUT_LATENCY, FIRST_CHECK, LAST_CHECK and the order_error
+bits of STATUS clear on a core reset and on counters_clear. The cycle count behind FIRST_CHECK and LAST_CHECK is a 32-bit
 free-running count of core_clk cycles from the end of the core reset. It wraps too, so the
 difference of the two is taken modulo 2^32. The lane rate of lane l is
 LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).

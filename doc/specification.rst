@@ -890,8 +890,10 @@ Minimum reset lengths
        within the 8. The handshake is idle when the reset ends.
 
 Neither length depends on pipeline depth, because every other flop is cleared by the
-synchronous reset in one edge. When both resets are applied, each must meet its own length,
-and they may end in either order.
+synchronous reset in one edge. The exceptions are the tick-order check's taken and
+taken_later of ECO 2, which have no reset and are 0 from the second edge of the plane's reset,
+while order_error is held at 0, so the 8 cycles cover them too. When both resets are applied,
+each must meet its own length, and they may end in either order.
 
 Floorplan
 =========
@@ -1307,7 +1309,8 @@ the groups stand in the logic band: 24 along its south edge above the accumulato
 its middle and 12 near the north edge, below the hit macros where those stand. The 768 cells are
 about as many as ECO 1 added. Each group has its own tie-low cell, which holds every
 input and the flops' clock pins at 0, and the outputs stay open. The cells are RVT for their
-leakage and kept out of the scan chains and the repairs. The sign-off configuration needs no
+leakage and kept out of the scan chains and the repairs until an ECO takes them, as ECO 2 does
+with its flops, which join the chains. The sign-off configuration needs no
 allowance for them, since none of its checks flags them, and names them in a comment.
 ``make spare-cells`` lists them, with their places, for the next ECO.
 
@@ -1340,3 +1343,107 @@ record keeps the figures. From release 2.0 the close command is part of the RTL,
 patches and sign-off configuration have left the tree. The ECO stage stays, for the next ECO on
 release 2.0's database, and ``eco/README.rst`` says how to run it.
 
+
+ECO 2
+=====
+
+Release 2.1 adds the tick-order flags of Tick order as a metal-only ECO on release 2.0's routed
+database, since release 2.0 has been handed off and its base layers are fixed. The logic is made
+from the spare cells of Spare cells and connected by new metal, and no cell is added, removed,
+resized or moved, fill and tap cells included.
+
+Size
+----
+
+Synthesis of the patched RTL gives 39 new registers (13 a plane) and changes the next state of
+three, the read data bits 7 to 9 of STATUS. Each read bit is patched as its old data ORed with
+the plane's flag gated by the decode of address 0x01 from the eight address registers, so the
+read multiplexer is not copied. The rest of the patch is mapped onto the kinds that the spare
+groups stand for, with wider kinds serving as narrower ones through joined or tied inputs (an
+AO32 as an AO22, an AND2 with joined inputs as a buffer). Each new register takes a spare flop,
+an OA21 scan mux, an OR of the inverted scan enable and the chain, and a share of one
+scan-enable inverter a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part
+     - spares
+     - kinds
+   * - registers
+     - 39
+     - DFFHQNx1
+   * - scan muxes and chain ORs
+     - 78
+     - OA21x2, OA211x2 and OR2 forms (OR2x2, AO21x1, AO32x1, AO221x1)
+   * - scan-enable inverters
+     - 24
+     - INVx1, NOR2x1
+   * - logic of the flags and the read bits
+     - 115
+     - every kind, 52 of them inverters
+   * - total
+     - 256
+     - in 26 of the 48 groups
+
+The patch reroutes about 410 nets: the new nets between spares, the start layout's nets that
+the patch reads or whose pins it moves, and the tie nets of the 26 groups used. The sign-off
+bounds cells added, removed, resized and moved at 0, and the nets rerouted at 450, the
+stage's 407 with 10% for a changed mapping.
+
+What the spare mix lacked
+-------------------------
+
+The mix of Spare cells was taken from ECO 1, which added scan flops of its own. A metal-only ECO
+with plain spare flops pays for scan with spares: 141 of the 256 cells are the new registers, their
+scan muxes and the scan-enable inverters. The flops give QN only, so 31 inverters turn them back.
+Every group holds one AO221, one OR2 and one NOR2, and the AND-OR kinds near the planes run out,
+so the patch spreads over 26 groups up to 120 um apart. Every spare drives x1 or x2, and a net of
+40 um from an x1 cell costs 150 to 220 ps at SS. Rows 0 and 1 of the grid fall on the same points
+south of the planes, so 24 groups stand on 12 spots.
+
+The next spin's group should hold three scan flops (SDFHx1), which need no mux, a strong buffer
+for fanout, inverting kinds for the flops' QN and for compares, and a tie-high beside the
+tie-low, with the grid spread over the band where the planes and the register file sit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - cell
+     - count
+     - reason from ECO 2
+   * - SDFHx1
+     - 3
+     - no spare mux or inverter for scan, one level less on every new register's data
+   * - INVx1
+     - 2
+     -
+   * - BUFx4f
+     - 1
+     - nets such as a plane's take fan out to seven loads
+   * - NAND2x1, NOR2x1
+     - 2, 1
+     - inverting kinds absorb QN and are faster a level than AND-OR kinds
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - as above, and for compares
+   * - AO22x1
+     - 1
+     - the 15 load multiplexers of ECO 2
+   * - AO32x1, AND2x2, OA211x2
+     - 1 each
+     -
+   * - TIEHIx1
+     - 1
+     - a constant 1 needs a spare of its own
+
+Timing
+------
+
+The flags do not meet 1.5 GHz with these spares. The paths from a plane's taken and offset
+registers through the compare and the load multiplexers to the next register, and the STATUS
+read bits behind the address decode, miss at SS by tens of picoseconds, because consecutive
+levels stand in different groups. The attempts, each with its figures, are in the run record of
+ECO 2, and the miss stands in the pending list.

@@ -73,7 +73,7 @@ $(ECO_DIR)/synth.stamp: $(ECO_DIR)/src.stamp constraints/func.sdc tools/synth.tc
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 
 $(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def \
-  scripts/eco_patch.py scripts/netlist_sim.py
+  scripts/eco_patch.py scripts/netlist_sim.py $(wildcard eco/$(ECO_NAME)/settings.mk)
 	ECO_NAME=$(ECO_NAME) PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(PNR_DIR)/scan_chains.tsv \
 		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) $(ECO_PATCH_OPTIONS) \

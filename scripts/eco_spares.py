@@ -512,10 +512,10 @@ def assign_step():
     print(f"placement: {sum(net_length(key) for key in nets) / 1000:.0f} um of half perimeter over {len(nets)} nets")
 
     # Timing-driven moves. A simple model at the slow corner: each spare's delay is an intrinsic
-    # figure of its kind plus 2.6 ps for every micron of its output net (1.4 ps for the x2 kinds),
-    # a start-layout net adds
-    # the same per micron from its driver, a new flop launches at 400 ps and every endpoint
-    # must arrive by 880 ps. The figures come from the router's paths of an earlier layout. It ranks placements; the router's timing decides.
+    # figure of its kind plus 2.6 ps for every micron of its output net (1.4 ps for the x2
+    # kinds), a start-layout net adds the same per micron from its driver, a new flop launches at
+    # 400 ps and every endpoint must arrive by 880 ps. The figures come from the router's paths
+    # of an earlier layout. The model only ranks placements; the router's timing decides.
     if arguments.arrivals:
         arrival_of = {}
         for line in arguments.arrivals.read_text().splitlines():
