@@ -15,6 +15,30 @@ current release is 2.0, and its section below gives the figures that it changed.
 figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
 to SIGNOFF PASS, unless a table names another source.
 
+Release 2.1 (open)
+==================
+
+Release 2.1 is to carry ECO 2, the tick-order flags, on release 2.0's layout. It is not signed
+off: the flags' logic, made from the spare cells, misses 1.5 GHz (see Status in the README and
+the run record of ECO 2), so a chip must keep release 2.0 for now. If it is completed as planned,
+it changes the following for the chip:
+
+* STATUS bits 7, 8 and 9 (order_error_u, _v, _c) read 1 once a plane has taken a word with a
+  lower tick offset than the word before it in the same window (spv_slice interface, section
+  Tick order). They read 0 in release 2.0. counters_clear and a core reset clear them, and run
+  control reads them with STATUS at the end of a run.
+* The abstract is the same. The hand-off LEF of the ECO layout matches release 2.0's in size,
+  in every pin's direction, use, layer and shape, and in the 75 supply pin shapes on M9
+  (``scripts/compare_abstract.py``).
+* The base layers are the same. The GDS of the ECO layout equals release 2.0's on every layer
+  below the metal stack, cells, fill and taps included, and only M1 to M7 and V1 to V6 change
+  (``scripts/compare_gds_layers.py``, run record of ECO 2). M8, M9 and their vias, which carry
+  the grid, are unchanged, so the bump map, grid and supply pins stay as they are.
+* The scan chains hold 2,939 to 2,952 flops each, 39 more in all, in the order of the ECO
+  layout's ``scan_chains.tsv``. The ports are unchanged.
+* The timing models change: the new logic and its taps of the planes' nets move some clock
+  and data arrivals, so the top takes the ECO layout's Liberty models.
+
 Release 2.0
 ===========
 
@@ -25,8 +49,8 @@ unchanged. For the chip it changes the following:
 
 * Power at the dense-shower workload falls from 92.3 to 70.3 mW (TT, 0.7 V, macros 29.1 mW),
   so ten slices draw about 0.70 W. The clock network draws 28.1 mW in place of 48.5. The
-  fixes are clock gates of x3 drive for up to 24 registers, a clock tree built with 66 ps of
-  skew in place of 30, smaller tree buffers, and enables on about 5,000 registers that loaded
+  fixes are clock gates of x3 drive for up to 24 registers, a clock tree built to a skew limit of
+  66 ps in place of 30, smaller tree buffers, and enables on about 5,000 registers that loaded
   every cycle (specification, section Power).
 * The abstract is the same. The hand-off LEF of release 2.0 matches release 1.1's in size,
   in every pin's direction, use, layer and shape, and in the 75 supply pin shapes on M9 (run

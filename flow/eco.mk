@@ -2,7 +2,7 @@
 # The ECO named by ECO_NAME is held in eco/$(ECO_NAME)/ (see eco/README.rst), and eco-rtl
 # applies its patches to copies of the RTL, model and bench under build/$(ECO_NAME)/src.
 ECO_NAME ?=
-ECO_GOALS := eco-rtl eco-synth eco-patch eco eco-picture eco-mutants equiv-eco equiv-eco-synth equiv-eco-final
+ECO_GOALS := eco-rtl eco-synth eco-patch eco eco-picture eco-spare-cells eco-mutants equiv-eco equiv-eco-synth equiv-eco-final
 
 # Name check, only when an ECO target is asked for
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
@@ -153,6 +153,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
   $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 	@:
+
+# The spare cells of the ECO layout: those the ECO took and those still free
+.PHONY: eco-spare-cells
+eco-spare-cells: $(ECO_REPORTS)/spare_cells.tsv
+
+$(ECO_REPORTS)/spare_cells.tsv: $(ECO_RESULTS)/6_final.def scripts/spare_cells.py
+	mkdir -p $(@D)
+	python3 scripts/spare_cells.py $< --out $@ \
+		--expect $$(( $(SPARE_CELLS_EXPECTED) - $$(grep -c . $(ECO_RESULTS)/eco_cells.txt) ))
 
 # Picture of the touched area, the new cells in red
 ECO_PICTURE_LEFS = $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \

@@ -80,7 +80,8 @@ else:
     sys.stdout.write(report)
 
 masters = collections.Counter(cells[name]["master"] for name in cells if not name.endswith("_tie"))
-print(f"spare_cells: {len(groups)} groups, {sum(masters.values())} cells, {free} free", file=sys.stderr)
+print(f"spare_cells: {len(groups)} groups, {sum(masters.values())} cells, {sum(masters.values()) - free} used, "
+      f"{free} free", file=sys.stderr)
 for master, count in sorted(masters.items()):
     print(f"spare_cells:   {master} {count}", file=sys.stderr)
 if free < arguments.expect:

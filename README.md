@@ -63,22 +63,34 @@ section Power, and release 1.1's breakdown in `runs/power_release_1_1.rst`.
 
 ## Status
 
-Release 2.0 (commit ecadd21) is signed off. On a clean clone of ecadd21, one `make signoff
-SIGNOFF_ARGS="--release -j 6"` synthesized the RTL, built the layout to GDS, and gave SIGNOFF
-PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), with the release bars and the record check against `runs/signoff.csv`; the project's own
-checks passed, 9 of 9 (51 minutes, make exited 0). Nothing is open: `signoff/pending` is empty. In the clone of
-the record run of fcd0428, which has the same design inputs and gave the same figures, the
-hand-off views were written and read back (`make handoff`, `make handoff-check`),
-their LEF equals release 1.1's pin by pin, `make ir-report` gave 1.83% and 1.75% at 1.25 times
-the workload power, and the spare cell list found all 768 spare cells free. `make
-power-mutants` caught 75 of 75 mutants of the new enables on the RTL of f919922, which is
-release 2.0's. CI passed on a clean clone of ecadd21 in 16 minutes.
+Release 2.0 (commit ecadd21) is the signed-off release. On a clean clone of ecadd21, one `make
+signoff SIGNOFF_ARGS="--release -j 6"` synthesized the RTL, built the layout to GDS, and gave
+SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), with the
+release bars and the record check against `runs/signoff.csv`; the project's own checks passed,
+9 of 9 (51 minutes, make exited 0). In the clone of the record run of fcd0428, which has the
+same design inputs and gave the same figures, the hand-off views were written and read back
+(`make handoff`, `make handoff-check`), their LEF equals release 1.1's pin by pin, `make
+ir-report` gave 1.83% and 1.75% at 1.25 times the workload power, and the spare cell list found
+all 768 spare cells free. CI passed on a clean clone of ecadd21 in 16 minutes. To rebuild release
+2.0, check out ecadd21 and run `make signoff SIGNOFF_ARGS=--release`.
 
-Known weaknesses, each written down in its record: the sign-off's mutant check leaves one
-survivor in the new logic, a lane's geometry copy enable stuck open, which no run can tell
-from the design (`runs/release_2_0.rst`); the router's power recovery changed no cell, so the
-flow has no recovery step (`runs/power_spin.rst`); and the four-state run that showed the tag
-copies' X (review finding P1) was made on one bank, not on the whole slice with traffic.
+Release 2.1, ECO 2 on release 2.0, is open and not signed off. ECO 2 adds a sticky tick-order
+error bit per plane (STATUS bits 7 to 9, interface section Tick order) as a metal-only ECO made
+from release 2.0's spare cells: 256 spares in 26 groups, no cell added, removed, resized or
+moved, the base layers of the GDS equal to release 2.0's and the hand-off LEF equal to release
+2.0's pin by pin. It does not meet 1.5 GHz: the spares near the planes are too few and too weak
+for the check's logic, so its levels stand in different groups up to 120 um apart. The sign-off
+of `signoff/spv_slice_eco2.toml` fails setup and slew on the new logic, and both stand in
+`signoff/pending`. The run record of ECO 2 (`runs/eco2.rst`) has each attempt with its figures,
+and the specification (section ECO 2) the spare mix that the next spin needs. `make signoff`
+now also builds ECO 2 and runs its sign-off and own checks after release 2.0's.
+
+Known weaknesses of release 2.0, each written down in its record: the router's power recovery
+changed no cell, so the flow has no recovery step (`runs/power_spin.rst`); and the four-state
+run that showed the tag copies' X (review finding P1) was made on one bank, not on the whole
+slice with traffic. The enable mutant that no run could tell at release 2.0 (a lane's geometry
+copies loading every cycle) is now caught by the units' bench run `lane_geometry`; `make
+power-mutants` catches 76 of 76.
 
 Release 1.1 (commit 088b321) stays buildable from its commit: check it out and run `make
 signoff SIGNOFF_ARGS=--release`, which rebuilds release 1.0, applies ECO 1 and signs both off
@@ -94,8 +106,8 @@ macros are estimates, and the macros are empty in the GDS, which has their LEF o
 | `make` | synthesis and placement with a picture |
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`), about 5 minutes |
 | `make spare-cells` | lists the layout's spare cells, group by group with their places, in `build/pnr/reports/asap7/spv_slice/base/spare_cells.tsv`, and fails unless all 768 are free |
-| `make power-bench` | the units' bench of the register enables (`tb/power_tb.sv`), five runs |
-| `make power-mutants` | the 75 mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
+| `make power-bench` | the units' bench of the register enables (`tb/power_tb.sv`), six runs |
+| `make power-mutants` | the 76 mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
 | `make eco-rtl ECO_NAME=<name>` | applies `eco/<name>/*.patch` to copies of the RTL, model and bench under `build/<name>/src`; every ECO target needs ECO_NAME and stops when `eco/<name>/` or its `design.json` is missing |
 | `make eco ECO_NAME=<name>` | synthesizes the patched RTL, finds the patch against the routed netlist that `make finish` builds, and runs the ECO stage on that database, to GDS (`build/<name>/pnr/results/asap7/spv_slice/<name>/6_final.*`), with a picture of the touched area; the new cells, nets and fillers take the ECO's name as prefix, and the stage writes the sign-off's frozen table for the ECO (`build/<name>/pnr/frozen.toml`); about 3 minutes after `make finish` with `ECO_THREADS=4` |
 | `make equiv-eco ECO_NAME=<name>` | proves the patched RTL's synthesized netlist and the ECO's routed netlist equal to the patched RTL |
