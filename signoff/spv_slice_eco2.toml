@@ -38,6 +38,12 @@ files = ["build/eco2/src/model/spv_model_pkg.sv", "build/eco2/src/tb/spv_stimulu
 plusargs = ["+test=close_m4", "+test=close_flow", "+test=close_stall", "+test=close_mbist", "+test=close_repeat", "+test=close_reset"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "spv_slice_tb"
+files = ["build/eco2/src/model/spv_model_pkg.sv", "build/eco2/src/tb/spv_stimulus_pkg.sv", "build/eco2/src/tb/spv_slice_tb.sv"]
+plusargs = ["+test=order_planes", "+test=order_edge", "+test=order_markers", "+test=order_late", "+test=order_overflow", "+test=order_timeout", "+test=order_close", "+test=order_mbist", "+test=order_clear", "+test=order_reset", "+test=order_shower"]
+timescale = "1ns/1ps"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
