@@ -1263,10 +1263,11 @@ four-state run, and the others' gates would cover too few registers or open too 
 for their own clock pin. The bank's SRAM address changes in nearly every cycle, since scrubs fill
 the free slots, and keeps no enable either.
 
-Five rules of the design hold these enables, and ``tb/power_tb.sv`` tests each on its unit:
+Six rules of the design hold these enables, and ``tb/power_tb.sv`` tests each on its unit:
 the counter step of at most 16 (``counters``), merging and scrubbing in one bank
-(``bank_merge``, ``bank_scrub``), the timeout count across a close (``ingest_restart``) and the
-sequencer's scrub guard after a clear (``sequencer_guard``). The mutants of every enable are in
+(``bank_merge``, ``bank_scrub``), the timeout count across a close (``ingest_restart``), the
+sequencer's scrub guard after a clear (``sequencer_guard``), and a lane's geometry copies
+holding while it has a task (``lane_geometry``). The mutants of every enable are in
 ``tests/power_mutants.txt``, and ``make power-mutants`` runs them against the released runs, the
 close runs and that bench.
 

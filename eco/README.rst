@@ -27,6 +27,10 @@ Contents of a folder
    * - ``runs.txt``
      - optional, bench runs that ``eco-mutants`` adds to those of ``design.json``, one
        plusargs entry a line (``#`` starts a comment)
+   * - ``settings.mk``
+     - optional, the ECO's make settings: ``ECO_METAL_ONLY = 1`` for an ECO made from the
+       layout's spare cells alone, ``ECO_PATCH_OPTIONS`` for the patch script and
+       ``ECO_SPARE_BAR`` for mapper cells to leave out
 
 Running an ECO
 --------------
@@ -47,6 +51,20 @@ The name must be a letter followed by letters, digits or underscores, because it
 new cells and nets (``eco2_net...``, ``eco2_held_...``) and the new fillers (``ECO2_FILLER_``).
 An ECO on a layout that already holds another ECO needs a name of its own, because equal
 prefixes would give two cells the same name.
+
+Metal-only ECOs
+---------------
+
+With ``ECO_METAL_ONLY = 1`` the stage adds no cell. The patch's logic is written as a module
+(``build/<name>/spares/patch_logic.v``), mapped by synthesis onto the cells that the spare kinds
+stand for, and each mapped cell takes the free spare nearest its connections, of its own kind or
+of a wider kind with joined or tied inputs. A spare flop that becomes a register gets an OA21 scan
+mux, an OR of the inverted scan enable and the chain, and the clock leaf of the chain flop that it
+goes ahead of. The assignment then moves and swaps spares to cut the estimated lateness, from
+the start layout's arrivals (``flow/eco_arrivals.tcl``). ``flow/eco_spares.tcl`` connects the
+spares, reroutes the touched nets, and fails if any start cell was added, removed, resized or
+moved. ``make eco-spare-cells`` lists the spares used and those still free. ECO 2
+(``runs/eco2.rst``) was made this way.
 
 Signing off
 -----------

@@ -63,7 +63,8 @@ release 1.1's sign-off run (scratch scripts, not in the tree). The first row rep
      - 53.3
 
 At a skew limit of 30 ps the tree builder kept 56 ps back for routing and told us that a limit
-of about 66 ps would leave room. With 66 ps the built skew stayed under 31 ps. The last row
+of about 66 ps would leave room. With 66 ps the built skew stayed under 31 ps in these trials;
+release 2.0's tree was built at 35.1 ps (specification, Fixes). The last row
 drops the buffers behind the gates altogether, but an ICGx1 then drove its registers with up to
 778 ps of slew, so that setting was not taken. The x3 gate drove its registers without a buffer
 behind 3,000 of the 3,087 gates, which is why synthesis now uses it (next section).

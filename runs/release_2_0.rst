@@ -97,8 +97,10 @@ What failed on the way
 * The sign-off's mutant check leaves one survivor in the new logic: a lane's ``task_idle``
   stuck at 1 as the enable of its geometry copies. It loads the copies every cycle, as release
   1.1 did, and differs only if the scheduler's copy changes while a lane holds a task, which the
-  design never does (a start needs every lane idle). No run can tell it, and the project's own
-  mutant of it is listed, not run, in ``tests/power_mutants.txt``.
+  design never does (a start needs every lane idle). No run could tell it at this release, and
+  the project's own mutant of it was listed, not run, in ``tests/power_mutants.txt``. The units'
+  bench run ``lane_geometry``, added after the release (aaf96a3), tells it: the copies must hold
+  while the lane has a task, and the mutant fails that run alone.
 * The sign-off configuration was to name the spare cells in its allowances. No check flags
   them: the structure check passes with them in, and an ``[[allow]]`` of ``constant_output``
   for ``spare_*``, tried on the record run's build with ``--only structure``, failed as an entry

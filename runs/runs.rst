@@ -268,3 +268,73 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 88,676
      - release_2_0.rst
+   * - ECO 2 attempt 1: compare in the take's cycle, area mapping, nearest spares (155 spares)
+     - working tree before fa70a97
+     - ECO placement estimate
+     - -629
+     - n/a
+     - +7.6
+     - n/a
+     - n/a
+     - 86,696
+     - eco2.rst
+   * - ECO 2 attempt 2: take and offset registered first (212 spares)
+     - fa70a97
+     - ECO global route
+     - -283
+     - -1.59
+     - +8.0
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
+   * - ECO 2 attempt 3: depth mapping, half-perimeter moves and swaps (224 spares)
+     - 8999b98
+     - ECO global route
+     - -188
+     - -0.82
+     - +8.1
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
+   * - ECO 2 attempt 4: data one level to each flop (219 spares); sign-off slack -93.6 ps, 5 endpoints
+     - 8999b98 with its AO32 scan mux
+     - ECO global route
+     - -157
+     - -0.94
+     - +8.0
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
+   * - ECO 2 attempt 5: OA21 scan mux, own-unit neighbours (258 spares)
+     - ce3a73a
+     - ECO global route
+     - -174
+     - -0.75
+     - +8.0
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
+   * - ECO 2 attempt 6: fanout three, shared inverters, timing-driven assignment (256 spares)
+     - c2cbb18
+     - ECO global route
+     - -127
+     - -1.03
+     - +8.1
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
+   * - ECO 2 attempt 6, sign-off without the bench (SIGNOFF FAIL: slack -76.3 ps, 12 slew pins; 22 checks passed)
+     - 61ee33a
+     - sign-off
+     - -76.3
+     - -0.40
+     - +8.2
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst

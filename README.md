@@ -102,20 +102,21 @@ macros are estimates, and the macros are empty in the GDS, which has their LEF o
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants (the close runs as a second bench), the units' bench of the register enables, the lane-rate model against the workload run, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 15 minutes) |
+| `make ci` | the test command of every landing: locked limits, macro views, testbench with coverage and mutants (the close runs as a second bench), the units' bench of the register enables, ECO 2's bench (the patched released runs, the close runs and the order runs), the lane-rate model against the workload run, synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 18 minutes) |
 | `make` | synthesis and placement with a picture |
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`), about 5 minutes |
 | `make spare-cells` | lists the layout's spare cells, group by group with their places, in `build/pnr/reports/asap7/spv_slice/base/spare_cells.tsv`, and fails unless all 768 are free |
 | `make power-bench` | the units' bench of the register enables (`tb/power_tb.sv`), six runs |
 | `make power-mutants` | the 76 mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
 | `make eco-rtl ECO_NAME=<name>` | applies `eco/<name>/*.patch` to copies of the RTL, model and bench under `build/<name>/src`; every ECO target needs ECO_NAME and stops when `eco/<name>/` or its `design.json` is missing |
-| `make eco ECO_NAME=<name>` | synthesizes the patched RTL, finds the patch against the routed netlist that `make finish` builds, and runs the ECO stage on that database, to GDS (`build/<name>/pnr/results/asap7/spv_slice/<name>/6_final.*`), with a picture of the touched area; the new cells, nets and fillers take the ECO's name as prefix, and the stage writes the sign-off's frozen table for the ECO (`build/<name>/pnr/frozen.toml`); about 3 minutes after `make finish` with `ECO_THREADS=4` |
+| `make eco ECO_NAME=<name>` | synthesizes the patched RTL, finds the patch against the routed netlist that `make finish` builds, and runs the ECO stage on that database, to GDS (`build/<name>/pnr/results/asap7/spv_slice/<name>/6_final.*`), with a picture of the touched area; the new cells, nets and fillers take the ECO's name as prefix, and the stage writes the sign-off's frozen table for the ECO (`build/<name>/pnr/frozen.toml`); about 3 minutes after `make finish` with `ECO_THREADS=4`; an ECO whose `eco/<name>/settings.mk` sets `ECO_METAL_ONLY = 1` (ECO 2) is made from the layout's spare cells alone, with no cell added, removed, resized or moved |
+| `make eco-spare-cells ECO_NAME=<name>` | lists the spare cells of the ECO layout, those the ECO took and those still free, in `build/<name>/pnr/reports/asap7/spv_slice/<name>/spare_cells.tsv` |
 | `make equiv-eco ECO_NAME=<name>` | proves the patched RTL's synthesized netlist and the ECO's routed netlist equal to the patched RTL |
 | `make eco-mutants ECO_NAME=<name>` | the mutants of the new logic in `eco/<name>/mutants.txt` against the patched bench, with the runs of `eco/<name>/design.json` and those listed in `eco/<name>/runs.txt` (one plusargs entry a line), or in `ECO_EXTRA_RUNS` on the command line (one shell word each); about 13 minutes |
 | `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF and of scan shift at SS and FF, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest; `HANDOFF_LAYOUT` and `HANDOFF_DIR` select another routed layout, such as an ECO's |
 | `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `readback.txt` beside them |
 | `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI); `IR_DEF`, `IR_POWER` and `IR_OUT` select another layout |
-| `make signoff` | rebuilds the layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, and fails at the end if either failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--record` renews `runs/signoff.csv`); outside CI |
+| `make signoff` | rebuilds release 2.0's layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, then builds ECO 2 on it and does the same with `signoff/spv_slice_eco2.toml` on the ECO layout (`make own-checks-eco` runs the own checks alone), and fails at the end if any failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--record` renews `runs/signoff.csv`); outside CI |
 | `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.765 and 0.653); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
