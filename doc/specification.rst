@@ -1129,7 +1129,7 @@ placement with the workload's activity, one fix after the other, except where no
      - not connected to any function, and out of the scan chains
 
 The skew that the tree reached is given below by clock, mode and corner. It comes from the
-sign-off's own clock check in the release run of release 2.0, that is ``make signoff`` with
+project's own clock check (``clock_tree``) in the release run of release 2.0, that is ``make signoff`` with
 the release bars on a clean clone of commit ecadd21, whose report is
 ``build/checks/clock/clock_tree.rpt``. The skew is the spread of the clock arrivals at the
 registers. The two modes give the same figures, because the check reads the arrivals with the
