@@ -56,6 +56,10 @@ def buffered(net):
         elif net in drivers and drivers[net][1].startswith(("INV", "CKINV")):
             inverted = not inverted
             net = drivers[net][2]["A"]
+        elif net in drivers and drivers[net][1].startswith("NOR2") and drivers[net][2].get("A") == drivers[net][2].get("B"):
+            # a spare NOR2 with its inputs joined stands for an inverter
+            inverted = not inverted
+            net = drivers[net][2]["A"]
         else:
             break
     return f"!{net}" if inverted else net
