@@ -674,16 +674,30 @@ def assign_step():
 
     # Scan neighbours: the nearest chained core flop to each new register
     used_neighbours = set()
+    used_leaves = set()
     neighbour = {}
     for index in range(len(registers)):
-        # a flop of the register's own unit first, so that the two share a clock leaf's branch
+        # The new flop hangs on its neighbour's clock leaf, so the leaf buffer must stand near it
+        # and take no other new flop, or the leaf's slew passes the tree's limit. A flop of the
+        # register's own unit is taken first, so the two share more of the tree.
         place = places[chosen[f"reg{index}"]]
         unit = registers[index]["name"].rsplit(".", 1)[0] + "."
-        options = [n for n in core_flops if n not in used_neighbours]
-        own = [n for n in options if n.startswith(unit) and distance(places[n], place) < 40000]
-        best = min(own or options, key=lambda n: (distance(places[n], place), n))
+
+        def leaf(flop):
+            return old.instances[flop][1]["CLK"]
+
+        def leaf_distance(flop):
+            net = leaf(flop)
+            if net in driver and driver[net][0] in places:
+                return distance(places[driver[net][0]], place)
+            return distance(places[flop], place)
+
+        options = [n for n in core_flops if n not in used_neighbours and leaf(n) not in used_leaves]
+        own = [n for n in options if n.startswith(unit) and leaf_distance(n) < 30000]
+        best = min(own or options, key=lambda n: (leaf_distance(n) + distance(places[n], place) // 2, n))
         neighbour[index] = best
         used_neighbours.add(best)
+        used_leaves.add(leaf(best))
 
     # The patch script: nets, then each spare's pins, then the reconnected pins of the layout
     new_nets = {}
