@@ -34,7 +34,7 @@ it changes the following for the chip:
   below the metal stack, cells, fill and taps included, and only M1 to M7 and V1 to V6 change
   (``scripts/compare_gds_layers.py``, run record of ECO 2). M8, M9 and their vias, which carry
   the grid, are unchanged, so the bump map, grid and supply pins stay as they are.
-* The scan chains hold 2,939 to 2,952 flops each, 39 more in all, in the order of the ECO
+* The scan chains hold 2,939 to 2,954 flops each, 39 more in all, in the order of the ECO
   layout's ``scan_chains.tsv``. The ports are unchanged.
 * The timing models change: the new logic and its taps of the planes' nets move some clock
   and data arrivals, so the top takes the ECO layout's Liberty models.

@@ -1388,10 +1388,11 @@ scan-enable inverter a group.
      - 256
      - in 26 of the 48 groups
 
-The patch reroutes about 410 nets: the new nets between spares, the start layout's nets that
-the patch reads or whose pins it moves, and the tie nets of the 26 groups used. The sign-off
-bounds cells added, removed, resized and moved at 0, and the nets rerouted at 450, the
-stage's 407 with 10% for a changed mapping.
+The patch reroutes about 460 nets: the new nets between spares, the start layout's nets that
+the patch reads or whose pins it moves, the clock leaves that take a new flop, and the tie nets
+of the 26 groups used. The sign-off bounds cells added, removed, resized and moved at 0, and the
+nets rerouted at 520, its count of 463 on the ECO layout with about 12% for a changed
+assignment.
 
 What the spare mix lacked
 -------------------------

@@ -338,3 +338,23 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,658
      - eco2.rst
+   * - ECO 2 attempt 7: the new flop ahead of a flop whose leaf buffer is near, one a leaf (256 spares)
+     - 0fffabc
+     - ECO global route
+     - -99
+     - n/a
+     - +8.1
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
+   * - ECO 2 record run of attempt 7 (SIGNOFF FAIL: nets rerouted 463 over the first bound of 450; slack -43.2 ps and 13 slew pins open; 27 checks passed; own checks 9 of 9)
+     - 0fffabc
+     - sign-off
+     - -43.2
+     - -0.43
+     - +8.2
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst

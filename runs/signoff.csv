@@ -16,3 +16,20 @@ spv_slice,setup_slack_ns,0.01669
 spv_slice,synth_cells,88676
 spv_slice,timed_endpoints,126084
 spv_slice,wire_length_um,834638
+spv_slice_eco2,bench_lane_pair_rate,0.765
+spv_slice_eco2,bench_readout_latency,8
+spv_slice_eco2,bench_workload_end_ns,10661.4
+spv_slice_eco2,bench_workload_start_ns,441.4
+spv_slice_eco2,cell_area_um2,17045.3
+spv_slice_eco2,core_area_um2,48324.2
+spv_slice_eco2,die_area_um2,49521.4
+spv_slice_eco2,excepted_endpoints,150
+spv_slice_eco2,exceptions,11
+spv_slice_eco2,hold_slack_ns,0.008212
+spv_slice_eco2,max_delays_ns,0.666667
+spv_slice_eco2,period_ns,0.666667
+spv_slice_eco2,power_mw,70.4423
+spv_slice_eco2,setup_slack_ns,-0.043233
+spv_slice_eco2,synth_cells,85658
+spv_slice_eco2,timed_endpoints,126162
+spv_slice_eco2,wire_length_um,846204

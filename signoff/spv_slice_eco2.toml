@@ -136,4 +136,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 520

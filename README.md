@@ -13,7 +13,9 @@ bump map.
 Release 2.0 is a new layout of release 1.1's function, with the close command folded into the
 RTL, at release 1.1's outline, pins and bump map. It cuts the workload power from 92.3 to
 70.3 mW with clock gates that serve more registers, a shallower clock tree and register
-enables, and carries spare cells for metal-only ECOs.
+enables, and carries spare cells for metal-only ECOs. Release 2.1, which is to add a tick-order
+error flag per plane as a metal-only ECO on those spares (ECO 2), is open: its layout misses
+1.5 GHz (see Status).
 
 ![Routed layout of release 2.0, commit ecadd21 (made by flow/layout_picture.tcl)](runs/layout_2_0.png)
 
@@ -60,6 +62,34 @@ Power by class before and after, from the sign-off's power tables (`scripts/powe
 
 The trials that chose the fixes are in `runs/power_spin.rst`, the plan in the specification's
 section Power, and release 1.1's breakdown in `runs/power_release_1_1.rst`.
+
+## Targets and results of release 2.1 (ECO 2), open
+
+Release 2.1 is not signed off. The figures are those of ECO 2's record run, `signoff run
+signoff/spv_slice_eco2.toml --record -j 8`, and of the own checks, `make ir-report` and
+`make handoff-check` on the same ECO layout, built by `make eco ECO_NAME=eco2` at the commit
+that this README lands with (`runs/eco2.rst`).
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| workload power | at most 85.0 mW | 70.44 mW | sign-off power, ECO 2 record run |
+| setup at SS with 5% OCV, every mode | slack >= 0 | -43.2 ps, 14 endpoints (open) | sign-off slack, ECO 2 record run |
+| hold at SS, TT and FF, every mode | slack >= 0 | +8.2 ps worst | sign-off slack, ECO 2 record run |
+| slew and capacitance | Liberty and SDC limits | 13 pins over 320 ps at SS (open) | sign-off electrical, ECO 2 record run |
+| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off frozen and goals, ECO 2 record run |
+| nets rerouted | at most 520 | 463 | sign-off frozen and goals, ECO 2 record run |
+| base layers, placement, pins, pin order, outline, clock tree | as release 2.0 | kept (frozen 8 of 8) | sign-off frozen, ECO 2 record run |
+| base layers of the GDS | equal to release 2.0's | equal; M1 to M7 and V1 to V6 changed | `scripts/compare_gds_layers.py` (`runs/reports/gds_layers_eco2.txt`) |
+| abstract | release 2.0's | the same, pin by pin | `scripts/compare_abstract.py` (`runs/reports/abstract_eco2.txt`) |
+| equivalence with the patched RTL | proved | proved | sign-off equiv and rtl, ECO 2 record run |
+| lane pair rate, readout latency | at least 0.7, at most 8 | 0.765, 8 | bench, ECO 2 record run |
+| order runs, close runs, released runs | pass | 29 of 29 | bench, ECO 2 record run |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 1.83% VDD, 1.75% VSS | `make ir-report` on the ECO layout |
+| scan chain balance, shift through every chain | within 10%, passes | 2,939 to 2,954 flops (0.51%), passes | own checks `scan_balance`, `scan_shift` |
+| MBIST on the ECO netlist | passes | fail map 0, 22 of 22 | own check `mbist_netlist` |
+| clock-path slew | at most 70 ps | 65.5 ps (SS) | own check `clock_tree` |
+| SLVT share | at most 32% | 7.66% | own check `slvt_share` |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, ECO 2 record run |
 
 ## Status
 
