@@ -184,9 +184,11 @@ says otherwise.
      - -99 ps; sign-off -43.2 ps on 14 endpoints, 13 slew pins
      - see below
 
-Three variations were tried and not kept, because they came out worse: placing every scan mux
+Four variations were tried and not kept, because they came out worse: placing every scan mux
 and inverter right after its register (-707 ps), the start layout's arrivals as input delays of
-the mapping (-151 ps), and a timing model refitted to attempt 6's paths (-210 ps). Before the
+the mapping (-151 ps), a timing model refitted to attempt 6's paths (-210 ps), and, after
+attempt 7, a neighbour chosen also by the distance of the chain flop ahead of it, which drives
+the new scan OR (-130 ps). Before the
 scripts ran with a fixed hash seed, attempt 6 gave -65 to -130 ps from run to run, which shows
 how much the result depends on the order in which spares are taken.
 
