@@ -509,9 +509,10 @@ run equivalence, the bench, scan shift or the sign-off. These are the findings:
        plane's taken and offset registers through the compare to order_error and last_offset.
        x1 spares drive nets of 40 to 120 um between groups at 150 to 220 ps a level.
      - fault
-     - Open. Two further attempts (the OA21 scan mux with one inverter a group, and a
-       timing-driven assignment) reached -65 to -127 ps at global route. The miss stands in
-       the pending list with the sign-off's figure.
+     - Open. Three further attempts (the OA21 scan mux with one inverter a group, a
+       timing-driven assignment, and neighbours by their clock leaf buffer) reached -99 to
+       -174 ps at global route, and the sign-off's -43.2 ps on 14 endpoints for the last. The
+       miss stands in the pending list with that figure.
      - sign-off slack of ``spv_slice_eco2``
    * - E2
      - The read bits' AND-OR follows the old read multiplexer, so STATUS bits 8 and 9 miss by
@@ -540,11 +541,14 @@ run equivalence, the bench, scan shift or the sign-off. These are the findings:
      - A new flop hangs on its scan neighbour's clock leaf, chosen by distance alone, which cost
        about 40 ps of skew and variation on the worst path.
      - risk
-     - The neighbour is a flop of the register's own unit where one stands within 40 um.
+     - The neighbour is a flop whose clock leaf buffer stands near the new flop, of the
+       register's own unit where one is within 30 um, with one new flop a leaf. The own clock
+       check then passed (65.5 ps of clock-path slew at SS).
      - sign-off slack and clocks
    * - E6
      - Existing paths lost 20 to 30 ps where the patch taps a plane's take, and up to 10 ps in
-       the banks. All still pass.
+       the banks. On the last layout the sign-off's worst endpoint is such a path, plane U's
+       close target at -43.2 ps, whose start drives a new scan OR as well.
      - risk
      - Open: the stage does not report slack before and after on the tapped nets' sinks.
      - sign-off slack

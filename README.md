@@ -109,9 +109,11 @@ error bit per plane (STATUS bits 7 to 9, interface section Tick order) as a meta
 from release 2.0's spare cells: 256 spares in 26 groups, no cell added, removed, resized or
 moved, the base layers of the GDS equal to release 2.0's and the hand-off LEF equal to release
 2.0's pin by pin. It does not meet 1.5 GHz: the spares near the planes are too few and too weak
-for the check's logic, so its levels stand in different groups up to 120 um apart. The sign-off
-of `signoff/spv_slice_eco2.toml` fails setup and slew on the new logic, and both stand in
-`signoff/pending`. The run record of ECO 2 (`runs/eco2.rst`) has each attempt with its figures,
+for the check's logic, so its levels stand in different groups up to 120 um apart. The record
+run of `signoff/spv_slice_eco2.toml` passed 27 checks, equivalence with the patched RTL, the
+bench with the order runs, frozen, DRC and LVS among them, and left setup (-43.2 ps, on the
+check's paths and on a plane's close target behind the ECO's taps) and slew (13 pins) open; both
+stand in `signoff/pending`. Its own checks passed 9 of 9. The run record of ECO 2 (`runs/eco2.rst`) has each attempt with its figures,
 and the specification (section ECO 2) the spare mix that the next spin needs. `make signoff`
 now also builds ECO 2 and runs its sign-off and own checks after release 2.0's.
 
