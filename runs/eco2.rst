@@ -224,7 +224,9 @@ control output after reset in RTL and netlist, MBIST passing on all 22 macros in
 netlist, 8 chains of 2,939 to 2,954 flops (0.51%), scan shift through every chain with the new
 flops in it, and a clock-path slew of 65.5 ps at SS with a largest skew of 35.3 ps. ``make
 ir-report`` at 1.25 times the ECO layout's workload power (88.05 mW) gave 1.83% on VDD and
-1.75% on VSS. The hand-off views of the ECO layout were written and read back.
+1.75% on VSS. The hand-off views of the ECO layout were written and read back. ``make equiv-eco
+ECO_NAME=eco2`` proved the synthesized patched netlist equal to the patched RTL and the ECO's
+routed netlist equal to that netlist.
 
 What limits it is the spare mix near the planes. A plane's check needs 13 flops and about 70
 other cells, against 2 flops and 14 gates a group, with one AO221, one OR2 and one NOR2. The
