@@ -68,8 +68,8 @@ section Power, and release 1.1's breakdown in `runs/power_release_1_1.rst`.
 Release 2.1 is not signed off. The figures are those of ECO 2's record run, `signoff run
 signoff/spv_slice_eco2.toml --record -j 8`, and of the own checks, `make ir-report` and
 `make handoff-check` on the same ECO layout, built by `make eco ECO_NAME=eco2` at commit
-0fffabc (`runs/eco2.rst`). Later commits changed only the bound on nets rerouted, from 450 to
-520, and records; a rerun of the frozen and goals checks passed at the new bound.
+0fffabc (`runs/eco2.rst`). Later commits changed only records, documents and the bound on nets
+rerouted, from 450 to 520; a rerun of the frozen and goals checks passed at the new bound.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
