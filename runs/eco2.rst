@@ -237,6 +237,14 @@ ECO 2) gives the mix that the next spin's spare groups should hold. The misses s
 pending list under spv_slice_eco2:slack and spv_slice_eco2:electrical, so release 2.1 is not
 signed off.
 
+Rebuilt from a clean checkout
+=============================
+
+On a clean clone of 1e6c2dc, after CI's ``make finish``, ``make eco ECO_NAME=eco2`` synthesized
+the patched RTL, found the patch, mapped and assigned the spares and ran the stage to GDS in 6
+minutes, and its routed DEF and frozen table equal those that the record run signed, byte for
+byte.
+
 Checks written for this ECO
 ===========================
 
