@@ -25,6 +25,15 @@ endif
 ECO_PATCH_OPTIONS ?=
 ECO_METAL_ONLY ?= 0
 ECO_SPARE_BAR ?=
+# Rounds of timing repair with free spares as buffers after the patch is routed (flow/eco_repair.tcl)
+ECO_REPAIR_ROUNDS ?= 0
+ECO_REPAIR_SLACK ?= 0
+ECO_REPAIR_SLEW ?= 260
+ECO_REPAIR_SLEW_LIMIT ?= 300
+ECO_REPAIR_NEAR ?= 10
+ECO_REPAIR_REACH ?= 25
+ECO_REPAIR_TRIES ?= 60
+ECO_REPAIR_GAIN ?= 5
 
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
@@ -111,10 +120,14 @@ $(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(ECO_SPARE_DI
 		|| { tail -5 $(ECO_SPARE_DIR)/assign.log; exit 1; }
 	cat $(ECO_SPARE_DIR)/assign.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPARE_DIR)/spare_patch.tcl $(PNR_RESULTS)/6_final.odb flow/eco_spares.tcl $(VIEW_LIBS)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPARE_DIR)/spare_patch.tcl $(PNR_RESULTS)/6_final.odb flow/eco_spares.tcl \
+  flow/eco_repair.tcl $(VIEW_LIBS) $(wildcard eco/$(ECO_NAME)/settings.mk)
 	rm -rf $(ECO_PNR_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_PNR_DIR)/logs/asap7/spv_slice/$(ECO_NAME)
 	GRT_ADJUST_M2=0.35 GRT_ADJUST_M3=0.25 GRT_ADJUST_UPPER=0.15 ECO_NAME=$(ECO_NAME) \
+	ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	ECO_REPAIR_SLACK=$(ECO_REPAIR_SLACK) ECO_REPAIR_SLEW=$(ECO_REPAIR_SLEW) ECO_REPAIR_SLEW_LIMIT=$(ECO_REPAIR_SLEW_LIMIT) ECO_REPAIR_NEAR=$(ECO_REPAIR_NEAR) \
+	ECO_REPAIR_REACH=$(ECO_REPAIR_REACH) ECO_REPAIR_TRIES=$(ECO_REPAIR_TRIES) ECO_REPAIR_GAIN=$(ECO_REPAIR_GAIN) \
 	ECO_BASE_ODB=$(PNR_RESULTS)/6_final.odb ECO_SDC=$(PNR_RESULTS)/6_final.sdc \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	ECO_PATCH_TCL=$(ECO_SPARE_DIR)/spare_patch.tcl ECO_OUT=$(ECO_RESULTS) ECO_START_DEF=$(PNR_RESULTS)/6_final.def \

@@ -219,6 +219,19 @@ if {[check_antennas]} {
 }
 global_connect
 
+# Setup and slew repaired with free spares as buffers, and the touched nets routed again
+source [file join [file dirname [info script]] eco_repair.tcl]
+global_connect
+foreach name [dict keys $touched_nets] {
+  if {[$block findNet $name] eq "NULL"} {
+    dict unset touched_nets $name
+  }
+}
+utl::info ECO 15 "[dict size $touched_nets] nets touched with the repair"
+set touched_file [open $::env(ECO_OUT)/touched_nets.txt w]
+puts $touched_file [join [lsort [dict keys $touched_nets]] \n]
+close $touched_file
+
 # No start cell added, removed, resized or moved
 set changed 0
 foreach inst [$block getInsts] {
