@@ -104,6 +104,17 @@ check-selftest: $(CHECK_CELL_MODELS)
 	$(call expect_failure,chain 0 bypassed in the balance,chain 0,$(SELFTEST_MAKE) check-scan-balance \
 		CHECK_DIR=$(SELFTEST)/balance CHECK_NETLIST=$(SELFTEST)/bypassed.v)
 
+	# a spare AND2 between two flops of a chain passes the chain only with both inputs on it
+	printf '%s\n' 'module chain (scan_in, scan_out);' \
+		'SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(d0), .SE(se), .SI(scan_in[0]), .QN(q0));' \
+		'AND2x2_ASAP7_75t_R spare_00_0_10 (.A(q0), .B(q0), .Y(b0));' \
+		'SDFHx1_ASAP7_75t_R f1 (.CLK(clk), .D(d1), .SE(se), .SI(b0), .QN(q1));' \
+		'assign scan_out[0] = q1;' 'endmodule' > $(SELFTEST)/spare_buffer.v
+	python3 scripts/scan_chains.py $(SELFTEST)/spare_buffer.v --chains 1
+	sed -e 's/\.B(q0)/.B(spare_00_0_low)/' $(SELFTEST)/spare_buffer.v > $(SELFTEST)/spare_tied.v
+	$(call expect_failure,a chain's spare AND2 with one input on its tie,passes through AND2x2,python3 scripts/scan_chains.py \
+		$(SELFTEST)/spare_tied.v --chains 1)
+
 	printf '%s\n' '{"figures": {"ir_drop_pct": 2.5}, "checks": {"ir": {"items": [{"name": "drop/VDD", "text": "2.5 % (at most 2.4)"}]}}}' \
 		> $(SELFTEST)/ir_over.json
 	printf '%s\n' '{"figures": {}, "checks": {}}' > $(SELFTEST)/ir_missing.json

@@ -45,6 +45,40 @@ for item in text.split(";"):
             drivers[net] = (instance.lstrip("\\").strip(), cell, pins)
 
 
+# Spare forms that a metal-only ECO may wire as a buffer or an inverter: every input either on
+# one signal or on its group's tie cell (a net ending in _low, which holds 0)
+SPARE_FUNCTIONS = {
+    "AND2": lambda p: p["A"] & p["B"],
+    "OR2": lambda p: p["A"] | p["B"],
+    "AO21": lambda p: (p["A1"] & p["A2"]) | p["B"],
+    "AO32": lambda p: (p["A1"] & p["A2"] & p["A3"]) | (p["B1"] & p["B2"]),
+    "AO221": lambda p: (p["A1"] & p["A2"]) | (p["B1"] & p["B2"]) | p["C"],
+    "NOR2": lambda p: 1 - (p["A"] | p["B"]),
+}
+
+
+def spare_stage(cell, pins):
+    """(signal, inverted) if the cell passes one signal through, else None."""
+    form = next((name for name in SPARE_FUNCTIONS if re.match(rf"{name}x", cell)), None)
+    if form is None:
+        return None
+    inputs = {pin: net for pin, net in pins.items() if pin not in OUTPUT_PINS}
+    signals = {net for net in inputs.values() if not net.endswith("_low")}
+    if len(signals) != 1:
+        return None
+    signal = signals.pop()
+    try:
+        low, high = (SPARE_FUNCTIONS[form]({pin: value if net == signal else 0 for pin, net in inputs.items()})
+                     for value in (0, 1))
+    except KeyError:
+        return None
+    if (low, high) == (0, 1):
+        return signal, False
+    if (low, high) == (1, 0):
+        return signal, True
+    return None
+
+
 def buffered(net):
     """The net ahead of any buffers and inverter pairs that drive this one."""
     inverted = False
@@ -56,10 +90,10 @@ def buffered(net):
         elif net in drivers and drivers[net][1].startswith(("INV", "CKINV")):
             inverted = not inverted
             net = drivers[net][2]["A"]
-        elif net in drivers and drivers[net][1].startswith("NOR2") and drivers[net][2].get("A") == drivers[net][2].get("B"):
-            # a spare NOR2 with its inputs joined stands for an inverter
-            inverted = not inverted
-            net = drivers[net][2]["A"]
+        elif net in drivers and spare_stage(drivers[net][1], drivers[net][2]):
+            # a spare wired as a buffer, or a NOR2 with its inputs joined as an inverter
+            net, flip = spare_stage(drivers[net][1], drivers[net][2])
+            inverted ^= flip
         else:
             break
     return f"!{net}" if inverted else net
@@ -108,6 +142,10 @@ def trace(chain):
             net = others[0]
         elif cell.startswith("DLL"):
             net = pins["D"]
+        elif spare_stage(cell, pins):
+            # a spare that the ECO's timing repair wired as a buffer (or an inverter)
+            net, flip = spare_stage(cell, pins)
+            inversions += flip
         elif cell.startswith("AND2") and "test_mode" in (buffered(pins["A"]), buffered(pins["B"])):
             net = pins["B"] if buffered(pins["A"]) == "test_mode" else pins["A"]
         else:
