@@ -52,11 +52,13 @@ proc repair_note {text} {
   utl::info ECO 40 $text
 }
 
-# Extraction with the kit's rules, and what it gives: worst setup slack, the sum of the setup
+# Extraction with the kit's rules, read back for timing, and what it gives: worst setup slack, the sum of the setup
 # slack below the margin over the endpoints under it, worst hold slack, and the pins of the nets
 # that the ECO touched with a slew over the stage's own limit, with the worst slew (ps)
 proc repair_time {} {
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $::env(ECO_OUT)/repair.spef
+  read_spef $::env(ECO_OUT)/repair.spef
   set short 0.0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $::repair_slack] {
@@ -685,3 +687,4 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack
   -fields {fanout cap slew} -format full > $::env(ECO_OUT)/repair_paths.rpt
 report_check_types -max_slew -violators >> $::env(ECO_OUT)/repair_paths.rpt
 close $repair_log
+file delete $::env(ECO_OUT)/repair.spef
