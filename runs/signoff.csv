@@ -25,11 +25,11 @@ spv_slice_eco2,core_area_um2,48324.2
 spv_slice_eco2,die_area_um2,49521.4
 spv_slice_eco2,excepted_endpoints,150
 spv_slice_eco2,exceptions,11
-spv_slice_eco2,hold_slack_ns,0.008212
+spv_slice_eco2,hold_slack_ns,0.008213
 spv_slice_eco2,max_delays_ns,0.666667
 spv_slice_eco2,period_ns,0.666667
-spv_slice_eco2,power_mw,70.4423
-spv_slice_eco2,setup_slack_ns,-0.043233
+spv_slice_eco2,power_mw,70.4465
+spv_slice_eco2,setup_slack_ns,0.01669
 spv_slice_eco2,synth_cells,85658
 spv_slice_eco2,timed_endpoints,126162
-spv_slice_eco2,wire_length_um,846204
+spv_slice_eco2,wire_length_um,846493
