@@ -509,19 +509,23 @@ run equivalence, the bench, scan shift or the sign-off. These are the findings:
        plane's taken and offset registers through the compare to order_error and last_offset.
        x1 spares drive nets of 40 to 120 um between groups at 150 to 220 ps a level.
      - fault
-     - Open. Three further attempts (the OA21 scan mux with one inverter a group, a
-       timing-driven assignment, and neighbours by their clock leaf buffer) reached -99 to
-       -174 ps at global route, and the sign-off's -43.2 ps on 14 endpoints for the last. The
-       miss stands in the pending list with that figure.
-     - sign-off slack of ``spv_slice_eco2``
+     - Three further attempts (the OA21 scan mux with one inverter a group, a timing-driven
+       assignment, and neighbours by their clock leaf buffer) reached -99 to -174 ps at global
+       route, and the sign-off's -43.2 ps on 14 endpoints for the last. The ECO stage now
+       repairs the routed patch with free spares as buffers and moves cells to nearer spares,
+       each try kept only if the extracted timing improves (specification, ECO 2, Timing); the
+       sign-off's setup and slew checks then pass.
+     - sign-off slack and electrical of ``spv_slice_eco2``
    * - E2
      - The read bits' AND-OR follows the old read multiplexer, so STATUS bits 8 and 9 miss by
        12 to 17 ps. held_address is loaded two cycles before read_data, and no capture
        happens during access or pending, so a two-cycle path from held_address to read_data
        would be valid.
      - fault
-     - Open. The exception needs a proof or a bench assertion of that stability, which has not
-       been written.
+     - No exception was added. The repair put the 11 of the 14 sinks of the address decode's
+       inverter (rebuffer10635) that had slack to spare behind a spare AND2, which it then
+       moved to the group beside the read data registers, and the read bits pass setup at
+       sign-off with no multicycle path.
      - sign-off slack
    * - E3
      - The columns around the planes cannot hold the patch with this mix: the scan muxes and
@@ -550,12 +554,16 @@ run equivalence, the bench, scan shift or the sign-off. These are the findings:
        the banks. On the last layout the sign-off's worst endpoint is such a path, plane U's
        close target at -43.2 ps, whose start drives a new scan OR as well.
      - risk
-     - Open: the stage does not report slack before and after on the tapped nets' sinks.
+     - The repair put the tap on plane U's window reach behind a spare AND2 next to its
+       register, with two other sinks that had slack to spare, and did the same for other taps
+       of the patch on loaded nets; each try was kept only if the extracted timing of every path
+       improved.
      - sign-off slack
    * - E7
      - The stage writes the database with negative slack and reports only paths through spares.
      - remark
-     - The sign-off judges every path, and the miss stands in the pending list.
+     - The repair times every path after extraction and writes the paths under its margin and
+       the slew misses (``repair_paths.rpt``) and each try (``repair.log``) beside the database.
      - sign-off slack
    * - E8
      - Proposed mix for the next spin: scan flops, a strong buffer, inverting kinds, a tie-high,

@@ -1384,15 +1384,19 @@ scan-enable inverter a group.
    * - logic of the flags and the read bits
      - 115
      - every kind, 52 of them inverters
+   * - buffers of the timing repair (see Timing)
+     - 17
+     - AND2x2 with joined inputs (15), OR2x2 and AO32x1 with the other inputs on the tie
    * - total
-     - 256
-     - in 26 of the 48 groups
+     - 273
+     - in 27 of the 48 groups; 495 spares stay free
 
 The patch reroutes about 460 nets: the new nets between spares, the start layout's nets that
 the patch reads or whose pins it moves, the clock leaves that take a new flop, and the tie nets
 of the 26 groups used. The sign-off bounds cells added, removed, resized and moved at 0, and the
-nets rerouted at 520, its count of 463 on the ECO layout with about 12% for a changed
-assignment.
+nets rerouted at 520, the count of 463 on the patch alone with about 12% for a changed
+assignment. The timing repair then reroutes the nets of its buffers and moves, and those of the
+tries that it undid, so the ECO layout has 507 rerouted nets, 2.5% under the bound.
 
 What the spare mix lacked
 -------------------------
@@ -1444,8 +1448,23 @@ tie-low, with the grid spread over the band where the planes and the register fi
 Timing
 ------
 
-The flags do not meet 1.5 GHz with these spares. The paths from a plane's taken and offset
-registers through the compare and the load multiplexers to the next register, and the STATUS
-read bits behind the address decode, miss at SS by tens of picoseconds, because consecutive
-levels stand in different groups. The attempts, each with its figures, are in the run record of
-ECO 2, and the miss stands in the pending list.
+Mapped and assigned, the flags do not meet 1.5 GHz with these spares: the paths from a plane's
+taken and offset registers through the compare and the load multiplexers to the next register,
+and the STATUS read bits behind the address decode, miss at SS by tens of picoseconds, because
+consecutive levels stand in different groups and x1 spares drive their wires. The seven
+attempts at the mapping and the assignment, each with its figures, are in the run record of
+ECO 2; the best gave -43.2 ps at sign-off, on 14 endpoints, with 13 pins over the slew limit.
+
+The ECO stage therefore repairs the routed patch with free spares, as a chip team does with the
+spares of a fixed base (``flow/eco_repair.tcl``). Each round extracts the layout and times it,
+and for each loaded net that a path under a 10 ps margin crosses, and each net of the patch with
+a slew over 260 ps, it tries a free spare wired as a buffer next to the driver: in front of the
+sinks with slack to spare, which leave a critical net (the ECO's tap on plane U's window reach,
+for one), in front of the far sinks of a weak driver, or in front of its farthest branch. Then
+each cell of the patch on a path still under the margin may move to another spare of its form,
+swapping with the cell there. A try is routed and extracted at once and kept only if the setup
+shortfall and the slew misses over 300 ps fall by the equivalent of 5 ps, with hold no worse; the
+others are undone. The stage's extraction reads 13 to 24 ps worse than the sign-off's, which
+adds to the margin. On ECO 2, 17 buffers and 3 moves took the stage's setup from -67.5 to
++5.9 ps and its slews over 300 ps from 27 to none, in four rounds; the sign-off's figures are in
+the run record of ECO 2 and in the README.

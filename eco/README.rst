@@ -29,8 +29,10 @@ Contents of a folder
        plusargs entry a line (``#`` starts a comment)
    * - ``settings.mk``
      - optional, the ECO's make settings: ``ECO_METAL_ONLY = 1`` for an ECO made from the
-       layout's spare cells alone, ``ECO_PATCH_OPTIONS`` for the patch script and
-       ``ECO_SPARE_BAR`` for mapper cells to leave out
+       layout's spare cells alone, ``ECO_PATCH_OPTIONS`` for the patch script,
+       ``ECO_SPARE_BAR`` for mapper cells to leave out, and ``ECO_REPAIR_ROUNDS`` with
+       ``ECO_REPAIR_SLACK`` (margin in ps) and the other ``ECO_REPAIR_*`` settings of
+       ``flow/eco.mk`` for the timing repair of a metal-only ECO
 
 Running an ECO
 --------------
@@ -62,8 +64,13 @@ of a wider kind with joined or tied inputs. A spare flop that becomes a register
 mux, an OR of the inverted scan enable and the chain, and the clock leaf of the chain flop that it
 goes ahead of. The assignment then moves and swaps spares to cut the estimated lateness, from
 the start layout's arrivals (``flow/eco_arrivals.tcl``). ``flow/eco_spares.tcl`` connects the
-spares, reroutes the touched nets, and fails if any start cell was added, removed, resized or
-moved. ``make eco-spare-cells`` lists the spares used and those still free. ECO 2
+spares and reroutes the touched nets. With ``ECO_REPAIR_ROUNDS`` above 0 it then repairs the
+routed patch (``flow/eco_repair.tcl``): free spares wired as buffers in front of a loaded net's
+sinks, and cells of the patch moved to nearer spares of their form, each try routed, extracted
+and timed, and kept only if setup and slew improve without hold getting worse. It writes each
+try to ``repair.log`` and the paths left under the margin to ``repair_paths.rpt`` beside the
+database, and fails if any start cell was added, removed, resized or moved. ``make
+eco-spare-cells`` lists the spares used and those still free. ECO 2
 (``runs/eco2.rst``) was made this way.
 
 Signing off

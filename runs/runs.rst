@@ -358,3 +358,43 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,658
      - eco2.rst
+   * - ECO 2 attempt 8, first repair of the routed patch (no margin, no farthest-branch kind, the Liberty slew limit), sign-off slack and electrical only (setup +1.6 ps; 3 slew pins at 321.2 ps at most)
+     - 1135c3d and the repair's first version
+     - sign-off (slack, electrical)
+     - +1.6
+     - 0
+     - +8.2
+     - n/a
+     - n/a
+     - 85,658
+     - eco2.rst
+   * - ECO 2 repair at the stage, gain asked 1, 5 and 10 ps with a 10 ps margin (-12.5, +5.9, -30.4 ps; the last with 3 slews over 300 ps)
+     - 1135c3d and the repair's draft
+     - ECO stage (extracted)
+     - +5.9 (gain 5)
+     - n/a
+     - +8.3
+     - n/a
+     - n/a
+     - 85,658
+     - eco2.rst
+   * - ECO 2 attempt 8 in the committed flow (17 buffers, 3 moves, 273 spares), sign-off slack, electrical, frozen and goals only (507 nets rerouted)
+     - 94ccbe7
+     - sign-off (four checks)
+     - +16.7
+     - 0
+     - +8.2
+     - n/a
+     - n/a
+     - 85,658
+     - eco2.rst
+   * - ECO 2 record run of attempt 8 (SIGNOFF PASS, 30 checks, 70.45 mW)
+     - d83b008
+     - sign-off
+     - +16.7
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 85,658
+     - eco2.rst
