@@ -15,13 +15,14 @@ current release is 2.0, and its section below gives the figures that it changed.
 figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
 to SIGNOFF PASS, unless a table names another source.
 
-Release 2.1 (open)
-==================
+Release 2.1
+===========
 
-Release 2.1 is to carry ECO 2, the tick-order flags, on release 2.0's layout. It is not signed
-off: the flags' logic, made from the spare cells, misses 1.5 GHz (see Status in the README and
-the run record of ECO 2), so a chip must keep release 2.0 for now. If it is completed as planned,
-it changes the following for the chip:
+Release 2.1 is commit 8ecc9db. It carries ECO 2, the tick-order flags, on release 2.0's layout as a
+metal-only ECO: the flags' logic is made from release 2.0's spare cells, and its timing is
+repaired with free spares, so that the layout meets 1.5 GHz with no cell added, removed, resized
+or moved (run record of ECO 2; the release run is in ``runs/release_2_1.rst``). For the chip it
+changes the following:
 
 * STATUS bits 7, 8 and 9 (order_error_u, _v, _c) read 1 once a plane has taken a word with a
   lower tick offset than the word before it in the same window (spv_slice interface, section
@@ -36,8 +37,13 @@ it changes the following for the chip:
   the grid, are unchanged, so the bump map, grid and supply pins stay as they are.
 * The scan chains hold 2,939 to 2,954 flops each, 39 more in all, in the order of the ECO
   layout's ``scan_chains.tsv``. The ports are unchanged.
-* The timing models change: the new logic and its taps of the planes' nets move some clock
-  and data arrivals, so the top takes the ECO layout's Liberty models.
+* The timing models change: the new logic, its taps of the planes' nets and the repair's
+  buffers move some data arrivals, so the top takes the ECO layout's Liberty models, which
+  ``make handoff HANDOFF_LAYOUT=build/eco2/pnr/results/asap7/spv_slice/eco2
+  HANDOFF_DIR=build/eco2/handoff`` writes after ``make eco ECO_NAME=eco2``. The clock tree is
+  release 2.0's, with the 39 new registers on existing leaves.
+* Power at the workload is 70.45 mW against 70.3 for release 2.0, and static IR drop at 1.25
+  times it is 1.83% on VDD and 1.75% on VSS, as before.
 
 Release 2.0
 ===========

@@ -361,10 +361,12 @@ routed netlist equal to that netlist (EQUIVALENT in both steps). ``make eco-spar
 Rebuilt from a clean checkout
 =============================
 
-On a clean clone of 1e6c2dc, after CI's ``make finish``, ``make eco ECO_NAME=eco2`` synthesized
-the patched RTL, found the patch, mapped and assigned the spares and ran the stage to GDS in 6
-minutes, and its routed DEF and frozen table equal those that the record run signed, byte for
-byte.
+``make signoff SIGNOFF_ARGS="--release -j 8"`` on a clean clone of 8ecc9db rebuilt release 2.0's
+layout and ECO 2 with its repair from the committed files, and the sign-off of ECO 2 then met
+every figure of the record run of d83b008 (record check 19 of 19) and passed 31 checks with the
+release bars, nothing open; the own checks on the ECO layout passed 9 of 9 (``release_2_1.rst``).
+Before the repair, a clean clone of 1e6c2dc had rebuilt attempt 7's routed DEF and frozen table
+byte for byte.
 
 Checks written for this ECO
 ===========================
@@ -383,6 +385,8 @@ AND2x2"); ``make -f scripts/checks.mk check-selftest`` caught 10 of 10 planted f
 Not run
 =======
 
-A whole ``make signoff`` on a clean clone, which rebuilds release 2.0, applies ECO 2 and signs
-off both, was not run for this state; release 2.0's own leg is unchanged since its release run.
-Release 2.1 is not signed off.
+The design review of ECO 2 was not repeated for the repair. The repair adds buffers and moves
+cells of the patch and is meant to change no function: the sign-off's equivalence proved the
+repaired routed netlist equal to the patched RTL, and gate simulation, the bench, the four-state
+reset runs and the scan shift ran on it and passed. Its effect on hold was judged by the
+sign-off (+8.2 ps, as before).

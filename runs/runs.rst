@@ -398,3 +398,13 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,658
      - eco2.rst
+   * - Release 2.1 run: make signoff with the release bars on a clean clone (SIGNOFF PASS on both configurations, 30 and 31 checks, record 19 of 19 each; own checks 9 of 9 on each layout; 93 min)
+     - 8ecc9db
+     - sign-off
+     - +16.7
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 85,658
+     - release_2_1.rst

@@ -13,9 +13,9 @@ bump map.
 Release 2.0 is a new layout of release 1.1's function, with the close command folded into the
 RTL, at release 1.1's outline, pins and bump map. It cuts the workload power from 92.3 to
 70.3 mW with clock gates that serve more registers, a shallower clock tree and register
-enables, and carries spare cells for metal-only ECOs. Release 2.1, which is to add a tick-order
-error flag per plane as a metal-only ECO on those spares (ECO 2), is open: its layout misses
-1.5 GHz (see Status).
+enables, and carries spare cells for metal-only ECOs. Release 2.1 (commit 8ecc9db) adds a sticky
+tick-order error flag per plane as a metal-only ECO on those spares (ECO 2): the same base
+layers, pins and abstract as release 2.0, with 273 spare cells and new metal on M1 to M7.
 
 ![Routed layout of release 2.0, commit ecadd21 (made by flow/layout_picture.tcl)](runs/layout_2_0.png)
 
@@ -63,60 +63,69 @@ Power by class before and after, from the sign-off's power tables (`scripts/powe
 The trials that chose the fixes are in `runs/power_spin.rst`, the plan in the specification's
 section Power, and release 1.1's breakdown in `runs/power_release_1_1.rst`.
 
-## Targets and results of release 2.1 (ECO 2), open
+## Targets and results of release 2.1 (ECO 2)
 
-Release 2.1 is not signed off. The figures are those of ECO 2's record run, `signoff run
-signoff/spv_slice_eco2.toml --record -j 8`, and of the own checks, `make ir-report` and
-`make handoff-check` on the same ECO layout, built by `make eco ECO_NAME=eco2` at commit
-0fffabc (`runs/eco2.rst`). Later commits changed only records, documents and the bound on nets
-rerouted, from 450 to 520; a rerun of the frozen and goals checks passed at the new bound.
+Release 2.1 is commit 8ecc9db. The figures are those of ECO 2's record run, `signoff run
+signoff/spv_slice_eco2.toml --record -j 8` on a clean clone of d83b008, and of its release run,
+`make signoff SIGNOFF_ARGS="--release -j 8"` on a clean clone of 8ecc9db, which rebuilt the same
+layout and met the same figures (`runs/eco2.rst`, `runs/release_2_1.rst`). `make ir-report`,
+the hand-off views and `make equiv-eco` ran on the same layout.
+
+![ECO 2's spare cells in red, on the area of the planes and the register file (made by scripts/eco_picture.py)](runs/eco2_area.png)
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| workload power | at most 85.0 mW | 70.44 mW | sign-off power, ECO 2 record run |
-| setup at SS with 5% OCV, every mode | slack >= 0 | -43.2 ps, 14 endpoints (open) | sign-off slack, ECO 2 record run |
-| hold at SS, TT and FF, every mode | slack >= 0 | +8.2 ps worst | sign-off slack, ECO 2 record run |
-| slew and capacitance | Liberty and SDC limits | 13 pins over 320 ps at SS (open) | sign-off electrical, ECO 2 record run |
-| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off frozen and goals, ECO 2 record run |
-| nets rerouted | at most 520 | 463 | sign-off frozen and goals, ECO 2 record run |
-| base layers, placement, pins, pin order, outline, clock tree | as release 2.0 | kept (frozen 8 of 8) | sign-off frozen, ECO 2 record run |
+| workload power | at most 85.0 mW | 70.45 mW | sign-off power, record run of d83b008 and release run of 8ecc9db |
+| setup at SS with 5% OCV, every mode | slack >= 0 | +16.7 ps func, +1,077.6 ps shift | sign-off slack, release run of 8ecc9db |
+| hold at SS, TT and FF, every mode | slack >= 0 | +8.2 ps worst | sign-off slack, release run of 8ecc9db |
+| slew and capacitance | Liberty and SDC limits | none over | sign-off electrical, release run of 8ecc9db |
+| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off frozen and goals, release run of 8ecc9db |
+| nets rerouted | at most 520 | 507 | sign-off frozen and goals, release run of 8ecc9db |
+| base layers, placement, pins, pin order, outline, clock tree | as release 2.0 | kept (frozen 8 of 8) | sign-off frozen, release run of 8ecc9db |
 | base layers of the GDS | equal to release 2.0's | equal; M1 to M7 and V1 to V6 changed | `scripts/compare_gds_layers.py` (`runs/reports/gds_layers_eco2.txt`) |
 | abstract | release 2.0's | the same, pin by pin | `scripts/compare_abstract.py` (`runs/reports/abstract_eco2.txt`) |
-| equivalence with the patched RTL | proved | proved | sign-off equiv and rtl, ECO 2 record run |
-| lane pair rate, readout latency | at least 0.7, at most 8 | 0.765, 8 | bench, ECO 2 record run |
-| order runs, close runs, released runs | pass | 29 of 29 | bench, ECO 2 record run |
-| static IR drop at 1.25 x workload power | at most 3% per rail | 1.83% VDD, 1.75% VSS | `make ir-report` on the ECO layout |
-| scan chain balance, shift through every chain | within 10%, passes | 2,939 to 2,954 flops (0.51%), passes | own checks `scan_balance`, `scan_shift` |
-| MBIST on the ECO netlist | passes | fail map 0, 22 of 22 | own check `mbist_netlist` |
-| clock-path slew | at most 70 ps | 65.5 ps (SS) | own check `clock_tree` |
-| SLVT share | at most 32% | 7.66% | own check `slvt_share` |
-| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, ECO 2 record run |
+| equivalence with the patched RTL | proved | proved | sign-off equiv and rtl, release run of 8ecc9db; `make equiv-eco` |
+| lane pair rate, readout latency | at least 0.7, at most 8 | 0.765, 8 | bench, release run of 8ecc9db |
+| order runs, close runs, released runs | pass | pass | bench, release run of 8ecc9db |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 1.83% VDD, 1.75% VSS | `make ir-report` on the layout of the record run of d83b008 |
+| scan chain balance, shift through every chain | within 10%, passes | 2,939 to 2,954 flops (0.51%), passes | own checks `scan_balance`, `scan_shift`, release run of 8ecc9db |
+| MBIST on the ECO netlist | passes | fail map 0, 22 of 22 | own check `mbist_netlist`, release run of 8ecc9db |
+| clock-path slew | at most 70 ps | 65.5 ps (SS) | own check `clock_tree`, release run of 8ecc9db |
+| SLVT share | at most 32% | 7.66% | own check `slvt_share`, release run of 8ecc9db |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, release run of 8ecc9db |
+| spare cells | 768 in 48 groups | 273 used in 27 groups, 495 free | `make eco-spare-cells ECO_NAME=eco2` |
 
 ## Status
 
-Release 2.0 (commit ecadd21) is the signed-off release. On a clean clone of ecadd21, one `make
-signoff SIGNOFF_ARGS="--release -j 6"` synthesized the RTL, built the layout to GDS, and gave
-SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), with the
-release bars and the record check against `runs/signoff.csv`; the project's own checks passed,
-9 of 9 (51 minutes, make exited 0). In the clone of the record run of fcd0428, which has the
-same design inputs and gave the same figures, the hand-off views were written and read back
-(`make handoff`, `make handoff-check`), their LEF equals release 1.1's pin by pin, `make
-ir-report` gave 1.83% and 1.75% at 1.25 times the workload power, and the spare cell list found
-all 768 spare cells free. CI passed on a clean clone of ecadd21 in 16 minutes. To rebuild release
-2.0, check out ecadd21 and run `make signoff SIGNOFF_ARGS=--release`.
+Release 2.1 (commit 8ecc9db) is the signed-off release. On a clean clone of 8ecc9db, one `make
+signoff SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built release 2.0's layout to GDS,
+synthesized the patched RTL, mapped ECO 2 onto the spare cells, repaired its timing with free
+spares, and gave SIGNOFF PASS on both configurations with the release bars and the record check
+against `runs/signoff.csv`: 30 checks on `signoff/spv_slice.toml` and 31 on
+`signoff/spv_slice_eco2.toml`, nothing open. The project's own checks passed on both layouts, 9
+of 9 each (93 minutes, make exited 0). `signoff/pending` is empty. The record is
+`runs/release_2_1.rst`. The commits after 8ecc9db change only records and documents. CI passed
+on clean clones of d3ea886 (15 minutes) and of the landing commit. To rebuild release 2.1, check
+out 8ecc9db and run `make signoff SIGNOFF_ARGS=--release`.
 
-Release 2.1, ECO 2 on release 2.0, is open and not signed off. ECO 2 adds a sticky tick-order
-error bit per plane (STATUS bits 7 to 9, interface section Tick order) as a metal-only ECO made
-from release 2.0's spare cells: 256 spares in 26 groups, no cell added, removed, resized or
-moved, the base layers of the GDS equal to release 2.0's and the hand-off LEF equal to release
-2.0's pin by pin. It does not meet 1.5 GHz: the spares near the planes are too few and too weak
-for the check's logic, so its levels stand in different groups up to 120 um apart. The record
-run of `signoff/spv_slice_eco2.toml` passed 27 checks, equivalence with the patched RTL, the
-bench with the order runs, frozen, DRC and LVS among them, and left setup (-43.2 ps, on the
-check's paths and on a plane's close target behind the ECO's taps) and slew (13 pins) open; both
-stand in `signoff/pending`. Its own checks passed 9 of 9. The run record of ECO 2 (`runs/eco2.rst`) has each attempt with its figures,
-and the specification (section ECO 2) the spare mix that the next spin needs. `make signoff`
-now also builds ECO 2 and runs its sign-off and own checks after release 2.0's.
+ECO 2 adds a sticky tick-order error bit per plane (STATUS bits 7 to 9, interface section Tick
+order). It is made from release 2.0's spare cells and new metal alone: no cell added, removed,
+resized or moved, the base layers of the GDS equal to release 2.0's, and the hand-off LEF equal to
+release 2.0's pin by pin. Mapped and assigned, the flags missed 1.5 GHz by 43.2 ps at best over
+seven attempts, because the spares near the planes are few and weak; the ECO stage now repairs
+the routed patch with free spares as buffers and moves cells to nearer spares, keeping only the
+tries that improve the extracted timing (specification, section ECO 2; run record of ECO 2,
+`runs/eco2.rst`). Known weaknesses of release 2.1, each in that record: the repair is greedy and
+its result depends on the order of its tries; the 507 rerouted nets leave 2.5% under the bound
+of 520, which was set before the repair; and the sign-off's mutant draw keeps one survivor (a
+lane's task_idle stuck at 1 as its geometry copies' enable), which only the units' bench tells.
+The specification (section ECO 2) gives the spare mix that the next spin needs.
+
+Release 2.0 (commit ecadd21) stays buildable from its commit: check it out and run `make
+signoff SIGNOFF_ARGS=--release`. On a clean clone of ecadd21, that run gave SIGNOFF PASS, 30
+checks passed, and the own checks 9 of 9 (`runs/release_2_0.rst`); the hand-off views of its
+layout were read back, `make ir-report` gave 1.83% and 1.75% at 1.25 times the workload power,
+and all 768 spare cells were free.
 
 Known weaknesses of release 2.0, each written down in its record: the router's power recovery
 changed no cell, so the flow has no recovery step (`runs/power_spin.rst`); and the four-state
@@ -142,14 +151,14 @@ macros are estimates, and the macros are empty in the GDS, which has their LEF o
 | `make power-bench` | the units' bench of the register enables (`tb/power_tb.sv`), six runs |
 | `make power-mutants` | the 76 mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
 | `make eco-rtl ECO_NAME=<name>` | applies `eco/<name>/*.patch` to copies of the RTL, model and bench under `build/<name>/src`; every ECO target needs ECO_NAME and stops when `eco/<name>/` or its `design.json` is missing |
-| `make eco ECO_NAME=<name>` | synthesizes the patched RTL, finds the patch against the routed netlist that `make finish` builds, and runs the ECO stage on that database, to GDS (`build/<name>/pnr/results/asap7/spv_slice/<name>/6_final.*`), with a picture of the touched area; the new cells, nets and fillers take the ECO's name as prefix, and the stage writes the sign-off's frozen table for the ECO (`build/<name>/pnr/frozen.toml`); about 3 minutes after `make finish` with `ECO_THREADS=4`; an ECO whose `eco/<name>/settings.mk` sets `ECO_METAL_ONLY = 1` (ECO 2) is made from the layout's spare cells alone, with no cell added, removed, resized or moved |
+| `make eco ECO_NAME=<name>` | synthesizes the patched RTL, finds the patch against the routed netlist that `make finish` builds, and runs the ECO stage on that database, to GDS (`build/<name>/pnr/results/asap7/spv_slice/<name>/6_final.*`), with a picture of the touched area; the new cells, nets and fillers take the ECO's name as prefix, and the stage writes the sign-off's frozen table for the ECO (`build/<name>/pnr/frozen.toml`); an ECO whose `eco/<name>/settings.mk` sets `ECO_METAL_ONLY = 1` (ECO 2) is made from the layout's spare cells alone, with no cell added, removed, resized or moved, and with `ECO_REPAIR_ROUNDS` its routed patch is repaired with free spares (`repair.log` beside the database); ECO 2 takes about 15 minutes after `make finish` |
 | `make eco-spare-cells ECO_NAME=<name>` | lists the spare cells of the ECO layout, those the ECO took and those still free, in `build/<name>/pnr/reports/asap7/spv_slice/<name>/spare_cells.tsv` |
 | `make equiv-eco ECO_NAME=<name>` | proves the patched RTL's synthesized netlist and the ECO's routed netlist equal to the patched RTL |
 | `make eco-mutants ECO_NAME=<name>` | the mutants of the new logic in `eco/<name>/mutants.txt` against the patched bench, with the runs of `eco/<name>/design.json` and those listed in `eco/<name>/runs.txt` (one plusargs entry a line), or in `ECO_EXTRA_RUNS` on the command line (one shell word each); about 13 minutes |
 | `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF and of scan shift at SS and FF, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest; `HANDOFF_LAYOUT` and `HANDOFF_DIR` select another routed layout, such as an ECO's |
 | `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `readback.txt` beside them |
 | `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI); `IR_DEF`, `IR_POWER` and `IR_OUT` select another layout |
-| `make signoff` | rebuilds release 2.0's layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, then builds ECO 2 on it and does the same with `signoff/spv_slice_eco2.toml` on the ECO layout (`make own-checks-eco` runs the own checks alone), and fails at the end if any failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--record` renews `runs/signoff.csv`); outside CI |
+| `make signoff` | rebuilds release 2.0's layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, then builds ECO 2 on it and does the same with `signoff/spv_slice_eco2.toml` on the ECO layout (`make own-checks-eco` runs the own checks alone), and fails at the end if any failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--release` applies the release bars; `--record` renews `runs/signoff.csv`, in a run of its own, since the sign-off refuses both at once); release 2.1's sign-off; outside CI |
 | `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.765 and 0.653); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
@@ -169,5 +178,5 @@ versions and which tool runs each step.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
 - `eco/`: one folder for each functional ECO under way (`eco/<name>/`), with its patches against the RTL, model and bench of the release that it patches, its design file, its mutants and any extra runs (`eco/README.rst`)
-- `runs/`: the table of runs and a record of each run that decided something; `runs/release_2_0.rst` is release 2.0's, `runs/power_spin.rst` the power trials
+- `runs/`: the table of runs and a record of each run that decided something; `runs/release_2_1.rst` is release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's, `runs/power_spin.rst` the power trials
 - `tests/`: the mutants of the register enables and the units' bench that runs with them
