@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.666667,
-      "target_ns": 0.666667
+      "period_ns": 0.571429,
+      "target_ns": 0.571429
     },
     {
       "port": "reg_clk",
@@ -57,18 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_sweep",
-      "+test=random_start +verilator+rand+reset+2",
-      "+test=hot_bank",
-      "+test=quiet",
-      "+test=regwrite",
-      "+test=mbist",
-      "+test=limits",
-      "+test=soak"
+      "+test=workload +period_ns=0.571429",
+      "+test=latency +period_ns=0.571429",
+      "+test=reset_core +period_ns=0.571429",
+      "+test=reset_reg +period_ns=0.571429",
+      "+test=reset_sweep +period_ns=0.571429",
+      "+test=random_start +verilator+rand+reset+2 +period_ns=0.571429",
+      "+test=hot_bank +period_ns=0.571429",
+      "+test=quiet +period_ns=0.571429",
+      "+test=regwrite +period_ns=0.571429",
+      "+test=mbist +period_ns=0.571429",
+      "+test=limits +period_ns=0.571429",
+      "+test=soak +period_ns=0.571429"
     ]
   },
   "spec": "doc/specification.rst",

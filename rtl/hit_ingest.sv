@@ -5,6 +5,8 @@
 // processed. After reset the first word is held until all planes have one, and words older
 // than the common start window are discarded. On the close command the plane closes its
 // windows up to the command's target, one a cycle, as if marker words had arrived (ECO 1).
+// A word taken into the current window with a lower tick offset than the word taken before
+// it in that window sets a sticky order error (ECO 2).
 module hit_ingest
   import spv_pkg::*;
 (
@@ -53,7 +55,11 @@ module hit_ingest
   output logic overflow_drop,
   output logic timeout_close,
   output logic late_word,
-  output logic start_discard
+  output logic start_discard,
+
+  // tick order (ECO 2)
+  input  logic order_clear,          // counters_clear pulse
+  output logic order_error
 );
 
   // Two-entry skid. Words are written by pointer, so the head word is never moved and the
@@ -417,6 +423,38 @@ module hit_ingest
       idle_count <= '0;
     end else if (lag_held || (idle_count != '0)) begin
       idle_count <= (accept || !lag_held || fire_timeout) ? '0 : (idle_step ? idle_count + 1'b1 : idle_count);
+    end
+  end
+
+  // Tick order within the window, in two stages. The head decision leaves no room for a compare
+  // in its cycle, so the take and the head word's offset are registered first and compared with
+  // the last offset of the window a cycle later. has_word marks a word taken before in this
+  // window, so the first word after a window change is never compared. A set wins over a clear
+  // in the same cycle.
+  logic [OFFSET_BITS-1:0] head_offset;
+  logic [OFFSET_BITS-1:0] taken_offset;
+  logic [OFFSET_BITS-1:0] last_offset;
+  logic taken;
+  logic taken_later;
+
+  assign head_offset = head_data[HIT_TICK_LSB +: OFFSET_BITS];
+
+  always_ff @(posedge clk) begin
+    taken <= take_current;
+    taken_later <= take_current && has_word;
+    taken_offset <= head_offset;
+    if (taken) begin
+      last_offset <= taken_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_error <= 1'b0;
+    end else if (taken_later && (taken_offset < last_offset)) begin
+      order_error <= 1'b1;
+    end else if (order_clear) begin
+      order_error <= 1'b0;
     end
   end
 

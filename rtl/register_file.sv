@@ -41,6 +41,7 @@ module register_file
   input  logic [2:0] timeout_close,
   input  logic [2:0] late_word,
   input  logic [2:0] start_discard,
+  input  logic [2:0] order_error,    // sticky tick-order errors of the planes (ECO 2)
   input  logic wire_drop,
   input  logic window_finished,
   input  logic point_emitted,
@@ -327,8 +328,8 @@ module register_file
     read_word = '0;
     case (held_address)
       REG_CONTROL: read_word[0] = enable;
-      REG_STATUS: read_word[6:0] = {buffers_empty, sequencer_idle, mbist_refused, |mbist_fail_map,
-                                    mbist_done, mbist_busy, clear_busy};
+      REG_STATUS: read_word[9:0] = {order_error, buffers_empty, sequencer_idle, mbist_refused,
+                                    |mbist_fail_map, mbist_done, mbist_busy, clear_busy};
       REG_MBIST_FAIL: read_word[MACROS-1:0] = mbist_fail_map;
       REG_LANES: read_word[3:0] = 4'(N_LANES);
       REG_KU: read_word[15:0] = geometry.ku;

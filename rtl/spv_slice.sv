@@ -141,6 +141,7 @@ module spv_slice
   logic [2:0] timeout_close;
   logic [2:0] late_word;
   logic [2:0] start_discard;
+  logic [2:0] order_error;
   logic wire_drop;
   logic window_finished;
   logic point_emitted;
@@ -177,6 +178,7 @@ module spv_slice
     .timeout_close   (timeout_close),
     .late_word       (late_word),
     .start_discard   (start_discard),
+    .order_error     (order_error),
     .wire_drop       (wire_drop),
     .window_finished (window_finished),
     .point_emitted   (point_emitted),
@@ -373,7 +375,9 @@ module spv_slice
       .overflow_drop        (overflow_drop[plane]),
       .timeout_close        (timeout_close[plane]),
       .late_word            (late_word[plane]),
-      .start_discard        (start_discard[plane])
+      .start_discard        (start_discard[plane]),
+      .order_clear          (counters_clear),
+      .order_error          (order_error[plane])
     );
 
     hit_buffer #(

@@ -1,5 +1,7 @@
 # Harlequin-SPV slice: the specification's limits for sign-off.
 # Flat block in ASAP7. Clock, port and power figures are the specification's.
+# From release 3.0 on, the 1.75 GHz grade for 112 Gb/s hit links: one 64-bit hit per
+# cycle, as before. The neighbours' port delays stay as they were in picoseconds.
 
 kind = "block"
 kit = "asap7"
@@ -18,19 +20,20 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 
 [power.macro_mw]
-# Macro power for IR analysis, each macro accessed every cycle.
-fakeram_256x64 = 1.5
-fakeram7_128x64 = 0.8
+# Macro power for IR analysis, each macro accessed every cycle. The energy of an
+# access is that of 1.5 and 0.8 mW at 1.5 GHz, so the power rises with the clock.
+fakeram_256x64 = 1.75
+fakeram7_128x64 = 0.934
 
 [timing]
 # Longest bound on a crossing or an asynchronous input: one core_clk period.
-max_delay_ns = 0.6667
+max_delay_ns = 0.5714
 
 # Clocks: functional mode
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.666667
+period_ns = 0.571429
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -115,8 +118,8 @@ min = 13402
 figure = "die_area_um2"
 max = 49552
 
-# Power at the dense-shower workload (TT, 0.7 V, macros as above) from release 2.0 on:
-# at most 85 mW, 8% below release 1.1's 92.3 mW
+# Power at the dense-shower workload (TT, 0.7 V, macros as above): release 2.0's
+# budget of 85 mW at 1.5 GHz, scaled by the clock to 99.2 mW, and rounded down
 [[goal]]
 figure = "power_mw"
-max = 85.0
+max = 99.0

@@ -29,11 +29,25 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The close command's runs. The sign-off takes at most twelve runs in a bench, which the
-# released runs fill, so they form a second bench of the same top.
+# released runs fill, so they form a second bench of the same top. Every run takes the
+# core_clk period of the specification (+period_ns).
 [[extra_bench]]
 top = "spv_slice_tb"
 files = ["model/spv_model_pkg.sv", "tb/spv_stimulus_pkg.sv", "tb/spv_slice_tb.sv"]
-plusargs = ["+test=close_m4", "+test=close_flow", "+test=close_stall", "+test=close_mbist", "+test=close_repeat", "+test=close_reset"]
+plusargs = ["+test=close_m4 +period_ns=0.571429", "+test=close_flow +period_ns=0.571429", "+test=close_stall +period_ns=0.571429",
+  "+test=close_mbist +period_ns=0.571429", "+test=close_repeat +period_ns=0.571429", "+test=close_reset +period_ns=0.571429"]
+timescale = "1ns/1ps"
+
+# The tick-order runs, a third bench of the same top
+[[extra_bench]]
+top = "spv_slice_tb"
+files = ["model/spv_model_pkg.sv", "tb/spv_stimulus_pkg.sv", "tb/spv_slice_tb.sv"]
+plusargs = ["+test=order_planes +period_ns=0.571429", "+test=order_edge +period_ns=0.571429",
+  "+test=order_markers +period_ns=0.571429", "+test=order_late +period_ns=0.571429",
+  "+test=order_overflow +period_ns=0.571429", "+test=order_timeout +period_ns=0.571429",
+  "+test=order_close +period_ns=0.571429", "+test=order_mbist +period_ns=0.571429",
+  "+test=order_clear +period_ns=0.571429", "+test=order_reset +period_ns=0.571429",
+  "+test=order_shower +period_ns=0.571429"]
 timescale = "1ns/1ps"
 
 # Scan

@@ -65,6 +65,15 @@ package spv_stimulus_pkg;
       push(plane, make_word(0, tick_of(window, offset), 0, 1'b1));
     endfunction
 
+    // Words of one plane at the offsets given, in that order: hits on random wires, or markers
+    function void push_offsets(int plane, int window, int offsets[$], bit markers = 1'b0);
+      foreach (offsets[i])
+        if (markers)
+          push_marker(plane, window, offsets[i]);
+        else
+          push_hit(plane, window, offsets[i], $urandom_range(511), $urandom_range(199, 20));
+    endfunction
+
     function int size();
       return stream_u.size() + stream_v.size() + stream_c.size();
     endfunction
