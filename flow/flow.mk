@@ -83,6 +83,26 @@ $(PNR_REPORTS)/routed.png: $(PNR_RESULTS)/6_final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 		$(LAYOUT_VIEWER) -no_splash -exit flow/layout_picture.tcl > $(PNR_REPORTS)/routed_picture.log 2>&1
 
+# Setup paths by class (unit and kind of path), placed with ideal clocks and routed with the
+# built tree and extracted parasitics: the worst slack and the endpoints below 0 and -50 ps
+.PHONY: path-classes path-classes-routed
+path-classes: $(PNR_REPORTS)/path_classes_placed.md
+path-classes-routed: $(PNR_REPORTS)/path_classes_routed.md
+
+$(PNR_REPORTS)/path_classes_placed.md: $(PNR_RESULTS)/3_place.def flow/path_classes.tcl scripts/path_classes.py constraints/func.sdc
+	mkdir -p $(@D)
+	PLACED_DEF=$< PATH_TABLE=$(@:.md=.tsv) \
+		$(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/path_classes.tcl > $(@:.md=.log) 2>&1
+	python3 scripts/path_classes.py $(@:.md=.tsv) --detail 30 > $@
+	cat $@
+
+$(PNR_REPORTS)/path_classes_routed.md: $(PNR_RESULTS)/6_final.def flow/path_classes.tcl scripts/path_classes.py constraints/func.sdc
+	mkdir -p $(@D)
+	PLACED_DEF=$< PATH_SPEF=$(PNR_RESULTS)/6_final.spef PATH_TABLE=$(@:.md=.tsv) \
+		$(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/path_classes.tcl > $(@:.md=.log) 2>&1
+	python3 scripts/path_classes.py $(@:.md=.tsv) --detail 30 > $@
+	cat $@
+
 # Spare cells of the routed layout, for the next metal-only ECO
 # 48 groups of 16 cells (the spare cell settings in config.mk), all of them still free.
 SPARE_CELLS_EXPECTED ?= 768
