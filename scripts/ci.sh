@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Checks of every landing: locked limits, testbench, coverage and mutants, ECO 2's bench, the
-# lane-rate model, the flow at full size through detailed routing, early sign-off and the
-# floorplan check on the placed design, routed slack and router violations against the pending
-# list, and equivalence with the RTL.
+# Checks of every landing: locked limits, testbench, coverage and mutants, the lane-rate model,
+# the flow at full size through detailed routing, early sign-off and the floorplan check on the
+# placed design, routed slack and router violations against the pending list, and equivalence
+# with the RTL.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,15 +18,11 @@ signoff lock
 step "macro views"
 make --no-print-directory test-views
 
-step "design, testbench, coverage and mutants"
+step "design, the three benches, coverage and mutants"
 signoff run "$config" --only lock,design,bench,coverage,mutants
 
 step "units' bench of the register enables"
 make --no-print-directory power-bench
-
-step "ECO 2: the patched released runs, the close runs and the order runs"
-make --no-print-directory eco-rtl ECO_NAME=eco2
-signoff run signoff/spv_slice_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2_bench
 
 step "lane-rate model against the workload run"
 measured=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["bench_lane_pair_rate"])' \
