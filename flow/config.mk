@@ -89,15 +89,18 @@ export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
 
 # Spare cells
-# 48 groups of 16, in ECO 1's proportions of flops, inverters, AND-OR, OR-AND and simple gates,
-# at RVT for their leakage. The grid is 12 by 4 over the core, each point moved off the macros.
+# 48 groups of 17 in the mix that ECO 2 showed a metal-only change needs: scan flops, a strong
+# buffer, inverting gates and a tie-high, at RVT for their leakage. The grid is 12 by 4 over the
+# band of the logic above the accumulator macros, each point moved off the macros and the groups
+# placed before it.
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/spare_cells.tcl
 export SPARE_COLUMNS = 12
 export SPARE_ROWS = 4
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
-export SPARE_GROUP = DFFHQNx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 AO21x1_ASAP7_75t_R 2 \
-  AO32x1_ASAP7_75t_R 2 AO221x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 2 OA211x2_ASAP7_75t_R 1 \
-  OA21x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 2 BUFx4f_ASAP7_75t_R 1 \
+  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 \
+  AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 \
+  OA211x2_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
 
 # Clock tree
 # The SRAM clock pins are off while the tree is built. The flow's own repair after the tree is

@@ -104,8 +104,8 @@ $(PNR_REPORTS)/path_classes_routed.md: $(PNR_RESULTS)/6_final.def flow/path_clas
 	cat $@
 
 # Spare cells of the routed layout, for the next metal-only ECO
-# 48 groups of 16 cells (the spare cell settings in config.mk), all of them still free.
-SPARE_CELLS_EXPECTED ?= 768
+# 48 groups of 17 cells (the spare cell settings in config.mk), all of them still free.
+SPARE_CELLS_EXPECTED ?= 816
 
 .PHONY: spare-cells
 spare-cells: $(PNR_REPORTS)/spare_cells.tsv

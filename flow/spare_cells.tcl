@@ -45,18 +45,27 @@ foreach {cell count} $::env(SPARE_GROUP) {
 set tie_master [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)]
 incr group_width [$tie_master getWidth]
 
-# Grid points, each moved up or down by rows until the group clears every macro
+# Band of the logic, above the accumulator macros along the south edge
+set band_bottom [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] + $halo)}]
+  }
+}
+
+# Grid points over that band, each moved up or down by rows until the group clears every macro
+# and every group placed before it
 set columns $::env(SPARE_COLUMNS)
 set grid_rows $::env(SPARE_ROWS)
 set core_width [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set core_height [expr {[$core yMax] - $band_bottom}]
+set centre_y [expr {($band_bottom + [$core yMax]) / 2}]
 set groups 0
 set placed 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     set x [expr {[$core xMin] + round(($column + 0.5) * $core_width / $columns) - $group_width / 2}]
-    set y [expr {[$core yMin] + round(($grid_row + 0.5) * $core_height / $grid_rows)}]
+    set y [expr {$band_bottom + round(($grid_row + 0.5) * $core_height / $grid_rows)}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
     set step [expr {$y < $centre_y ? $row_height : -$row_height}]
     while {[spare_blocked $x $y $group_width $keepouts]} {
@@ -65,6 +74,7 @@ for {set column 0} {$column < $columns} {incr column} {
         utl::error FLW 961 "No free rows for spare group at column $column, row $grid_row."
       }
     }
+    lappend keepouts [list $x $y [expr {$x + $group_width}] [expr {$y + $row_height}]]
 
     set group_name [format "spare_%02d_%d" $column $grid_row]
     set tie [odb::dbInst_create $block $tie_master ${group_name}_tie]

@@ -3,7 +3,7 @@
 
 A spare group is the tie cell spare_CC_R_tie and the cells spare_CC_R_NN beside it. The list
 gives each cell's master, place and orientation, and whether it is still free: every input on
-the group's tie net and no output wired. The script fails if a group has no tie cell, or if the
+the group's tie net and no output wired (a tie-high among the spares has no input). The script fails if a group has no tie cell, or if the
 layout holds fewer free cells than --expect.
 """
 import argparse
@@ -29,7 +29,7 @@ def section(name):
 
 
 SPARE = re.compile(r"spare_(\d+)_(\d+)_(tie|\d+)$")
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 cells = {}
 for entry in section("COMPONENTS").split(";"):
     found = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
@@ -69,7 +69,9 @@ for key in sorted(groups):
             continue
         cell = cells[name]
         wired = [pin for pin, net in cell["pins"] if pin in OUTPUT_PINS or net != tie_net]
-        state = "free" if not wired and cell["pins"] else "used: " + ",".join(wired or ["no pins"])
+        # a tie-high has no inputs, so it is free while its output is unwired
+        tie_high = cell["master"].startswith("TIEHI")
+        state = "free" if not wired and (cell["pins"] or tie_high) else "used: " + ",".join(wired or ["no pins"])
         free += state == "free"
         lines.append(f"{group}\t{name}\t{cell['master']}\t{cell['x']:.3f}\t{cell['y']:.3f}\t{cell['orient']}\t{state}")
 
