@@ -38,6 +38,8 @@ OPENROAD_EXE := $(shell command -v laypnr)
 # for routing and built 12 levels with three loads a buffer; 66 ps is the limit that it names as
 # leaving room. -load_ratio 1.0 aims the leaves at the slew limit instead of 0.6 of it.
 export CTS_TOOL_ARGS := -max_skew 66 -load_ratio 1.0
+# Repair settings, stored in the design by the placement and tree repair hooks
+export REPAIR_SETTINGS_TCL := $(CURDIR)/tools/repair.tcl
 
 # Simulation: Poppy, four-state, or as Verilator with its own build folder
 SIM := poppy sim --threads 4
