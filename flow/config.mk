@@ -161,9 +161,9 @@ $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_DIR)/taps.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(LAYOUT_DIR)/pdn.tcl $(LAYOUT_DIR)/bumps.tcl \
   $(SETTINGS_DIR)/grid.settings
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_DIR)/scan_stitch.tcl
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl $(REPAIR_SETTINGS_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl $(LAYOUT_DIR)/spare_cells.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(LAYOUT_DIR)/cts_setup.tcl $(LAYOUT_DIR)/cts_repair.tcl \
+$(STAGE_RESULTS)/4_1_cts.odb: $(LAYOUT_DIR)/cts_setup.tcl $(LAYOUT_DIR)/cts_repair.tcl $(REPAIR_SETTINGS_TCL) \
   $(LAYOUT_DIR)/stage_report.tcl $(SETTINGS_DIR)/cts.settings
 $(STAGE_RESULTS)/5_1_grt.odb: $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_report.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(LAYOUT_DIR)/final_setup.tcl \

@@ -47,6 +47,10 @@ estimate_parasitics -placement
 source $::env(LAYOUT_DIR)/stage_report.tcl
 report_stage_timing 4_cts_built
 
+# Repair settings of the router in use, if the tool settings give any
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 # Setup and hold repair at both corners, then legalization
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

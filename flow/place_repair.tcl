@@ -24,5 +24,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Repair settings of the router in use, if the tool settings give any
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
