@@ -5,8 +5,8 @@ spv_slice interface
 The slice sits between the hit finders on its north edge and the cluster builder on its south
 edge. The chip controller reaches its registers over a 4-phase port on the east edge, and the
 tester uses the scan pins on the west edge. Hit and space-point traffic runs on core_clk
-(1.5 GHz), the register port on reg_clk (250 MHz), and the two clocks are asynchronous. This
-document gives what is seen at the ports and registers. The internal rules that it refers to
+(1.75 GHz from release 3.0, 1.5 GHz before), the register port on reg_clk (250 MHz), and the
+two clocks are asynchronous. This document gives what is seen at the ports and registers. The internal rules that it refers to
 are in the spv_slice specification.
 
 Ports
@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - 666.7 ps period, north centre
+     - 571.4 ps period, north centre
    * - ``reg_clk``
      - in
      - 1
@@ -35,12 +35,12 @@ Ports
      - in
      - 1
      - async
-     - active low, at least 8 core_clk cycles, reaches its synchronizer within 666.7 ps
+     - active low, at least 8 core_clk cycles, reaches its synchronizer within 571.4 ps
    * - ``reg_rst_n``
      - in
      - 1
      - async
-     - active low, at least 8 reg_clk cycles, reaches its synchronizer within 666.7 ps
+     - active low, at least 8 reg_clk cycles, reaches its synchronizer within 571.4 ps
    * - ``hit_u_valid``, ``hit_v_valid``, ``hit_c_valid``
      - in
      - 1

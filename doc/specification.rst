@@ -12,9 +12,10 @@ for the collection wire and tick where the two wires meet. Once a window's votes
 collection-plane (C) hit reads back the votes at its own wire and tick, and a hit with enough
 votes leaves the slice as a 128-bit space point.
 
-The slice is built flat in ASAP7 and runs at 1.5 GHz (core_clk period 666.7 ps at SS,
+The slice is built flat in ASAP7 and runs at 1.75 GHz (core_clk period 571.4 ps at SS,
 0.63 V, 100 C). The clock rate is set by the hit links, which deliver one 64-bit hit per cycle
-and plane. With its six pair lanes it synthesizes to about 85,800 cells, and it holds 22 SRAM
+and plane: 112 Gb/s links from release 3.0 on, where release 2.1 was the 1.5 GHz part for
+96 Gb/s links (666.7 ps). With its six pair lanes it synthesizes to about 85,800 cells, and it holds 22 SRAM
 macros: 16 accumulator banks of 256x64 and six hit buffers of 128x64.
 
 Work is organised in windows of 32 ticks. For a tick ``t`` the window is ``t[15:5]`` and the
@@ -245,14 +246,87 @@ Pipelines
 Stage budget
 ------------
 
-A core_clk stage leaves about 480 ps for logic and wire. That is the 666.7 ps period less 20 ps
-setup uncertainty, 33 ps for 5% OCV, about 100 ps clock to output of an RVT flop at SS and about
-30 ps setup. We count about 35 ps per simple gate level at SS, so a stage holds 12 to 14 levels,
-or one 8-bit add and a mux level. A wire along half the strip (about 200 um) costs up to 150 ps
-after buffering, so every unit output that crosses the strip is registered. The macros deliver
-read data 218 ps after the clock in the typical view, which we derate by 10% to 240 ps, and
-sample their inputs with 50 ps setup, so they are driven from flops with at most a 2:1 mux in
-front.
+A core_clk stage at 1.75 GHz leaves about 390 ps for logic and wire. The table gives the
+budget of a register-to-register path at SS, from the trial's routed paths (run record of the
+1.75 GHz trial).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - item
+     - ps
+     - source
+   * - period
+     - 571.4
+     - 112 Gb/s links, one hit a cycle
+   * - setup uncertainty
+     - 20
+     - specification's limit
+   * - clock OCV and skew after pessimism removal
+     - about 20
+     - 5% on the branches below the common tree, plus local skew
+   * - clock to QN of an SDFH flop, LVT
+     - 85 to 115
+     - with its load
+   * - setup of an SDFH flop
+     - 15 to 35
+     - 20 typical
+   * - data path OCV
+     - about 20
+     - 5% of the logic and wire
+   * - left for logic and wire
+     - about 390
+     - about 11 levels of 35 ps
+
+A stage thus holds about eleven simple levels, or one 8-bit add with its saturation, or an 18-bit
+compare, but not a 30-bit add followed by a compare. A wire along half the strip (about 200 um)
+costs up to 150 ps after buffering, so every unit output that crosses the strip is registered and
+leaves the far register with at most a few levels. A clock gate's enable needs about 50 ps of
+setup, so enables stay within two levels of a flop.
+
+The macros' views are typical only, so their figures are estimates. A macro delivers read data
+218 ps after its clock, which the 10% derate for typical-only views takes to 240 ps, and the
+read data register beside the macro then has about 250 ps. A macro samples its inputs with 50
+ps of setup, so it is driven from flops with at most a 2:1 mux in front.
+
+Flops, clock gates and clock buffers are LVT, the Vt that the flow names first. The repairs may
+take any gate or flop to SLVT for setup, within 32% of cells, and keep RVT wherever slack allows
+for leakage. At 1.5 GHz 7.7% of cells ended in SLVT. The trial at 1.75 GHz with the repairs at
+high effort ended at 12.7%, so the limit leaves room for a fifth of the flops on top. A whole
+SLVT flop set is not possible: the 23,600 flops alone are 23% of the cells.
+
+Ports keep their delays in picoseconds, because the neighbours' wires do not shorten with the
+clock, so the slice's share of each port path shrinks by the full 95 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - port
+     - outside
+     - inside
+     - first or last register
+   * - hit_*_data, hit_*_valid
+     - 235 ps
+     - 336 ps
+     - the plane's two-entry skid, beside the pins
+   * - hit_*_ready
+     - 300 ps
+     - 271 ps
+     - the plane's ready flop, beside the pins
+   * - sp_data, sp_valid
+     - 270 ps
+     - 301 ps
+     - the sp_data register, beside the pins
+   * - sp_ready
+     - 330 ps
+     - 241 ps
+     - the enables of the skid and sp_data registers, one level
+   * - reg_* (reg_clk)
+     - 2.2 ns
+     - 1.8 ns
+     - the register port's front end
 
 Pair scheduler and V blocks
 ---------------------------
@@ -783,7 +857,7 @@ Clocks
      - uncertainty (setup / hold)
    * - core_clk
      - ``core_clk``, north centre
-     - 666.7 ps
+     - 571.4 ps
      - 5 ns
      - 20 / 8 ps
    * - reg_clk
@@ -965,10 +1039,11 @@ M8 and M9 via stacks against the M5 to M7 demand.
 
 Static IR drop may be at most 3% per rail at 1.25 times the dense-shower power. Drop is linear
 in current, so the limit is 2.4% (15 mV at 0.63 V) at the dense-shower power itself. That power
-is the workload run's activity on the routed netlist plus the specified macro power of 1.5 mW
-per 256x64 and 0.8 mW per 128x64, 28.8 mW in all. The kit's macro Liberty carries a placeholder
-clock-pin energy of 1.345 pJ per edge (about 4 mW per macro at 1.5 GHz), which would count about
-four times the specified macro power. The project's macro timing views are therefore built from
+is the workload run's activity on the routed netlist plus the specified macro power of 1.75 mW
+per 256x64 and 0.934 mW per 128x64, 33.6 mW in all (the access energy of release 2.1's 1.5 and
+0.8 mW at 1.5 GHz, with every macro accessed every cycle). The kit's macro Liberty carries a
+placeholder clock-pin energy of 1.345 pJ per edge (about 4.7 mW per macro at 1.75 GHz), which
+would count about three to five times the specified macro power. The project's macro timing views are therefore built from
 the kit's with the power tables removed and every timing table unchanged, and a test compares
 the two. The IR report also gives the drop with the kit's macro energy, for information.
 
@@ -983,8 +1058,8 @@ Sizes and margins
      - value
      - derivation
    * - logic per stage
-     - about 480 ps
-     - 666.7 - 20 uncertainty - 33 OCV - 100 clock to output - 30 setup
+     - about 390 ps
+     - Stage budget
    * - macro area
      - 13,403 um2
      - 16 x 702.24 + 6 x 361.15
@@ -1004,8 +1079,8 @@ Sizes and margins
      - 2.4%
      - 3% / 1.25
    * - macro power for IR
-     - 28.8 mW
-     - 16 x 1.5 + 6 x 0.8
+     - 33.6 mW
+     - 16 x 1.75 + 6 x 0.934, the access energy of 1.5 and 0.8 mW at 1.5 GHz
    * - vote rate on the workload
      - about 4.4 of 8 per cycle
      - Lane-rate budget
@@ -1013,17 +1088,17 @@ Sizes and margins
      - 8 of 8 cycles
      - Lookup
    * - hit input path
-     - 412 ps
-     - 666.7 - 235 input delay - 20
+     - 316 ps
+     - 571.4 - 235 input delay - 20
    * - hit ready output path
-     - 347 ps
-     - 666.7 - 300 output delay - 20
+     - 251 ps
+     - 571.4 - 300 output delay - 20
    * - sp output path
-     - 377 ps
-     - 666.7 - 270 output delay - 20
+     - 281 ps
+     - 571.4 - 270 output delay - 20
    * - sp_ready input path
-     - 317 ps
-     - 666.7 - 330 input delay - 20
+     - 221 ps
+     - 571.4 - 330 input delay - 20
    * - register port paths
      - 1.68 ns
      - 4 ns - 2.2 ns - 120 ps, each way
@@ -1274,9 +1349,10 @@ close runs and that bench.
 Spare cells
 ~~~~~~~~~~~
 
-The layout carries spare cells for metal-only ECOs. ECO 1 needed 754 gates and 89 flops, of which
-40% were AND-OR cells, 17% inverters, 11% flops, 10% AND gates, 10% OR-AND cells and the rest
-simple gates. A spare group holds 16 cells in about those shares:
+The layout carries spare cells for metal-only ECOs. Releases 2.0 and 2.1 held 16 cells a group
+in ECO 1's shares of flops, inverters, AND-OR, OR-AND and simple gates. ECO 2 showed what a
+metal-only change lacks with that mix (section ECO 2, What the spare mix lacked), so from
+release 3.0 a group holds 17 cells:
 
 .. list-table::
    :header-rows: 1
@@ -1284,34 +1360,36 @@ simple gates. A spare group holds 16 cells in about those shares:
 
    * - cell
      - count
-     - share in ECO 1
-   * - DFFHQNx1
-     - 2
-     - flops, 11%
-   * - INVx1
+     - use
+   * - SDFHx1
      - 3
-     - inverters, 17%
-   * - AO21x1, AO32x1, AO221x1
-     - 2, 2, 1
-     - AND-OR, 40%
-   * - AND2x2
+     - new registers, with their own scan mux
+   * - INVx1
      - 2
-     - AND, 10%
-   * - OA211x2, OA21x2
-     - 1, 1
-     - OR-AND, 10%
-   * - OR2x2, NOR2x1
-     - 1, 1
-     - OR and NOR, 7%
+     - the flops' QN and polarity
+   * - BUFx4f
+     - 1
+     - a net with many loads
+   * - NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1
+     - 2, 1, 1, 1, 1
+     - inverting logic and compares
+   * - AO22x1, AO32x1, AND2x2, OA211x2
+     - 1 each
+     - load multiplexers and AND-OR terms
+   * - TIEHIx1
+     - 1
+     - a constant 1
 
-There are 48 groups on a 12 by 4 grid over the core, 37 um apart across. A point that falls on a
-macro moves by whole rows toward the core's centre until it clears the macro and its halo, so
-the groups stand in the logic band: 24 along its south edge above the accumulator macros, 12 in
-its middle and 12 near the north edge, below the hit macros where those stand. The 768 cells are
-about as many as ECO 1 added. Each group has its own tie-low cell, which holds every
-input and the flops' clock pins at 0, and the outputs stay open. The cells are RVT for their
-leakage and kept out of the scan chains and the repairs until an ECO takes them, as ECO 2 does
-with its flops, which join the chains. The sign-off configuration needs no
+The 48 groups stand on a 12 by 4 grid over the band of the logic above the accumulator macros,
+37 um apart across and 16 um apart up the band (rows near 54, 70, 86 and 102 um). A point that
+falls on a macro moves by whole rows toward the band's centre until it clears the macro, its halo
+and the groups placed before it, so no two groups share a spot; in the middle columns the top
+row stands beside the third, under the hit macros. The 816 cells are a little over ECO 1's
+count.
+
+Each group has its own tie-low cell, which holds every input and the flops' clock pins at 0, and
+the outputs stay open. The cells are RVT for their leakage and kept out of the scan chains and
+the repairs until an ECO takes them, as ECO 2 did with its flops, which joined the chains. The sign-off configuration needs no
 allowance for them, since none of its checks flags them, and names them in a comment.
 ``make spare-cells`` lists them, with their places, for the next ECO.
 
@@ -1351,7 +1429,10 @@ ECO 2
 Release 2.1 adds the tick-order flags of Tick order as a metal-only ECO on release 2.0's routed
 database, since release 2.0 has been handed off and its base layers are fixed. The logic is made
 from the spare cells of Spare cells and connected by new metal, and no cell is added, removed,
-resized or moved, fill and tap cells included.
+resized or moved, fill and tap cells included. From release 3.0 the flags are part of the RTL,
+and the ECO's patches and sign-off configuration have left the tree (release 2.1 keeps them). The
+sections below record how the ECO was made, and the spare mix of its last subsection is the one
+that release 3.0's layout carries.
 
 Size
 ----

@@ -58,7 +58,7 @@ stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, which drive scan_out"
 
 # Netlist structure
-# The 768 spare cells (spare_*, for metal-only ECOs, inputs tied low and outputs open) need no
+# The 816 spare cells (spare_*, for metal-only ECOs, inputs tied low and outputs open) need no
 # entry: no check flags them, and an entry that matches no finding fails the structure check.
 [[allow]]
 what = "latch"
