@@ -72,7 +72,7 @@ set_output_delay {*}$reg_reference -min 0 $east_outputs
 
 # East edge: resets
 # Both resets are asynchronous and reach only their own synchronizer, within one core_clk period.
-set_max_delay 571.429 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 571.4 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The synchronizer's first stage may go metastable, so its hold is not checked.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
@@ -111,9 +111,9 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # Request and acknowledge pass two-flop synchronizers, and the address, data and read data are
 # held while the other side samples them. The bound keeps each held word within one core_clk
 # period of its qualifier.
-set_max_delay 571.429 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 571.4 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Same bound for the acknowledge and the read data on their way back.
-set_max_delay 571.429 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 571.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   # The captured value of a held word is stable, and a synchronizer tolerates any arrival.
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -122,7 +122,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl
