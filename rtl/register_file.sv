@@ -230,7 +230,9 @@ module register_file
   logic [EVENT_COUNTERS-1:0] event_seen;
   logic [EVENT_COUNTERS-1:0][31:0] event_count;
   logic [EVENT_COUNTERS-1:0][15:0] upper_next;
-  logic [EVENT_COUNTERS-1:0][16:0] lower_sum;
+  logic [EVENT_COUNTERS-1:0][15:0] lower_sum;
+  logic [EVENT_COUNTERS-1:0][4:0] low_bits_sum;
+  logic [EVENT_COUNTERS-1:0] lower_carry;
 
   assign clear = reset || counters_clear;
 
@@ -262,7 +264,14 @@ module register_file
       event_seen[COUNT_LANE_CHECKS + l] = check_q[l];
     end
     for (int c = 0; c < EVENT_COUNTERS; c++) begin
-      lower_sum[c] = {1'b0, event_count[c][15:0]} + 17'(event_step[c]);
+      lower_sum[c] = event_count[c][15:0] + 16'(event_step[c]);
+    end
+
+    // The carry opens the upper half's clock gate, so it is not taken from the 16-bit sum.
+    // With a step of at most 16 the lower half can only carry from 65,520 up.
+    for (int c = 0; c < EVENT_COUNTERS; c++) begin
+      low_bits_sum[c] = 5'(event_count[c][3:0]) + event_step[c];
+      lower_carry[c] = (event_count[c][15:4] == '1) && low_bits_sum[c][4];
     end
   end
 
@@ -275,7 +284,7 @@ module register_file
         if (event_seen[c]) begin
           event_count[c][15:0] <= lower_sum[c][15:0];
         end
-        if (lower_sum[c][16]) begin
+        if (lower_carry[c]) begin
           event_count[c][31:16] <= upper_next[c];
         end
         if (event_count[c][15:12] == 4'd1) begin
