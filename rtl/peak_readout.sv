@@ -279,7 +279,11 @@ module peak_readout
 
   // Output stage: queue, skid register and the sp_data register. The queue hands its head
   // (or a passing point, when it is empty) on whenever the skid register is empty, a
-  // registered condition, so sp_ready only decides the loads of sp_data and the skid flag.
+  // registered condition. sp_data takes a point only while sp_valid is low, so a transfer
+  // leaves one cycle without a point, and sp_ready reaches nothing but sp_valid and the
+  // transfer count. Loads selected by sp_ready needed a tree of 60 loads behind the port, and
+  // the port's budget does not cover it. The readout reads one C hit every other cycle, so
+  // one point every other cycle keeps up.
   point_t [QUEUE_DEPTH-1:0] queue;
   logic [1:0] queue_read;
   logic [1:0] queue_write;
@@ -320,7 +324,7 @@ module peak_readout
   end
 
   // Skid register: takes every handed point, and keeps it when sp_data cannot take it
-  assign output_free = !sp_valid || sp_ready;
+  assign output_free = !sp_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -357,9 +361,7 @@ module peak_readout
       point_emitted <= 1'b0;
     end else begin
       point_emitted <= sp_valid && sp_ready;
-      if (output_free) begin
-        sp_valid <= skid_valid || hand_over;
-      end
+      sp_valid <= output_free ? (skid_valid || hand_over) : !sp_ready;
     end
   end
 
@@ -371,9 +373,8 @@ module peak_readout
 
   assign sp_data = {{(SP_BITS - 57){1'b0}}, point_data};
 
-  // Latency of points that went straight into sp_data, taken a cycle later to keep sp_ready
-  // off it. The stamp was taken when the read data arrived, two cycles after the macro
-  // sampled the read.
+  // Latency of points that went straight into sp_data, taken a cycle later. The stamp was
+  // taken when the read data arrived, two cycles after the macro sampled the read.
   logic [3:0] latency;
   logic [3:0] direct_latency;
   logic direct;
