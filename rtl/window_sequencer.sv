@@ -64,11 +64,13 @@ module window_sequencer
 
   localparam int TAGS = 1 << TAG_BITS;
 
-  // a is later than b in modular window order
+  // Window a is later than window b in modular order, that is a - b is 1 to 1023. The sign
+  // of a - b is taken from a compare of the low bits, and a - b is not zero when the low bits
+  // differ (at 1024 the sign is set anyway), so no subtraction result is tested for zero.
   function automatic logic later(input logic [WINDOW_BITS-1:0] a, input logic [WINDOW_BITS-1:0] b);
-    logic [WINDOW_BITS-1:0] distance;
-    distance = a - b;
-    return (distance != '0) && !distance[WINDOW_BITS-1];
+    logic below;
+    below = a[WINDOW_BITS-2:0] < b[WINDOW_BITS-2:0];
+    return (a[WINDOW_BITS-2:0] != b[WINDOW_BITS-2:0]) && !(a[WINDOW_BITS-1] ^ b[WINDOW_BITS-1] ^ below);
   endfunction
 
   // slot phase
@@ -119,13 +121,17 @@ module window_sequencer
 
   // Start window: the latest of the three first windows. The first windows are registered
   // once all three planes hold their first word, and the release follows a cycle later, so
-  // the three comparisons run side by side from flops.
+  // the three comparisons run side by side from flops. Only the choice of plane is registered
+  // with the release. The held windows stop loading at the release, and start_window is
+  // picked from them behind it, because a compare and an 11-bit select do not fit in one
+  // cycle. The planes take their copy at the start.
   logic all_held;
   logic [2:0][WINDOW_BITS-1:0] held_window;
   logic v_after_u;
   logic c_after_u;
   logic c_after_v;
   logic c_latest;
+  logic [2:0] start_pick;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,7 +139,9 @@ module window_sequencer
     end else begin
       all_held <= (first_word_held == 3'b111);
     end
-    held_window <= first_window;
+    if (!start_release) begin
+      held_window <= first_window;
+    end
   end
 
   assign v_after_u = later(held_window[1], held_window[0]);
@@ -144,18 +152,16 @@ module window_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       start_release <= 1'b0;
-      start_window <= '0;
+      start_pick <= 3'b000;
     end else if (!start_release && all_held) begin
       start_release <= 1'b1;
-      if (c_latest) begin
-        start_window <= held_window[2];
-      end else if (v_after_u) begin
-        start_window <= held_window[1];
-      end else begin
-        start_window <= held_window[0];
-      end
+      start_pick <= {c_latest, !c_latest && v_after_u, !c_latest && !v_after_u};
     end
   end
+
+  assign start_window = ({WINDOW_BITS{start_pick[0]}} & held_window[0])
+                      | ({WINDOW_BITS{start_pick[1]}} & held_window[1])
+                      | ({WINDOW_BITS{start_pick[2]}} & held_window[2]);
 
   // Plane snapshot: the oldest closed buffer not yet taken, and the plane's current window,
   // registered together so that a window seen as passed always has its buffer in view.
@@ -191,19 +197,36 @@ module window_sequencer
     snapshot_started <= plane_started == 3'b111;
   end
 
-  // next window: the earliest candidate
+  // Next window: the earliest candidate. Each pair of candidates is compared once, and the
+  // order both ways comes from the same compare of the low bits.
+  logic [2:0][2:0] candidate_later;
+  logic [2:0][2:0] candidate_equal;
   logic [2:0] earliest;
   logic next_valid;
   logic [WINDOW_BITS-1:0] next_window;
 
   always_comb begin
+    candidate_later = '0;
+    candidate_equal = '0;
+    for (int p = 0; p < 3; p++) begin
+      for (int q = p + 1; q < 3; q++) begin
+        logic low_differ;
+        logic sign;
+        low_differ = candidate_window[p][WINDOW_BITS-2:0] != candidate_window[q][WINDOW_BITS-2:0];
+        sign = candidate_window[p][WINDOW_BITS-1] ^ candidate_window[q][WINDOW_BITS-1]
+               ^ (candidate_window[p][WINDOW_BITS-2:0] < candidate_window[q][WINDOW_BITS-2:0]);
+        candidate_later[p][q] = low_differ && !sign;
+        candidate_later[q][p] = low_differ && sign;
+        candidate_equal[p][q] = candidate_window[p] == candidate_window[q];
+        candidate_equal[q][p] = candidate_equal[p][q];
+      end
+    end
     for (int p = 0; p < 3; p++) begin
       earliest[p] = candidate_valid[p];
       for (int q = 0; q < 3; q++) begin
         if ((q != p) && candidate_valid[q]) begin
           // ties go to the lower plane index
-          if (later(candidate_window[p], candidate_window[q])
-              || ((q < p) && (candidate_window[p] == candidate_window[q]))) begin
+          if (candidate_later[p][q] || ((q < p) && candidate_equal[p][q])) begin
             earliest[p] = 1'b0;
           end
         end
@@ -220,9 +243,16 @@ module window_sequencer
 
   // Readiness of the next window, against the following snapshot. A candidate that turned
   // up earlier than next_window in between holds the launch until next_window catches up.
+  // The compares are registered per plane and joined a cycle later, because a window compare
+  // and the three-plane join do not fit in one cycle. The settle time after a launch, a close
+  // or a readout covers the extra cycle.
   logic [2:0] contributes;
   logic [2:0] passed;
   logic [2:0] overtaken;
+  logic check_valid;
+  logic [2:0] check_passed;
+  logic [2:0] check_overtaken;
+  logic [2:0] check_contributes;
   logic next_ready;
   logic [2:0] ready_contributes;
 
@@ -235,8 +265,12 @@ module window_sequencer
   end
 
   always_ff @(posedge clk) begin
-    next_ready <= next_valid && (passed == 3'b111) && (overtaken == 3'b000);
-    ready_contributes <= contributes;
+    check_valid <= next_valid;
+    check_passed <= passed;
+    check_overtaken <= overtaken;
+    check_contributes <= contributes;
+    next_ready <= check_valid && (check_passed == 3'b111) && (check_overtaken == 3'b000);
+    ready_contributes <= check_contributes;
   end
 
   // phases
