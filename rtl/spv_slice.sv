@@ -256,17 +256,24 @@ module spv_slice
 
   assign buffers_empty = &plane_empty;
 
+  // First is later than second in modular order (first - second is 1 to 1023), with the sign
+  // of the distance taken from a compare of the low bits
+  function automatic logic window_later(
+    input logic [WINDOW_BITS-1:0] first,
+    input logic [WINDOW_BITS-1:0] second
+  );
+    logic below;
+    below = first[WINDOW_BITS-2:0] < second[WINDOW_BITS-2:0];
+    return (first[WINDOW_BITS-2:0] != second[WINDOW_BITS-2:0])
+           && !(first[WINDOW_BITS-1] ^ second[WINDOW_BITS-1] ^ below);
+  endfunction
+
   // The later of two windows in modular order
   function automatic logic [WINDOW_BITS-1:0] later_window(
     input logic [WINDOW_BITS-1:0] first,
     input logic [WINDOW_BITS-1:0] second
   );
-    logic [WINDOW_BITS-1:0] distance;
-    distance = first - second;
-    if (distance != '0 && !distance[WINDOW_BITS-1]) begin
-      return first;
-    end
-    return second;
+    return window_later(first, second) ? first : second;
   endfunction
 
   // Each plane's lead is the latest window of the other two
@@ -304,9 +311,9 @@ module spv_slice
   logic v_over_c;
   logic [2:0] choose;
 
-  assign u_over_v = later_window(reach_window[1], reach_window[0]) == reach_window[0];
-  assign u_over_c = later_window(reach_window[2], reach_window[0]) == reach_window[0];
-  assign v_over_c = later_window(reach_window[2], reach_window[1]) == reach_window[1];
+  assign u_over_v = !window_later(reach_window[1], reach_window[0]);
+  assign u_over_c = !window_later(reach_window[2], reach_window[0]);
+  assign v_over_c = !window_later(reach_window[2], reach_window[1]);
   assign choose[0] = holds_word[0] && (!holds_word[1] || u_over_v) && (!holds_word[2] || u_over_c);
   assign choose[1] = !choose[0] && holds_word[1] && (!holds_word[2] || v_over_c);
   assign choose[2] = !choose[0] && !choose[1];
