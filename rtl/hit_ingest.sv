@@ -85,28 +85,38 @@ module hit_ingest
   // head word fields
   logic [WINDOW_BITS-1:0] head_window;
   logic head_marker;
-  logic [WINDOW_BITS-1:0] window_distance;
-  logic [WINDOW_BITS-1:0] start_distance;
   logic head_equal;
   logic head_earlier;
   logic head_before_start;
 
-  assign window_distance = head_window - window;
-  assign start_distance = head_window - start_window;
+  // The start window comes across the strip and is valid from the start, so the compares use
+  // a copy taken at the start.
+  logic [WINDOW_BITS-1:0] start_held;
+
+  always_ff @(posedge clk) begin
+    if (!started && start_release) begin
+      start_held <= start_window;
+    end
+  end
+
+  // The sign of a window distance from a compare of the low bits, without the subtraction
+  function automatic logic distance_sign(input logic [WINDOW_BITS-1:0] a, input logic [WINDOW_BITS-1:0] b);
+    return a[WINDOW_BITS-1] ^ b[WINDOW_BITS-1] ^ (a[WINDOW_BITS-2:0] < b[WINDOW_BITS-2:0]);
+  endfunction
+
   assign head_equal = head_window == window;
-  assign head_earlier = window_distance[WINDOW_BITS-1];
-  assign head_before_start = start_phase && start_distance[WINDOW_BITS-1];
+  assign head_earlier = distance_sign(head_window, window);
+  assign head_before_start = start_phase && distance_sign(head_window, start_held);
 
   logic [WINDOW_BITS-1:0] start_age;
 
-  assign start_age = window - start_window;
+  assign start_age = window - start_held;
 
   // Lag against the other planes: lead at least two windows later. The lead comes from the
   // other planes across the strip and is registered on entry. It only moves later, so the
   // copy never shows a lag that the current lead does not.
   logic [WINDOW_BITS-1:0] lead_held;
   logic lead_valid_held;
-  logic [WINDOW_BITS-1:0] lead_distance;
   logic lagging;
 
   always_ff @(posedge clk) begin
@@ -118,9 +128,21 @@ module hit_ingest
     lead_held <= lead_window;
   end
 
-  assign lead_distance = lead_held - window;
-  assign lagging = lead_valid_held && started && !lead_distance[WINDOW_BITS-1]
-                   && (lead_distance[WINDOW_BITS-2:1] != '0);
+  // Lead - window is 2 to 1023: later, and not the next window. The next window is formed with
+  // a carry mask of its own, so that no incrementer ripples in front of the compare.
+  logic [WINDOW_BITS-1:0] window_carry;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_BITS; i++) begin
+      window_carry[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        window_carry[i] = window_carry[i] && window[j];
+      end
+    end
+  end
+
+  assign lagging = lead_valid_held && started && (lead_held[WINDOW_BITS-2:0] != window[WINDOW_BITS-2:0])
+                   && !distance_sign(lead_held, window) && (lead_held != (window ^ window_carry));
 
   // head word actions, only while a buffer is open
   logic handle;
@@ -148,8 +170,10 @@ module hit_ingest
   assign pop = take_discard || take_late || take_current;
 
   // the timeout waits for the skid to drain, so it never overtakes an accepted word
-  assign fire_timeout = started && open_valid && !head_valid && (timeout != '0)
-                        && (idle_count >= timeout);
+  logic idle_reached;
+  logic timeout_on;
+
+  assign fire_timeout = started && open_valid && !head_valid && timeout_on && idle_reached;
   // Closing the windows: while the command is active and the current window is not later than
   // its target, an open window with no word waiting at the head is closed as if a marker of
   // the next window had arrived. A waiting word is handled first.
@@ -188,8 +212,13 @@ module hit_ingest
     end
   end
 
+  // The free slot takes the port's data in every cycle that hit_ready is high, since the
+  // link's valid arrives too late for a clock gate's enable. The write pointer moves only on
+  // an accepted word, so a word not taken is overwritten. slot_open is a copy of hit_ready, so
+  // that the port's flop drives the port alone.
+  logic slot_open;
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (slot_open) begin
       slot[write_pointer] <= hit_data;
     end
   end
@@ -227,6 +256,7 @@ module hit_ingest
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       hit_ready <= 1'b0;
+      slot_open <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= !write_pointer;
@@ -238,8 +268,10 @@ module hit_ingest
       skid_valid <= skid_valid_next;
       if (started_next) begin
         hit_ready <= ports_open && !skid_valid_next && open_valid_next;
+        slot_open <= ports_open && !skid_valid_next && open_valid_next;
       end else begin
         hit_ready <= ports_open && !head_valid_next;
+        slot_open <= ports_open && !head_valid_next;
       end
     end
   end
@@ -372,18 +404,11 @@ module hit_ingest
   end
 
   // What the plane holds for the close command, registered for the compare across the planes.
-  // Words arrive in window order, so the newest word waiting is the last one accepted, whose
-  // window is kept from the port rather than picked out of the skid.
+  // Words arrive in window order, so the newest word waiting is the last one accepted, which
+  // sits in the slot behind the write pointer.
   logic [WINDOW_BITS-1:0] newest_window;
-  logic [WINDOW_BITS-1:0] newest_distance;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      newest_window <= hit_data[HIT_TICK_LSB+OFFSET_BITS +: WINDOW_BITS];
-    end
-  end
-
-  assign newest_distance = newest_window - window;
+  assign newest_window = slot[!write_pointer][HIT_TICK_LSB+OFFSET_BITS +: WINDOW_BITS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -391,7 +416,8 @@ module hit_ingest
     end else begin
       holds_word <= started && (has_word || head_valid);
     end
-    if (head_valid && (newest_distance != '0) && !newest_distance[WINDOW_BITS-1]) begin
+    if (head_valid && (newest_window[WINDOW_BITS-2:0] != window[WINDOW_BITS-2:0])
+        && !distance_sign(newest_window, window)) begin
       reach_window <= newest_window;
     end else begin
       reach_window <= window;
@@ -401,28 +427,65 @@ module hit_ingest
   // Timeout counter. The lag flag is registered as well, so the counter follows a new lead
   // two cycles late. The flag is dropped for the cycle after a window change, because the
   // compare then still describes the closed window. The timeout so fires a few cycles later,
-  // after at least TIMEOUT cycles of lagging without a word.
+  // after at least TIMEOUT cycles of lagging without a word. The compare and the window change
+  // are registered apart, because the change comes from the head decision, which leaves no
+  // room for the compare behind it.
   logic lag_held;
+  logic lag_seen;
+  logic window_moved;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lag_held <= 1'b0;
+      lag_seen <= 1'b0;
+      window_moved <= 1'b0;
     end else begin
-      lag_held <= lagging && !close_open;
+      lag_seen <= lagging;
+      window_moved <= close_open;
     end
   end
 
-  // The counter moves only while the plane lags or to restart from a count. The link's valid
-  // arrives late, so it stays in the data and out of the enable.
-  logic idle_step;
+  assign lag_held = lag_seen && !window_moved;
 
-  assign idle_step = hit_ready && !hit_valid && (idle_count < timeout);
+  // The counter moves only while the plane lags or to restart from a count. The link's valid
+  // arrives late, so it stays in the data and out of the enable. The step is added rather than
+  // selected, so that synthesis finds no hold in the data to fold into the clock gate.
+  logic idle_step;
+  logic idle_restart;
+
+  assign idle_step = hit_ready && !hit_valid && !idle_reached;
+  assign idle_restart = accept || !lag_held || fire_timeout;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       idle_count <= '0;
     end else if (lag_held || (idle_count != '0)) begin
-      idle_count <= (accept || !lag_held || fire_timeout) ? '0 : (idle_step ? idle_count + 1'b1 : idle_count);
+      idle_count <= idle_restart ? '0 : idle_count + 16'(idle_step);
+    end
+  end
+
+  // Limit compare a cycle ahead. A 16-bit compare and the restart select do not fit in one
+  // cycle together, so idle_reached is loaded with the compare for the count that the edge
+  // loads. The compare uses a local copy of TIMEOUT, so a write reaches the plane two cycles
+  // after the register, a cycle after the core raises its acknowledge and well before reg_ack.
+  logic [15:0] timeout_held;
+  logic [15:0] timeout_less;
+
+  always_ff @(posedge clk) begin
+    timeout_held <= timeout;
+    timeout_less <= timeout - 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      timeout_on <= 1'b0;
+      idle_reached <= 1'b0;
+    end else begin
+      timeout_on <= timeout_held != '0;
+      if (idle_restart) begin
+        idle_reached <= timeout_held == '0;
+      end else begin
+        idle_reached <= (idle_count >= timeout_held) || (idle_step && (idle_count == timeout_less));
+      end
     end
   end
 
