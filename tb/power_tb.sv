@@ -575,7 +575,8 @@ module power_tb;
 
   // The plane lags for a few cycles, then the close command moves it on by one window while it
   // still lags. The close restarts the timeout count, so the timeout comes a full TIMEOUT of
-  // 20 cycles after the close and not earlier. Both an even and an odd count are tried.
+  // 20 cycles after the close and not earlier, and with the registered lag flag and the
+  // window change, 24 cycles after it. Both an even and an odd count are tried.
   task automatic ingest_restart(input int lag_cycles);
     int waited;
 
@@ -617,8 +618,9 @@ module power_tb;
       $display("ERROR plane: window %0d after the close and the timeout, expected 7", plane_window);
       errors++;
     end
-    if (waited < 20 || waited >= 100) begin
-      $display("ERROR plane: timeout %0d cycles after a close at a count of %0d", waited, lag_cycles);
+    if (waited < 20 || waited > 24) begin
+      $display("ERROR plane: timeout %0d cycles after a close at a count of %0d, expected 20 to 24", waited,
+               lag_cycles);
       errors++;
     end
   endtask
