@@ -328,6 +328,107 @@ clock, so the slice's share of each port path shrinks by the full 95 ps:
      - 1.8 ns
      - the register port's front end
 
+Hit ingest
+----------
+
+Each plane decides on its head word in one cycle: it compares the word's window with the
+current window and, during the start check, with the start window, and then stores, drops,
+ignores or discards the word or closes the window. The head word's window and marker sit in
+registers of their own, so the decision starts from flops. Every window compare takes the sign
+of the distance from a compare of the low ten bits and the two top bits, never from a
+subtraction, and the start window is compared with a copy that the plane takes at the start.
+
+The link's valid arrives 235 ps into the cycle, too late for a clock gate. The free skid slot
+therefore loads the port's data in every cycle that hit_ready is high, and the write pointer
+moves only on an accepted word. The slot's enable comes from slot_open, a copy of the hit_ready
+flop, so that the port's flop drives only the port and the accept. The newest word waiting, whose
+window the close command needs, is read from the slot behind the write pointer. The lag compare
+(lead 2 to 1023 windows later) takes the next window from a carry mask of the current one rather
+than from an incrementer.
+
+The timeout compare runs a cycle ahead of the count. A 16-bit compare followed by the restart
+select does not fit in one cycle, so idle_reached is loaded with the compare for the count that
+the same edge loads into idle_count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - register
+     - bits
+     - loaded
+   * - timeout_held
+     - 16 per plane
+     - every cycle, with TIMEOUT
+   * - timeout_less
+     - 16 per plane
+     - every cycle, with TIMEOUT - 1
+   * - timeout_on
+     - 1 per plane
+     - every cycle, 1 when timeout_held is not 0
+   * - idle_reached
+     - 1 per plane
+     - every cycle, 1 when the next idle_count is at least timeout_held: ``timeout_held == 0`` on a
+       restart, else ``idle_count >= timeout_held``, or ``idle_count == timeout_less`` on a step
+   * - lag_seen, window_moved
+     - 1 each per plane
+     - every cycle, with the lag compare and with the window change
+
+The counter then steps while idle_reached is 0 and the timeout fires when idle_reached and
+timeout_on are 1, both from flops. A TIMEOUT write thus reaches the planes two cycles after it
+is done in the register file. The register port cannot show that, because the core's
+acknowledge still has two reg_clk synchronizer stages ahead of it. The registered lag flag
+(lag_held in the timeout rule) is lag_seen and not window_moved, so the flag is still dropped
+for the cycle after a window change.
+
+Window sequencer
+----------------
+
+The sequencer takes the latest of the three first windows as the start window. The edges are
+counted from the edge at which the last plane's first word reaches its head register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - work
+   * - 1
+     - all_held set, the three first windows registered in held_window
+   * - 2
+     - the three pair compares done, the choice of plane registered in start_pick, start_release
+       set, held_window stops loading
+   * - 3
+     - every plane sets started and loads its window, its buffer window and its copy of the
+       start window with start_window, picked from held_window by start_pick, and hit_ready
+       rises where the plane may take a word
+
+Only the pick crosses the strip behind the flops, and the compare stays beside them, so
+hit_ready rises on the same edge as when start_window was itself a register.
+
+The next window runs in four stages, each loaded every cycle. The compares against the next
+window are registered per plane before they are joined, and the settle time of seven cycles after
+a launch, a voting close or a readout covers the extra cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - work
+   * - 1
+     - candidate buffer and current window of each plane registered (snapshot)
+   * - 2
+     - each pair of candidates compared once, the earliest registered in next_window
+   * - 3
+     - each plane's candidate and current window compared with next_window, contributes, passed
+       and overtaken registered per plane (check_contributes, check_passed, check_overtaken)
+   * - 4
+     - next_ready registered, the launch may follow
+
+A window is therefore launched one cycle later than before, about one cycle in several hundred
+of voting.
+
 Pair scheduler and V blocks
 ---------------------------
 
@@ -513,8 +614,24 @@ that went straight into sp_data. 128 C hits take about 256 cycles.
 The output stage holds six points: a 4-entry queue, a skid register and the sp_data register.
 A C hit is read only when the points already in the output stage and the reads not yet
 resolved leave room for its point, so sp_ready held low never drops a point. A hit that is
-dropped or fails the threshold gives its place back. sp_ready only selects the loads of the
-skid and sp_data registers.
+dropped or fails the threshold gives its place back.
+
+The sp_data register takes a point, from the skid register first, only in a cycle in which
+sp_valid is low. After each transfer sp_valid is therefore low for one cycle, and the stage
+passes at most one point every other cycle, which is the rate at which the readout reads C
+hits. sp_ready only clears sp_valid and counts the transfer, so it drives two flops. It arrives
+330 ps into the cycle, and the 57 loads of sp_data behind it, or a clock gate's enable, did not
+fit in what is left. A point handed to an empty stage is on sp_data one edge later, as before,
+so the latency run still measures 8.
+
+Register file
+-------------
+
+Each event counter is kept as two 16-bit halves, and the upper half loads a copy of itself plus
+one when the lower half carries. The carry opens the upper half's clock gate, so it is not taken
+from the 16-bit sum. A step is at most 16, so the lower half carries only when its bits 15 to 4
+are all 1 and its bits 3 to 0 plus the step reach 16. That is a 12-input AND and a 5-bit add
+after the registered event inputs.
 
 Windows
 =======
@@ -547,6 +664,7 @@ hit_*_valid is 0. It restarts at 0 on any accepted word of the plane and when th
 lagging. After at least TIMEOUT such cycles (if TIMEOUT is not 0) the plane's window W is
 closed as if a marker of W+1 had arrived, the closed window is flagged and TIMEOUTS counts one.
 The lag flag is registered, so the close comes one to three cycles after the TIMEOUT-th cycle.
+A TIMEOUT write reaches the planes two cycles after it is done in the core (see Hit ingest).
 
 Backpressure never advances the counter. For example, if the cluster builder holds sp_ready
 low, the C buffers stay full with the window in readout and the next one, hit_c_ready is low,
