@@ -1,9 +1,9 @@
 // Pair lane: checks one U hit against a run of V block entries, one pair per cycle.
 // A task carries the U-side terms of one U hit and the run of entries (first to last) of
 // one V block slot that lie within tick tolerance. The next task waits behind the active one,
-// so a task change costs no cycle. Each pair goes through entry select, the two sums, and
-// the bounds test with vote formation, into a 4-entry vote FIFO, and the lane stalls only
-// when that FIFO fills.
+// so a task change costs no cycle. Each pair goes through entry select, the carries of the
+// lower sum bits, the upper sums, and the bounds test with vote formation, into a 4-entry
+// vote FIFO, and the lane stalls only when that FIFO fills.
 module pair_lane
   import spv_pkg::*;
 (
@@ -90,6 +90,19 @@ module pair_lane
   logic [CHARGE_BITS-1:0] select_u_charge;
   logic [CHARGE_BITS-1:0] select_v_charge;
 
+  // Carry stage
+  logic carry_valid;
+  logic signed [16:0] carry_wire_term;
+  logic signed [15:0] carry_v_wire_term;
+  logic carry_wire;
+  logic signed [16:0] carry_height_term;
+  logic signed [15:0] carry_v_height_term;
+  logic carry_height;
+  logic [CHARGE_BITS-9:0] carry_u_charge;
+  logic [CHARGE_BITS-9:0] carry_v_charge;
+  logic [8:0] carry_charge_low;
+  logic [OFFSET_BITS-1:0] carry_offset;
+
   // Sum stage
   logic sum_valid;
   logic signed [17:0] sum_wire;
@@ -121,8 +134,8 @@ module pair_lane
   assign task_idle = !active_valid && !next_valid;
   assign slot_busy[0] = (active_valid && !active_slot) || (next_valid && !next_slot);
   assign slot_busy[1] = (active_valid && active_slot) || (next_valid && next_slot);
-  assign idle = !active_valid && !next_valid && !select_valid && !sum_valid && !check_valid
-                && !fifo_fill[0];
+  assign idle = !active_valid && !next_valid && !select_valid && !carry_valid && !sum_valid
+                && !check_valid && !fifo_fill[0];
 
   // Task queue
   always_ff @(posedge clk) begin
@@ -193,40 +206,55 @@ module pair_lane
     end
   end
 
-  // Sums and rounding (the rounding constant is already in the U-side term). Only the upper
-  // 18 bits are kept, so they are summed with and without the carry out of the lower 12 bits,
-  // which then only selects.
-  function automatic logic [17:0] upper_sum(input logic [29:0] first, input logic [29:0] second);
-    logic [12:0] lower;
-    logic [17:0] plain;
-    logic [18:0] carried;
+  // Carry stage: the lower 12 bits of each term sum and the lower byte of the charge sum are
+  // reduced to their carries, and the upper bits wait for the sum stage. The rounding
+  // constant is already in the U-side term.
+  logic [12:0] wire_lower;
+  logic [12:0] height_lower;
+  logic [8:0] charge_lower;
 
-    lower = {1'b0, first[11:0]} + {1'b0, second[11:0]};
-    plain = first[29:12] + second[29:12];
-    carried = {first[29:12], 1'b1} + {second[29:12], 1'b1};
-    return lower[12] ? carried[18:1] : plain;
-  endfunction
-
-  logic [17:0] wire_upper;
-  logic [17:0] height_upper;
-
-  assign wire_upper = upper_sum(30'(select_wire_term), 30'(select_v_wire_term));
-  assign height_upper = upper_sum(30'(select_height_term), 30'(select_v_height_term));
+  assign wire_lower = {1'b0, select_wire_term[11:0]} + {1'b0, select_v_wire_term[11:0]};
+  assign height_lower = {1'b0, select_height_term[11:0]} + {1'b0, select_v_height_term[11:0]};
+  assign charge_lower = {1'b0, select_u_charge[7:0]} + {1'b0, select_v_charge[7:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_valid <= 1'b0;
+      carry_valid <= 1'b0;
     end else if (!stall) begin
-      sum_valid <= select_valid;
+      carry_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (select_valid && !stall) begin
-      sum_wire <= wire_upper;
-      sum_height <= height_upper;
-      sum_charge <= {1'b0, select_u_charge} + {1'b0, select_v_charge};
-      sum_offset <= select_offset;
+      carry_wire_term <= select_wire_term[28:12];
+      carry_v_wire_term <= select_v_wire_term[27:12];
+      carry_wire <= wire_lower[12];
+      carry_height_term <= select_height_term[28:12];
+      carry_v_height_term <= select_v_height_term[27:12];
+      carry_height <= height_lower[12];
+      carry_u_charge <= select_u_charge[CHARGE_BITS-1:8];
+      carry_v_charge <= select_v_charge[CHARGE_BITS-1:8];
+      carry_charge_low <= charge_lower;
+      carry_offset <= select_offset;
+    end
+  end
+
+  // Sums: integer parts only, with the carries from below
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else if (!stall) begin
+      sum_valid <= carry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carry_valid && !stall) begin
+      sum_wire <= 18'(carry_wire_term) + 18'(carry_v_wire_term) + 18'(carry_wire);
+      sum_height <= 18'(carry_height_term) + 18'(carry_v_height_term) + 18'(carry_height);
+      sum_charge <= {9'(carry_u_charge) + 9'(carry_v_charge) + 9'(carry_charge_low[8]), carry_charge_low[7:0]};
+      sum_offset <= carry_offset;
     end
   end
 
