@@ -104,17 +104,71 @@ module pair_scheduler
     return selects;
   endfunction
 
-  // Product of a coefficient and a 4-bit wire digit: two radix-4 multiples and one add
-  function automatic logic signed [20:0] digit_product(
+  // Product of a coefficient and a 12-bit wire number in carry-save form: the six radix-4
+  // multiples and a constant reduced to three vectors, with no carry propagated
+  typedef struct packed {
+    logic [28:0] sum;
+    logic [28:0] carry;
+    logic [28:0] rest;
+  } product_t;
+
+  function automatic logic [57:0] full_adders(input logic [28:0] a, input logic [28:0] b,
+                                              input logic [28:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic product_t wire_product(
     input logic signed [15:0] coeff,
     input logic signed [17:0] triple,
-    input logic [5:0] selects
+    input logic [2:0][5:0] selects,
+    input logic [28:0] constant
   );
-    logic signed [17:0] low;
-    logic signed [17:0] high;
-    low = ({18{selects[0]}} & 18'(coeff)) | ({18{selects[1]}} & (18'(coeff) <<< 1)) | ({18{selects[2]}} & triple);
-    high = ({18{selects[3]}} & 18'(coeff)) | ({18{selects[4]}} & (18'(coeff) <<< 1)) | ({18{selects[5]}} & triple);
-    return 21'(low) + (21'(high) <<< 2);
+    logic signed [17:0] multiple;
+    logic [5:0][28:0] operand;
+    logic [28:0] first_sum;
+    logic [28:0] first_carry;
+    logic [28:0] second_sum;
+    logic [28:0] second_carry;
+    logic [28:0] third_sum;
+    logic [28:0] third_carry;
+    product_t product;
+
+    for (int m = 0; m < 6; m++) begin
+      multiple = ({18{selects[m / 2][3 * (m % 2)]}} & 18'(coeff)) |
+                 ({18{selects[m / 2][3 * (m % 2) + 1]}} & (18'(coeff) <<< 1)) |
+                 ({18{selects[m / 2][3 * (m % 2) + 2]}} & triple);
+      operand[m] = 29'(multiple) << (2 * m);
+    end
+
+    {first_sum, first_carry} = full_adders(operand[0], operand[1], operand[2]);
+    {second_sum, second_carry} = full_adders(operand[3], operand[4], operand[5]);
+    {third_sum, third_carry} = full_adders(first_sum, first_carry, second_sum);
+    {product.sum, product.carry} = full_adders(third_sum, third_carry, constant);
+    product.rest = second_carry;
+    return product;
+  endfunction
+
+  // Last reduction to two vectors, with the lower 14 bits added and their carry kept
+  typedef struct packed {
+    logic [14:0] low;
+    logic [14:0] sum;
+    logic [14:0] carry;
+  } partial_t;
+
+  function automatic partial_t reduce_product(input product_t product);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    partial_t partial;
+
+    {sum, carry} = full_adders(product.sum, product.carry, product.rest);
+    partial.low = {1'b0, sum[13:0]} + {1'b0, carry[13:0]};
+    partial.sum = sum[28:14];
+    partial.carry = carry[28:14];
+    return partial;
+  endfunction
+
+  function automatic logic [28:0] finish_product(input partial_t partial);
+    return {partial.sum + partial.carry + 15'(partial.low[14]), partial.low[13:0]};
   endfunction
 
   // Window and dispatch state
@@ -341,12 +395,12 @@ module pair_scheduler
     v_digit_charge <= v_data_charge;
   end
 
-  // V products in three 4-bit wire slices
+  // V products in carry-save form
   logic v_product_valid;
   logic v_product_slot;
   logic [3:0] v_product_entry;
-  logic signed [20:0] v_wire_slice [3];
-  logic signed [20:0] v_height_slice [3];
+  product_t v_wire_product;
+  product_t v_height_product;
   logic [CHARGE_BITS-1:0] v_product_charge;
 
   always_ff @(posedge clk) begin
@@ -362,21 +416,17 @@ module pair_scheduler
 
   always_ff @(posedge clk) begin
     if (v_digit_valid) begin
-      for (int k = 0; k < 3; k++) begin
-        v_wire_slice[k] <= digit_product(v_wire_coeff, v_wire_triple, v_wire_selects[k]);
-        v_height_slice[k] <= digit_product(v_height_coeff, v_height_triple, v_height_selects[k]);
-      end
+      v_wire_product <= wire_product(v_wire_coeff, v_wire_triple, v_wire_selects, '0);
+      v_height_product <= wire_product(v_height_coeff, v_height_triple, v_height_selects, '0);
     end
   end
 
-  // V terms in two adds: the two upper slices first, then the lowest slice
+  // V terms in two steps: the lower 14 bits, then the upper bits with their carry
   logic v_partial_valid;
   logic v_partial_slot;
   logic [3:0] v_partial_entry;
-  logic signed [24:0] v_partial_wire;
-  logic signed [24:0] v_partial_height;
-  logic signed [20:0] v_low_wire;
-  logic signed [20:0] v_low_height;
+  partial_t v_partial_wire;
+  partial_t v_partial_height;
   logic [CHARGE_BITS-1:0] v_partial_charge;
 
   always_ff @(posedge clk) begin
@@ -387,10 +437,8 @@ module pair_scheduler
     end
     v_partial_slot <= v_product_slot;
     v_partial_entry <= v_product_entry;
-    v_partial_wire <= (25'(v_wire_slice[2]) <<< 4) + 25'(v_wire_slice[1]);
-    v_partial_height <= (25'(v_height_slice[2]) <<< 4) + 25'(v_height_slice[1]);
-    v_low_wire <= v_wire_slice[0];
-    v_low_height <= v_height_slice[0];
+    v_partial_wire <= reduce_product(v_wire_product);
+    v_partial_height <= reduce_product(v_height_product);
     v_partial_charge <= v_product_charge;
   end
 
@@ -410,8 +458,8 @@ module pair_scheduler
     end
     v_term_slot <= v_partial_slot;
     v_term_entry <= v_partial_entry;
-    v_wire_term <= (28'(v_partial_wire) <<< 4) + 28'(v_low_wire);
-    v_height_term <= (28'(v_partial_height) <<< 4) + 28'(v_low_height);
+    v_wire_term <= 28'(finish_product(v_partial_wire));
+    v_height_term <= 28'(finish_product(v_partial_height));
     v_term_charge <= v_partial_charge;
   end
 
@@ -479,18 +527,16 @@ module pair_scheduler
   logic [U_QUEUE_DEPTH-1:0][CHARGE_BITS-1:0] u_queue_charge;
 
   logic product_valid;
-  logic signed [20:0] u_wire_slice [3];
-  logic signed [20:0] u_height_slice [3];
+  product_t u_wire_product;
+  product_t u_height_product;
   logic [OFFSET_BITS-1:0] product_offset;
   logic [CHARGE_BITS-1:0] product_charge;
   logic [OFFSET_BITS-1:0] product_low;
   logic [OFFSET_BITS-1:0] product_high;
 
   logic partial_valid;
-  logic signed [25:0] partial_wire_high;
-  logic signed [25:0] partial_height_high;
-  logic signed [25:0] partial_wire_low;
-  logic signed [25:0] partial_height_low;
+  partial_t partial_wire;
+  partial_t partial_height;
   logic [OFFSET_BITS-1:0] partial_offset;
   logic [CHARGE_BITS-1:0] partial_charge;
   logic [OFFSET_BITS-1:0] partial_low;
@@ -735,7 +781,7 @@ module pair_scheduler
     end
   end
 
-  // U products in three 4-bit wire slices, tick range clamped to 0..31
+  // U products with the U-side constant, tick range clamped to 0..31
   logic [5:0] range_low;
   logic [5:0] range_high;
 
@@ -757,10 +803,8 @@ module pair_scheduler
 
   always_ff @(posedge clk) begin
     if (u_head_waits) begin
-      for (int k = 0; k < 3; k++) begin
-        u_wire_slice[k] <= digit_product(u_wire_coeff, u_wire_triple, u_wire_selects[k]);
-        u_height_slice[k] <= digit_product(u_height_coeff, u_height_triple, u_height_selects[k]);
-      end
+      u_wire_product <= wire_product(u_wire_coeff, u_wire_triple, u_wire_selects, 29'(wire_constant));
+      u_height_product <= wire_product(u_height_coeff, u_height_triple, u_height_selects, 29'(height_constant));
     end
   end
 
@@ -771,7 +815,7 @@ module pair_scheduler
     product_high <= range_high[5] ? 5'd31 : range_high[4:0];
   end
 
-  // Partial sums: the two upper slices, and the lowest slice with the U-side constant
+  // Partial sums: the lower 14 bits of each term and the carry-save upper bits
   always_ff @(posedge clk) begin
     if (reset || start || flush) begin
       partial_valid <= 1'b0;
@@ -781,10 +825,8 @@ module pair_scheduler
   end
 
   always_ff @(posedge clk) begin
-    partial_wire_high <= (26'(u_wire_slice[2]) <<< 4) + 26'(u_wire_slice[1]);
-    partial_height_high <= (26'(u_height_slice[2]) <<< 4) + 26'(u_height_slice[1]);
-    partial_wire_low <= 26'(u_wire_slice[0]) + 26'(wire_constant);
-    partial_height_low <= 26'(u_height_slice[0]) + 26'(height_constant);
+    partial_wire <= reduce_product(u_wire_product);
+    partial_height <= reduce_product(u_height_product);
     partial_offset <= product_offset;
     partial_charge <= product_charge;
     partial_low <= product_low;
@@ -800,8 +842,8 @@ module pair_scheduler
   end
 
   always_ff @(posedge clk) begin
-    term_wire <= (29'(partial_wire_high) <<< 4) + 29'(partial_wire_low);
-    term_height <= (29'(partial_height_high) <<< 4) + 29'(partial_height_low);
+    term_wire <= finish_product(partial_wire);
+    term_height <= finish_product(partial_height);
     term_offset <= partial_offset;
     term_charge <= partial_charge;
   end
