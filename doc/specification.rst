@@ -90,7 +90,7 @@ Units
      - 8k
    * - ``pair_lane``
      - N_LANES
-     - active and queued task, entry select, sums, bounds, vote formation, 4-entry vote FIFO
+     - active and queued task, entry select, carries, sums, bounds, vote formation, 4-entry vote FIFO
      - N x 5k
    * - ``vote_crossbar``
      - 1
@@ -434,10 +434,30 @@ Pair scheduler and V blocks
 
 The scheduler computes the U-side terms ``KU*u + C0 + 2048`` and ``HU*u + H0 + 2048`` once per
 U hit and the V-side terms ``KV*v`` and ``HV*v`` once per V hit as it enters a block. Each
-product is built from the three 4-bit digits of the wire number and precomputed multiples of
-the coefficient, over three stages. The V hits of a window are cut into blocks of 16 buffer
-entries (block b holds entries 16b to 16b+15), and two block slots are held in flops, each
-entry with its offset, charge and V-side terms.
+product is built from the three 4-bit digits of the wire number and the multiples 1, 2 and 3 of
+the coefficient, which are computed once per window. A digit selects two radix-4 multiples, so a
+product is the sum of six shifted multiples. We keep that sum in carry-save form until the last
+two stages, so no stage carries over more than 15 bits. The V hits of a window are cut into
+blocks of 16 buffer entries (block b holds entries 16b to 16b+15), and two block slots are held
+in flops, each entry with its offset, charge and V-side terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - digit
+     - one-hot selects of the multiples for each 2-bit half of the three digits, a copy for
+       each coefficient (from the V data register, or from the U queue's next head)
+   * - product
+     - the six multiples selected and reduced by three levels of full adders to three vectors.
+       On the U side the last level takes ``C0 + 2048`` or ``H0 + 2048`` as its third input.
+   * - partial
+     - the three vectors reduced to two, and their lower 14 bits added
+   * - term
+     - the upper bits added with the carry out of the lower 14, the V terms then written into
+       the entry of their slot
 
 The work runs block by block. For block b the U hits are read in order from the first one
 whose tick range can reach b, and every U hit whose range meets b becomes one task. A task
@@ -458,7 +478,8 @@ Pair lane
 ---------
 
 A lane holds an active task and one queued behind it, so a task change costs no cycle. It
-checks one pair per cycle with its own entry index and its own stall.
+checks one pair per cycle with its own entry index and its own stall. A pair takes four stages
+from its select to the vote FIFO, and a stall holds all four.
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +490,12 @@ checks one pair per cycle with its own entry index and its own stall.
    * - select
      - the active task's U terms and the entry's V terms, offset and charge selected by slot
        and index (32:1) and registered
+   * - carry
+     - the lower 12 bits of the c and h term sums and the lower 8 bits of
+       ``charge(u) + charge(v)`` added, only their carries kept, and the upper bits registered
    * - sum
-     - 30-bit sums of the c and h terms, integer parts kept, ``charge(u) + charge(v)``
+     - the upper 18 bits of the c and h sums (the integer parts) and the upper charge bits,
+       each with the carry from below
    * - bounds
      - ``0 <= c <= 511``, ``H_MIN <= h <= H_MAX``, charge shift and saturation to 8 bits, vote
        (bank, word address, entry, charge) pushed into the FIFO, pair check counted

@@ -151,12 +151,13 @@ def block_entries(window, block):
 # ---------------------------------------------------------------------------------------------
 
 class Lane:
-    """A queued and an active task, the select, sum and check stages, and a 4-vote FIFO."""
+    """A queued and an active task, the select, carry, sum and check stages, and a 4-vote FIFO."""
 
     def __init__(self):
         self.queued = None
         self.active = None            # [task, entry]
         self.select = None            # each stage: None when empty, else the pair's vote
+        self.carry = None
         self.sum = None
         self.check = None
         self.stall = False
@@ -171,7 +172,8 @@ class Lane:
         return self.queued is None and self.active is None
 
     def idle(self):
-        stages_empty = self.select is None and self.sum is None and self.check is None
+        stages = (self.select, self.carry, self.sum, self.check)
+        stages_empty = all(stage is None for stage in stages)
         return self.task_idle() and stages_empty and not self.fifo
 
     def slots_busy(self):
@@ -203,11 +205,11 @@ class Lane:
             self.fifo.append(self.check)
         assert len(self.fifo) <= LANE_FIFO_DEPTH
 
-        # Pipeline: entry select, sums, bounds test
+        # Pipeline: entry select, lower carries, upper sums, bounds test
         if self.stall:
             self.stall_cycles += 1
         else:
-            self.check, self.sum, self.select = self.sum, self.select, None
+            self.check, self.sum, self.carry, self.select = self.sum, self.carry, self.select, None
             if emit:
                 task, entry = self.active
                 v_hit = window.v[BLOCK_ENTRIES * task.block + entry]
