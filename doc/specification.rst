@@ -127,8 +127,9 @@ nearest 80,000, as long as the lane rate meets 0.7, and logic is never added or 
 reach a size. The slice uses six lanes. Trial synthesis gave 61,877 cells at eight lanes with
 the first 4-entry bank queues, but with eight lanes the workload run measures only 0.649 pair
 checks per cycle on its slowest lane, even with merging queues. Six lanes with the 16-entry
-merging queues synthesize to about 85,800 cells and measure 0.765. Six is therefore the count
-nearest the planned size that meets 0.7, and the planned size of about 80,000 cells stands.
+merging queues synthesize to about 85,800 cells and measured 0.765, and 0.761 since the lane's
+carry stage (see Pair lane). Six is therefore the count nearest the planned size that meets
+0.7, and the planned size of about 80,000 cells stands.
 
 Formats
 =======
@@ -901,19 +902,22 @@ workload fills every plane's buffer each window (128 hits), and every U hit has 
 hits within tolerance. The figure is the lowest, over lanes, of pair checks divided by the
 cycles from the first to the last pair check of the run, both included.
 
-The workload run measures 0.765 at six lanes (lanes 0.765 to 0.769). It applies 67,101 votes in
-about 14,700 cycles, about 4.6 votes per cycle, against 8 for all 16 banks. In a shower,
+The workload run measures 0.761 at six lanes (lanes 0.761 to 0.770). It applies 67,101 votes in
+about 14,800 cycles, about 4.5 votes per cycle, against 8 for all 16 banks. In a shower,
 however, the pairs of one track cross on the same wire and tick, so a few banks take a large
 share of a window's votes. A bank retires one operation per two cycles, so without merging
 those banks fill, their credits run out, and every lane whose FIFO head waits for them stalls.
 With merging, repeated votes to one entry share one bank slot, and their credits return six
 cycles after the grant. Before the bank queues merged votes, the workload measured 0.43 at eight
-lanes. With merging it measured 0.649 at eight lanes in the trial synthesis, and it measures 0.765 at six.
+lanes. With merging it measured 0.649 at eight lanes in the trial synthesis, and 0.765 at six
+with the lane's three-stage pipeline. The carry stage added for the 1.75 GHz grade keeps one
+more pair in flight, which lengthens every window's drain by a cycle, and the run now measures
+0.761 at six.
 
 The cycle model of the lanes (model/lane_rate.py, run as ``python3 model/lane_rate.py``, a few
 seconds) replays the workload run's stimulus, with the same generator, seed and 20 windows,
 through the scheme as built: the scheduler's block-by-block tasks, its two V block slots and its
-task queue, the lanes with their registered stall and 4-vote FIFOs, the crossbar's grants and
+task queue, the lanes with their four stages, registered stall and 4-vote FIFOs, the crossbar's grants and
 credits, the merging bank queues with their slots, the interlock and the scrub, the readout of
 the window before, and the sequencer's close of voting, settle time and tag guard. It leaves out
 the hit input, which the run keeps ahead of voting, and draws sp_ready from a random stream of
@@ -929,55 +933,55 @@ its own. It predicts:
      - lane cycles with the vote FIFO full
      - lane cycles between windows
    * - 2
-     - 0.956
+     - 0.955
      - 1.91
      - 1.6%
      - 2.7%
    * - 3
      - 0.910
-     - 2.74
+     - 2.73
      - 4.4%
      - 3.9%
    * - 4
-     - 0.877
-     - 3.51
+     - 0.875
+     - 3.50
      - 6.7%
-     - 5.0%
+     - 5.1%
    * - 5
      - 0.817
-     - 4.10
+     - 4.09
      - 11.1%
-     - 5.9%
+     - 6.0%
    * - 6
-     - 0.765
-     - 4.60
-     - 15.1%
-     - 6.8%
+     - 0.761
+     - 4.59
+     - 15.0%
+     - 6.9%
    * - 7
-     - 0.701
-     - 4.99
-     - 19.4%
-     - 7.5%
+     - 0.710
+     - 5.00
+     - 19.2%
+     - 7.6%
    * - 8
-     - 0.653
-     - 5.27
-     - 23.9%
-     - 8.0%
+     - 0.651
+     - 5.28
+     - 23.6%
+     - 8.1%
 
-At six lanes the model gives 0.765, the figure of the workload run, and at eight lanes 0.653,
-against 0.649 measured at eight lanes in the trial synthesis (see Units).
-``python3 model/lane_rate.py --check 0.765 --tolerance 2`` exits non-zero when the model's
-six-lane figure differs from the measured one by more than 2%. Other sp_ready streams move the
-model's figure by at most 0.001 at six lanes and 0.003 at eight (``--sp-ready-seed`` 1 to 10).
-The 2%, 0.015 at six lanes, is several times that spread and small against the margin of 0.065
-over the goal of 0.7.
+At six lanes the model gives 0.761, the figure of the workload run, and at eight lanes 0.651,
+against 0.649 measured at eight lanes in the trial synthesis (see Units), which had the
+three-stage lane. ``python3 model/lane_rate.py --check 0.761 --tolerance 2`` exits non-zero
+when the model's six-lane figure differs from the measured one by more than 2%. Other sp_ready
+streams move the model's figure by at most 0.003 at six lanes and 0.005 at eight
+(``--sp-ready-seed`` 1 to 10). The 2%, 0.015 at six lanes, is several times that spread and
+small against the margin of 0.061 over the goal of 0.7.
 
 In the model a lane at six lanes spends 15% of the cycles stalled on a full vote FIFO and 7%
-between windows (about 53 cycles per window for the drain, the close, the settle time and the
+between windows (about 54 cycles per window for the drain, the close, the settle time and the
 scheduler's start). Credits seldom run out, since a merged vote's credit is back six cycles
 after its grant. The FIFO fills because a bank grants one vote per cycle and the pairs of one
 track cross on the same wire and tick, so several lanes wait on the same bank at once. Both
-shares grow with the lane count, which takes the rate down to 0.653 at eight lanes.
+shares grow with the lane count, which takes the rate down to 0.651 at eight lanes.
 
 The scrub guard costs nothing in this workload. A tag's window finishes readout about six
 windows (about 4,500 cycles) before the tag is used again, and with about 60% of slot pairs free a scrub
