@@ -104,8 +104,23 @@ module pair_scheduler
     return selects;
   endfunction
 
-  // Product of a coefficient and a 12-bit wire number in carry-save form: the six radix-4
-  // multiples and a constant reduced to three vectors, with no carry propagated
+  // The six radix-4 multiples of a coefficient that the three digits select
+  function automatic logic [5:0][17:0] digit_multiples(
+    input logic signed [15:0] coeff,
+    input logic signed [17:0] triple,
+    input logic [2:0][5:0] selects
+  );
+    logic [5:0][17:0] multiples;
+    for (int m = 0; m < 6; m++) begin
+      multiples[m] = ({18{selects[m / 2][3 * (m % 2)]}} & 18'(coeff)) |
+                     ({18{selects[m / 2][3 * (m % 2) + 1]}} & (18'(coeff) <<< 1)) |
+                     ({18{selects[m / 2][3 * (m % 2) + 2]}} & triple);
+    end
+    return multiples;
+  endfunction
+
+  // Product in carry-save form: the shifted multiples and a constant reduced by three levels
+  // of full adders to three vectors, with no carry propagated
   typedef struct packed {
     logic [28:0] sum;
     logic [28:0] carry;
@@ -117,13 +132,8 @@ module pair_scheduler
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
-  function automatic product_t wire_product(
-    input logic signed [15:0] coeff,
-    input logic signed [17:0] triple,
-    input logic [2:0][5:0] selects,
-    input logic [28:0] constant
-  );
-    logic signed [17:0] multiple;
+  function automatic product_t wire_product(input logic [5:0][17:0] multiples,
+                                            input logic [28:0] constant);
     logic [5:0][28:0] operand;
     logic [28:0] first_sum;
     logic [28:0] first_carry;
@@ -134,10 +144,7 @@ module pair_scheduler
     product_t product;
 
     for (int m = 0; m < 6; m++) begin
-      multiple = ({18{selects[m / 2][3 * (m % 2)]}} & 18'(coeff)) |
-                 ({18{selects[m / 2][3 * (m % 2) + 1]}} & (18'(coeff) <<< 1)) |
-                 ({18{selects[m / 2][3 * (m % 2) + 2]}} & triple);
-      operand[m] = 29'(multiple) << (2 * m);
+      operand[m] = 29'(signed'(multiples[m])) << (2 * m);
     end
 
     {first_sum, first_carry} = full_adders(operand[0], operand[1], operand[2]);
@@ -148,11 +155,14 @@ module pair_scheduler
     return product;
   endfunction
 
-  // Last reduction to two vectors, with the lower 14 bits added and their carry kept
+  // Last reduction to two vectors, then a carry-select add in two cycles: bits 9:0, and bits
+  // 19:10 with and without a carry in, in the first, bits 28:20 in the second
   typedef struct packed {
-    logic [14:0] low;
-    logic [14:0] sum;
-    logic [14:0] carry;
+    logic [10:0] low;
+    logic [10:0] middle;
+    logic [10:0] middle_carried;
+    logic [8:0] sum;
+    logic [8:0] carry;
   } partial_t;
 
   function automatic partial_t reduce_product(input product_t product);
@@ -161,14 +171,18 @@ module pair_scheduler
     partial_t partial;
 
     {sum, carry} = full_adders(product.sum, product.carry, product.rest);
-    partial.low = {1'b0, sum[13:0]} + {1'b0, carry[13:0]};
-    partial.sum = sum[28:14];
-    partial.carry = carry[28:14];
+    partial.low = {1'b0, sum[9:0]} + {1'b0, carry[9:0]};
+    partial.middle = {1'b0, sum[19:10]} + {1'b0, carry[19:10]};
+    partial.middle_carried = {1'b0, sum[19:10]} + {1'b0, carry[19:10]} + 11'd1;
+    partial.sum = sum[28:20];
+    partial.carry = carry[28:20];
     return partial;
   endfunction
 
   function automatic logic [28:0] finish_product(input partial_t partial);
-    return {partial.sum + partial.carry + 15'(partial.low[14]), partial.low[13:0]};
+    logic [10:0] middle;
+    middle = partial.low[10] ? partial.middle_carried : partial.middle;
+    return {partial.sum + partial.carry + 9'(middle[10]), middle[9:0], partial.low[9:0]};
   endfunction
 
   // Window and dispatch state
@@ -370,15 +384,29 @@ module pair_scheduler
     v_data_charge <= v_read_data[HIT_CHARGE_LSB +: CHARGE_BITS];
   end
 
-  // V digit selects, a copy for each coefficient, so that the product stage starts from flops
-  // with a small fan-out. This stage and the split term add delay only the products: the
-  // lanes read an entry's products at least five cycles after its offset is written.
+  // V digit multiples, so that the product stage is only full adders. This stage and the
+  // split term add delay only the products: the lanes read an entry's products at least five
+  // cycles after its offset is written.
   logic v_digit_valid;
   logic v_digit_slot;
   logic [3:0] v_digit_entry;
-  logic [2:0][5:0] v_wire_selects;
-  logic [2:0][5:0] v_height_selects;
+  logic [2:0][5:0] v_digit_selects;
+  logic [5:0][17:0] v_wire_multiples;
+  logic [5:0][17:0] v_height_multiples;
   logic [CHARGE_BITS-1:0] v_digit_charge;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      v_digit_selects[k] = digit_selects(v_data_wire[4*k +: 4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_data_valid) begin
+      v_wire_multiples <= digit_multiples(v_wire_coeff, v_wire_triple, v_digit_selects);
+      v_height_multiples <= digit_multiples(v_height_coeff, v_height_triple, v_digit_selects);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -388,10 +416,6 @@ module pair_scheduler
     end
     v_digit_slot <= v_data_slot;
     v_digit_entry <= v_data_entry;
-    for (int k = 0; k < 3; k++) begin
-      v_wire_selects[k] <= digit_selects(v_data_wire[4*k +: 4]);
-      v_height_selects[k] <= digit_selects(v_data_wire[4*k +: 4]);
-    end
     v_digit_charge <= v_data_charge;
   end
 
@@ -416,12 +440,12 @@ module pair_scheduler
 
   always_ff @(posedge clk) begin
     if (v_digit_valid) begin
-      v_wire_product <= wire_product(v_wire_coeff, v_wire_triple, v_wire_selects, '0);
-      v_height_product <= wire_product(v_height_coeff, v_height_triple, v_height_selects, '0);
+      v_wire_product <= wire_product(v_wire_multiples, '0);
+      v_height_product <= wire_product(v_height_multiples, '0);
     end
   end
 
-  // V terms in two steps: the lower 14 bits, then the upper bits with their carry
+  // V terms in two steps: the lower 20 bits, then the upper bits with their carry
   logic v_partial_valid;
   logic v_partial_slot;
   logic [3:0] v_partial_entry;
@@ -803,8 +827,10 @@ module pair_scheduler
 
   always_ff @(posedge clk) begin
     if (u_head_waits) begin
-      u_wire_product <= wire_product(u_wire_coeff, u_wire_triple, u_wire_selects, 29'(wire_constant));
-      u_height_product <= wire_product(u_height_coeff, u_height_triple, u_height_selects, 29'(height_constant));
+      u_wire_product <= wire_product(digit_multiples(u_wire_coeff, u_wire_triple, u_wire_selects),
+                                     29'(wire_constant));
+      u_height_product <= wire_product(digit_multiples(u_height_coeff, u_height_triple, u_height_selects),
+                                       29'(height_constant));
     end
   end
 
@@ -815,7 +841,7 @@ module pair_scheduler
     product_high <= range_high[5] ? 5'd31 : range_high[4:0];
   end
 
-  // Partial sums: the lower 14 bits of each term and the carry-save upper bits
+  // Partial sums: the lower 20 bits of each term and the carry-save upper bits
   always_ff @(posedge clk) begin
     if (reset || start || flush) begin
       partial_valid <= 1'b0;
