@@ -240,7 +240,20 @@ module pair_lane
     end
   end
 
-  // Sums: integer parts only, with the carries from below
+  // Sums: integer parts only, with the carries from below. Each is a carry-select add of two
+  // 9-bit halves.
+  function automatic logic [17:0] upper_sum(input logic signed [16:0] first,
+                                            input logic signed [15:0] second, input logic carry);
+    logic [9:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carried;
+
+    low = {1'b0, first[8:0]} + {1'b0, second[8:0]} + 10'(carry);
+    high = 9'(signed'(first[16:9])) + 9'(signed'(second[15:9]));
+    high_carried = 9'(signed'(first[16:9])) + 9'(signed'(second[15:9])) + 9'd1;
+    return {low[9] ? high_carried : high, low[8:0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
@@ -251,8 +264,8 @@ module pair_lane
 
   always_ff @(posedge clk) begin
     if (carry_valid && !stall) begin
-      sum_wire <= 18'(carry_wire_term) + 18'(carry_v_wire_term) + 18'(carry_wire);
-      sum_height <= 18'(carry_height_term) + 18'(carry_v_height_term) + 18'(carry_height);
+      sum_wire <= upper_sum(carry_wire_term, carry_v_wire_term, carry_wire);
+      sum_height <= upper_sum(carry_height_term, carry_v_height_term, carry_height);
       sum_charge <= {9'(carry_u_charge) + 9'(carry_v_charge) + 9'(carry_charge_low[8]), carry_charge_low[7:0]};
       sum_offset <= carry_offset;
     end
@@ -265,7 +278,16 @@ module pair_lane
   logic [CHARGE_BITS:0] shifted_charge;
 
   assign wire_inside = (sum_wire[17:9] == 9'd0);
-  assign height_inside = (sum_height >= 18'(lane_height_min)) && (sum_height <= 18'(lane_height_max));
+  // The height bounds are compared in two halves, the upper one signed
+  function automatic logic at_least(input logic [17:0] value, input logic [17:0] bound);
+    logic upper_greater;
+    logic upper_equal;
+    upper_greater = $signed(value[17:9]) > $signed(bound[17:9]);
+    upper_equal = value[17:9] == bound[17:9];
+    return upper_greater || (upper_equal && (value[8:0] >= bound[8:0]));
+  endfunction
+
+  assign height_inside = at_least(sum_height, 18'(lane_height_min)) && at_least(18'(lane_height_max), sum_height);
 
   assign vote.bank = sum_wire[3:0];
   assign vote.address = {sum_wire[8:4], sum_offset[4:2]};
