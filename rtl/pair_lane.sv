@@ -79,6 +79,8 @@ module pair_lane
   logic active_slot;
   logic [3:0] active_entry;
   logic [3:0] active_last;
+  logic active_at_last;
+  logic [31:0] active_pick;            // one-hot {slot, entry}
 
   // Select stage
   logic select_valid;
@@ -124,7 +126,7 @@ module pair_lane
   logic take_next;
 
   assign emit = active_valid && !stall;
-  assign finish = emit && (active_entry == active_last);
+  assign finish = emit && active_at_last;
   assign take_next = next_valid && (!active_valid || finish);
 
   // A push always lands in the queued task, which keeps the scheduler's lane choice off the
@@ -179,8 +181,12 @@ module pair_lane
       active_slot <= next_slot;
       active_entry <= next_first;
       active_last <= next_last;
+      active_at_last <= (next_first == next_last);
+      active_pick <= 32'd1 << {next_slot, next_first};
     end else if (emit) begin
       active_entry <= active_entry + 4'd1;
+      active_at_last <= (active_entry + 4'd1 == active_last);
+      active_pick <= active_pick << 1;
     end
   end
 
@@ -193,16 +199,33 @@ module pair_lane
     end
   end
 
+  // The entry's V terms through an AND-OR tree on the one-hot pick. A task never runs past
+  // entry 15 of its slot, so the pick never shifts across slots.
+  logic [27:0] picked_wire_term;
+  logic [27:0] picked_height_term;
+  logic [CHARGE_BITS-1:0] picked_charge;
+
+  always_comb begin
+    picked_wire_term = '0;
+    picked_height_term = '0;
+    picked_charge = '0;
+    for (int e = 0; e < 32; e++) begin
+      picked_wire_term = picked_wire_term | ({28{active_pick[e]}} & v_wire_term[e]);
+      picked_height_term = picked_height_term | ({28{active_pick[e]}} & v_height_term[e]);
+      picked_charge = picked_charge | ({CHARGE_BITS{active_pick[e]}} & v_charge[e]);
+    end
+  end
+
   // Data registers load only with a valid pair and no stall, both flops
   always_ff @(posedge clk) begin
     if (emit) begin
       select_wire_term <= active_wire_term;
       select_height_term <= active_height_term;
       select_offset <= active_offset;
-      select_v_wire_term <= v_wire_term[{active_slot, active_entry}];
-      select_v_height_term <= v_height_term[{active_slot, active_entry}];
+      select_v_wire_term <= picked_wire_term;
+      select_v_height_term <= picked_height_term;
       select_u_charge <= active_charge;
-      select_v_charge <= v_charge[{active_slot, active_entry}];
+      select_v_charge <= picked_charge;
     end
   end
 
@@ -240,18 +263,28 @@ module pair_lane
     end
   end
 
-  // Sums: integer parts only, with the carries from below. Each is a carry-select add of two
-  // 9-bit halves.
+  // Sums: integer parts only, with the carries from below. Each is a carry-select add of
+  // three 6-bit parts.
   function automatic logic [17:0] upper_sum(input logic signed [16:0] first,
                                             input logic signed [15:0] second, input logic carry);
-    logic [9:0] low;
-    logic [8:0] high;
-    logic [8:0] high_carried;
+    logic [17:0] left;
+    logic [17:0] right;
+    logic [6:0] low;
+    logic [6:0] middle;
+    logic [6:0] middle_carried;
+    logic [5:0] high;
+    logic [5:0] high_carried;
+    logic middle_carry;
 
-    low = {1'b0, first[8:0]} + {1'b0, second[8:0]} + 10'(carry);
-    high = 9'(signed'(first[16:9])) + 9'(signed'(second[15:9]));
-    high_carried = 9'(signed'(first[16:9])) + 9'(signed'(second[15:9])) + 9'd1;
-    return {low[9] ? high_carried : high, low[8:0]};
+    left = 18'(first);
+    right = 18'(second);
+    low = {1'b0, left[5:0]} + {1'b0, right[5:0]} + 7'(carry);
+    middle = {1'b0, left[11:6]} + {1'b0, right[11:6]};
+    middle_carried = {1'b0, left[11:6]} + {1'b0, right[11:6]} + 7'd1;
+    high = left[17:12] + right[17:12];
+    high_carried = left[17:12] + right[17:12] + 6'd1;
+    middle_carry = low[6] ? middle_carried[6] : middle[6];
+    return {middle_carry ? high_carried : high, low[6] ? middle_carried[5:0] : middle[5:0], low[5:0]};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -278,13 +311,17 @@ module pair_lane
   logic [CHARGE_BITS:0] shifted_charge;
 
   assign wire_inside = (sum_wire[17:9] == 9'd0);
-  // The height bounds are compared in two halves, the upper one signed
+  // The height bounds are compared in three 6-bit parts, the upper one signed
   function automatic logic at_least(input logic [17:0] value, input logic [17:0] bound);
-    logic upper_greater;
-    logic upper_equal;
-    upper_greater = $signed(value[17:9]) > $signed(bound[17:9]);
-    upper_equal = value[17:9] == bound[17:9];
-    return upper_greater || (upper_equal && (value[8:0] >= bound[8:0]));
+    logic high_greater;
+    logic high_equal;
+    logic middle_greater;
+    logic middle_equal;
+    high_greater = $signed(value[17:12]) > $signed(bound[17:12]);
+    high_equal = value[17:12] == bound[17:12];
+    middle_greater = value[11:6] > bound[11:6];
+    middle_equal = value[11:6] == bound[11:6];
+    return high_greater || (high_equal && (middle_greater || (middle_equal && (value[5:0] >= bound[5:0]))));
   endfunction
 
   assign height_inside = at_least(sum_height, 18'(lane_height_min)) && at_least(18'(lane_height_max), sum_height);
