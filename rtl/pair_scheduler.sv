@@ -86,11 +86,27 @@ module pair_scheduler
   logic signed [17:0] u_height_triple;
   logic signed [17:0] v_height_triple;
 
+  // Three times a coefficient, a carry-select add of two 9-bit halves
+  function automatic logic [17:0] triple_of(input logic signed [15:0] coeff);
+    logic [17:0] single;
+    logic [17:0] double;
+    logic [9:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carried;
+
+    single = 18'(coeff);
+    double = 18'(coeff) << 1;
+    low = {1'b0, single[8:0]} + {1'b0, double[8:0]};
+    high = single[17:9] + double[17:9];
+    high_carried = single[17:9] + double[17:9] + 9'd1;
+    return {low[9] ? high_carried : high, low[8:0]};
+  endfunction
+
   always_ff @(posedge clk) begin
-    u_wire_triple <= 18'(u_wire_coeff) + (18'(u_wire_coeff) <<< 1);
-    v_wire_triple <= 18'(v_wire_coeff) + (18'(v_wire_coeff) <<< 1);
-    u_height_triple <= 18'(u_height_coeff) + (18'(u_height_coeff) <<< 1);
-    v_height_triple <= 18'(v_height_coeff) + (18'(v_height_coeff) <<< 1);
+    u_wire_triple <= triple_of(u_wire_coeff);
+    v_wire_triple <= triple_of(v_wire_coeff);
+    u_height_triple <= triple_of(u_height_coeff);
+    v_height_triple <= triple_of(v_height_coeff);
   end
 
   // Radix-4 multiple selects of a 4-bit wire digit, one-hot per half (times 1, 2, 3)
