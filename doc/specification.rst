@@ -438,7 +438,7 @@ U hit and the V-side terms ``KV*v`` and ``HV*v`` once per V hit as it enters a b
 product is built from the three 4-bit digits of the wire number and the multiples 1, 2 and 3 of
 the coefficient, which are computed once per window. A digit selects two radix-4 multiples, so a
 product is the sum of six shifted multiples. We keep that sum in carry-save form until the last
-two stages, so no stage carries over more than 15 bits. The V hits of a window are cut into
+two stages, which finish it as a carry-select add, so no stage carries over more than 10 bits. The V hits of a window are cut into
 blocks of 16 buffer entries (block b holds entries 16b to 16b+15), and two block slots are held
 in flops, each entry with its offset, charge and V-side terms.
 
@@ -449,16 +449,19 @@ in flops, each entry with its offset, charge and V-side terms.
    * - stage
      - work
    * - digit
-     - one-hot selects of the multiples for each 2-bit half of the three digits, a copy for
-       each coefficient (from the V data register, or from the U queue's next head)
+     - V: the six multiples of each coefficient selected by the 2-bit halves of the digits
+       and registered. U: one-hot selects of the multiples, a copy for each coefficient,
+       loaded with the U queue's next head.
    * - product
-     - the six multiples selected and reduced by three levels of full adders to three vectors.
-       On the U side the last level takes ``C0 + 2048`` or ``H0 + 2048`` as its third input.
+     - V: the six multiples reduced by three levels of full adders to three vectors. U: the
+       multiples selected, then reduced in the same way, the last level taking
+       ``C0 + 2048`` or ``H0 + 2048`` as its third input.
    * - partial
-     - the three vectors reduced to two, and their lower 14 bits added
+     - the three vectors reduced to two, bits 9:0 added, and bits 19:10 added both with and
+       without a carry in
    * - term
-     - the upper bits added with the carry out of the lower 14, the V terms then written into
-       the entry of their slot
+     - bits 19:10 chosen by the carry out of bits 9:0, and bits 28:20 added with the carry out
+       of bits 19:10. The V terms are then written into the entry of their slot.
 
 The work runs block by block. For block b the U hits are read in order from the first one
 whose tick range can reach b, and every U hit whose range meets b becomes one task. A task
@@ -479,8 +482,10 @@ Pair lane
 ---------
 
 A lane holds an active task and one queued behind it, so a task change costs no cycle. It
-checks one pair per cycle with its own entry index and its own stall. A pair takes four stages
-from its select to the vote FIFO, and a stall holds all four.
+checks one pair per cycle with its own entry index and its own stall. The index is also kept
+as a one-hot pick of slot and entry, which shifts with every pair, and a flag marks the task's
+last entry, so neither the entry select nor the task change waits for a decode or a compare. A
+pair takes four stages from its select to the vote FIFO, and a stall holds all four.
 
 .. list-table::
    :header-rows: 1
@@ -489,17 +494,18 @@ from its select to the vote FIFO, and a stall holds all four.
    * - stage
      - work
    * - select
-     - the active task's U terms and the entry's V terms, offset and charge selected by slot
-       and index (32:1) and registered
+     - the active task's U terms and offset, and the entry's V terms and charge picked from
+       the 32 entries by a one-hot register of slot and index, registered
    * - carry
      - the lower 12 bits of the c and h term sums and the lower 8 bits of
        ``charge(u) + charge(v)`` added, only their carries kept, and the upper bits registered
    * - sum
-     - the upper 18 bits of the c and h sums (the integer parts) and the upper charge bits,
-       each with the carry from below
+     - the upper 18 bits of the c and h sums (the integer parts), each a carry-select add of
+       two 9-bit halves with the carry from below, and the upper charge bits
    * - bounds
-     - ``0 <= c <= 511``, ``H_MIN <= h <= H_MAX``, charge shift and saturation to 8 bits, vote
-       (bank, word address, entry, charge) pushed into the FIFO, pair check counted
+     - ``0 <= c <= 511``, ``H_MIN <= h <= H_MAX`` (each bound compared in two 9-bit halves),
+       charge shift and saturation to 8 bits, vote (bank, word address, entry, charge) pushed
+       into the FIFO, pair check counted
 
 The vote FIFO holds four votes: a head register and three entries behind it. The crossbar sees
 only the head flops, and a pop reloads the head from the oldest entry, or from a vote pushed in
