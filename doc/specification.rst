@@ -497,8 +497,8 @@ pair takes four stages from its select to the vote FIFO, and a stall holds all f
      - the active task's U terms and offset, and the entry's V terms and charge picked from
        the 32 entries by a one-hot register of slot and index, registered
    * - carry
-     - the lower 12 bits of the c and h term sums and the lower 8 bits of
-       ``charge(u) + charge(v)`` added, only their carries kept, and the upper bits registered
+     - the lower 12 bits of the c and h term sums added and only their carries kept, the lower
+       8 bits of ``charge(u) + charge(v)`` added, and the upper bits registered
    * - sum
      - the upper 18 bits of the c and h sums (the integer parts), each a carry-select add of
        two 9-bit halves with the carry from below, and the upper charge bits

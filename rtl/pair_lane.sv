@@ -229,8 +229,8 @@ module pair_lane
     end
   end
 
-  // Carry stage: the lower 12 bits of each term sum and the lower byte of the charge sum are
-  // reduced to their carries, and the upper bits wait for the sum stage. The rounding
+  // Carry stage: the lower 12 bits of each term sum are reduced to their carry, the lower
+  // byte of the charge sum is added, and the upper bits wait for the sum stage. The rounding
   // constant is already in the U-side term.
   logic [12:0] wire_lower;
   logic [12:0] height_lower;
