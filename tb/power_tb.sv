@@ -706,6 +706,26 @@ module power_tb;
     end
     lane_copies_equal(-16'sd100, 16'sd100, 4'd0, "idle after reset");
 
+    // A single pair keeps the lane from idle in every stage until its vote is popped
+    lane_push_task(1'b0, 4'd0, 5'd4);
+    cycle = 0;
+    while (lane_request == '0 && cycle < 20) begin
+      if (lane_idle) begin
+        $display("ERROR lane: idle with a pair in flight, %0d cycles after the push", cycle);
+        errors++;
+      end
+      @(negedge clk);
+      cycle++;
+    end
+    lane_pop = 1'b1;
+    @(negedge clk);
+    lane_pop = 1'b0;
+    if (cycle >= 20 || !lane_idle) begin
+      $display("ERROR lane: the single pair's vote came after %0d cycles, idle %0b after its pop",
+               cycle, lane_idle);
+      errors++;
+    end
+
     // 16 pairs of slot 0, then 8 of slot 1
     lane_push_task(1'b0, 4'd15, 5'd4);
     lane_push_task(1'b1, 4'd7, 5'd9);
