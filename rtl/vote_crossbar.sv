@@ -154,15 +154,14 @@ module vote_crossbar
     end
   end
 
-  // The credit flag is registered beside its counter, from the counter's next value. Both
-  // outcomes of the grant are summed while the arbiter runs, so the grant only selects.
+  // The requests come from across the strip, so the counter takes a grant a cycle late, from
+  // launch_valid, and still counts the credit of the vote granted in the cycle before. The
+  // credit flag is registered beside it from the credits kept, and the grant only selects.
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits_kept;
-  logic [BANKS-1:0][CREDIT_BITS-1:0] credits_spent;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credits_kept[b] = credits[b] + CREDIT_BITS'(credit_back[b]);
-      credits_spent[b] = credits_kept[b] - CREDIT_BITS'(1);
+      credits_kept[b] = credits[b] + CREDIT_BITS'(credit_back[b]) - CREDIT_BITS'(launch_valid[b]);
     end
   end
 
@@ -174,7 +173,7 @@ module vote_crossbar
       has_credit <= '1;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        credits[b] <= granted[b] ? credits_spent[b] : credits_kept[b];
+        credits[b] <= credits_kept[b];
         has_credit[b] <= granted[b] ? (credits_kept[b] != CREDIT_BITS'(1)) : (credits_kept[b] != '0);
       end
     end
@@ -192,7 +191,7 @@ module vote_crossbar
       idle <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_quiet[b] <= !granted[b] && (credits[b] == CREDIT_BITS'(QUEUE_DEPTH));
+        bank_quiet[b] <= !granted[b] && !launch_valid[b] && (credits[b] == CREDIT_BITS'(QUEUE_DEPTH));
       end
       idle <= &bank_quiet;
     end
