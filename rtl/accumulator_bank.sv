@@ -74,18 +74,46 @@ module accumulator_bank
     logic [SUM_BITS-1:0] charge;
   } operation_t;
 
-  // Vote queue
+  // Vote queue. A queued charge is kept as two nibbles with the carry between them held
+  // back a merge (queue_carry), and queue_saturated marks a charge that has passed 255. The
+  // head pointer is one-hot.
   bank_vote_t queue [QUEUE_DEPTH];
   logic [COUNT_BITS-1:0] queue_increment [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_carry;
+  logic [QUEUE_DEPTH-1:0] queue_saturated;
   logic [QUEUE_DEPTH-1:0] queue_occupied;
-  logic [POINTER_BITS-1:0] queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_head;
   logic [POINTER_BITS-1:0] queue_tail;
   logic [FILL_BITS-1:0] queue_count;
   bank_vote_t head_vote;
   logic [COUNT_BITS-1:0] head_increment;
+  logic head_carry;
+  logic head_saturated;
+  logic [SUM_BITS-1:0] head_charge;
 
-  assign head_vote = queue[queue_head];
-  assign head_increment = queue_increment[queue_head];
+  always_comb begin
+    head_vote = '0;
+    head_increment = '0;
+    head_carry = 1'b0;
+    head_saturated = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_head[i]) begin
+        head_vote |= queue[i];
+        head_increment |= queue_increment[i];
+        head_carry |= queue_carry[i];
+        head_saturated |= queue_saturated[i];
+      end
+    end
+  end
+
+  // Resolve the held carry
+  always_comb begin
+    if (head_saturated || (&head_vote.charge[SUM_BITS-1:4] && head_carry)) begin
+      head_charge = '1;
+    end else begin
+      head_charge = {head_vote.charge[SUM_BITS-1:4] + 4'(head_carry), head_vote.charge[3:0]};
+    end
+  end
 
   // Slot choice
   logic read_valid;
@@ -143,20 +171,19 @@ module accumulator_bank
   // in odd slots, because in an even slot it may be issuing. Count and charge saturate, which
   // gives the same word as applying the votes one by one.
   logic [QUEUE_DEPTH-1:0] key_match;
+  logic [QUEUE_DEPTH-1:0] live_match;
   logic [QUEUE_DEPTH-1:0] at_head;
   logic [QUEUE_DEPTH-1:0] combine_select;
   logic behind_match;
   logic combine;
   logic enqueue;
 
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      at_head[i] = (queue_head == POINTER_BITS'(i));
-    end
-  end
+  assign at_head = queue_head;
 
   // The key compare is made a cycle ahead, between the vote being pushed and the queue as it
-  // will stand after this edge, so the arrival cycle starts from the registered matches.
+  // will stand after this edge, so the arrival cycle starts from the registered matches. The
+  // occupied flags are applied in the arrival cycle, where they stand as they did after that
+  // edge, which keeps the issue and the enqueue out of the compare.
   logic [QUEUE_DEPTH-1:0] occupied_next;
   logic [QUEUE_DEPTH-1:0] push_match;
 
@@ -182,15 +209,16 @@ module accumulator_bank
     if (reset) begin
       key_match <= '0;
     end else if (push) begin
-      key_match <= push_match & occupied_next;
+      key_match <= push_match;
     end
   end
 
-  assign behind_match = |(key_match & ~at_head);
+  assign live_match = key_match & queue_occupied;
+  assign behind_match = |(live_match & ~at_head);
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      combine_select[i] = arrival_valid && key_match[i]
+      combine_select[i] = arrival_valid && live_match[i]
                           && (!at_head[i] || (!select_phase && !behind_match));
     end
   end
@@ -198,11 +226,16 @@ module accumulator_bank
   assign combine = |combine_select;
   assign enqueue = arrival_valid && !combine;
 
-  logic [QUEUE_DEPTH-1:0][SUM_BITS:0] charge_total;
+  // Charge merge by nibbles. The low carry goes into the high nibble at the next merge or at
+  // the issue, so each merge is two 4-bit adds. A high carry means the charge has passed 255.
+  logic [QUEUE_DEPTH-1:0][4:0] charge_low;
+  logic [QUEUE_DEPTH-1:0][4:0] charge_high;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      charge_total[i] = {1'b0, queue[i].charge} + {1'b0, arrival_vote.charge};
+      charge_low[i] = {1'b0, queue[i].charge[3:0]} + {1'b0, arrival_vote.charge[3:0]};
+      charge_high[i] = {1'b0, queue[i].charge[SUM_BITS-1:4]} + {1'b0, arrival_vote.charge[SUM_BITS-1:4]}
+                       + 5'(queue_carry[i]);
     end
   end
 
@@ -213,8 +246,12 @@ module accumulator_bank
       if (arrival_valid && (queue_tail == POINTER_BITS'(i))) begin
         queue[i] <= arrival_vote;
         queue_increment[i] <= COUNT_BITS'(1);
+        queue_carry[i] <= 1'b0;
+        queue_saturated[i] <= 1'b0;
       end else if (combine_select[i]) begin
-        queue[i].charge <= charge_total[i][SUM_BITS] ? '1 : charge_total[i][SUM_BITS-1:0];
+        queue[i].charge <= {charge_high[i][3:0], charge_low[i][3:0]};
+        queue_carry[i] <= charge_low[i][4];
+        queue_saturated[i] <= queue_saturated[i] || charge_high[i][4];
         if (!(&queue_increment[i])) begin
           queue_increment[i] <= queue_increment[i] + COUNT_BITS'(1);
         end
@@ -222,24 +259,55 @@ module accumulator_bank
     end
   end
 
-  // The interlock compare runs on every entry in parallel, and the head pointer only selects.
-  // The readout's progress crosses the strip, so a local copy a cycle old is used. It only
-  // rises during a readout, so the copy holds a vote back a cycle at most. It falls at the
-  // start of a readout, before any vote of the next window can have reached the queue.
-  logic [GROUP_BITS:0] group_passed;
-  logic [QUEUE_DEPTH-1:0] entry_blocked;
+  // Interlock. The head's group is compared a cycle ahead with the readout's progress as it
+  // stands then, for both entries that can be the head after this edge, and the issue picks
+  // one. The progress thus counts a cycle old, as a local copy of it would. It only rises
+  // during a readout, so this holds a vote back a cycle at most. It falls at the start of a
+  // readout, before any vote of the next window can have reached the queue.
+  //
+  // The groups of the head and of the entry behind it are kept in registers beside the
+  // pointers, so that no entry select lies in front of the compare. The tail takes the
+  // arriving vote, and there it stands in for the queued group.
+  logic head_blocked;
+  logic [QUEUE_DEPTH-1:0] next_head;
+  logic [GROUP_BITS-1:0] head_group;
+  logic [GROUP_BITS-1:0] second_group;
+  logic [GROUP_BITS-1:0] third_group;
+  logic [GROUP_BITS-1:0] arrival_group;
+  logic [GROUP_BITS-1:0] stay_group;
+  logic [GROUP_BITS-1:0] next_group;
+  logic [GROUP_BITS-1:0] stay_second_group;
+  logic [GROUP_BITS-1:0] next_second_group;
 
-  always_ff @(posedge clk) begin
-    group_passed <= readout_group_done;
-  end
+  assign next_head = {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
+  assign arrival_group = arrival_vote.address[GROUP_BITS-1:0];
 
+  // Group two entries behind the head
   always_comb begin
+    third_group = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry_blocked[i] = {1'b0, queue[i].address[GROUP_BITS-1:0]} >= group_passed;
+      third_group |= queue_head[(i + QUEUE_DEPTH - 2) % QUEUE_DEPTH] ? queue[i].address[GROUP_BITS-1:0] : '0;
     end
   end
 
-  assign vote_blocked = readout_active && |(entry_blocked & at_head);
+  assign stay_group = (arrival_valid && (queue_count == FILL_BITS'(0))) ? arrival_group : head_group;
+  assign next_group = (arrival_valid && (queue_count == FILL_BITS'(1))) ? arrival_group : second_group;
+  assign stay_second_group = (arrival_valid && (queue_count == FILL_BITS'(1))) ? arrival_group : second_group;
+  assign next_second_group = (arrival_valid && (queue_count == FILL_BITS'(2))) ? arrival_group : third_group;
+
+  always_ff @(posedge clk) begin
+    if (vote_slot) begin
+      head_group <= next_group;
+      second_group <= next_second_group;
+      head_blocked <= {1'b0, next_group} >= readout_group_done;
+    end else begin
+      head_group <= stay_group;
+      second_group <= stay_second_group;
+      head_blocked <= {1'b0, stay_group} >= readout_group_done;
+    end
+  end
+
+  assign vote_blocked = readout_active && head_blocked;
   assign vote_ready = (queue_count != '0) && !vote_blocked;
 
   assign lookup_slot = select_phase && lookup_valid;
@@ -257,10 +325,25 @@ module accumulator_bank
 
   // Queue pointers. The fill and the occupied flags change only with an arrival or in a
   // read slot, which both come from flops, so they load then and the compares stay out of
-  // their enable.
+  // their enable. The bits that a step up or down would flip are formed ahead, and the
+  // enqueue and the issue only select them. Written as a choice between the fill and its
+  // neighbours, the hold became a clock gate enable of its own behind the compares.
+  logic [FILL_BITS-1:0] flip_up;
+  logic [FILL_BITS-1:0] flip_down;
+  logic [FILL_BITS-1:0] count_flip;
+
+  assign flip_up = queue_count ^ (queue_count + FILL_BITS'(1));
+  assign flip_down = queue_count ^ (queue_count - FILL_BITS'(1));
+
+  always_comb begin
+    for (int j = 0; j < FILL_BITS; j++) begin
+      count_flip[j] = (enqueue && !vote_slot && flip_up[j]) || (!enqueue && vote_slot && flip_down[j]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_head <= '0;
+      queue_head <= QUEUE_DEPTH'(1);
       queue_tail <= '0;
       queue_count <= '0;
       queue_occupied <= '0;
@@ -269,10 +352,10 @@ module accumulator_bank
         queue_tail <= queue_tail + 1'b1;
       end
       if (vote_slot) begin
-        queue_head <= queue_head + 1'b1;
+        queue_head <= next_head;
       end
       if (arrival_valid || select_phase) begin
-        queue_count <= queue_count + FILL_BITS'(enqueue) - FILL_BITS'(vote_slot);
+        queue_count <= queue_count ^ count_flip;
         queue_occupied <= occupied_next;
       end
     end
@@ -383,7 +466,7 @@ module accumulator_bank
     select_op.vote = vote_slot;
     select_op.entry = lookup_slot ? lookup_entry : head_vote.entry;
     select_op.increment = head_increment;
-    select_op.charge = head_vote.charge;
+    select_op.charge = head_charge;
   end
 
   always_ff @(posedge clk) begin
