@@ -487,10 +487,15 @@ module accumulator_bank
   logic data_forward;
   logic merge_forward;
 
-  // One-hot selects of the entry a vote updates, so that the merge loop starts with a
-  // single AND-OR level in front of the adder
+  // One-hot selects of the entry a vote updates, from the read data or from the forwarded
+  // entry, so that the merge loop ends in a single AND-OR level
   logic [3:0] target_from_read;
   logic [3:0] target_from_merged;
+  logic [3:0] data_entry;
+  logic [3:0] data_entry_sum;
+  entry_t forward_source;
+  entry_t forward_entry;
+  entry_t forward_update;
 
   // Each stage loads only behind a valid operation, since every reader of a stage checks
   // that stage's valid flag. An operation can only be selected in a read slot.
@@ -506,6 +511,10 @@ module accumulator_bank
     if (read_valid) begin
       data_op <= read_op;
       data_address <= sram_address;
+      for (int e = 0; e < 4; e++) begin
+        data_entry[e] <= (read_op.entry == 2'(e));
+        data_entry_sum[e] <= (read_op.entry == 2'(e));
+      end
     end
   end
 
@@ -514,9 +523,10 @@ module accumulator_bank
       read_word <= sram_read_data;
       merge_op <= data_op;
       merge_address <= data_address;
+      forward_entry <= forward_update;
       for (int e = 0; e < 4; e++) begin
-        target_from_read[e] <= !data_forward && (data_op.entry == 2'(e));
-        target_from_merged[e] <= data_forward && (data_op.entry == 2'(e));
+        target_from_read[e] <= data_op.vote && !data_forward && (data_op.entry == 2'(e));
+        target_from_merged[e] <= data_op.vote && data_forward && (data_op.entry == 2'(e));
       end
     end
   end
@@ -530,13 +540,7 @@ module accumulator_bank
   // Merge
   logic [WORD_BITS-1:0] source_word;
   entry_t [3:0] source_entry;
-  entry_t target;
-  entry_t updated;
-  logic target_live;
-  logic [SUM_BITS:0] sum_total;
-  logic [COUNT_BITS:0] count_total;
-  logic [COUNT_BITS-1:0] count_next;
-  logic [SUM_BITS-1:0] sum_next;
+  entry_t [3:0] updated;
 
   entry_t [3:0] read_entry;
   entry_t [3:0] merged_entry;
@@ -546,35 +550,87 @@ module accumulator_bank
   assign source_word = merge_forward ? merged_word : read_word;
   assign source_entry = source_word;
 
-  always_comb begin
-    target = '0;
-    for (int e = 0; e < 4; e++) begin
-      target |= (target_from_read[e] ? read_entry[e] : '0)
-                | (target_from_merged[e] ? merged_entry[e] : '0);
-    end
-  end
-
   // Local tag copies keep the long wires from the sequencer out of the merge loop. The tags
   // change only between windows, so the one-cycle lag is harmless.
   logic [TAG_BITS-1:0] voting_tag;
   logic [TAG_BITS-1:0] reading_tag;
+  logic [TAG_BITS-1:0] written_tag;
 
   always_ff @(posedge clk) begin
     voting_tag <= vote_tag;
     reading_tag <= read_tag;
+    written_tag <= vote_tag;
   end
 
-  // An entry with another window's tag counts as zero
-  assign target_live = (target.tag == voting_tag);
-  assign sum_total = {1'b0, target.sum} + {1'b0, merge_op.charge};
-  assign count_total = {1'b0, target.count} + {1'b0, merge_op.increment};
-  assign count_next = count_total[COUNT_BITS] ? '1 : count_total[COUNT_BITS-1:0];
-  assign sum_next = sum_total[SUM_BITS] ? '1 : sum_total[SUM_BITS-1:0];
+  // Count and charge are added as a low part and both outcomes of the high part, and the low
+  // carry selects. Synthesis builds a plain add as a ripple of full adders wherever its
+  // estimate shows slack, and the merge adds built so missed the clock once routed.
+  function automatic logic [SUM_BITS:0] split_sum(input logic [SUM_BITS-1:0] first,
+                                                  input logic [SUM_BITS-1:0] second);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carried;
+
+    low = {1'b0, first[3:0]} + {1'b0, second[3:0]};
+    high = {1'b0, first[SUM_BITS-1:4]} + {1'b0, second[SUM_BITS-1:4]};
+    high_carried = {1'b0, first[SUM_BITS-1:4]} + {1'b0, second[SUM_BITS-1:4]} + 5'd1;
+    split_sum = low[4] ? {high_carried, low[3:0]} : {high, low[3:0]};
+  endfunction
+
+  function automatic logic [COUNT_BITS:0] split_count(input logic [COUNT_BITS-1:0] first,
+                                                      input logic [COUNT_BITS-1:0] second);
+    logic [2:0] low;
+    logic [3:0] high;
+    logic [3:0] high_carried;
+
+    low = {1'b0, first[1:0]} + {1'b0, second[1:0]};
+    high = {1'b0, first[COUNT_BITS-1:2]} + {1'b0, second[COUNT_BITS-1:2]};
+    high_carried = {1'b0, first[COUNT_BITS-1:2]} + {1'b0, second[COUNT_BITS-1:2]} + 4'd1;
+    split_count = low[2] ? {high_carried, low[1:0]} : {high, low[1:0]};
+  endfunction
+
+  // Vote update of one entry. An entry with another window's tag counts as zero. The tag
+  // written comes from a copy of its own, because it is a short path into the merge register,
+  // and the hold fix that the layout put on it then delayed every tag compare.
+  function automatic entry_t vote_update(input entry_t entry, input logic [COUNT_BITS-1:0] increment,
+                                         input logic [SUM_BITS-1:0] charge, input logic [TAG_BITS-1:0] tag,
+                                         input logic [TAG_BITS-1:0] new_tag);
+    logic [SUM_BITS:0] sum_total;
+    logic [COUNT_BITS:0] count_total;
+
+    sum_total = split_sum(entry.sum, charge);
+    count_total = split_count(entry.count, increment);
+    vote_update.tag = new_tag;
+    if (entry.tag != tag) begin
+      vote_update.count = increment;
+      vote_update.sum = charge;
+    end else begin
+      vote_update.count = count_total[COUNT_BITS] ? '1 : count_total[COUNT_BITS-1:0];
+      vote_update.sum = sum_total[SUM_BITS] ? '1 : sum_total[SUM_BITS-1:0];
+    end
+  endfunction
+
+  // A forwarded entry is updated in the data stage, where the merge register already holds
+  // the operation ahead's result and keeps it for the cycle after, because merges come at
+  // most every other cycle. Only the read data then meets the adders in the merge stage, and
+  // each read entry has its own, so no entry select lies in front of them. The select of the
+  // forwarded entry is registered twice, for the sum and for the tag and count, to halve the
+  // load on each copy.
+  always_comb begin
+    forward_source = '0;
+    for (int e = 0; e < 4; e++) begin
+      forward_source.tag |= data_entry[e] ? merged_entry[e].tag : '0;
+      forward_source.count |= data_entry[e] ? merged_entry[e].count : '0;
+      forward_source.sum |= data_entry_sum[e] ? merged_entry[e].sum : '0;
+    end
+  end
+
+  assign forward_update = vote_update(forward_source, data_op.increment, data_op.charge, voting_tag, written_tag);
 
   always_comb begin
-    updated.tag = voting_tag;
-    updated.count = target_live ? count_next : merge_op.increment;
-    updated.sum = target_live ? sum_next : merge_op.charge;
+    for (int e = 0; e < 4; e++) begin
+      updated[e] = vote_update(read_entry[e], merge_op.increment, merge_op.charge, voting_tag, written_tag);
+    end
   end
 
   // A scrub keeps only the entries of the voting and the readout window. The tag compares
@@ -594,8 +650,10 @@ module accumulator_bank
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      if (merge_op.vote && (merge_op.entry == 2'(e))) begin
-        merge_result[e*ENTRY_BITS +: ENTRY_BITS] = updated;
+      if (target_from_read[e]) begin
+        merge_result[e*ENTRY_BITS +: ENTRY_BITS] = updated[e];
+      end else if (target_from_merged[e]) begin
+        merge_result[e*ENTRY_BITS +: ENTRY_BITS] = forward_entry;
       end else if (!merge_op.vote && !spare[e]) begin
         merge_result[e*ENTRY_BITS +: ENTRY_BITS] = '0;
       end else begin
