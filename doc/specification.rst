@@ -526,8 +526,13 @@ bank pair (the picked vote and the push), each hop up to about 200 um on M4 and 
 A bank returns up to two credits per cycle on a 2-bit credit return: one for a vote merged on
 arrival and one for an entry issued from its queue into the RMW pipeline. The return is
 registered in the bank and again in the crossbar before it is added to the counter, so a merged
-vote's credit is back six cycles after its grant. The crossbar reports idle when no bank grants
-and every counter is full, because every vote in a stage or a queue entry holds a credit.
+vote's credit is back six cycles after its grant. The requests come from the lanes across the
+strip and reach the arbiters late in the cycle, so the counter takes a grant off a cycle later,
+from the lane-side stage's valid flag. The credit flag is registered beside the counter from
+the credits left after the return and the previous grant, and the new grant only selects
+between its two outcomes. The crossbar reports idle when no bank grants, no grant waits in the
+lane-side stage and every counter is full, because every vote in a stage or a queue entry holds
+a credit.
 
 Accumulator bank
 ----------------
@@ -535,12 +540,41 @@ Accumulator bank
 Each bank has a 16-entry vote queue in front of a read-modify-write pipeline on its 256x64
 macro. A queue entry holds a word address, an entry number, an increment of up to 31 and a
 charge of up to 255. An arriving vote is registered once more in the bank, because comparing it
-against all 16 entries takes a full cycle. In the arrival cycle it is compared with every
-waiting entry. If one has the same word and entry, the vote is merged into it: the increment
-rises by one, saturating at 31, and the charge becomes the sum of both charges, saturating at
-255. The merged vote takes no queue slot and no bank slot, and its credit returns at once.
-Otherwise the vote is written at the tail with increment 1. The credits keep the queue from
-overflowing, since every queue entry and every vote in flight holds one.
+against all 16 entries takes a full cycle. The compare runs in the cycle in which the crossbar
+pushes the vote, against every entry as the queue will stand after that edge, with the vote
+then arriving standing in for the tail entry, and the matches are registered beside the vote.
+In the arrival cycle the matches are masked with the occupied flags. If a waiting entry has the
+same word and entry, the vote is merged into it: the increment rises by one, saturating at 31,
+and the charge becomes the sum of both charges, saturating at 255. The merged vote takes no
+queue slot and no bank slot, and its credit returns at once. Otherwise the vote is written at
+the tail with increment 1. The credits keep the queue from overflowing, since every queue entry
+and every vote in flight holds one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - work
+   * - p
+     - vote and push registered above the bank by the crossbar
+   * - p+1
+     - vote registered in the bank, its key compared with every entry, matches registered
+   * - p+2
+     - matches masked with the occupied flags, merge target chosen, charge halves and
+       increment added, or the vote written at the tail, with the fill, the occupied flags and
+       the credit return registered
+
+A vote can merge into the entry that the vote before it merged into or was written to, so the
+merge closes a loop in one cycle, and a saturating 8-bit add does not fit behind the target
+choice. A queued charge is therefore held as two 4-bit halves with the carry between them held
+back. A merge adds the low halves, and adds the high halves together with the carry held from
+the merge before. The new carry out of the low half is held in the entry's carry flag, and a
+carry out of the high half sets the entry's saturated flag, which stays set, since the charge
+has then passed 255. When the entry is issued, the held carry is added into the high half, and
+a saturated entry, or one whose high half is 15 with a carry held, issues 255. For example,
+charges 0x3C and 0x25 leave low half 0x1 with a carry held and high half 0x5, and the entry
+issues 0x61.
 
 The head may be issuing in an even slot, so a vote merges into the head only in odd slots. In an
 even slot, a vote that matches only the head is queued behind it as a new entry. A new entry is
@@ -562,6 +596,14 @@ the single-port macro sees at most one access per cycle. An even slot starts a l
 queue head's vote (unless the interlock blocks it or the clear runs), else a scrub word. A vote
 or scrub writes its merged word back in the following odd slot.
 
+The head pointer is one-hot, so the head's fields reach the address register through a single
+AND-OR level. The interlock's verdict on the head is registered a cycle ahead. The groups of
+the head and of the entry behind it are kept in registers beside the pointers, and the
+arriving vote stands in for them when it is written where the head or the entry behind it will
+be. Both entries that can be the head after the edge are compared with the readout's progress,
+and the issue picks one of the two results. A vote is thus held by the progress of the cycle
+before, as it would be with a local copy of the progress.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 58 30
@@ -576,11 +618,12 @@ or scrub writes its merged word back in the following odd slot.
      - macro samples the read address (even slot)
      - 50 ps setup
    * - k+1
-     - read data registered in the macro channel
-     - 240 ps, over 350 ps slack
+     - read data registered in the macro channel, and a forwarded entry updated from the merge
+       register and registered
+     - 240 ps with about 90 ps slack, the forwarded update about 400 ps
    * - k+2
-     - merge registered: forwarding mux, entry select, stale-epoch zeroing, count and charge
-       added with saturation, word rebuilt
+     - merge registered: count and charge added with saturation on every read entry,
+       stale-epoch zeroing, target taken from the read entry or the forwarded one, word rebuilt
      - about 300 ps
    * - k+3
      - macro samples the merged word and write address (odd slot)
@@ -588,10 +631,18 @@ or scrub writes its merged word back in the following odd slot.
 
 The next operation reads at k+2, before the write at k+3, so its read data is stale when it
 hits the same word. Its merge therefore takes the previous operation's merge register instead
-of the read data when the word addresses match. The match is compared a stage early, so only
-the mux lies in the loop from the merge register through the adders back into the merge
-register. That loop must close in one cycle, and at about 300 ps it does. An operation two
-slots later reads after the write and needs no forwarding.
+of the read data when the word addresses match. The match is compared a stage early. Merges
+come at most every other cycle, so the merge register holds the previous result for the whole
+cycle before the next merge, and the forwarded entry is updated in that cycle and registered
+at k+1 of the next operation. The next operation still merges the previous result with no
+cycle added, and in the merge cycle the forwarded entry passes a single AND-OR level. An
+operation two slots later reads after the write and needs no forwarding.
+
+The read data meets the adders only in the merge cycle. Each of its four entries has its own
+sum and count, so no entry select lies in front of them. Every sum and count is added as a low
+part and both outcomes of the high part, and the low carry selects, because synthesis built
+plain adds as ripples of full adders wherever its estimate showed slack, and those missed the
+clock once routed.
 
 A lookup reads in an even slot and writes nothing. Its entry comes back exactly four cycles
 after the lookup reaches the bank, registered at the bank and zero in cycles without a result,
