@@ -214,7 +214,9 @@ Space points
 
 sp_data carries the 128-bit space point laid out in the specification, section Formats. Points
 of a window leave in the order of its C hits. The cluster builder may hold sp_ready low for as
-long as it likes.
+long as it likes. From release 3.0 sp_valid is low for at least one cycle after each transfer,
+so at most one point leaves every other cycle, which is the rate at which the readout reads C
+hits. Release 2.1 could send points on consecutive cycles.
 
 Register port
 =============
@@ -600,8 +602,8 @@ Where requests meet
    * - register write to THRESHOLD during readout
      - The same rule at the start of readout.
    * - register write to TIMEOUT
-     - Applies from the next core cycle. A plane whose counter is already at or above the new
-       value is closed at once.
+     - Applies from the second core cycle after the write reaches the core (the next cycle in
+       release 2.1). A plane whose counter is already at or above the new value is closed then.
    * - enable cleared during traffic
      - The hit ports close within two cycles. A word waiting at a port stays there. Windows
        already closed on every plane go on through voting and readout, and space points keep
