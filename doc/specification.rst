@@ -15,8 +15,9 @@ votes leaves the slice as a 128-bit space point.
 The slice is built flat in ASAP7 and runs at 1.75 GHz (core_clk period 571.4 ps at SS,
 0.63 V, 100 C). The clock rate is set by the hit links, which deliver one 64-bit hit per cycle
 and plane: 112 Gb/s links from release 3.0 on, where release 2.1 was the 1.5 GHz part for
-96 Gb/s links (666.7 ps). With its six pair lanes it synthesizes to about 85,800 cells, and it holds 22 SRAM
-macros: 16 accumulator banks of 256x64 and six hit buffers of 128x64.
+96 Gb/s links (666.7 ps). With its six pair lanes it synthesizes to about 96,000 cells (85,800
+at 1.5 GHz), and it holds 22 SRAM macros: 16 accumulator banks of 256x64 and six hit buffers of
+128x64.
 
 Work is organised in windows of 32 ticks. For a tick ``t`` the window is ``t[15:5]`` and the
 offset within the window is ``t[4:0]``. Windows are numbered modulo 2048.
@@ -127,9 +128,10 @@ nearest 80,000, as long as the lane rate meets 0.7, and logic is never added or 
 reach a size. The slice uses six lanes. Trial synthesis gave 61,877 cells at eight lanes with
 the first 4-entry bank queues, but with eight lanes the workload run measures only 0.649 pair
 checks per cycle on its slowest lane, even with merging queues. Six lanes with the 16-entry
-merging queues synthesize to about 85,800 cells and measured 0.765, and 0.761 since the lane's
-carry stage (see Pair lane). Six is therefore the count nearest the planned size that meets
-0.7, and the planned size of about 80,000 cells stands.
+merging queues synthesized to about 85,800 cells at 1.5 GHz and measured 0.765. The 1.75 GHz
+stages (see Pipelines) take them to about 96,000 cells, and the lane's carry stage takes the
+rate to 0.762. Six is therefore the count nearest the planned size that meets 0.7, and the
+planned size of about 80,000 cells stands.
 
 Formats
 =======
@@ -323,11 +325,62 @@ clock, so the slice's share of each port path shrinks by the full 95 ps:
    * - sp_ready
      - 330 ps
      - 241 ps
-     - the enables of the skid and sp_data registers, one level
+     - sp_valid and the transfer flag, one level (see Lookup)
    * - reg_* (reg_clk)
      - 2.2 ns
      - 1.8 ns
      - the register port's front end
+
+The trial of release 2.1's function at 571.4 ps missed by 66.5 ps after routing (run record of
+the 1.75 GHz trial). Every class that missed, or came within the flow's spread of about 30 ps,
+was fixed at its cause. None needed a new stage where the cycle counts are fixed: the readout's
+8 cycles and the bank's one-cycle forward keep their counts, and their logic was restructured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - class
+     - trial (ps)
+     - fix
+   * - sequencer
+     - -66.5
+     - start window picked from a registered one-hot choice; the readiness compares registered
+       per plane, which starts voting a cycle later (Window sequencer)
+   * - hit ports and ingest
+     - -59.0
+     - timeout compare a cycle ahead against local copies of TIMEOUT; the input slot loads on
+       hit_ready alone; window compares without subtraction (Hit ingest)
+   * - crossbar and bank queues
+     - -40.8
+     - queued charges held as two 4-bit halves with the carry added at issue; one-hot head;
+       interlock verdict registered a cycle ahead; credits counted a cycle late (Vote
+       crossbar, Accumulator bank)
+   * - scheduler
+     - -38.0
+     - products kept in carry-save form, with a split carry-select add over the last two of the
+       same three stages (Pair scheduler and V blocks)
+   * - lane arithmetic
+     - -33.2
+     - a new carry stage ahead of the sums, since a pair per cycle still holds; sums and
+       bounds in 6-bit parts (Pair lane)
+   * - readout and sp_ready
+     - -24.4
+     - sp_data takes a point only while sp_valid is low, so sp_ready selects no loads (Lookup)
+   * - clock gates
+     - -19.4
+     - counter carries from a wide AND (Register file); the lane's last-entry flag (Pair lane)
+   * - lane entry select
+     - -4.4
+     - one-hot pick of slot and entry feeding an AND-OR tree (Pair lane)
+   * - bank merge and forward loop
+     - -2.4
+     - an adder for each of the four read entries, and the forwarded entry updated a cycle
+       ahead (Accumulator bank)
+
+The repairs run at high effort in the flow (the tool settings), which took the unchanged trial
+from -66.5 to -15.7 ps on their own. With every fix above the routed layout met 571.4 ps with
+the repairs, and the run records give the figures.
 
 Hit ingest
 ----------
@@ -959,7 +1012,7 @@ workload fills every plane's buffer each window (128 hits), and every U hit has 
 hits within tolerance. The figure is the lowest, over lanes, of pair checks divided by the
 cycles from the first to the last pair check of the run, both included.
 
-The workload run measures 0.761 at six lanes (lanes 0.761 to 0.770). It applies 67,101 votes in
+The workload run measures 0.762 at six lanes (its slowest lane). It applies 67,101 votes in
 about 14,800 cycles, about 4.5 votes per cycle, against 8 for all 16 banks. In a shower,
 however, the pairs of one track cross on the same wire and tick, so a few banks take a large
 share of a window's votes. A bank retires one operation per two cycles, so without merging
@@ -969,7 +1022,7 @@ cycles after the grant. Before the bank queues merged votes, the workload measur
 lanes. With merging it measured 0.649 at eight lanes in the trial synthesis, and 0.765 at six
 with the lane's three-stage pipeline. The carry stage added for the 1.75 GHz grade keeps one
 more pair in flight, which lengthens every window's drain by a cycle, and the run now measures
-0.761 at six.
+0.762 at six with every 1.75 GHz change in place (0.761 with the lane's change alone).
 
 The cycle model of the lanes (model/lane_rate.py, run as ``python3 model/lane_rate.py``, a few
 seconds) replays the workload run's stimulus, with the same generator, seed and 20 windows,
@@ -1025,13 +1078,13 @@ its own. It predicts:
      - 23.6%
      - 8.1%
 
-At six lanes the model gives 0.761, the figure of the workload run, and at eight lanes 0.651,
+At six lanes the model gives 0.761, within 0.2% of the workload run's 0.762, and at eight lanes 0.651,
 against 0.649 measured at eight lanes in the trial synthesis (see Units), which had the
-three-stage lane. ``python3 model/lane_rate.py --check 0.761 --tolerance 2`` exits non-zero
+three-stage lane. ``python3 model/lane_rate.py --check 0.762 --tolerance 2`` exits non-zero
 when the model's six-lane figure differs from the measured one by more than 2%. Other sp_ready
 streams move the model's figure by at most 0.003 at six lanes and 0.005 at eight
 (``--sp-ready-seed`` 1 to 10). The 2%, 0.015 at six lanes, is several times that spread and
-small against the margin of 0.061 over the goal of 0.7.
+small against the margin of 0.062 over the goal of 0.7.
 
 In the model a lane at six lanes spends 15% of the cycles stalled on a full vote FIFO and 7%
 between windows (about 54 cycles per window for the drain, the close, the settle time and the
