@@ -562,16 +562,19 @@ class Readout:
         else:
             self.group_done = self.read_group
 
-        # Output stage
+        # Output stage: sp_data takes a point only while sp_valid is low
         hand_over = (self.queue > 0 or emit) and not self.skid
         bypass = hand_over and self.queue == 0
-        output_free = not self.sp_valid or self.random.randrange(100) < SP_READY_PERCENT
+        sp_ready = self.sp_valid and self.random.randrange(100) < SP_READY_PERCENT
+        output_free = not self.sp_valid
         self.queue += (emit and not bypass) - (hand_over and self.queue > 0)
         if output_free:
             self.sp_valid = self.skid or hand_over
             self.skid = False
-        elif hand_over:
-            self.skid = True
+        else:
+            if hand_over:
+                self.skid = True
+            self.sp_valid = not sp_ready
 
         # Reads and lookups
         if resolved:
