@@ -10,7 +10,8 @@ now part of the spv_slice specification or the spv_slice interface. The change t
 and six lanes, made after the first synthesis, was reviewed in the same way, and its findings
 are numbered M1 to M4. The close command of ECO 1 was reviewed before it was built into the
 layout; its findings are numbered R1 to R6, and those that writing its testbench turned up T1
-and T2.
+and T2. The changes for the 1.75 GHz grade were reviewed once they were built; their findings
+are numbered G1 to G4.
 
 Bench runs are named by their ``+test`` argument. Physical runs are named by their record in
 runs/ (runs/placement_trial.rst, runs/synthesis_trial.rst) or by the sign-off check that
@@ -619,3 +620,64 @@ run equivalence, the bench, scan shift or the sign-off. These are the findings:
      - remark
      - Open; the stage uses the assignment's chain order.
      - none
+
+Review of the 1.75 GHz changes
+==============================
+
+The changes that took release 2.1's function to 571.4 ps (the new lane stage, the carry-save
+products, the bank queue's held carry, one-hot head and early interlock verdict, the merge's
+per-entry adders, the crossbar's late credit count, the sequencer's registered choices, the
+planes' early timeout compare and the output stage's rule; specification, Stage budget and the
+sections it names) were reviewed by a reviewer with no part in them, given the grade's
+requirements, the specification and the RTL diff. The reviewer ran the slice bench on the
+change, two bank mutants, a changed copy of the lane model, and a bench of its own that drove
+two million random cases through the scheduler's carry-save products and triples against the
+products they stand for. The close runs and the tick-order runs were not run by the reviewer.
+The bank's forward stays one cycle, the queue's held carry and saturation give the saturating
+sum, the credit count cannot overflow, the lane's carry stage stalls with the rest of the lane
+and is counted in its idle, the window compares equal their subtraction forms (a distance of
+1024 included), the timeout compare equals ``count + step >= TIMEOUT``, the readiness stage fits
+in the seven-cycle settle time, the readout still measures 8 cycles, and every new register
+without a reset is loaded or masked before it is used. No finding was serious:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 10 30 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The bench does not check the interlock's group registers. A bank that ignores an
+       arriving vote when its queue holds two (next_second_group always from the third entry)
+       passes every run, and only the workload's lane rate falls, from 0.762 to 0.626. Such a
+       bank could also let a vote through before readout has passed its group.
+     - risk
+     - A units' bench run that holds votes against readout progress, with the queue at every
+       fill, and the mutant in the list of the 1.75 GHz mutants.
+     - ``make grade-mutants`` (see below)
+   * - G2
+     - The lane-rate model kept release 2.1's output stage.
+     - remark
+     - The model takes the RTL's rule. Its figures stay 0.761 at six lanes and 0.651 at
+       eight.
+     - ``python3 model/lane_rate.py --check``
+   * - G3
+     - sp_valid is low for a cycle after every transfer. After sp_ready was held low, the
+       output stage drains at one point every other cycle, the rate of the C reads, so a
+       backlog stays until the window's reads end, where release 2.1 caught up. No target is
+       missed, since the 8-cycle bound covers points that nothing held up.
+     - remark
+     - The interface (Space points) and the integration notes (Release 3.0) say so.
+     - bench ``+test=latency`` and the workload run
+   * - G4
+     - A plane's free input slot now loads in every cycle with hit_ready high, whatever the
+       link drives while valid is low, so the power figure holds only if the workload run
+       drives an idle link as a real one may.
+     - remark
+     - None needed. The bench's hit driver puts random words on a link whenever it presents no
+       hit, so the workload run's activity, and the sign-off's power from it, include the
+       slots' loads.
+     - sign-off power

@@ -408,3 +408,73 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 85,658
      - release_2_1.rst
+   * - Trial of the folded RTL at 571.4 ps, release 2.0's flow settings
+     - f6abfbb
+     - routed
+     - -66.5
+     - -2.67
+     - +6.6
+     - 94
+     - 0
+     - 88,206
+     - trial_1_75.rst
+   * - Same RTL, the next spin's spare mix (grid rows stacked at 46 um)
+     - 5aa9eef
+     - routed
+     - -54.6
+     - -1.68
+     - +8.3
+     - n/a
+     - 0
+     - 88,206
+     - trial_1_75.rst
+   * - Same RTL, spare rows spread over the band
+     - 5aa9eef
+     - routed
+     - -34.6
+     - -0.94
+     - +2.4
+     - n/a
+     - 0
+     - 88,206
+     - trial_1_75.rst
+   * - Same RTL, repairs at high effort
+     - 1ba6a61
+     - routed
+     - -15.7
+     - -0.04
+     - +1.6
+     - n/a
+     - 0
+     - 88,206
+     - trial_1_75.rst
+   * - Same layout, sign-off slack, electrical, clocks, sdc, constrained and exceptions (sp_ready -16.1; port buffers taken out; hold +0.7 at FF; crossing bound 571.429 over 571.4)
+     - 1ba6a61
+     - sign-off (six checks)
+     - -16.1
+     - -0.05
+     - +0.7
+     - n/a
+     - n/a
+     - 88,206
+     - trial_1_75.rst
+   * - Same RTL, port buffers kept, hold repaired to 10 ps, crossing bound 571.4
+     - 23bf95a
+     - routed
+     - -31.2
+     - -0.09
+     - +8.0
+     - n/a
+     - 0
+     - 88,206
+     - trial_1_75.rst
+   * - Every 1.75 GHz change of the RTL, the same flow
+     - 522bf31
+     - routed
+     - +11.7
+     - 0
+     - +9.2
+     - 93
+     - 0
+     - 95,956
+     - trial_1_75.rst

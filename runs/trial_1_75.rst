@@ -78,3 +78,48 @@ grid, commit 5aa9eef and its fix), gave -54.6 and -34.6 ps routed. A class withi
 0 is thus inside the flow's own spread, and the fixes aim every class at +20 ps in a routed
 trial. The stage budget and the fix of each class are in the specification (section Pipelines,
 Stage budget at 1.75 GHz).
+
+From the trial to a layout that meets 571.4 ps
+----------------------------------------------
+
+The flow's repairs had run at their default effort. At high effort (tools settings, commit
+0126397), the unchanged RTL went from -66.5 to -15.7 ps routed and from -97.6 to -33.6 ps
+placed, with the SLVT share at 12.7% of cells. Only the sp_ready enables still missed. A run
+of the sign-off's timing checks on that layout read -16.1 ps on the same three endpoints, and
+showed what the high effort had cost:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: hit_u_valid, hit_v_valid
+   OPEN  slack        fail setup/func/SS: -0.016143 ns (at least 0), sp_ready to clockgate$_107/ENA; 3 of 50437 endpoints miss
+   FAIL  sdc          fail limits/func: set_max_delay: 0.571429 (at most 0.5714)
+   figures: setup_slack_ns=-0.016143 hold_slack_ns=0.000672
+
+The repairs keep every port buffer from then on, the crossing bound is 571.4 ps, and hold is
+repaired to 10 ps, since the sign-off read 0.7 ps at FF into a macro's write enable where the
+flow had 1.6. With these the unchanged RTL routed at -31.2 ps on sp_ready alone (hold +8.0 ps),
+and every other class between +1.4 and +38 ps.
+
+The RTL changes of the specification's Stage budget then took every class positive. With all of
+them (commit 522bf31, 95,956 cells, 25,928 registers) the flow gave +6.0 ps placed, +1.2 ps after
+the tree's repair, +8.0 ps at global route and +11.7 ps routed, hold +9.2 ps, no router
+violation, and SLVT at 6.1% of cells. The path classes of that layout:
+
+============================  ============  ============
+class                         worst (ps)    below 0
+============================  ============  ============
+hit ports and ingest          +5.1          0
+scan ports (flow only)        +6.9          0
+readout and sp_ready          +9.1          0
+lane arithmetic               +11.7         0
+scheduler                     +12.1         0
+clock gates                   +13.4         0
+sequencer                     +16.8         0
+bank merge and forward loop   +17.4         0
+lane entry select             +20.9         0
+crossbar and bank queues      +22.3         0
+register port crossing        +23.8         0
+============================  ============  ============
+
+The floorplan was kept. No class that crosses the strip or reaches a macro set the clock in the
+trial, so the macros, the grid and the bump map stayed where release 2.0 had them.
