@@ -91,6 +91,8 @@ module power_tb;
   logic [TAG_BITS-1:0] read_tag = 3'd7;
   logic scrub_enable = 1'b0;
   logic scrub_pass_done;
+  logic bank_readout_active = 1'b0;
+  logic [GROUP_BITS:0] bank_group_done = 4'd8;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -110,8 +112,8 @@ module power_tb;
     .credit_return       (credit_return),
     .vote_tag            (vote_tag),
     .read_tag            (read_tag),
-    .readout_active      (1'b0),
-    .readout_group_done  (4'd8),
+    .readout_active      (bank_readout_active),
+    .readout_group_done  (bank_group_done),
     .lookup_valid        (lookup_valid),
     .lookup_address      (lookup_address),
     .lookup_entry        (lookup_entry),
@@ -804,6 +806,107 @@ module power_tb;
     lane_copies_equal(-16'sd30, 16'sd70, 4'd1, "idle with a new geometry");
   endtask
 
+  // Interlock: issues show as credits back, since no vote here merges
+  task automatic bank_push_vote(input logic [BANK_ADDR_BITS-1:0] address, input logic [1:0] entry);
+    @(posedge clk);
+    push <= 1'b1;
+    push_vote <= '{address: address, entry: entry, charge: 8'd5};
+    @(posedge clk);
+    push <= 1'b0;
+  endtask
+
+  int bank_issues;
+  int bank_issues_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_issues <= 0;
+    end else begin
+      bank_issues <= bank_issues + int'(credit_return);
+    end
+  end
+
+  task automatic bank_expect_issues(input int cycles, input int expected_issues, input string phase);
+    repeat (cycles) @(posedge clk);
+    if (bank_issues - bank_issues_seen != expected_issues) begin
+      $display("ERROR interlock %s: %0d votes issued, expected %0d", phase, bank_issues - bank_issues_seen,
+               expected_issues);
+      errors++;
+    end
+    bank_issues_seen = bank_issues;
+  endtask
+
+  task automatic bank_readout_progress(input logic active, input logic [GROUP_BITS:0] done);
+    @(posedge clk);
+    bank_readout_active <= active;
+    bank_group_done <= done;
+  endtask
+
+  // During a readout that has passed groups 0 to 3, a vote to group 6 waits and one to group 1
+  // goes on. The blocked vote comes both into an empty queue and as the entry behind a head that
+  // issues, and each goes once the readout has passed its group.
+  task automatic bank_interlock();
+    bank_clear();
+    bank_issues_seen = bank_issues;
+    bank_readout_progress(1'b1, 4'd4);
+
+    // into an empty queue, a passed group and then a waiting one
+    bank_push_vote(8'h11, 2'd0);
+    bank_expect_issues(20, 1, "group 1 alone");
+    bank_push_vote(8'h36, 2'd1);
+    bank_expect_issues(40, 0, "group 6 alone");
+    if (bank_idle) begin
+      $display("ERROR interlock: bank idle with a vote waiting");
+      errors++;
+    end
+    bank_readout_progress(1'b1, 4'd7);
+    bank_expect_issues(8, 1, "group 6 once group 6 passed");
+
+    // a waiting group first, then a passed one behind it, which keeps its place
+    bank_readout_progress(1'b1, 4'd4);
+    repeat (4) @(posedge clk);
+    bank_push_vote(8'h45, 2'd2);
+    bank_expect_issues(30, 0, "group 5 alone");
+    bank_push_vote(8'h52, 2'd3);
+    bank_expect_issues(30, 0, "group 2 behind group 5");
+    bank_readout_progress(1'b1, 4'd6);
+    bank_expect_issues(12, 2, "group 5 and group 2 once group 5 passed");
+
+    // a passed head with a waiting vote behind it, pushed back to back
+    bank_readout_progress(1'b1, 4'd4);
+    repeat (4) @(posedge clk);
+    @(posedge clk);
+    push <= 1'b1;
+    push_vote <= '{address: 8'h63, entry: 2'd0, charge: 8'd5};
+    @(posedge clk);
+    push_vote <= '{address: 8'h77, entry: 2'd0, charge: 8'd5};
+    @(posedge clk);
+    push <= 1'b0;
+    bank_expect_issues(40, 1, "group 3 ahead of group 7");
+    bank_readout_progress(1'b1, 4'd8);
+    bank_expect_issues(8, 1, "group 7 once group 7 passed");
+
+    // the waiting vote pushed as the head issues
+    bank_readout_progress(1'b1, 4'd2);
+    repeat (4) @(posedge clk);
+    bank_push_vote(8'h80, 2'd1);
+    bank_push_vote(8'h93, 2'd1);
+    bank_expect_issues(40, 1, "group 0 ahead of group 3");
+    bank_readout_progress(1'b1, 4'd4);
+    bank_expect_issues(8, 1, "group 3 once group 3 passed");
+
+    // no readout, no wait
+    bank_readout_progress(1'b0, 4'd0);
+    bank_push_vote(8'hA7, 2'd2);
+    bank_expect_issues(20, 1, "group 7 without a readout");
+    bank_readout_progress(1'b0, 4'd8);
+    repeat (8) @(posedge clk);
+    if (!bank_idle) begin
+      $display("ERROR interlock: bank not idle at the end");
+      errors++;
+    end
+  endtask
+
   initial begin
     string test;
     logic [31:0] value;
@@ -825,6 +928,8 @@ module power_tb;
       sequencer_guard();
     end else if (test == "bank_scrub") begin
       bank_scrub();
+    end else if (test == "bank_interlock") begin
+      bank_interlock();
     end else if (test == "lane_geometry") begin
       lane_geometry();
     end else if (test == "ingest_restart") begin
