@@ -339,6 +339,87 @@ module power_tb;
     .pair_check       (lane_pair_check)
   );
 
+  // A second sequencer whose planes are driven by the tests. Each buffer's count is the low
+  // byte of its window, so the counts of a launch show which windows it took.
+  logic order_reset = 1'b1;
+  logic [2:0][WINDOW_BITS-1:0] order_plane_window = '0;
+  logic [2:0][1:0] order_closed = '0;
+  logic [2:0][1:0] order_released;
+  logic [2:0][1:0][WINDOW_BITS-1:0] order_buffer_window = '0;
+  logic [2:0][1:0][HIT_COUNT_BITS-1:0] order_buffer_count;
+  logic [2:0][1:0] order_release;
+  logic order_clear_busy;
+  logic order_vote_start;
+  logic order_readout_start;
+  logic order_readout_done = 1'b0;
+  logic [HIT_COUNT_BITS-1:0] order_u_count;
+  logic [HIT_COUNT_BITS-1:0] order_v_count;
+  logic [HIT_COUNT_BITS-1:0] order_c_count;
+  logic [WINDOW_BITS-1:0] order_readout_window;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        order_buffer_count[p][b] = order_buffer_window[p][b][HIT_COUNT_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_reset) begin
+      order_released <= '0;
+    end else begin
+      order_released <= order_released | order_release;
+    end
+    order_readout_done <= order_readout_start;
+  end
+
+  window_sequencer order_sequencer (
+    .clk                  (clk),
+    .reset                (order_reset),
+    .enable               (1'b1),
+    .mbist_busy           (1'b0),
+    .mbist_finished       (1'b0),
+    .ports_open           (),
+    .clear_busy           (order_clear_busy),
+    .idle                 (),
+    .slot_phase           (),
+    .plane_started        (3'b111),
+    .plane_window         (order_plane_window),
+    .buffer_closed        (order_closed & ~order_released),
+    .buffer_window        (order_buffer_window),
+    .buffer_count         (order_buffer_count),
+    .buffer_flag          ('0),
+    .oldest_closed_select (3'b000),
+    .release_buffer       (order_release),
+    .first_word_held      (3'b111),
+    .first_window         ('0),
+    .start_release        (),
+    .start_window         (),
+    .vote_start           (order_vote_start),
+    .u_select             (),
+    .u_count              (order_u_count),
+    .v_select             (),
+    .v_count              (order_v_count),
+    .scheduler_done       (1'b1),
+    .crossbar_idle        (1'b1),
+    .bank_idle            ('1),
+    .vote_tag             (),
+    .readout_start        (order_readout_start),
+    .readout_window       (order_readout_window),
+    .readout_flag         (),
+    .c_select             (),
+    .c_count              (order_c_count),
+    .readout_done         (order_readout_done),
+    .read_tag             (),
+    .readout_active       (),
+    .clear_start          (),
+    .bank_clear_busy      ('0),
+    .scrub_enable         (),
+    .scrub_pass_done      ('0),
+    .window_finished      ()
+  );
+
   // Expected counts, in register order from OVERFLOW_U
   logic [31:0] expected [COUNTERS];
   int errors = 0;
@@ -907,6 +988,83 @@ module power_tb;
     end
   endtask
 
+  // Planes 1 and 2 hold window 5 closed, and plane 0 is still in window 4. At a time swept
+  // over the first cycles after the clear, a word of window 7 closes window 4 on plane 0, so
+  // window 4 turns up there after the sequencer has picked window 5 as the next one, and plane
+  // 0 has passed window 5 in the same cycle. Window 4 must run first, and every launch must
+  // take only buffers of its own window.
+  task automatic sequencer_order();
+    logic [WINDOW_BITS-1:0] window;
+    logic [HIT_COUNT_BITS-1:0] u_count;
+    logic [HIT_COUNT_BITS-1:0] v_count;
+    logic [1:0] windows_seen;
+    int readouts;
+    int cycle;
+
+    for (int delay = 0; delay < 40; delay++) begin
+      order_reset = 1'b1;
+      order_plane_window = '0;
+      order_plane_window[0] = WINDOW_BITS'(4);
+      order_plane_window[1] = WINDOW_BITS'(6);
+      order_plane_window[2] = WINDOW_BITS'(6);
+      order_buffer_window = '0;
+      order_buffer_window[0][0] = WINDOW_BITS'(4);
+      order_buffer_window[1][0] = WINDOW_BITS'(5);
+      order_buffer_window[2][0] = WINDOW_BITS'(5);
+      order_closed = '0;
+      order_closed[1][0] = 1'b1;
+      order_closed[2][0] = 1'b1;
+      repeat (4) @(negedge clk);
+      order_reset = 1'b0;
+
+      windows_seen = '0;
+      readouts = 0;
+      u_count = '0;
+      v_count = '0;
+      cycle = 0;
+      while (readouts < 2 && cycle < 400) begin
+        if (cycle == delay) begin
+          order_closed[0][0] = 1'b1;
+          order_plane_window[0] = WINDOW_BITS'(7);
+          order_buffer_window[0][1] = WINDOW_BITS'(7);
+        end
+        @(negedge clk);
+        cycle++;
+        if (order_vote_start) begin
+          u_count = order_u_count;
+          v_count = order_v_count;
+        end
+        if (order_readout_start) begin
+          window = order_readout_window;
+          readouts++;
+          if (readouts == 1 && window != WINDOW_BITS'(4)) begin
+            $display("ERROR sequencer order: window %0d ran before window 4, plane 0 closing at cycle %0d", window,
+                     delay);
+            errors++;
+          end
+          if (window == WINDOW_BITS'(4) || window == WINDOW_BITS'(5)) begin
+            if (windows_seen[window - 4]) begin
+              $display("ERROR sequencer order: window %0d ran twice, plane 0 closing at cycle %0d", window, delay);
+              errors++;
+            end
+            windows_seen[window - 4] = 1'b1;
+          end
+          if ((u_count != '0 && u_count != window[7:0]) || (v_count != '0 && v_count != window[7:0])
+              || (order_c_count != '0 && order_c_count != window[7:0])) begin
+            $display("ERROR sequencer order: window %0d took buffers of windows %0d, %0d and %0d, plane 0 closing at cycle %0d",
+                     window, u_count, v_count, order_c_count, delay);
+            errors++;
+          end
+        end
+      end
+      if (windows_seen != 2'b11) begin
+        $display("ERROR sequencer order: windows 4 and 5 ran as %b in %0d cycles, plane 0 closing at cycle %0d",
+                 windows_seen, cycle, delay);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     string test;
     logic [31:0] value;
@@ -930,6 +1088,8 @@ module power_tb;
       bank_scrub();
     end else if (test == "bank_interlock") begin
       bank_interlock();
+    end else if (test == "sequencer_order") begin
+      sequencer_order();
     end else if (test == "lane_geometry") begin
       lane_geometry();
     end else if (test == "ingest_restart") begin
