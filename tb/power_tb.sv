@@ -1,6 +1,5 @@
-// Register file counters over several carries of their lower halves, vote merging and the
-// scrub in one accumulator bank, the timeout count of one plane across a close, the
-// sequencer's scrub guard after a clear, and a pair lane's geometry copies while it holds a task
+// Units' bench: register file counters, one accumulator bank, one plane, two window
+// sequencers, one pair lane and the vote crossbar
 module power_tb;
   import spv_pkg::*;
 
@@ -419,6 +418,67 @@ module power_tb;
     .scrub_pass_done      ('0),
     .window_finished      ()
   );
+
+  // The crossbar between six lane heads driven by the tests and sixteen banks that return
+  // each credit eight cycles after the push
+  localparam int RETURN_DELAY = 8;
+
+  vote_t [N_LANES-1:0] xbar_lane_vote = '0;
+  logic [N_LANES-1:0][BANKS-1:0] xbar_request = '0;
+  logic [N_LANES-1:0] xbar_pop;
+  logic [N_LANES-1:0] xbar_popped;
+  logic [BANKS-1:0] xbar_push;
+  bank_vote_t [BANKS-1:0] xbar_bank_vote;
+  logic [BANKS-1:0][1:0] xbar_credit_return;
+  logic [BANKS-1:0][RETURN_DELAY-1:0] xbar_return_pipe;
+  logic xbar_idle;
+
+  vote_crossbar #(.N_LANES(N_LANES)) crossbar (
+    .clk                (clk),
+    .reset              (reset),
+    .lane_vote          (xbar_lane_vote),
+    .lane_request       (xbar_request),
+    .lane_pop           (xbar_pop),
+    .bank_push          (xbar_push),
+    .bank_vote          (xbar_bank_vote),
+    .bank_credit_return (xbar_credit_return),
+    .idle               (xbar_idle)
+  );
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      xbar_credit_return[b] = {1'b0, xbar_return_pipe[b][RETURN_DELAY-1]};
+    end
+  end
+
+  // Every vote from its grant until its credit leaves the bank keeps idle low. Idle is
+  // registered twice behind the grant, so it is held against the state two cycles before.
+  int xbar_owed;
+  int xbar_pushes;
+  int xbar_idle_faults;
+  logic [1:0] xbar_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      xbar_return_pipe <= '0;
+      xbar_popped <= '0;
+      xbar_owed <= 0;
+      xbar_pushes <= 0;
+      xbar_idle_faults <= 0;
+      xbar_busy <= 2'b11;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        xbar_return_pipe[b] <= {xbar_return_pipe[b][RETURN_DELAY-2:0], xbar_push[b]};
+      end
+      xbar_popped <= xbar_pop;
+      xbar_owed <= xbar_owed + $countones(xbar_pop) - $countones(xbar_credit_return);
+      xbar_pushes <= xbar_pushes + $countones(xbar_push);
+      xbar_busy <= {xbar_busy[0], (xbar_pop != '0) || (xbar_owed != 0)};
+      if (xbar_idle && xbar_busy[1]) begin
+        xbar_idle_faults <= xbar_idle_faults + 1;
+      end
+    end
+  end
 
   // Expected counts, in register order from OVERFLOW_U
   logic [31:0] expected [COUNTERS];
@@ -1065,6 +1125,85 @@ module power_tb;
     end
   endtask
 
+  // Lane votes to given banks, each held until the crossbar pops it
+  task automatic crossbar_send(input int lane, input logic [3:0] bank, input int gap);
+    while (xbar_request[lane] != '0) @(negedge clk);
+    repeat (gap) @(negedge clk);
+    xbar_lane_vote[lane] = '{bank: bank, address: 8'(lane * 16 + int'(bank)), entry: 2'(lane), charge: 8'd1};
+    xbar_request[lane] = BANKS'(1) << bank;
+  endtask
+
+  task automatic crossbar_wait_idle(input string phase);
+    int cycle;
+    cycle = 0;
+    while ((xbar_request != '0 || xbar_owed != 0 || !xbar_idle) && cycle < 200) begin
+      @(negedge clk);
+      cycle++;
+    end
+    if (!xbar_idle) begin
+      $display("ERROR crossbar %s: not idle %0d cycles on, %0d credits out", phase, cycle, xbar_owed);
+      errors++;
+    end
+  endtask
+
+  // A vote in the crossbar must keep idle low from its grant until its credit is back, also
+  // when it is the only vote of the window and sits between the stages
+  task automatic crossbar_idle();
+    int sent;
+
+    repeat (20) @(negedge clk);
+    if (!xbar_idle) begin
+      $display("ERROR crossbar: not idle after reset");
+      errors++;
+    end
+
+    // one vote alone, on every lane in turn
+    sent = 0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      crossbar_send(lane, 4'(3 * lane + 1), 0);
+      sent++;
+      crossbar_wait_idle("after a single vote");
+    end
+
+    // sparse votes with gaps of up to a dozen cycles
+    for (int i = 0; i < 40; i++) begin
+      crossbar_send(i % N_LANES, 4'($urandom), $urandom_range(0, 12));
+      sent++;
+    end
+    crossbar_wait_idle("after sparse votes");
+
+    // every lane at once, mostly into two banks, so the credits run low
+    for (int i = 0; i < 20; i++) begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (xbar_request[lane] == '0) begin
+          xbar_lane_vote[lane] = '{bank: 4'(i % 2), address: 8'(i), entry: 2'(lane), charge: 8'd1};
+          xbar_request[lane] = BANKS'(1) << (i % 2);
+          sent++;
+        end
+      end
+      @(negedge clk);
+    end
+    crossbar_wait_idle("after a burst");
+
+    if (xbar_pushes != sent) begin
+      $display("ERROR crossbar: %0d votes reached the banks, %0d sent", xbar_pushes, sent);
+      errors++;
+    end
+    if (xbar_idle_faults != 0) begin
+      $display("ERROR crossbar: idle in %0d cycles with a vote in flight", xbar_idle_faults);
+      errors++;
+    end
+  endtask
+
+  // lane model: a popped head is gone after the edge
+  always @(negedge clk) begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (xbar_popped[lane]) begin
+        xbar_request[lane] = '0;
+      end
+    end
+  end
+
   initial begin
     string test;
     logic [31:0] value;
@@ -1090,6 +1229,8 @@ module power_tb;
       bank_interlock();
     end else if (test == "sequencer_order") begin
       sequencer_order();
+    end else if (test == "crossbar_idle") begin
+      crossbar_idle();
     end else if (test == "lane_geometry") begin
       lane_geometry();
     end else if (test == "ingest_restart") begin
