@@ -81,10 +81,10 @@ $(ECO_DIR)/synth.stamp: $(ECO_DIR)/src.stamp constraints/func.sdc tools/synth.tc
 # The patch: the registers whose next state changed, and the gates to copy for them
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 
-$(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def \
+$(ECO_PATCH_DIR)/patch.tcl: $(ECO_DIR)/synth.stamp $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def $(ROUTED_CHAIN_ORDER) \
   scripts/eco_patch.py scripts/netlist_sim.py $(wildcard eco/$(ECO_NAME)/settings.mk)
 	ECO_NAME=$(ECO_NAME) PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(PNR_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
-		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(PNR_DIR)/scan_chains.tsv \
+		--def-file $(PNR_RESULTS)/6_final.def --chain-order $(ROUTED_CHAIN_ORDER) \
 		--liberty '$(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*' --out $(ECO_PATCH_DIR) $(ECO_PATCH_OPTIONS) \
 		> $(ECO_PATCH_DIR).log 2>&1 || { tail -5 $(ECO_PATCH_DIR).log; exit 1; }
 	cat $(ECO_PATCH_DIR).log
@@ -110,13 +110,13 @@ $(ECO_SPARE_DIR)/arrivals.tsv: $(ECO_SPARE_DIR)/patch_logic.v $(PNR_RESULTS)/6_f
 		$(OPENROAD_EXE) -no_splash -threads $(ECO_THREADS) -exit flow/eco_arrivals.tcl > $(ECO_SPARE_DIR)/arrivals.log 2>&1 \
 		|| { tail -5 $(ECO_SPARE_DIR)/arrivals.log; exit 1; }
 
-$(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(ECO_SPARE_DIR)/arrivals.tsv \
+$(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(ECO_SPARE_DIR)/arrivals.tsv $(ROUTED_CHAIN_ORDER) \
   $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.def
 	PYTHONHASHSEED=0 python3 scripts/eco_spares.py assign --patch $(ECO_PATCH_DIR)/patch.json --liberty $(ECO_SPARE_LIBERTY) \
 		--name $(ECO_NAME) --out $(ECO_SPARE_DIR) --mapped $(ECO_SPARE_DIR)/patch_mapped.v \
 		--arrivals $(ECO_SPARE_DIR)/arrivals.tsv \
 		--netlist $(PNR_RESULTS)/6_final.v --def-file $(PNR_RESULTS)/6_final.def \
-		--chain-order $(PNR_DIR)/scan_chains.tsv > $(ECO_SPARE_DIR)/assign.log 2>&1 \
+		--chain-order $(ROUTED_CHAIN_ORDER) > $(ECO_SPARE_DIR)/assign.log 2>&1 \
 		|| { tail -5 $(ECO_SPARE_DIR)/assign.log; exit 1; }
 	cat $(ECO_SPARE_DIR)/assign.log
 

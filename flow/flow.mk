@@ -103,6 +103,17 @@ $(PNR_REPORTS)/path_classes_routed.md: $(PNR_RESULTS)/6_final.def flow/path_clas
 	python3 scripts/path_classes.py $(@:.md=.tsv) --detail 30 > $@
 	cat $@
 
+# Scan chain order of the routed netlist, for pattern tools and ECOs. The repairs reorder flops
+# within the stitched chains, so the order is traced from the netlist, and each chain must hold
+# the flops that were stitched into it.
+ROUTED_CHAIN_ORDER := $(PNR_DIR)/scan_chains_routed.tsv
+
+.PHONY: scan-order
+scan-order: $(ROUTED_CHAIN_ORDER)
+
+$(ROUTED_CHAIN_ORDER): $(PNR_RESULTS)/6_final.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< --stitched $(PNR_DIR)/scan_chains.tsv --chains 8 --write-order $@
+
 # Spare cells of the routed layout, for the next metal-only ECO
 # 48 groups of 17 cells (the spare cell settings in config.mk), all of them still free.
 SPARE_CELLS_EXPECTED ?= 816

@@ -7,6 +7,8 @@ CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_CHAIN_ORDER ?= build/pnr/scan_chains.tsv
+# The layout's repairs reorder flops within the stitched chains; an ECO's order file is exact
+CHECK_CHAIN_MATCH ?= stitched
 CHECK_SIGNOFF_REPORT ?= build/signoff/spv_slice/report.json
 CHECK_MACRO_LIBS ?= build/views/fakeram_256x64.lib build/views/fakeram7_128x64.lib
 CHECK_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
@@ -35,7 +37,7 @@ check-slvt-share:
 .PHONY: check-scan-balance
 check-scan-balance:
 	@$(RUN_CHECK) scan_balance $(CHECK_DIR)/logs/scan_balance.log 300 $(CHECK_NETLIST) $(CHECK_CHAIN_ORDER) -- \
-		python3 scripts/scan_chains.py $(CHECK_NETLIST) --order $(CHECK_CHAIN_ORDER) --chains 8 \
+		python3 scripts/scan_chains.py $(CHECK_NETLIST) --$(CHECK_CHAIN_MATCH) $(CHECK_CHAIN_ORDER) --chains 8 \
 		--balance-pct 10 --plusargs $(CHECK_CHAIN_ARGS)
 
 # Clock skew, insertion delay and clock-path slew of the routed design
@@ -103,6 +105,9 @@ check-selftest: $(CHECK_CELL_MODELS)
 		CHECK_DIR=$(SELFTEST) CHECK_NETLIST=$(SELFTEST)/bypassed.v)
 	$(call expect_failure,chain 0 bypassed in the balance,chain 0,$(SELFTEST_MAKE) check-scan-balance \
 		CHECK_DIR=$(SELFTEST)/balance CHECK_NETLIST=$(SELFTEST)/bypassed.v)
+	awk -F'\t' -v OFS='\t' '$$1 == 0 && $$2 == 5 { $$1 = 1 } { print }' $(CHECK_CHAIN_ORDER) > $(SELFTEST)/moved.tsv
+	$(call expect_failure,a flop stitched into another chain,chain 0,$(SELFTEST_MAKE) check-scan-balance \
+		CHECK_DIR=$(SELFTEST)/moved CHECK_CHAIN_ORDER=$(SELFTEST)/moved.tsv)
 
 	# a spare AND2 between two flops of a chain passes the chain only with both inputs on it
 	printf '%s\n' 'module chain (scan_in, scan_out);' \

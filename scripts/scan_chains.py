@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Scan chains traced back from each scan_out port through the netlist."""
+"""Scan chains traced back from each scan_out port through the netlist.
+
+The layout stitches the chains by place and writes their order. Its repairs may then reorder the
+flops within a chain, so against that stitched order (--stitched) each chain must hold the same
+flops and lockup latches, in any order, and --write-order writes the order of the netlist. With
+--order the netlist must follow the order file exactly, as for an ECO's layout, which keeps the
+order that it writes.
+"""
 import argparse
 import pathlib
 import re
@@ -7,7 +14,9 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", type=pathlib.Path)
-parser.add_argument("--order", type=pathlib.Path, help="chain order file of the layout")
+parser.add_argument("--order", type=pathlib.Path, help="chain order that the netlist must follow exactly")
+parser.add_argument("--stitched", type=pathlib.Path, help="stitched chain order: the same flops in each chain")
+parser.add_argument("--write-order", type=pathlib.Path, help="chain order of the netlist, written out")
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--balance-pct", type=float, default=10.0)
 parser.add_argument("--plusargs", type=pathlib.Path, help="lengths and polarities for the shift simulation")
@@ -141,6 +150,7 @@ def trace(chain):
             inversions += 1
             net = others[0]
         elif cell.startswith("DLL"):
+            flops.append(instance)
             net = pins["D"]
         elif spare_stage(cell, pins):
             # a spare that the ECO's timing repair wired as a buffer (or an inverter)
@@ -153,26 +163,65 @@ def trace(chain):
     fail(f"chain {chain}: no end found")
 
 
-chains = [trace(chain) for chain in range(arguments.chains)]
+cells = {instance: cell for instance, cell, _ in drivers.values()}
+elements = [trace(chain) for chain in range(arguments.chains)]
+chains = [([name for name in names if not cells[name].startswith("DLL")], inversions)
+          for names, inversions in elements]
 lengths = [len(flops) for flops, _ in chains]
 
-# The layout's order file must name the same flops in the same order
-if arguments.order:
-    if not arguments.order.is_file():
-        fail(f"no chain order file {arguments.order}")
+
+def read_order(path):
+    """Elements of each chain in the file's order, lockup latches included, and their clocks"""
+    if not path.is_file():
+        fail(f"no chain order file {path}")
     ordered = {}
-    for line in arguments.order.read_text().splitlines():
+    clocks = {}
+    for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if line.startswith("#") or len(fields) < 3 or fields[1] == "-":
+        if line.startswith("#") or len(fields) < 5:
             continue
         ordered.setdefault(int(fields[0]), []).append(fields[2])
-    for chain, (flops, _) in enumerate(chains):
+        clocks[fields[2]] = fields[4]
+    return ordered, clocks
+
+
+# An exact order file must name the same elements in the same order
+if arguments.order:
+    ordered, _ = read_order(arguments.order)
+    for chain, (names, _) in enumerate(elements):
         listed = ordered.get(chain, [])
-        if listed != flops:
-            first = next((index for index, pair in enumerate(zip(listed, flops)) if pair[0] != pair[1]),
-                         min(len(listed), len(flops)))
-            fail(f"chain {chain}: the order file lists {len(listed)} flops and the netlist has "
-                 f"{len(flops)}, first difference at position {first + 1}")
+        if listed != names:
+            first = next((index for index, pair in enumerate(zip(listed, names)) if pair[0] != pair[1]),
+                         min(len(listed), len(names)))
+            fail(f"chain {chain}: the order file lists {len(listed)} elements and the netlist has "
+                 f"{len(names)}, first difference at position {first + 1}")
+
+# The stitched order must name the same elements in each chain, in any order
+reordered = 0
+if arguments.stitched:
+    stitched, clocks = read_order(arguments.stitched)
+    for chain, (names, _) in enumerate(elements):
+        listed = stitched.get(chain, [])
+        missing = sorted(set(listed) - set(names))
+        extra = sorted(set(names) - set(listed))
+        if missing or extra or len(names) != len(listed):
+            fail(f"chain {chain}: {len(names)} elements in the netlist, {len(listed)} stitched; "
+                 f"not in the netlist: {' '.join(missing[:3]) or 'none'}; not stitched: {' '.join(extra[:3]) or 'none'}")
+        reordered += sum(a != b for a, b in zip(listed, names))
+    if arguments.write_order:
+        lines = ["# chain\tposition\tinstance\tcell\tclock"]
+        for chain, (names, _) in enumerate(elements):
+            position = 0
+            for name in names:
+                if cells[name].startswith("DLL"):
+                    lines.append(f"{chain}\t-\t{name}\t{cells[name]}\t{clocks[name]}")
+                else:
+                    position += 1
+                    lines.append(f"{chain}\t{position}\t{name}\t{cells[name]}\t{clocks[name]}")
+        arguments.write_order.parent.mkdir(parents=True, exist_ok=True)
+        arguments.write_order.write_text("\n".join(lines) + "\n")
+elif arguments.write_order:
+    fail("--write-order needs --stitched for the clocks of the elements")
 
 if arguments.plusargs:
     words = [f"+chains={arguments.chains}"]
@@ -185,6 +234,8 @@ longest = max(lengths)
 shortest = min(lengths)
 spread = 100.0 * (longest - shortest) / longest if longest else 100.0
 figure = f"{len(lengths)} chains of {shortest} to {longest} flops, {sum(lengths)} in all, spread {spread:.2f}%"
+if arguments.stitched:
+    figure += f", each as stitched ({reordered} places reordered by the layout)"
 if shortest == 0 or spread > arguments.balance_pct:
     fail(f"{figure} (at most {arguments.balance_pct:g}%)")
 print(f"scan_balance: PASS, {figure} (at most {arguments.balance_pct:g}%)")
