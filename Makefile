@@ -73,6 +73,20 @@ power-mutants:
 		--out $(POWER_MUTANT_DIR)/mutants \
 		$(POWER_MUTANT_OPTIONS)
 
+# Mutants of the logic changed for 1.75 GHz: each must fail some run of the slice bench, the
+# close runs, the tick-order runs or the units' bench
+GRADE_MUTANT_DIR := build/grade_mutants
+GRADE_MUTANT_OPTIONS ?= --jobs 4 --build-threads 2
+.PHONY: grade-mutants
+grade-mutants:
+	rm -rf $(GRADE_MUTANT_DIR)
+	mkdir -p $(GRADE_MUTANT_DIR)/src
+	cp -r rtl model tb $(GRADE_MUTANT_DIR)/src/
+	python3 scripts/eco_mutants.py --design design.json --source $(GRADE_MUTANT_DIR)/src \
+		--config $(SIGNOFF_CONFIG) --config tests/power_bench.toml --mutants tests/grade_mutants.txt \
+		--out $(GRADE_MUTANT_DIR)/mutants \
+		$(GRADE_MUTANT_OPTIONS)
+
 # What CI runs on every landing
 ci:
 	scripts/ci.sh

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks of every landing: locked limits, testbench, coverage and mutants, the lane-rate model,
-# the flow at full size through detailed routing, early sign-off and the floorplan check on the
+# the mutants of the 1.75 GHz changes, the flow at full size through detailed routing, early sign-off and the floorplan check on the
 # placed design, routed slack and router violations against the pending list, and equivalence
 # with the RTL.
 set -euo pipefail
@@ -29,6 +29,10 @@ measured=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["fig
   build/signoff/spv_slice/report.json)
 python3 model/lane_rate.py --check "$measured" --tolerance 2
 
+step "mutants of the logic changed for 1.75 GHz, beside synthesis and the layout"
+make --no-print-directory grade-mutants > build/grade_mutants.log 2>&1 &
+mutants=$!
+
 step "synthesis"
 make --no-print-directory synth
 
@@ -47,6 +51,14 @@ python3 scripts/flow_status.py --timing "$reports/6_final_timing.rpt" \
 
 step "equivalence: RTL to synthesized netlist to routed netlist"
 make --no-print-directory equiv
+
+step "mutants of the logic changed for 1.75 GHz"
+if wait "$mutants"; then
+  tail -n 1 build/grade_mutants.log
+else
+  tail -n 40 build/grade_mutants.log
+  exit 1
+fi
 
 echo
 echo "CI PASS"
