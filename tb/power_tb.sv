@@ -983,12 +983,71 @@ module power_tb;
     bank_group_done <= done;
   endtask
 
+  // Interlock watch. The queue is modelled in push order, and each credit must name its head
+  // at the macro's address port. A credit follows the verdict's progress by two cycles and its
+  // readout_active by one, so an issue is checked against those. A head that the progress has
+  // let through must issue within ISSUE_WAIT cycles.
+  localparam int ISSUE_WAIT = 6;
+  localparam int QUEUE_SLOTS = 16;
+  logic interlock_watch = 1'b0;
+  bank_vote_t waiting_votes [$];
+  logic active_before = 1'b0;
+  logic [GROUP_BITS:0] done_before = '0;
+  logic [GROUP_BITS:0] done_earlier = '0;
+  int head_wait = 0;
+
+  always @(posedge clk) begin
+    bank_vote_t issued;
+    logic [GROUP_BITS-1:0] group;
+
+    if (interlock_watch) begin
+      if (credit_return != 2'd0) begin
+        head_wait = 0;
+        if ((credit_return != 2'd1) || (waiting_votes.size() == 0)) begin
+          $display("ERROR interlock: %0d credits back with %0d votes waiting", credit_return, waiting_votes.size());
+          errors++;
+        end else begin
+          issued = waiting_votes.pop_front();
+          group = issued.address[GROUP_BITS-1:0];
+          if (bank.u_sram.address !== issued.address) begin
+            $display("ERROR interlock: word 0x%02h read where the head 0x%02h issues", bank.u_sram.address,
+                     issued.address);
+            errors++;
+          end
+          if (active_before && ({1'b0, group} >= done_earlier)) begin
+            $display("ERROR interlock: vote to 0x%02h issued while the readout had passed only groups below %0d",
+                     issued.address, done_earlier);
+            errors++;
+          end
+        end
+      end else if ((waiting_votes.size() != 0)
+                   && (!bank_readout_active || ({1'b0, waiting_votes[0].address[GROUP_BITS-1:0]} < bank_group_done))) begin
+        head_wait++;
+        if (head_wait == ISSUE_WAIT) begin
+          $display("ERROR interlock: vote to 0x%02h held %0d cycles after the readout passed its group",
+                   waiting_votes[0].address, ISSUE_WAIT);
+          errors++;
+        end
+      end else begin
+        head_wait = 0;
+      end
+      if (push) begin
+        waiting_votes.push_back(push_vote);
+      end
+    end
+
+    active_before = bank_readout_active;
+    done_earlier = done_before;
+    done_before = bank_group_done;
+  end
+
   // During a readout that has passed groups 0 to 3, a vote to group 6 waits and one to group 1
   // goes on. The blocked vote comes both into an empty queue and as the entry behind a head that
   // issues, and each goes once the readout has passed its group.
   task automatic bank_interlock();
     bank_clear();
     bank_issues_seen = bank_issues;
+    interlock_watch = 1'b1;
     bank_readout_progress(1'b1, 4'd4);
 
     // into an empty queue, a passed group and then a waiting one
@@ -1046,6 +1105,90 @@ module power_tb;
       $display("ERROR interlock: bank not idle at the end");
       errors++;
     end
+
+    // bursts at every fill, slot phase and progress step
+    for (int stale = 0; stale < 2; stale++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int length = 1; length <= 6; length++) begin
+          for (int blocked = -1; blocked < length; blocked++) begin
+            interlock_burst((stale == 1) ? 3'd7 : 3'd0, 1'(phase), length, blocked, -1, 4'd4);
+            for (int step = 0; step <= 4; step += 2) begin
+              interlock_burst((stale == 1) ? 3'd7 : 3'd0, 1'(phase), length, blocked, step, 4'd6);
+              interlock_burst((stale == 1) ? 3'd7 : 3'd0, 1'(phase), length, blocked, step, 4'd7);
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // A burst of votes pushed back to back into an empty queue, starting in either slot phase,
+  // during a readout that has passed groups 0 to 3. The vote at blocked_position goes to group
+  // 6, the others to groups 1 to 3. Across lengths and phases the group 6 vote thus arrives at
+  // fills 0 to 3, both as the head issues and between issues. The progress may step to
+  // step_done during the burst, and later steps to 6 (not past group 6) and then to 7.
+  //
+  // Every queue slot is first loaded with a vote to stale_group, so a verdict that takes its
+  // group from the stale tail slot instead of the arriving vote lets a group 6 vote through
+  // early (stale group 0) or holds a passed one (stale group 7).
+  logic [4:0] interlock_serial = '0;
+
+  task automatic interlock_burst(input logic [GROUP_BITS-1:0] stale_group, input logic start_phase,
+                                 input int length, input int blocked_position, input int step_cycle,
+                                 input logic [GROUP_BITS:0] step_done);
+    logic [GROUP_BITS-1:0] group;
+
+    // load every slot
+    bank_readout_progress(1'b0, 4'd8);
+    for (int i = 0; i < QUEUE_SLOTS; i++) begin
+      push <= 1'b1;
+      push_vote <= '{address: {interlock_serial, stale_group}, entry: 2'd0, charge: 8'd5};
+      interlock_serial++;
+      @(posedge clk);
+    end
+    push <= 1'b0;
+    do @(posedge clk); while (!bank_idle);
+
+    bank_readout_progress(1'b1, 4'd4);
+    repeat (3) @(posedge clk);
+    do @(posedge clk); while (bank_phase != start_phase);
+
+    // the burst
+    for (int i = 0; (i < length) || (i <= step_cycle); i++) begin
+      if (i < length) begin
+        group = (i == blocked_position) ? 3'd6 : 3'(1 + i % 3);
+        push <= 1'b1;
+        push_vote <= '{address: {interlock_serial, group}, entry: 2'(i), charge: 8'd5};
+        interlock_serial++;
+      end else begin
+        push <= 1'b0;
+      end
+      if (i == step_cycle) begin
+        bank_group_done <= step_done;
+      end
+      @(posedge clk);
+    end
+    push <= 1'b0;
+    repeat (24) @(posedge clk);
+
+    // not past group 6, then past it
+    if (bank_group_done < 4'd6) begin
+      bank_readout_progress(1'b1, 4'd6);
+      repeat (16) @(posedge clk);
+    end
+    if (bank_group_done < 4'd7) begin
+      bank_readout_progress(1'b1, 4'd7);
+      repeat (16) @(posedge clk);
+    end
+    if (waiting_votes.size() != 0) begin
+      $display("ERROR interlock: %0d of %0d votes left once group 6 passed", waiting_votes.size(), length);
+      $display("  stale group %0d, phase %0b, group 6 at %0d, step at %0d", stale_group, start_phase,
+               blocked_position, step_cycle);
+      errors++;
+    end
+
+    bank_readout_progress(1'b0, 4'd8);
+    do @(posedge clk); while (!bank_idle);
   endtask
 
   // Planes 1 and 2 hold window 5 closed, and plane 0 is still in window 4. At a time swept
