@@ -121,7 +121,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "$(CTS_BUFFERS:%=%_ASAP7_75t_$(PRIMARY_VT_TAG))" \
   -root_buf BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 0
+# The repairs after the tree and at global route aim 15 ps past the clock. Aiming at 0, the
+# layout met setup, but the repairs left a clock buffer whose routed slew was 1.7 ps over the
+# specification's 70 ps; aiming at 15 gave the same routed setup with the tree within 62 ps.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
 # Global route

@@ -41,8 +41,8 @@ check-scan-balance:
 		--balance-pct 10 --plusargs $(CHECK_CHAIN_ARGS)
 
 # Clock skew, insertion delay and clock-path slew of the routed design
-# The slew limit is the one the tree is built to, taken from the layout settings.
-CHECK_CLOCK_SLEW_PS ?= $(shell sed -n 's/^export CTS_CLOCK_SLEW = *//p' flow/config.mk)
+# The slew limit is the specification's 70 ps, which the tree is also built to.
+CHECK_CLOCK_SLEW_PS ?= 70
 
 .PHONY: check-clock-tree
 check-clock-tree:
