@@ -655,9 +655,11 @@ without a reset is loaded or masked before it is used. No finding was serious:
        passes every run, and only the workload's lane rate falls, from 0.762 to 0.626. Such a
        bank could also let a vote through before readout has passed its group.
      - risk
-     - A units' bench run that holds votes against readout progress, with the queue at every
-       fill, and the mutant in the list of the 1.75 GHz mutants.
-     - ``make grade-mutants`` (see below)
+     - The units' bench run bank_interlock checks every issue against the readout progress
+       that the verdict used, over bursts that put an arrival at every fill in issue and idle
+       cycles, and the mutant (interlock_second_ignores_arrival) is in the list of the 1.75 GHz
+       mutants, which it fails with 482 errors.
+     - units' bench ``bank_interlock``, ``make grade-mutants``
    * - G2
      - The lane-rate model kept release 2.1's output stage.
      - remark
