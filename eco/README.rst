@@ -6,6 +6,8 @@ routed database that ``make finish`` rebuilds, copy in the logic of the changed 
 route only the nets that the change touched. The release's RTL, model and bench stay frozen
 while the ECO is under way, so the change is kept here as patches against them, in a folder
 named after the ECO (``eco2`` for ECO 2). Every ECO target takes that name as ``ECO_NAME``.
+No ECO is under way now: ECO 2's folder and sign-off configuration stay at release 2.1
+(commit 8ecc9db), and from release 3.0 its change is part of the RTL.
 
 Contents of a folder
 --------------------
@@ -71,7 +73,12 @@ and timed, and kept only if setup and slew improve without hold getting worse. I
 try to ``repair.log`` and the paths left under the margin to ``repair_paths.rpt`` beside the
 database, and fails if any start cell was added, removed, resized or moved. ``make
 eco-spare-cells`` lists the spares used and those still free. ECO 2
-(``runs/eco2.rst``) was made this way.
+(``runs/eco2.rst``) was made this way, on release 2.0's spares. Release 3.0's spare groups hold
+scan flops (SDFHx1), a BUFx4f, inverting gates and a tie-high instead (specification, Spare
+cells); the mapping and the assignment have not been run on that mix, and a new register would
+take an SDFHx1 with its own scan input rather than a plain flop with an OA21 mux, which the
+assignment does not yet do. The chain order that the stages read is the routed one
+(``make scan-order``).
 
 Signing off
 -----------
