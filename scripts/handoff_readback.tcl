@@ -137,7 +137,7 @@ if {$step eq "macro"} {
   record "top: [llength [get_cells *]] instance of [get_property [get_cells u_slice] ref_name], [llength [get_ports *]] ports"
 
   # Top constraints with no budget outside the block
-  create_clock -name core_clk -period 666.667 [get_ports core_clk]
+  create_clock -name core_clk -period 571.429 [get_ports core_clk]
   create_clock -name reg_clk -period 4000 [get_ports reg_clk]
   set_clock_groups -asynchronous -group core_clk -group reg_clk
   set_propagated_clock [all_clocks]
