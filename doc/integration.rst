@@ -4,16 +4,61 @@ spv_slice integration notes
 
 Each ``spv_slice`` is a hard block of 445.176 x 111.24 um in ASAP7, and the chip places ten of
 them. A slice takes three hit streams from the hit finders on its north edge and sends space
-points to the cluster builder on its south edge, both on core_clk at 1.5 GHz. The chip
+points to the cluster builder on its south edge, both on core_clk at 1.75 GHz (1.5 GHz up to
+release 2.1). The chip
 controller reaches its registers through a 4-phase port on reg_clk at 250 MHz on the east
 edge, and the tester reaches its scan chains on the west edge. The slice has no power ring and
 no supply pins of its own at the edge. It is fed only through its bump landings on M9, which
 the chip's bumps must meet.
 
-The behaviour at the ports and the register map are given in the spv_slice interface. The
-current release is 2.0, and its section below gives the figures that it changed. The other
+The behaviour at the ports and the register map are given in the spv_slice interface. Release
+3.0 is the 1.75 GHz grade, and its section below gives what it changes for the chip. The other
 figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
 to SIGNOFF PASS, unless a table names another source.
+
+Release 3.0
+===========
+
+Release 3.0 is the grade for 112 Gb/s hit links: core_clk at 1.75 GHz (571.4 ps at SS). It is a
+new layout of release 2.1's function, with ECO 2's tick-order flags in the RTL, at release 2.1's
+outline, pins, pin order and bump map, so the chip keeps its ten slices in the same strips. Its
+release run is recorded in ``runs/release_3_0.rst``. For the chip it changes the following:
+
+* The clock. core_clk runs at 571.4 ps in func, and the functional constraints
+  (``constraints/func.sdc``, and ``spv_slice_func.sdc`` among the hand-off views) give that
+  period and bound each register-port crossing and each reset path to 571.4 ps. reg_clk stays
+  at 4 ns, and shift stays at 200 MHz.
+* The port delays are the same in picoseconds: hit inputs 235 ps, ready outputs 300 ps,
+  sp_ready 330 ps, space point 270 ps and the register port 2.2 ns, each from the mean clock
+  arrival at the port registers. The slice's share of each port path shrinks by 95 ps (hit
+  inputs 336 ps inside, ready outputs 271 ps, sp_ready 241 ps).
+* The abstract is the same: the hand-off LEF matches release 2.1's in size, in every pin's
+  direction, use, layer and shape, and in the 75 supply pin shapes on M9
+  (``scripts/compare_abstract.py``, ``runs/reports/abstract_3_0.txt``). The bump map, grid and
+  supply pins are release 2.1's.
+* STATUS bits 7 to 9 (order_error_u, _v, _c) are now in the RTL, with the behaviour that ECO 2
+  gave them (spv_slice interface, section Tick order).
+* sp_valid is low for at least one cycle after each transfer, so at most one space point leaves
+  every other cycle, the rate at which the readout reads C hits. After sp_ready has been held
+  low, a backlog in the output stage therefore drains at that rate while the window's reads go
+  on, where release 2.1 could send on consecutive cycles. A write to TIMEOUT applies from the
+  second core cycle after it reaches the core, a cycle later than before (spv_slice interface).
+* The timing models change with the new tree and logic, so the top takes release 3.0's Liberty
+  models. The tree's mean insertion at SS, TT and FF is 296.5, 217.0 and 172.8 ps for core_clk,
+  with 43.1 ps of skew at SS and 61.9 ps of worst clock-path slew (own check ``clock_tree``).
+* The scan chains hold 3,240 or 3,241 flops each. The layout's repairs reorder flops within
+  each stitched chain, so the order for pattern tools is the routed one that ``make
+  scan-order`` writes (``build/pnr/scan_chains_routed.tsv``); every reg_clk flop stays ahead of
+  its chain's lockup latch.
+* The spare cells follow the next spin's mix: 48 groups of 17 (three SDFHx1, two INVx1, a BUFx4f,
+  NAND2x1 twice, NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, AO32x1, AND2x2, OA211x2 and a TIEHIx1
+  beside each group's tie-low), over the band of the logic above the accumulator macros.
+  ``make spare-cells`` lists the 816 cells.
+* Power at the workload and static IR drop: see the table in ``runs/release_3_0.rst`` and the
+  README, which name the run.
+
+Release 2.1 stays the 1.5 GHz part, buildable from commit 8ecc9db with ``make signoff
+SIGNOFF_ARGS=--release``.
 
 Release 2.1
 ===========
@@ -229,7 +274,7 @@ reference.
      - 2.0 ns output
    * - ``core_rst_n``, ``reg_rst_n``
      - none
-     - asynchronous, at most 666.7 ps from the pin to its synchronizer, hold not checked
+     - asynchronous, at most 571.4 ps from the pin to its synchronizer, hold not checked
      - held at 1
    * - ``scan_en``
      - core_clk
@@ -314,28 +359,29 @@ Clocks
      - insertion at SS / TT / FF, skew at SS
    * - core_clk
      - north, x 221.9
-     - 666.7 ps
+     - 571.4 ps
      - 5 ns
      - 20 / 8 ps
-     - 340.5 / 253.2 / 204.2 ps, 37.4 ps
+     - 296.5 / 217.0 / 172.8 ps, 43.1 ps
    * - reg_clk
      - east, y 87.2
      - 4 ns
      - 5 ns
      - 120 / 8 ps
-     - 253.8 / 196.3 / 163.8 ps, 12.4 ps
+     - 252.3 / 193.5 / 159.7 ps, 10.3 ps
 
 The insertion is the mean arrival at the registers from the clock pin, and the skew includes
-the SRAM clock pins (own check ``clock_tree``, both modes alike, run of commit 2648af1). The
-worst clock-path slew is 59.0 ps at SS, against the 70 ps to which the tree is built. The
+the SRAM clock pins (own check ``clock_tree`` on release 3.0's layout, both modes alike). The
+worst clock-path slew is 61.9 ps at SS, against the 70 ps to which the tree is built. The
+sentence below gives release 1.0's sign-off figures. The
 sign-off's own clock check gives 315 ps of insertion and 34 ps of skew at SS, 36 ps of
 clock-pin slew at TT (limit 60 ps) and at most 19.5 ps of skew among the port registers. Both trees are built
 inside the slice, so the chip delivers one clock net to each pin.
 
-In functional mode core_clk runs at 1.5 GHz and reg_clk at 250 MHz, and the two are
+In functional mode core_clk runs at 1.75 GHz and reg_clk at 250 MHz, and the two are
 asynchronous. The only crossing is the register port's 4-phase handshake, in which the request
 and the acknowledge pass 2-flop synchronizers and the address, data and read data are held
-while the other side samples them. Each direction is bounded to one core_clk period (666.7 ps)
+while the other side samples them. Each direction is bounded to one core_clk period (571.4 ps)
 without clock latency, and its hold is not checked. The chip may therefore derive the two
 clocks from any sources.
 
@@ -379,7 +425,7 @@ When both are applied, each must meet its own length, and they may end in either
 reasons for the lengths are in the spv_slice specification, section Minimum reset lengths, and
 the outcome of a reset during a transfer in the spv_slice interface, section Where requests
 meet. The constraints give the reset pins no input delay and bound each pin to its
-synchronizer by 666.7 ps, so the chip times its reset tree up to the pins by its own rules.
+synchronizer by 571.4 ps, so the chip times its reset tree up to the pins by its own rules.
 In test mode the synchronizers are bypassed and the pins act directly, and the tester holds
 both at 1 while it shifts.
 

@@ -1,21 +1,21 @@
 name,figure,value
-spv_slice,bench_lane_pair_rate,0.765
+spv_slice,bench_lane_pair_rate,0.762
 spv_slice,bench_readout_latency,8
-spv_slice,bench_workload_end_ns,10661.4
-spv_slice,bench_workload_start_ns,441.4
-spv_slice,cell_area_um2,17045.3
+spv_slice,bench_workload_end_ns,9217.4
+spv_slice,bench_workload_start_ns,437.4
+spv_slice,cell_area_um2,18866.9
 spv_slice,core_area_um2,48324.2
 spv_slice,die_area_um2,49521.4
 spv_slice,excepted_endpoints,150
 spv_slice,exceptions,11
-spv_slice,hold_slack_ns,0.008199
-spv_slice,max_delays_ns,0.666667
-spv_slice,period_ns,0.666667
-spv_slice,power_mw,70.327
-spv_slice,setup_slack_ns,0.01669
-spv_slice,synth_cells,88676
-spv_slice,timed_endpoints,126084
-spv_slice,wire_length_um,834638
+spv_slice,hold_slack_ns,0.00178
+spv_slice,max_delays_ns,0.5714
+spv_slice,period_ns,0.571429
+spv_slice,power_mw,86.8657
+spv_slice,setup_slack_ns,0.010002
+spv_slice,synth_cells,95934
+spv_slice,timed_endpoints,138166
+spv_slice,wire_length_um,898253
 spv_slice_eco2,bench_lane_pair_rate,0.765
 spv_slice_eco2,bench_readout_latency,8
 spv_slice_eco2,bench_workload_end_ns,10661.4
