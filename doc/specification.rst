@@ -1133,7 +1133,8 @@ Modes
 
 In func, scan_en and test_mode are 0. In shift, test_mode is 1, scan_en is 1 while the chains
 shift and 0 for a capture, and both clocks run at 200 MHz from the tester, rising together.
-Full scan covers every flop except the first stage of each synchronizer, on 8 chains balanced
+Full scan covers every flop except the first stage of each synchronizer and the spare flops,
+which join a chain only when an ECO takes them, on 8 chains balanced
 within 10%. The reg_clk flops join a core_clk chain behind a lockup latch. The clock gates in
 front of the SRAMs open on ``scan_en | test_mode``. The clock gates that synthesis puts in place
 of register enables open on ``scan_en`` alone, so that a capture in test mode loads exactly
@@ -1237,7 +1238,9 @@ never grows: a trial placement at 440 x 110 um held 29,972 um2 of cells, taps an
 (49,551 um2, core 443.0 x 109.1 um inside a 1.08 um margin). The sketch is not to scale.
 From release 2.0 the signal pins are fixed at release 1.1's positions, layers and sizes, which
 ``flow/spv_slice_pins.tcl`` holds, written from release 1.1's hand-off LEF, so that the chip
-takes every later release unchanged.
+takes every later release unchanged. Release 3.0's 1.75 GHz logic (about 96,000 cells, 88,700
+at release 2.0) fills 65% of the same core at placement, and the floorplan check holds the
+placed design within 3 points of that; the layout routes with no violation at that density.
 
 .. code-block:: text
 

@@ -39,6 +39,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*
 # 48,342 um2 of core, which a 445.2 x 111.3 um die gives. The outline never grows.
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT = 4
+# The 1.75 GHz logic of release 3.0 (95,900 synthesized cells, 88,700 at release 2.0) fills 65%
+# of the same core at placement, and the floorplan check holds it within 3 points of that.
+export PLACED_UTILIZATION = 65
 export OUTLINE_WIDTH ?= 445.2
 export OUTLINE_HEIGHT ?= 111.3
 CORE_MARGIN_UM = 1.08

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set target [dict get $settings OUTLINE_UTILIZATION]
+set target [dict get $settings PLACED_UTILIZATION]
 set outline_height [expr {sqrt($used * 100.0 / $target / $target_aspect)}]
 result [expr {abs($utilization - $target) <= 3.0}] utilization \
   "[format %.1f $utilization]% of the core (target $target% within 3 points); $target% would need a core of [format %.1f [expr {$target_aspect * $outline_height}]] x [format %.1f $outline_height] um"
@@ -329,7 +329,8 @@ if {[lsort -unique $lengths] eq {0}} {
   foreach inst $cells {
     set name [$inst getName]
     set cell [[$inst getMaster] getName]
-    if {[string match SDF* $cell] && ![dict exists $in_chains $name]} {
+    # Spare flops stay out of the chains until an ECO takes them
+    if {[string match SDF* $cell] && ![dict exists $in_chains $name] && ![string match spare_* $name]} {
       lappend unchained $name
     }
     if {[regexp $first_stage $name] && [dict exists $in_chains $name]} {
