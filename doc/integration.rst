@@ -54,8 +54,12 @@ release run is recorded in ``runs/release_3_0.rst``. For the chip it changes the
   NAND2x1 twice, NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, AO32x1, AND2x2, OA211x2 and a TIEHIx1
   beside each group's tie-low), over the band of the logic above the accumulator macros.
   ``make spare-cells`` lists the 816 cells.
-* Power at the workload and static IR drop: see the table in ``runs/release_3_0.rst`` and the
-  README, which name the run.
+* Power at the dense-shower workload is 86.87 mW (TT, 0.7 V, macros 34.0 mW at their specified
+  1.75 and 0.934 mW), against 70.45 mW for release 2.1 at 1.5 GHz, so ten slices draw about
+  0.87 W. Static IR drop at 1.25 times it is 2.45% on VDD and 2.29% on VSS, within 3% with the
+  same bumps and grid (record run, ``runs/release_3_0.rst``).
+* Setup slack at SS is +10.0 ps in func, hold slack +1.8 ps at worst, on the sp_ready port at
+  FF with its minimum input delay of 0.
 
 Release 2.1 stays the 1.5 GHz part, buildable from commit 8ecc9db with ``make signoff
 SIGNOFF_ARGS=--release``.
@@ -373,9 +377,9 @@ Clocks
 The insertion is the mean arrival at the registers from the clock pin, and the skew includes
 the SRAM clock pins (own check ``clock_tree`` on release 3.0's layout, both modes alike). The
 worst clock-path slew is 61.9 ps at SS, against the 70 ps to which the tree is built. The
-sentence below gives release 1.0's sign-off figures. The
-sign-off's own clock check gives 315 ps of insertion and 34 ps of skew at SS, 36 ps of
-clock-pin slew at TT (limit 60 ps) and at most 19.5 ps of skew among the port registers. Both trees are built
+sign-off's own clock check gives 275 ps of insertion and 42 ps of skew at SS, 38 ps of
+clock-pin slew at TT (limit 60 ps) and at most 24.4 ps of skew among the port registers
+(record run of release 3.0). Both trees are built
 inside the slice, so the chip delivers one clock net to each pin.
 
 In functional mode core_clk runs at 1.75 GHz and reg_clk at 250 MHz, and the two are

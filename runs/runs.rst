@@ -478,3 +478,33 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 95,956
      - trial_1_75.rst
+   * - Every 1.75 GHz change, repairs aiming 15 ps past the clock (clock-path slew 61.9 ps)
+     - 2e2f587
+     - routed
+     - +11.7
+     - 0
+     - +2.1
+     - n/a
+     - 0
+     - 95,934
+     - release_3_0.rst
+   * - Record run of that layout (SIGNOFF PASS, 29 checks, 86.87 mW; own checks 9 of 9)
+     - 2e2f587
+     - sign-off
+     - +10.0
+     - 0
+     - +1.8
+     - n/a
+     - 0
+     - 95,934
+     - release_3_0.rst
+   * - Release 3.0 run: make signoff with the release bars on a clean clone (SIGNOFF PASS, 30 checks, record 19 of 19; own checks 9 of 9; 49 min; DEF equal to the record run's)
+     - 2673af0
+     - sign-off
+     - +10.0
+     - 0
+     - +1.8
+     - n/a
+     - 0
+     - 95,934
+     - release_3_0.rst

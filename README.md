@@ -17,15 +17,95 @@ RTL was restructured where the 1.5 GHz design missed the faster clock (specifica
 Stage budget), the layout's repairs run at high effort, and the layout carries the next spin's
 spare cells. Release 2.1 (commit 8ecc9db) stays the signed-off 1.5 GHz part.
 
-RELEASE_3_0_PICTURE
+![Routed layout of release 3.0, the layout of commit 2e2f587's flow settings (made by flow/layout_picture.tcl)](runs/layout_3_0.png)
 
 ## Targets and results of release 3.0
 
-RELEASE_3_0_TABLE
+The figures are those of the record run, `signoff run signoff/spv_slice.toml --record -j 8` on
+the layout that the committed flow builds at 2e2f587 (commit 2673af0 holds its row of
+`runs/signoff.csv`), with the own checks and `make ir-report` on the same layout, unless the row
+names another run. The release run, `make signoff
+SIGNOFF_ARGS="--release -j 8"` on a clean clone of 2673af0, rebuilt the same layout and met the
+same figures (`runs/release_3_0.rst`).
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| core_clk period at SS (0.63 V, 100 C) | 571.4 ps (1.75 GHz) | met | sign-off slack, record run |
+| setup at SS with 5% OCV, every mode | slack >= 0 | +10.0 ps func, +920.1 ps shift | sign-off slack, record run |
+| hold at SS, TT and FF, every mode | slack >= 0 | +1.8 ps worst (FF, sp_ready to the readout's transfer flag) | sign-off slack, record run |
+| workload power (TT, 0.7 V, macros as specified) | at most 99.0 mW | 86.87 mW (release 2.1 at 1.5 GHz: 70.45) | sign-off power, record run |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 2.45% VDD, 2.29% VSS (at 108.6 mW) | `make ir-report` on the record run's layout |
+| SLVT share of cells | at most 32% | 12.56% | own check `slvt_share` |
+| lane pair rate, dense shower | at least 0.7 per lane | 0.762 | bench `+test=workload` at 571.4 ps |
+| readout latency | at most 8 cycles | 8 | bench `+test=latency` at 571.4 ps |
+| released, close and tick-order runs | pass | 29 of 29 pass | sign-off bench |
+| scan chain balance, shift through every chain | within 10%, passes | 8 chains of 3,240 to 3,241 flops (0.03%), passes | own checks `scan_balance`, `scan_shift` |
+| MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` |
+| clock-path slew, every corner and mode | at most 70 ps | 61.9 ps (SS) | own check `clock_tree` |
+| DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing |
+| abstract (outline, pins, pin order, layers, supply pins) | release 2.1's | the same, pin by pin | `scripts/compare_abstract.py` (`runs/reports/abstract_3_0.txt`) |
+| macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals |
+| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals |
+| size (planned about 80,000 cells) | at most 160,000 | 95,934 synthesized | sign-off size |
+| mutants of the 1.75 GHz changes | every one caught | 28 of 28 (one more left out as equivalent) | `make grade-mutants`, CI |
+
+Power by class against release 2.0's, from the sign-off's power tables (`scripts/power_breakdown.py`,
+mW; `runs/release_3_0.rst` has the breakdown by unit):
+
+| class | release 2.0 at 1.5 GHz (record run of fcd0428) | release 3.0 at 1.75 GHz (record run) |
+| --- | --- | --- |
+| clock-tree buffers, full rate | 10.07 | 11.75 |
+| clock-tree buffers, behind gates | 3.82 | 5.62 |
+| register clock pins, ungated | 4.51 (2,584 registers) | 5.93 (2,874 registers) |
+| register clock pins, gated | 7.03 (20,940 registers) | 9.88 (23,055 registers) |
+| clock gates | 2.65 (1,707) | 3.17 (1,758) |
+| register data | 4.02 | 5.24 |
+| combinational logic | 6.20 | 7.76 |
+| hold and repair buffers | 2.80 | 3.24 |
+| port buffers, spare cells and leakage | 0.16 | 0.29 |
+| SRAM macros (specified) | 29.06 | 33.97 |
+| total | 70.33 | 86.87 |
+
+At the clock ratio alone release 2.0's 70.33 mW would be 82.05 mW. The rest is the 1.75 GHz
+logic: about 2,400 more registers (the lane's carry stage, the one-hot selects, the planes' and
+sequencer's early compares), more SLVT cells and the larger clock tree that drives them.
 
 ## Status
 
-RELEASE_3_0_STATUS
+Release 3.0 is signed off at 1.75 GHz. On a clean clone of commit 2673af0, one `make signoff
+SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to GDS and gave SIGNOFF PASS
+with the release bars: 30 checks passed, nothing open, and the record check 19 of 19 against
+`runs/signoff.csv`, which the record run of the same layout had renewed. The project's own checks
+passed 9 of 9 (49 minutes for the whole run, make exited 0). `signoff/pending` is empty. The hand-off views with the shift
+models were written and read back, their LEF equals release 2.1's pin by pin, and `make
+ir-report` gave 2.45% and 2.29% at 1.25 times the workload power. The commits after 2673af0
+change records, documents and the CI floorplan check's utilization target (f23186f), which
+the layout does not read. CI passed on a clean clone of CI_COMMIT. To rebuild release 3.0, check
+out 2673af0 (or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
+
+What changed for the chip is in `doc/integration.rst` (section Release 3.0): the 571.4 ps
+clock and its constraints, the same port delays and abstract, STATUS bits 7 to 9 in the RTL,
+sp_valid low for a cycle after each transfer, TIMEOUT a cycle later, the routed scan order, and
+the new spare mix. The specification gives the stage budget and the fix of each path class that
+the trial missed (section Stage budget), and the design review of the changes is in
+`doc/design_review.rst` (G1 to G4).
+
+Known weaknesses of release 3.0:
+
+- The worst hold margin is +1.8 ps at FF, on the sp_ready port into the readout's transfer
+  flag with the port's minimum input delay of 0; the chip's own delay on sp_ready adds to it.
+- The layout's repairs are sensitive to small changes: the same RTL routed between -1.4 and
+  +11.7 ps with different repair and tree settings (run record of the 1.75 GHz trial), so a
+  change of RTL or settings needs a new routed trial before it is trusted.
+- The metal-only ECO stages were written for release 2.0's spare mix and have not been run on
+  release 3.0's, whose flops are scan flops (`eco/README.rst`).
+- One mutant of the bank's interlock (interlock_stale_head) is equivalent and stays out of the
+  mutant list, with its reason in `tests/grade_mutants.txt`.
+- The sign-off's mutant draw (28 of 30 and 19 of 20 control mutants caught) keeps three
+  survivors that the slice bench cannot tell: a lane's task_idle stuck at 1 (from release 2.1),
+  a plane's window_moved stuck at 0 in its lag flag, and a bank's merged charge losing bit 0 in
+  one queue slot. The units' bench catches each, and the last two are in the mutant list of the
+  1.75 GHz changes (`runs/release_3_0.rst`).
 
 ## Earlier releases
 
