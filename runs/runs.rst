@@ -478,6 +478,36 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 95,956
      - trial_1_75.rst
+   * - Every 1.75 GHz change: tree to 70 ps, repairs aiming at 0; sign-off PASS on timing, own clock check 71.7 ps on two pins
+     - 522bf31
+     - sign-off
+     - +9.6
+     - 0
+     - +9.2
+     - 93
+     - 0
+     - 95,934
+     - trial_1_75.rst
+   * - Same RTL, tree built to 65 ps
+     - 6a1b298, settings changed
+     - routed
+     - -1.4
+     - -0.004
+     - +8.3
+     - n/a
+     - 0
+     - 95,934
+     - trial_1_75.rst
+   * - Same RTL, tree to 65 ps, repairs aiming 15 ps past the clock
+     - 6a1b298, settings changed
+     - routed
+     - +1.2
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 95,934
+     - trial_1_75.rst
    * - Every 1.75 GHz change, repairs aiming 15 ps past the clock (clock-path slew 61.9 ps)
      - 2e2f587
      - routed

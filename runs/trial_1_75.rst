@@ -121,5 +121,24 @@ crossbar and bank queues      +22.3         0
 register port crossing        +23.8         0
 ============================  ============  ============
 
+That layout passed the sign-off's timing (+9.6 ps setup, +9.2 ps hold at SS and FF, 85.44 mW),
+but the own clock check found a BUFx3 of the tree driving a BUFx6f with 71.7 ps of slew at SS,
+1.7 ps over the specification's 70 ps, on two pins. The same RTL then went through the flow with
+other tree and repair settings:
+
+=============================================  ============  ==========  ==============
+settings                                       routed WNS    hold        clock slew, SS
+=============================================  ============  ==========  ==============
+tree to 70 ps, repairs aiming at 0 (above)     +11.7 ps      +9.2 ps     71.7 ps
+tree to 65 ps, repairs aiming at 0             -1.4 ps       +8.3 ps     63.3 ps
+tree to 65 ps, repairs aiming 15 ps past       +1.2 ps       +6.8 ps     not run
+tree to 70 ps, repairs aiming 15 ps past       +11.7 ps      +2.1 ps     61.9 ps
+=============================================  ============  ==========  ==============
+
+A tree built to 65 ps was 25 ps longer at SS (314 against 289 ps of mean insertion), which the
+5% OCV on both clock paths turned into lost slack. The last row's settings were committed
+(2e2f587), and its layout is release 3.0's (release run record, ``release_3_0.rst``). Its
+sign-off hold, +1.8 ps, is lower than the first row's.
+
 The floorplan was kept. No class that crosses the strip or reaches a macro set the clock in the
 trial, so the macros, the grid and the bump map stayed where release 2.0 had them.

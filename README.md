@@ -72,12 +72,12 @@ sequencer's early compares), more SLVT cells and the larger clock tree that driv
 
 ## Status
 
-Release 3.0 is signed off at 1.75 GHz. On a clean clone of commit 2673af0, one `make signoff
-SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to GDS and gave SIGNOFF PASS
-with the release bars: 30 checks passed, nothing open, and the record check 19 of 19 against
-`runs/signoff.csv`, which the record run of the same layout had renewed. The project's own checks
-passed 9 of 9 (49 minutes for the whole run, make exited 0). `signoff/pending` is empty. The hand-off views with the shift
-models were written and read back, their LEF equals release 2.1's pin by pin, and `make
+Release 3.0 is commit 2673af0, signed off at 1.75 GHz. On a clean clone of it, one `make
+signoff SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to GDS and gave
+SIGNOFF PASS with the release bars: 30 checks passed, nothing open, and the record check 19 of
+19 against `runs/signoff.csv`, which the record run of the same layout had renewed. The
+project's own checks passed 9 of 9 (49 minutes for the whole run, make exited 0).
+`signoff/pending` is empty. The hand-off views with the shift models were written and read back, their LEF equals release 2.1's pin by pin, and `make
 ir-report` gave 2.45% and 2.29% at 1.25 times the workload power. The commits after 2673af0
 change records, documents and the CI floorplan check's utilization target (f23186f), which
 the layout does not read. CI passed on a clean clone of CI_COMMIT. To rebuild release 3.0, check
@@ -95,8 +95,8 @@ Known weaknesses of release 3.0:
 - The worst hold margin is +1.8 ps at FF, on the sp_ready port into the readout's transfer
   flag with the port's minimum input delay of 0; the chip's own delay on sp_ready adds to it.
 - The layout's repairs are sensitive to small changes: the same RTL routed between -1.4 and
-  +11.7 ps with different repair and tree settings (run record of the 1.75 GHz trial), so a
-  change of RTL or settings needs a new routed trial before it is trusted.
+  +11.7 ps with different repair margins and tree slew limits (run record of the 1.75 GHz
+  trial), so a change of RTL or settings needs a new routed trial before it is trusted.
 - The metal-only ECO stages were written for release 2.0's spare mix and have not been run on
   release 3.0's, whose flops are scan flops (`eco/README.rst`).
 - One mutant of the bank's interlock (interlock_stale_head) is equivalent and stays out of the
