@@ -717,10 +717,13 @@ module power_tb;
   endtask
 
   // The plane lags for a few cycles, then the close command moves it on by one window while it
-  // still lags. The close restarts the timeout count, so the timeout comes a full TIMEOUT of
-  // 20 cycles after the close and not earlier, and with the registered lag flag and the
-  // window change, 24 cycles after it. Both an even and an odd count are tried.
+  // still lags. The window change drops the lag flag for the cycle after it, so the count
+  // restarts there and steps in the twenty cycles that follow. The timeout fires in the next
+  // cycle and its statistics pulse is registered, which puts the pulse exactly 22 cycles after
+  // the change, whatever the count was at the close. The counts tried at the close reach from
+  // one step to most of TIMEOUT.
   task automatic ingest_restart(input int lag_cycles);
+    int count_at_close;
     int waited;
 
     reset <= 1'b1;
@@ -742,6 +745,7 @@ module power_tb;
     do @(negedge clk); while (!plane_started);
     repeat (4) @(negedge clk);
 
+    // lag, then close window 5
     lead_window = WINDOW_BITS'(8);
     lead_valid = 1'b1;
     do @(negedge clk); while (plane.idle_count == '0);
@@ -751,19 +755,35 @@ module power_tb;
     @(negedge clk);
     close_start = 1'b0;
 
-    waited = 1;
+    waited = 0;
+    while (plane_window == WINDOW_BITS'(5) && !plane_timeout_close[0] && waited < 8) begin
+      count_at_close = int'(plane.idle_count);
+      @(negedge clk);
+      waited++;
+    end
+    if (plane_window != WINDOW_BITS'(6) || plane_timeout_close[0]) begin
+      $display("ERROR plane: window %0d, timeout %0b, %0d cycles after the close command at a count of %0d",
+               plane_window, plane_timeout_close[0], waited, lag_cycles);
+      errors++;
+    end
+    if (count_at_close == 0) begin
+      $display("ERROR plane: no count left when the window moved, after a count of %0d", lag_cycles);
+      errors++;
+    end
+
+    // the timeout of window 6, counted from the window change
+    waited = 0;
     while (!plane_timeout_close[0] && waited < 100) begin
       @(negedge clk);
       waited++;
     end
-    // the close takes window 5 and the timeout window 6
     if (plane_window != WINDOW_BITS'(7)) begin
       $display("ERROR plane: window %0d after the close and the timeout, expected 7", plane_window);
       errors++;
     end
-    if (waited < 20 || waited > 24) begin
-      $display("ERROR plane: timeout %0d cycles after a close at a count of %0d, expected 20 to 24", waited,
-               lag_cycles);
+    if (waited != 22) begin
+      $display("ERROR plane: timeout %0d cycles after the window change at a count of %0d, expected 22", waited,
+               count_at_close);
       errors++;
     end
   endtask
@@ -1377,8 +1397,9 @@ module power_tb;
     end else if (test == "lane_geometry") begin
       lane_geometry();
     end else if (test == "ingest_restart") begin
-      ingest_restart(10);
-      ingest_restart(11);
+      for (int count = 1; count <= 16; count++) begin
+        ingest_restart(count);
+      end
     end else begin
       counters();
     end
