@@ -40,7 +40,7 @@ equiv: equiv-synth equiv-final
 
 # The units' bench of the register enables added for power, each run on its own
 POWER_BENCH_DIR := build/power_bench
-POWER_BENCH_RUNS := counters bank_merge bank_scrub bank_interlock ingest_restart sequencer_guard sequencer_order \
+POWER_BENCH_RUNS := counters bank_merge bank_merge_slots bank_scrub bank_interlock ingest_restart sequencer_guard sequencer_order \
 	lane_geometry crossbar_idle
 .PHONY: power-bench
 power-bench:

@@ -716,6 +716,89 @@ module power_tb;
     end
   endtask
 
+  // Votes that merge into every queue slot, checked by lookup against the saturating sum of
+  // their charges. The readout holds every group back while a round queues its first votes, so
+  // each second vote finds its entry waiting, and the second votes arrive in odd slots, where
+  // the head takes a merge too. A full queue would leave no credit for the second votes, so a
+  // round queues eight and two rounds cover the sixteen slots. Their sums are odd, so the low
+  // bit of every merged charge counts. A third round saturates and holds a low carry back.
+  localparam int MERGE_KEYS = 20;
+
+  function automatic logic [BANK_ADDR_BITS-1:0] merge_address(input int key);
+    return BANK_ADDR_BITS'(8'h80 + key);
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] merge_charge(input int key, input int vote);
+    logic [SUM_BITS-1:0] first [4] = '{8'd200, 8'd250, 8'd129, 8'h3C};
+    logic [SUM_BITS-1:0] second [4] = '{8'd55, 8'd7, 8'd128, 8'h25};
+
+    if (key < 16) begin
+      return (vote == 0) ? SUM_BITS'(6 * key + 3) : SUM_BITS'(10 * key + 4);
+    end
+    return (vote == 0) ? first[key - 16] : second[key - 16];
+  endfunction
+
+  task automatic merge_round(input int first_key, input int keys);
+    int cycle;
+
+    bank_readout_progress(1'b1, 4'd0);
+    repeat (4) @(posedge clk);
+    bank_issues_seen = bank_issues;
+
+    // queue the first votes back to back
+    for (int key = first_key; key < first_key + keys; key++) begin
+      @(negedge clk);
+      push = 1'b1;
+      push_vote = '{address: merge_address(key), entry: 2'(key), charge: merge_charge(key, 0)};
+    end
+    @(negedge clk);
+    push = 1'b0;
+
+    // merge the second votes, each arriving in an odd slot
+    for (int key = first_key; key < first_key + keys; key++) begin
+      do @(negedge clk); while (!bank_phase);
+      push = 1'b1;
+      push_vote = '{address: merge_address(key), entry: 2'(key), charge: merge_charge(key, 1)};
+      @(negedge clk);
+      push = 1'b0;
+    end
+    bank_expect_issues(8, keys, $sformatf("merges of keys %0d to %0d", first_key, first_key + keys - 1));
+
+    // let the queue drain
+    bank_readout_progress(1'b0, 4'd8);
+    cycle = 0;
+    do begin
+      @(posedge clk);
+      cycle++;
+    end while ((!bank_idle || cycle < 4) && cycle < 200);
+    bank_expect_issues(0, keys, $sformatf("issues of keys %0d to %0d", first_key, first_key + keys - 1));
+  endtask
+
+  task automatic bank_merge_slots();
+    int sum;
+    entry_t expected_entry;
+    logic valid;
+    entry_t result;
+
+    bank_clear();
+    merge_round(0, 8);
+    merge_round(8, 8);
+    merge_round(16, 4);
+
+    for (int key = 0; key < MERGE_KEYS; key++) begin
+      sum = int'(merge_charge(key, 0)) + int'(merge_charge(key, 1));
+      expected_entry.tag = 3'd0;
+      expected_entry.count = 5'd2;
+      expected_entry.sum = (sum > 255) ? 8'd255 : 8'(sum);
+      bank_lookup(merge_address(key), 2'(key), valid, result);
+      if (!valid || (result !== expected_entry)) begin
+        $display("ERROR bank: merged entry 0x%02h.%0d reads valid %0b, count %0d, sum %0d, expected count 2, sum %0d",
+                 merge_address(key), key % 4, valid, result.count, result.sum, expected_entry.sum);
+        errors++;
+      end
+    end
+  endtask
+
   // The plane lags for a few cycles, then the close command moves it on by one window while it
   // still lags. The window change drops the lag flag for the cycle after it, so the count
   // restarts there and steps in the twenty cycles that follow. The timeout fires in the next
@@ -1386,6 +1469,8 @@ module power_tb;
       bank_merge();
     end else if (test == "sequencer_guard") begin
       sequencer_guard();
+    end else if (test == "bank_merge_slots") begin
+      bank_merge_slots();
     end else if (test == "bank_scrub") begin
       bank_scrub();
     end else if (test == "bank_interlock") begin
