@@ -15,6 +15,11 @@ step() { echo; echo "== $*"; }
 step "locked limits"
 signoff lock
 
+# The mutants of the 1.75 GHz changes take the longest, so they run beside every step below
+step "mutants of the logic changed for 1.75 GHz, in the background"
+make --no-print-directory grade-mutants > build/grade_mutants.log 2>&1 &
+mutants=$!
+
 step "macro views"
 make --no-print-directory test-views
 
@@ -28,10 +33,6 @@ step "lane-rate model against the workload run"
 measured=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["bench_lane_pair_rate"])' \
   build/signoff/spv_slice/report.json)
 python3 model/lane_rate.py --check "$measured" --tolerance 2
-
-step "mutants of the logic changed for 1.75 GHz, beside synthesis and the layout"
-make --no-print-directory grade-mutants > build/grade_mutants.log 2>&1 &
-mutants=$!
 
 step "synthesis"
 make --no-print-directory synth

@@ -47,7 +47,7 @@ same figures (`runs/release_3_0.rst`).
 | macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals |
 | die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals |
 | size (planned about 80,000 cells) | at most 160,000 | 95,934 synthesized | sign-off size |
-| mutants of the 1.75 GHz changes | every one caught | 28 of 28 (one more left out as equivalent) | `make grade-mutants`, CI |
+| mutants of the 1.75 GHz changes | every one caught | 31 of 31 (one more left out as equivalent) | `make grade-mutants`, CI |
 
 Power by class against release 2.0's, from the sign-off's power tables (`scripts/power_breakdown.py`,
 mW; `runs/release_3_0.rst` has the breakdown by unit):
@@ -79,8 +79,9 @@ SIGNOFF PASS with the release bars: 30 checks passed, nothing open, and the reco
 project's own checks passed 9 of 9 (49 minutes for the whole run, make exited 0).
 `signoff/pending` is empty. The hand-off views with the shift models were written and read back, their LEF equals release 2.1's pin by pin, and `make
 ir-report` gave 2.45% and 2.29% at 1.25 times the workload power. The commits after 2673af0
-change records, documents and the CI floorplan check's utilization target (f23186f), which
-the layout does not read. CI passed on a clean clone of CI_COMMIT. To rebuild release 3.0, check
+change records, documents, the units' bench and the mutant lists, CI's order of steps, and the
+CI floorplan check's utilization target (f23186f), none of which the layout or the sign-off
+reads. CI passed on a clean clone of CI_COMMIT. To rebuild release 3.0, check
 out 2673af0 (or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
 
 What changed for the chip is in `doc/integration.rst` (section Release 3.0): the 571.4 ps
@@ -131,15 +132,15 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of every landing: locked limits, macro views, the three benches (released runs, close runs, tick-order runs) with coverage and mutants, the units' bench, the lane-rate model against the workload run, the mutants of the 1.75 GHz changes (beside the layout), synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 20 minutes) |
+| `make ci` | the test command of every landing: locked limits, macro views, the three benches (released runs, close runs, tick-order runs) with coverage and mutants, the units' bench, the lane-rate model against the workload run, the mutants of the 1.75 GHz changes (beside the other steps), synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 20 minutes) |
 | `make` | synthesis and placement with a picture |
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`), about 5 minutes |
 | `make path-classes`, `make path-classes-routed` | setup endpoints within 50 ps of failing, by unit and kind of path, placed (ideal clocks) or routed, with the worst register pairs |
 | `make scan-order` | the scan chain order of the routed netlist (`build/pnr/scan_chains_routed.tsv`), for pattern tools and ECOs; each chain must hold the flops that were stitched into it |
 | `make spare-cells` | lists the layout's spare cells, group by group with their places, in `build/pnr/reports/asap7/spv_slice/base/spare_cells.tsv`, and fails unless all 816 are free |
-| `make power-bench` | the units' bench (`tb/power_tb.sv`): register enables, the bank's interlock, the sequencer's window order and the crossbar's idle, nine runs |
+| `make power-bench` | the units' bench (`tb/power_tb.sv`): register enables, the bank's merges into every queue slot and its interlock, the timeout's restart, the sequencer's window order and the crossbar's idle, ten runs |
 | `make power-mutants` | the mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
-| `make grade-mutants` | the 28 mutants of the 1.75 GHz changes in `tests/grade_mutants.txt` against the three benches and the units' bench |
+| `make grade-mutants` | the 31 mutants of the 1.75 GHz changes in `tests/grade_mutants.txt` against the three benches and the units' bench (about 15 minutes) |
 | `make signoff` | rebuilds the layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, and fails at the end if either failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--release` applies the release bars; `--record` renews `runs/signoff.csv`, in a run of its own, since the sign-off refuses both at once); outside CI |
 | `make own-checks` | the project's own checks on the layout, after the sign-off command |
 | `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF and of scan shift at SS and FF, each corner written in a session of its own, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest; `HANDOFF_LAYOUT` and `HANDOFF_DIR` select another routed layout |
