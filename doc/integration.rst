@@ -46,10 +46,10 @@ release run is recorded in ``runs/release_3_0.rst``. For the chip it changes the
 * The timing models change with the new tree and logic, so the top takes release 3.0's Liberty
   models. The tree's mean insertion at SS, TT and FF is 296.5, 217.0 and 172.8 ps for core_clk,
   with 43.1 ps of skew at SS and 61.9 ps of worst clock-path slew (own check ``clock_tree``).
-* The scan chains hold 3,240 or 3,241 flops each. The layout's repairs reorder flops within
-  each stitched chain, so the order for pattern tools is the routed one that ``make
-  scan-order`` writes (``build/pnr/scan_chains_routed.tsv``); every reg_clk flop stays ahead of
-  its chain's lockup latch.
+* The scan chains hold 3,240 or 3,241 flops each. The placement steps after the stitch may
+  reorder flops within each stitched chain, so the order for pattern tools is the routed one
+  that ``make scan-order`` writes (``build/pnr/scan_chains_routed.tsv``); every reg_clk flop
+  stays ahead of its chain's lockup latch.
 * The spare cells follow the next spin's mix: 48 groups of 17 (three SDFHx1, two INVx1, a BUFx4f,
   NAND2x1 twice, NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, AO32x1, AND2x2, OA211x2 and a TIEHIx1
   beside each group's tie-low), over the band of the logic above the accumulator macros.

@@ -103,7 +103,7 @@ $(PNR_REPORTS)/path_classes_routed.md: $(PNR_RESULTS)/6_final.def flow/path_clas
 	python3 scripts/path_classes.py $(@:.md=.tsv) --detail 30 > $@
 	cat $@
 
-# Scan chain order of the routed netlist, for pattern tools and ECOs. The repairs reorder flops
+# Scan chain order of the routed netlist, for pattern tools and ECOs. Placement may reorder flops
 # within the stitched chains, so the order is traced from the netlist, and each chain must hold
 # the flops that were stitched into it.
 ROUTED_CHAIN_ORDER := $(PNR_DIR)/scan_chains_routed.tsv

@@ -7,7 +7,7 @@ CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_CHAIN_ORDER ?= build/pnr/scan_chains.tsv
-# The layout's repairs reorder flops within the stitched chains; an ECO's order file is exact
+# The placement steps after the stitch may reorder flops within the chains; an ECO's order is exact
 CHECK_CHAIN_MATCH ?= stitched
 CHECK_SIGNOFF_REPORT ?= build/signoff/spv_slice/report.json
 CHECK_MACRO_LIBS ?= build/views/fakeram_256x64.lib build/views/fakeram7_128x64.lib

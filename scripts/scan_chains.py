@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Scan chains traced back from each scan_out port through the netlist.
 
-The layout stitches the chains by place and writes their order. Its repairs may then reorder the
+The layout stitches the chains by place and writes their order. Its later steps may reorder the
 flops within a chain, so against that stitched order (--stitched) each chain must hold the same
 flops and lockup latches, in any order, and --write-order writes the order of the netlist. With
 --order the netlist must follow the order file exactly, as for an ECO's layout, which keeps the
