@@ -81,7 +81,7 @@ project's own checks passed 9 of 9 (49 minutes for the whole run, make exited 0)
 ir-report` gave 2.45% and 2.29% at 1.25 times the workload power. The commits after 2673af0
 change records, documents, comments, the units' bench and the mutant lists, CI's order of
 steps, and the CI floorplan check's utilization target (f23186f), none of which changes the
-layout, the sign-off or the own checks. CI passed on a clean clone of CI_COMMIT. To rebuild release 3.0, check
+layout, the sign-off or the own checks. CI passed on a clean clone of f23186f (33 minutes, with the release run beside it). To rebuild release 3.0, check
 out 2673af0 (or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
 
 What changed for the chip is in `doc/integration.rst` (section Release 3.0): the 571.4 ps
