@@ -72,17 +72,18 @@ sequencer's early compares), more SLVT cells and the larger clock tree that driv
 
 ## Status
 
-Release 3.0 is commit 2673af0, signed off at 1.75 GHz. On a clean clone of it, one `make
-signoff SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to GDS and gave
-SIGNOFF PASS with the release bars: 30 checks passed, nothing open, and the record check 19 of
-19 against `runs/signoff.csv`, which the record run of the same layout had renewed. The
-project's own checks passed 9 of 9 (49 minutes for the whole run, make exited 0).
-`signoff/pending` is empty. The hand-off views with the shift models were written and read back, their LEF equals release 2.1's pin by pin, and `make
-ir-report` gave 2.45% and 2.29% at 1.25 times the workload power. The commits after 2673af0
-change records, documents, comments, the units' bench and the mutant lists, CI's order of
-steps, and the CI floorplan check's utilization target (f23186f), none of which changes the
-layout, the sign-off or the own checks. CI passed on a clean clone of f23186f (33 minutes, with the release run beside it). To rebuild release 3.0, check
-out 2673af0 (or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
+Release 3.0 is commit 2673af0, signed off at 1.75 GHz. On a clean clone of it, one `make signoff
+SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to GDS and gave SIGNOFF
+PASS with the release bars: 30 checks passed, nothing open, and the record check 19 of 19
+against `runs/signoff.csv`, which the record run of the same layout had renewed. The project's
+own checks passed 9 of 9 (49 minutes for the whole run, make exited 0). `signoff/pending` is
+empty. The hand-off views with the shift models were written and read back, their LEF equals
+release 2.1's pin by pin, and `make ir-report` gave 2.45% and 2.29% at 1.25 times the workload
+power. The commits after 2673af0 change records, documents, comments, the units' bench and the
+mutant lists, CI's order of steps, and the CI floorplan check's utilization target (f23186f),
+none of which changes the layout, the sign-off or the own checks. CI passed on a clean clone of
+f23186f (33 minutes, with the release run beside it). To rebuild release 3.0, check out 2673af0
+(or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
 
 What changed for the chip is in `doc/integration.rst` (section Release 3.0): the 571.4 ps
 clock and its constraints, the same port delays and abstract, STATUS bits 7 to 9 in the RTL,
