@@ -76,7 +76,8 @@ power-mutants:
 # Mutants of the logic changed for 1.75 GHz: each must fail some run of the slice bench, the
 # close runs, the tick-order runs or the units' bench
 GRADE_MUTANT_DIR := build/grade_mutants
-GRADE_MUTANT_OPTIONS ?= --jobs 4 --build-threads 2
+# The units' bench builds and runs in seconds, so it is tried first
+GRADE_MUTANT_OPTIONS ?= --jobs 4 --build-threads 2 --design-bench-last
 .PHONY: grade-mutants
 grade-mutants:
 	rm -rf $(GRADE_MUTANT_DIR)

@@ -26,6 +26,8 @@ parser.add_argument("--build-threads", type=int, default=4)
 parser.add_argument("--run-seconds", type=int, default=120)
 parser.add_argument("--config", type=pathlib.Path, action="append", default=[],
                     help="TOML file whose [[extra_bench]] entries run too: those of the same top add their runs")
+parser.add_argument("--design-bench-last", action="store_true",
+                    help="try the other benches, which are short, before the design's own")
 arguments = parser.parse_args()
 
 design = json.loads(arguments.design.read_text())
@@ -47,6 +49,9 @@ for path in arguments.config:
         else:
             benches.append({"top": entry["top"], "files": design["files"] + entry["files"],
                             "runs": entry["plusargs"], "timescale": entry.get("timescale", "1ns/1ps")})
+design_bench = benches[0]
+if arguments.design_bench_last:
+    benches = benches[1:] + benches[:1]
 
 
 def fail(message):
@@ -117,7 +122,7 @@ def run_all(binary, folder, bench):
             passed = False
         log.write_text(output)
         if not passed:
-            failed.append(entry if bench is benches[0] else f"{bench['top']}:{entry}")
+            failed.append(entry if bench is design_bench else f"{bench['top']}:{entry}")
     return failed
 
 
