@@ -81,9 +81,10 @@ empty. The hand-off views with the shift models were written and read back, thei
 release 2.1's pin by pin, and `make ir-report` gave 2.45% and 2.29% at 1.25 times the workload
 power. The commits after 2673af0 change records, documents, comments, the units' bench and the
 mutant lists, CI's order of steps, and the CI floorplan check's utilization target (f23186f),
-none of which changes the layout, the sign-off or the own checks. CI passed on a clean clone of
-f23186f (33 minutes, with the release run beside it). To rebuild release 3.0, check out 2673af0
-(or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
+none of which changes the layout, the sign-off or the own checks. CI passed on clean clones of
+f23186f (33 minutes, with the release run beside it) and 1b592f8 (21 minutes, with the mutants
+of the 1.75 GHz changes). To rebuild release 3.0, check out 2673af0 (or any later commit) and
+run `make signoff SIGNOFF_ARGS=--release`.
 
 What changed for the chip is in `doc/integration.rst` (section Release 3.0): the 571.4 ps
 clock and its constraints, the same port delays and abstract, STATUS bits 7 to 9 in the RTL,
