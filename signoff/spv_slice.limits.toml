@@ -113,10 +113,12 @@ max = 8
 figure = "macro_area_um2"
 min = 13402
 
-# Outline frozen at RTL freeze: 445.2 x 111.3 um from 62% utilization; it never grows
+# Outline of the area-recovery derivative (release 4.0): a 4:1 strip of at most
+# 44,100 um2, 11% below the 49,521 um2 of the outline frozen at RTL freeze (445.2 x 111.3 um
+# from 62% utilization). At 420 x 105 um every site of the 50 um bump grid stays inside.
 [[goal]]
 figure = "die_area_um2"
-max = 49552
+max = 44100
 
 # Power at the dense-shower workload (TT, 0.7 V, macros as above): release 2.0's
 # budget of 85 mW at 1.5 GHz, scaled by the clock to 99.2 mW, and rounded down
