@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 
-.PHONY: all lint views test-views bench early equiv ci signoff own-checks clean
+.PHONY: all lint views test-views test-abstract bench early equiv ci signoff own-checks clean
 
 all: place layout-picture
 
@@ -25,6 +25,10 @@ $(VIEWS_DIR)/%.lib: flow/macro_views.py
 
 test-views: $(VIEW_LIBS)
 	python3 tests/test_macro_views.py
+
+# The abstract comparison on its own small LEF pairs
+test-abstract:
+	python3 tests/test_compare_abstract.py
 
 # Testbench, coverage and mutants on the RTL
 bench:

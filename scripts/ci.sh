@@ -23,6 +23,9 @@ mutants=$!
 step "macro views"
 make --no-print-directory test-views
 
+step "abstract comparison"
+make --no-print-directory test-abstract
+
 step "design, the three benches, coverage and mutants"
 signoff run "$config" --only lock,design,bench,coverage,mutants
 

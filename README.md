@@ -134,7 +134,7 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of every landing: locked limits, macro views, the three benches (released runs, close runs, tick-order runs) with coverage and mutants, the units' bench, the lane-rate model against the workload run, the mutants of the 1.75 GHz changes (beside the other steps), synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 20 minutes) |
+| `make ci` | the test command of every landing: locked limits, macro views, the abstract comparison's test, the three benches (released runs, close runs, tick-order runs) with coverage and mutants, the units' bench, the lane-rate model against the workload run, the mutants of the 1.75 GHz changes (beside the other steps), synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 20 minutes) |
 | `make` | synthesis and placement with a picture |
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`), about 5 minutes |
 | `make path-classes`, `make path-classes-routed` | setup endpoints within 50 ps of failing, by unit and kind of path, placed (ideal clocks) or routed, with the worst register pairs |
@@ -149,6 +149,8 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 | `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `readback.txt` beside them |
 | `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI); `IR_DEF`, `IR_POWER` and `IR_OUT` select another layout |
 | `make eco-rtl`, `make eco`, `make eco-spare-cells`, `make equiv-eco`, `make eco-mutants` | the functional ECO stages, for a change kept as patches in `eco/<name>/` and given as `ECO_NAME=<name>` (`eco/README.rst`); a metal-only ECO (`ECO_METAL_ONLY = 1`) is made from the layout's spare cells alone and repaired with free spares |
+| `make test-abstract` | the abstract comparison on small LEF pairs that the test writes itself: a derivative with a new outline and its pins moved along their edges passes, and a pin on another edge, two pins swapped, a changed layer, shape size or direction, a missing or extra pin, a tie, a pin off its edge and a changed supply pin each fail (a few seconds) |
+| `python3 scripts/compare_abstract.py REF NEW` | compares two hand-off LEFs shape for shape (the releases up to 3.0); with `--mode edge-order` the outline and pin positions may change, but every signal pin must keep its direction, use, layer, shape size, edge and rank along the edge, and VDD and VSS their use and layers; `--report FILE` keeps the output |
 | `python3 model/lane_rate.py` | the cycle model of the lanes, crossbar and banks as built, on the stimulus of the `+test=workload` run: the lowest lane rate at six and eight lanes (0.761 and 0.651); with `--check RATE --tolerance PCT` it fails when its six-lane figure is off the measured RATE by more than PCT percent (a few seconds) |
 
 `build/` holds every result and is never committed; a clean checkout rebuilds everything
@@ -169,4 +171,4 @@ versions and which tool runs each step.
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
 - `eco/`: how a functional ECO is kept and run (`eco/README.rst`); an ECO under way has a folder `eco/<name>/` with its patches against the RTL, model and bench of the release that it patches, its design file, its mutants and any extra runs
 - `runs/`: the table of runs and a record of each run that decided something; `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
-- `tests/`: the mutants of the register enables and of the 1.75 GHz changes, the units' bench configuration that runs with them, and a check that every mutant line matches its file once
+- `tests/`: the mutants of the register enables and of the 1.75 GHz changes, the units' bench configuration that runs with them, a check that every mutant line matches its file once, and the abstract comparison's test
