@@ -33,17 +33,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*
 
 # Outline
-# A 4:1 strip set at RTL freeze from 62% utilization (cells, taps and macros over the core),
-# rounded to the placement grid (0.054 um sites, 0.27 um rows) inside a 1.08 um margin.
-# Frozen: the placed design held 29,972 um2 (63.6% of a 440 x 110 um trial), so 62% needs
-# 48,342 um2 of core, which a 445.2 x 111.3 um die gives. The outline never grows.
-export OUTLINE_UTILIZATION = 62
+# A 4:1 strip rounded to the placement grid (0.054 um sites, 0.27 um rows) inside a 1.08 um
+# margin. Release 4.0's outline is set from the chip's area goal of at most 44,100 um2 for the
+# slice, not from utilization: 420 x 105 um rounds down to a 419.958 x 104.76 um die, which keeps
+# every site of the 50 um bump grid inside. The trial placement held 31,524 um2 of cells, taps and
+# macros there (73.5% of the core, release 3.0 placed 65.4% of its 445.2 x 111.3 um outline's core),
+# and the floorplan check holds the placed design within 3 points of 74%.
 export OUTLINE_ASPECT = 4
-# The 1.75 GHz logic of release 3.0 (95,900 synthesized cells, 88,700 at release 2.0) fills 65%
-# of the same core at placement, and the floorplan check holds it within 3 points of that.
-export PLACED_UTILIZATION = 65
-export OUTLINE_WIDTH ?= 445.2
-export OUTLINE_HEIGHT ?= 111.3
+export PLACED_UTILIZATION = 74
+export OUTLINE_WIDTH ?= 420
+export OUTLINE_HEIGHT ?= 105
 CORE_MARGIN_UM = 1.08
 CORE_SITES := $(shell awk 'BEGIN { printf "%d", ($(OUTLINE_WIDTH) - 2 * $(CORE_MARGIN_UM)) / 0.054 + 1e-6 }')
 CORE_ROWS := $(shell awk 'BEGIN { printf "%d", ($(OUTLINE_HEIGHT) - 2 * $(CORE_MARGIN_UM)) / 0.27 + 1e-6 }')
@@ -87,7 +86,7 @@ export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY ?= 0.72
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
 
@@ -161,8 +160,9 @@ $(shell echo '$(CTS_SETTINGS)' | cmp -s - $(SETTINGS_DIR)/cts.settings || echo '
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(SETTINGS_DIR)/netlist.settings
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(LAYOUT_DIR)/config.mk $(LAYOUT_DIR)/scan_swap.tcl \
+  $(LAYOUT_DIR)/floorplan_plan.tcl $(LAYOUT_DIR)/spv_slice_pins.tcl $(LAYOUT_DIR)/spv_slice.pin_order \
   $(SETTINGS_DIR)/outline.settings
-$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_DIR)/floorplan.tcl
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/floorplan_plan.tcl
 $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_DIR)/taps.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(LAYOUT_DIR)/pdn.tcl $(LAYOUT_DIR)/bumps.tcl \
   $(SETTINGS_DIR)/grid.settings

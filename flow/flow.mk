@@ -37,8 +37,8 @@ $(PNR_RESULTS)/1_2_yosys.sdc: constraints/func.sdc
 	cp $< $@
 
 # Stages
-.PHONY: floorplan place cts route finish
-floorplan place cts route finish: $(PNR_INPUTS)
+.PHONY: floorplan place cts grt route finish
+floorplan place cts grt route finish: $(PNR_INPUTS)
 	$(PNR_MAKE) $@
 
 # Placed design: DEF, picture, slow-corner timing and floorplan check

@@ -130,6 +130,50 @@ foreach inst $cells {
 }
 result [expr {[llength $intruders] == 0}] halos \
   "[llength $intruders] cells within [dict get $settings MACRO_HALO] um of a macro [lrange $intruders 0 3]"
+
+# Cell density outside the macro pairs, their channels and halos
+# Each pair's box runs from its west macro to its east one, so it holds the channel too.
+set pair_boxes {}
+foreach master_name {fakeram_256x64 fakeram7_128x64} {
+  set row_macros [lsort -integer -index 0 [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq $master_name ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+  }]]
+  foreach {west east} $row_macros {
+    set west [[lindex $west 1] getBBox]
+    set east [[lindex $east 1] getBBox]
+    lappend pair_boxes [list \
+      [expr {max([$core xMin], [$west xMin] - $halo)}] [expr {max([$core yMin], [$west yMin] - $halo)}] \
+      [expr {min([$core xMax], [$east xMax] + $halo)}] [expr {min([$core yMax], [$east yMax] + $halo)}]]
+  }
+}
+set pair_area 0.0
+foreach box $pair_boxes {
+  lassign $box x0 y0 x1 y1
+  set pair_area [expr {$pair_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+}
+set outside 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match *FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inside 0
+  foreach pair $pair_boxes {
+    lassign $pair x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    set outside [expr {$outside + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "INFO density: %.0f um2 of cells and taps in the %.0f um2 outside the %d macro pairs, their channels and halos (%.1f%%)" \
+  $outside [expr {$core_area - $pair_area}] [llength $pair_boxes] [expr {100.0 * $outside / ($core_area - $pair_area)}]]
 set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
