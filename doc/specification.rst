@@ -1231,50 +1231,159 @@ each must meet its own length, and they may end in either order.
 Floorplan
 =========
 
-The outline is a 4:1 strip between the hit finders (north) and the cluster builder (south). It
-is set so that cells, taps and macros fill 62% of the core, and rounded to the placement grid
-(0.054 x 0.270 um sites). The outline was computed at RTL freeze from the placed design and
-never grows: a trial placement at 440 x 110 um held 29,972 um2 of cells, taps and macros
-(63.6%), so 62% needs 48,342 um2 of core, and the frozen die is 445.2 x 111.3 um
-(49,551 um2, core 443.0 x 109.1 um inside a 1.08 um margin). The sketch is not to scale.
-From release 2.0 the signal pins are fixed at release 1.1's positions, layers and sizes, which
-``flow/spv_slice_pins.tcl`` holds, written from release 1.1's hand-off LEF, so that the chip
-takes every later release unchanged. Release 3.0's 1.75 GHz logic (about 96,000 cells, 88,700
-at release 2.0) fills 65% of the same core at placement, and the floorplan check holds the
-placed design within 3 points of that; the layout routes with no violation at that density.
+The outline is a 4:1 strip between the hit finders (north) and the cluster builder (south),
+rounded to the placement grid (0.054 x 0.270 um sites) inside a 1.08 um margin. Release 3.0
+and earlier use the outline frozen at RTL freeze, 445.2 x 111.3 um, which was computed from
+62% utilization of a trial placement. Release 4.0 is an area-recovery derivative with the same
+RTL, and its outline is set from the chip's area goal for the slice (at most 44,100 um2, ten
+slices to a chip), not from a utilization. The strip must also be at least 400 um wide and
+100 um tall, so that all 27 sites of the 50 um bump grid (x = 0 to 400, y = 0, 50 and 100)
+stay inside. 420 x 105 um meets all three, and rounding it down to the grid gives the die
+below. The signal pins keep release 3.0's names, layers, sizes, edges and order along each
+edge (see Pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 3.0
+     - release 4.0
+   * - die
+     - 445.176 x 111.240 um (49,521 um2)
+     - 419.958 x 104.760 um (43,995 um2)
+   * - core
+     - 443.016 x 109.080 um (48,324 um2)
+     - 417.798 x 102.600 um (42,866 um2)
+   * - cells, taps and macros at placement
+     - 31,604 um2
+     - 31,576 um2
+   * - utilization of the core at placement
+     - 65.4%
+     - 73.7%
+   * - area outside the macro pairs, their channels and halos
+     - 28,040 um2
+     - 22,584 um2
+   * - cell density there at placement
+     - 59.8%
+     - 73.0%
+
+The release 3.0 figures are from its release layout and the release 4.0 figures from the
+trial placement of the plan below (``runs/trial_4_0.rst``). The floorplan check reports both
+densities, and it holds the placed design within 3 points of 74% utilization. The macros take
+13,403 um2 in either outline, so the 11% of area that the derivative gives up comes out of the
+standard-cell area, whose density rises from 60% to 73%. Release 3.0's logic needed 17,600 um2
+of cells at placement and 19,100 um2 once routed, of which 1,600 um2 are repair and hold buffers.
 
 .. code-block:: text
 
-                           hit_u_*    hit_v_*    hit_c_*    core_clk
-   +------------------------------------------------------------------------------------+
-   |                       [U0 U1]    [V0 V1]    [C0 C1]    ingest                      |
-   | MBIST         scheduler, V blocks, lanes, crossbar lane stages         register    |
-   | scan          bank queues and controllers, crossbar bank stages      port, file    |
-   |                                      readout                                       |
-   | [A0|A1] [A2|A3] [A4|A5] [A6|A7]               [A8|A9] [A10|A11] [A12|A13] [A14|A15]|
-   +------------------------------------------------------------------------------------+
-     west: scan_*, test_mode           south: sp_*               east: reg_*, resets
+                            hit_u_*    hit_v_*    hit_c_*
+                                       core_clk
+   +-------------------------------------------------------------------------------------+
+   |  MBIST                [U0 U1]    [V0 V1]    [C0 C1]    ingest        register port,  |
+   |  scan              scheduler, V blocks, lanes, crossbar lane stages   file, resets   |
+   |               bank queues and controllers, crossbar bank stages                      |
+   |                                       readout                                        |
+   | [A0|A1][A2|A3][A4|A5][A6|A7]                     [A8|A9][A10|A11][A12|A13][A14|A15]  |
+   +-------------------------------------------------------------------------------------+
+     west: scan_*, test_mode               south: sp_*              east: reg_*, resets
 
-The bands are:
+The plan follows the data flow. Hits enter at the north edge over their plane's buffer pair,
+pairs are formed and scheduled in the middle band, the crossbar carries each vote east or west
+to its bank, and the space points leave from the readout at the south edge's centre. The
+bands are:
 
 * South band: the 16 accumulator macros (16.72 x 42.00 um) in 8 mirrored pairs (MY and R0)
-  along the south edge, pin edges facing a shared 8.6 um channel. The channels hold only the
-  read-data registers and the hold buffers of the macro inputs. The eight pairs take 336 um of
-  the width, which leaves about 54 um for the gaps and the ends. The gap between pairs 4 and 5
-  is the widest and carries the sp_* path, with the peak readout north of it.
-* Middle band (about 34 um): bank controllers and queues just north of their macros, the
-  crossbar's bank-side register stages above each pair, and the scheduler, V blocks and lanes
-  at the centre. The crossbar fans out east and west on M4 and M6, because M5 and M7 are
-  vertical and M4 is blocked over the macros.
-* North band: the six hit-buffer macros (16.72 x 21.60 um) in three plane groups near the
-  north-edge centre, with the ingest logic under the hit_* pins.
-* East end: register port, register file and reset synchronizers. West end: scan ports and
-  the MBIST controller.
+  along the south edge. Each pair's pin edges face a 10.0 um channel (6.0 um of rows inside
+  the halos) that holds only the read-data registers and the hold buffers of the macro inputs.
+  A pair takes 43.44 um, so the eight take 347.5 um of the 417.8 um core and leave 70.3 um,
+  25 um less than in release 3.0. Release 3.0 shared the rest evenly (12 um back gaps and a
+  24 um gap at the centre). Release 4.0 sets the back gaps to the two halos and 2 um of rows
+  (6.0 um), which is enough for the taps and lets the bank controllers sit north of their
+  macros, and gives the rest to the gap between pairs 4 and 5 (34.3 um). That gap holds the
+  peak readout under the sp_* pins, the bank stages of the crossbar's middle, and room for the
+  repairs of the crossbar and bank-queue paths, the densest class.
+* Middle band (about 35 um, 6.5 um less than release 3.0): bank controllers and queues just
+  north of their macros, the crossbar's bank-side register stages above each pair, and the
+  scheduler, V blocks and lanes at the centre. The crossbar fans out east and west on M4 and
+  M6, because M5 and M7 are vertical and M4 is blocked over the macros.
+* North band: the six hit-buffer macros (16.72 x 21.60 um) in three plane groups of 43.44 um
+  with 10 um gaps, centred on the north edge, and the ingest logic under the hit_* pins. The
+  west and east ends of the band (about 134 um each) hold the MBIST controller and scan ports
+  (west) and the register port, register file and reset synchronizers (east), and are the
+  other room for repair buffers.
 
-Each macro has a halo, and soft blockages sit at the mouths of the macro channels. The macro
-pins are on the left edge on M4, and M1 to M4 are blocked over the macros. Layer directions
-are vertical on M1, M3, M5, M7 and M9 and horizontal on M2, M4, M6 and M8. Signals route on M1
-to M7. M8 and M9 carry power only.
+Each macro has a 2 um halo, and soft blockages 4 um deep sit at the mouths of the 11 macro
+channels, because the placer would otherwise fill the openings and leave the macro pins' wires
+no way out. The macro pins are on the left edge on M4, and M1 to M4 are blocked over the
+macros. Layer directions are vertical on M1, M3, M5, M7 and M9 and horizontal on M2, M4, M6
+and M8. Signals route on M2 to M7. M8 and M9 carry power only.
+
+Two plans were judged at placement and global route (``runs/trial_4_0.rst``). Plan A kept
+release 3.0's even gaps (8.3 um back gaps, 20.3 um at the centre), and plan B is the one
+above. Both placed at about 74% and routed with no violation. Plan B had less overflow at
+global route (22 gcell edges against 25, none on M5 and M7), met setup there where A missed by
+10.5 ps, and needed 146 um2 less of repair and 183 fewer hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - global route
+     - plan A (even gaps)
+     - plan B (readout gap)
+   * - usage M2 / M3 / M4
+     - 28.8% / 30.6% / 41.2%
+     - 27.0% / 31.4% / 40.4%
+   * - usage M5 / M6 / M7
+     - 14.0% / 36.4% / 13.8%
+     - 14.8% / 37.1% / 15.1%
+   * - overflowing gcell edges M2 / M4 / M6
+     - 10 / 14 / 1
+     - 4 / 9 / 9
+   * - worst setup slack (flow, SS)
+     - -10.5 ps
+     - 0.0 ps
+   * - design area
+     - 32,314 um2
+     - 32,168 um2
+   * - hold buffers
+     - 3,717
+     - 3,534
+
+Pins
+----
+
+The chip keeps release 3.0's pin names, directions, layers (M5 on the north and south edges,
+M4 on the east and west edges), sizes, edges and order along each edge.
+``flow/spv_slice.pin_order`` lists each pin's edge, rank, layer and size, and is generated by
+``scripts/pin_order.py`` from release 3.0's hand-off LEF. The pin step
+(``flow/spv_slice_pins.tcl``) finds the ports by query, checks them against that list, and
+spreads each edge's groups over the new outline on the layer's tracks, in the listed order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - edge
+     - pins
+     - placement
+   * - north
+     - hit_u_*, hit_v_* with core_clk, hit_c_*
+     - each plane's group centred over its buffer pair's channel, three tracks a pin
+   * - south
+     - sp_*
+     - centred over the readout gap, three tracks a pin
+   * - east
+     - reg_*, core_rst_n, reg_rst_n
+     - spread evenly above the accumulator band, where M4 is free
+   * - west
+     - scan_*, test_mode
+     - spread evenly above the accumulator band
+
+``scripts/compare_abstract.py --mode edge-order`` compares a hand-off LEF with release 3.0's
+pin by pin (name, direction, use, layer, size, edge and order) and lists the outlines, the new
+positions and the supply pins.
 
 Power grid
 ==========
@@ -1283,20 +1392,56 @@ VDD and VSS bumps sit on a 50 um grid aligned to the block origin, at the sites 
 that fall inside the outline, edges included. The net is VDD where i + j is even and VSS where
 it is odd. Each bump has a 16 x 16 um landing centred on its site and clipped to the outline,
 and it feeds the M9 straps of its own net that pass under the landing, at one point each. The
-bump map is written by a script from the outline, and the grid is fed from those bumps only.
-
-With the estimated outline the sites are x = 0 to 350 and y = 0 and 50, which gives 16 bumps
-(8 VDD, 8 VSS). There is no row at y = 100 while the core is under 100 um tall, and no column at
-x = 400 while it is under 400 um wide. Both would appear at about 88,000 cells, so the grid must
-close with whatever sites fall inside the frozen outline. Because the nets alternate between
-the two rows, every column needs one vertical M9 strap of each net within its 16 um landing
-width. The landings of the x = 0 column are clipped to 8 um wide, so the straps there are inset
-into that width. The y = 0 row is clipped to 8 um tall, which the vertical straps cross anyway.
+bump map is written by ``flow/bumps.tcl`` from the outline, and the grid is fed from those
+bumps only. Release 4.0's outline (419.958 x 104.760 um) holds the same 27 sites as release
+3.0's, x = 0 to 400 and y = 0, 50 and 100, which gives 14 VDD and 13 VSS bumps. The east end
+beyond x = 400 is 20 um wide in release 4.0 (45 um in release 3.0), so the last column now
+feeds less area. Because the nets alternate between the rows, every column needs one vertical
+M9 strap of each net within its 16 um landing width. The landings of the x = 0 column are
+clipped to 8 um wide, so the straps there are inset into that width.
 
 M1 and M2 carry the follow-pin rails. M5, M6 and M7 carry straps, and M8 (horizontal) and M9
-(vertical) carry power only. Macros connect from their M4 pins through an M5 macro grid. The M6
-strap pitch and width are set against the crossbar's M6 track demand at global route, and the
-M8 and M9 via stacks against the M5 to M7 demand.
+(vertical) carry power only. Macros connect from their M4 pins through an M5 macro grid at
+2.16 um. The strap plan for the smaller core is set against the signal demand that global
+route measured on the trial (plan B):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 20 20
+
+   * - layer
+     - straps (pair of VDD and VSS)
+     - tracks taken
+     - signal usage
+     - overflowing edges
+   * - M5
+     - 0.12 um, 0.072 um apart, every 5.4 um
+     - about 7%
+     - 14.8%
+     - 0
+   * - M6
+     - 0.288 um, 0.096 um apart, every 10.8 um
+     - about 7%
+     - 37.1%
+     - 9
+   * - M7
+     - 0.544 um, 0.5 um apart, every 10.8 um
+     - about 15%
+     - 15.1%
+     - 0
+
+M6 is the crossbar's east-west layer and the busiest above M4, so its straps stay sparse. A
+wider M6 pitch would free at most 3.5% of its tracks for the 9 edges that overflow there, and
+the smaller core carries the same power on 11% less area. M5 and M7 are vertical and lightly
+used, so their straps keep release 3.0's pitch and width, which gives the M6 straps a via to
+each every 5.4 and 10.8 um. M8 runs pairs of 1.8 um straps 1.0 um apart, spread evenly between
+a pair at the bottom and one at the top of the core (17 pitches of 5.76 um over the 102.6 um
+core, 18 of 5.80 um in release 3.0), and M9 runs 1.5 um straps on 2.5 um centres, placed so that
+every bump site lies midway between a VDD strap and the VSS strap east of it. The M7-M8 and
+M8-M9 vias stop on M7, so the via stacks from the bumps take no M5 or M6 tracks. The M5-M6 and
+M6-M7 vias sit at the strap crossings (cut pitch 0.078 um between M6 and M7 for the deck's
+spacing). In release 3.0 this grid dropped 2.45% (VDD) and 2.29% (VSS) at 1.25 times the
+workload power.
 
 Static IR drop may be at most 3% per rail at 1.25 times the dense-shower power. Drop is linear
 in current, so the limit is 2.4% (15 mV at 0.63 V) at the dense-shower power itself. That power
@@ -1324,18 +1469,21 @@ Sizes and margins
    * - macro area
      - 13,403 um2
      - 16 x 702.24 + 6 x 361.15
-   * - core area (frozen)
-     - 48,342 um2
-     - 29,972 um2 placed (cells, taps, macros) / 0.62
-   * - outline (frozen)
+   * - outline (release 3.0, frozen)
      - 445.2 x 111.3 um
-     - 4:1 from the core area plus a 1.08 um margin
-   * - cell density outside macros
-     - about 47%
-     - 16,569 um2 of cells and taps in 48,342 - 13,403 um2
+     - 4:1 from 62% of a trial placement, plus a 1.08 um margin
+   * - outline (release 4.0)
+     - 419.958 x 104.760 um
+     - 4:1 strip of at most 44,100 um2 holding the bump grid, on the placement grid
+   * - core area (release 4.0)
+     - 42,866 um2
+     - 7,737 sites x 380 rows
+   * - cell density outside the macro pairs
+     - 73% (release 3.0: 60%)
+     - Floorplan
    * - bumps
-     - 27
-     - 9 columns x 3 rows (y = 0, 50, 100) inside 445.2 x 111.3 um
+     - 27 (14 VDD, 13 VSS)
+     - 9 columns x 3 rows (y = 0, 50, 100) inside the outline
    * - IR limit at workload power
      - 2.4%
      - 3% / 1.25

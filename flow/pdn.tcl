@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # M1 and M2 rails along the rows, M5 and M7 vertical and M6 horizontal straps. M6 is the
-# crossbar's east-west layer, so its strap pitch is set against that track demand.
+# crossbar's east-west layer, so its strap pitch is set against that track demand (the
+# specification's Power grid section gives the demand of each layer at global route).
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -19,10 +20,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
 
 # M8 and M9 carry power only
-# We size them at the dense-shower power, about 90 mW or 129 mA a rail at 0.7 V over
-# 440 x 110 um (2.7 uA/um2). Each rail has one bump per 5,000 um2, so an inner bump carries
-# about 13 mA, and the VSS bump at (400, 50), which also feeds the 40 um east of the last
-# column, about 16 mA. Sign-off reads M7 to M9 at 0.40 ohm/sq.
+# We size them at the dense-shower power, about 90 mW or 129 mA a rail at 0.7 V. Release 3.0
+# spread that over 440 x 110 um (2.7 uA/um2), release 4.0 over 418 x 103 um (3.0 uA/um2), with
+# the same 27 bumps, so an inner bump carries about 10 to 13 mA. Sign-off reads M7 to M9 at
+# 0.40 ohm/sq.
 # Current that spreads from a feed of radius a over a bump's share of radius b (about 50 um)
 # drops I R / 2 pi (ln(b/a) - 0.5) in a mesh of R ohm/sq a rail. A sparse grid, with one
 # 1.6 um M9 strap a rail per bump column and 1.6 um of M8 every 12 um, is about 3.9 ohm/sq and

@@ -60,7 +60,7 @@ set utilization [expr {100.0 * $used / $core_area}]
 set target [dict get $settings PLACED_UTILIZATION]
 set outline_height [expr {sqrt($used * 100.0 / $target / $target_aspect)}]
 result [expr {abs($utilization - $target) <= 3.0}] utilization \
-  "[format %.1f $utilization]% of the core (target $target% within 3 points); $target% would need a core of [format %.1f [expr {$target_aspect * $outline_height}]] x [format %.1f $outline_height] um"
+  "[format %.0f $used] um2, [format %.1f $utilization]% of the core (target $target% within 3 points); $target% would need a core of [format %.1f [expr {$target_aspect * $outline_height}]] x [format %.1f $outline_height] um"
 
 # Macros: grid, orientation, pairs
 set row [lindex [$block getRows] 0]
