@@ -1256,8 +1256,8 @@ edge (see Pins).
      - 443.016 x 109.080 um (48,324 um2)
      - 417.798 x 102.600 um (42,866 um2)
    * - cells, taps and macros at placement
-     - 31,604 um2
-     - 31,576 um2
+     - 31,594 um2
+     - 31,603 um2
    * - utilization of the core at placement
      - 65.4%
      - 73.7%
@@ -1272,8 +1272,7 @@ The release 3.0 figures are from its release layout and the release 4.0 figures 
 trial placement of the plan below (``runs/trial_4_0.rst``). The floorplan check reports both
 densities, and it holds the placed design within 3 points of 74% utilization. The macros take
 13,403 um2 in either outline, so the 11% of area that the derivative gives up comes out of the
-standard-cell area, whose density rises from 60% to 73%. Release 3.0's logic needed 17,600 um2
-of cells at placement and 19,100 um2 once routed, of which 1,600 um2 are repair and hold buffers.
+standard-cell area, whose density rises from 60% to 73%.
 
 .. code-block:: text
 
@@ -1323,7 +1322,7 @@ Two plans were judged at placement and global route (``runs/trial_4_0.rst``). Pl
 release 3.0's even gaps (8.3 um back gaps, 20.3 um at the centre), and plan B is the one
 above. Both placed at about 74% and routed with no violation. Plan B had less overflow at
 global route (22 gcell edges against 25, none on M5 and M7), met setup there where A missed by
-10.5 ps, and needed 146 um2 less of repair and 183 fewer hold buffers.
+10.5 ps, and came out of global route with 146 um2 less cell area and 183 fewer hold buffers.
 
 .. list-table::
    :header-rows: 1
