@@ -171,6 +171,6 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(LAYOUT_DIR)/place_repair.tcl $(REPAIR_
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(LAYOUT_DIR)/write_placed.tcl $(LAYOUT_DIR)/spare_cells.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(LAYOUT_DIR)/cts_setup.tcl $(LAYOUT_DIR)/cts_repair.tcl $(REPAIR_SETTINGS_TCL) \
   $(LAYOUT_DIR)/stage_report.tcl $(SETTINGS_DIR)/cts.settings
-$(STAGE_RESULTS)/5_1_grt.odb: $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_report.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_report.tcl $(REPAIR_SETTINGS_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(LAYOUT_DIR)/final_setup.tcl \
   $(LAYOUT_DIR)/final_report.tcl
