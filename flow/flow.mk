@@ -103,6 +103,36 @@ $(PNR_REPORTS)/path_classes_routed.md: $(PNR_RESULTS)/6_final.def flow/path_clas
 	python3 scripts/path_classes.py $(@:.md=.tsv) --detail 30 > $@
 	cat $@
 
+# Cell area by class, placed and routed: each instance goes to one class by its name and master,
+# and an instance that no rule takes fails the report. CELL_AREA_LAYOUT may name the results
+# folder of another layout, which is then taken as it is.
+CELL_AREA_LAYOUT ?= $(PNR_RESULTS)
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CELL_AREA_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeram7_128x64.lef
+
+.PHONY: cell-area cell-area-routed test-cell-areas
+cell-area: $(PNR_REPORTS)/cell_area_placed.md
+cell-area-routed: $(PNR_REPORTS)/cell_area_routed.md
+
+$(PNR_REPORTS)/cell_area_placed.md: $(CELL_AREA_LAYOUT)/3_place.def scripts/cell_areas.py
+	mkdir -p $(@D)
+	python3 scripts/cell_areas.py $< $(CELL_AREA_LEFS:%=--lef %) --tsv $(@:.md=.tsv) \
+		--title "Cell area of $(abspath $<)" > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(PNR_REPORTS)/cell_area_routed.md: $(CELL_AREA_LAYOUT)/6_final.def scripts/cell_areas.py
+	mkdir -p $(@D)
+	python3 scripts/cell_areas.py $< $(CELL_AREA_LEFS:%=--lef %) --tsv $(@:.md=.tsv) \
+		--title "Cell area of $(abspath $<)" > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+test-cell-areas:
+	python3 tests/test_cell_areas.py
+
 # Scan chain order of the routed netlist, for pattern tools and ECOs. Placement may reorder flops
 # within the stitched chains, so the order is traced from the netlist, and each chain must hold
 # the flops that were stitched into it.

@@ -26,6 +26,9 @@ make --no-print-directory test-views
 step "abstract comparison"
 make --no-print-directory test-abstract
 
+step "cell area report on a small DEF"
+make --no-print-directory test-cell-areas
+
 step "design, the three benches, coverage and mutants"
 signoff run "$config" --only lock,design,bench,coverage,mutants
 
