@@ -133,6 +133,27 @@ $(PNR_REPORTS)/cell_area_routed.md: $(CELL_AREA_LAYOUT)/6_final.def scripts/cell
 test-cell-areas:
 	python3 tests/test_cell_areas.py
 
+# Hold buffers of the routed layout: for each chain the endpoint that it serves and the make-up
+# of that endpoint's hold check at the fast corner, with the buffers in and taken out
+BUFFER_LAYOUT ?= $(PNR_RESULTS)
+HOLD_DIR := $(PNR_REPORTS)/hold_buffers
+BUFFER_LEFS := $(foreach vt,R L SL,--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: hold-buffers
+hold-buffers: $(PNR_REPORTS)/hold_buffers.md
+
+$(PNR_REPORTS)/hold_buffers.md: $(BUFFER_LAYOUT)/6_final.odb $(BUFFER_LAYOUT)/6_final.spef flow/hold_buffers.tcl \
+  scripts/hold_buffers.py constraints/func.sdc $(VIEW_LIBS)
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	FLOW_HOME=$(FLOW_HOME) HOLD_ODB=$(BUFFER_LAYOUT)/6_final.odb HOLD_SPEF=$(BUFFER_LAYOUT)/6_final.spef \
+		HOLD_DIR=$(HOLD_DIR) $(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/hold_buffers.tcl \
+		> $(HOLD_DIR)/run.log 2>&1 || { tail -20 $(HOLD_DIR)/run.log; false; }
+	python3 scripts/hold_buffers.py $(HOLD_DIR) $(BUFFER_LEFS) \
+		--title "Hold buffers of $(abspath $(BUFFER_LAYOUT))/6_final.odb" > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 # Scan chain order of the routed netlist, for pattern tools and ECOs. Placement may reorder flops
 # within the stitched chains, so the order is traced from the netlist, and each chain must hold
 # the flops that were stitched into it.
