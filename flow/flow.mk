@@ -133,14 +133,16 @@ $(PNR_REPORTS)/cell_area_routed.md: $(CELL_AREA_LAYOUT)/6_final.def scripts/cell
 test-cell-areas:
 	python3 tests/test_cell_areas.py
 
-# Hold buffers of the routed layout: for each chain the endpoint that it serves and the make-up
-# of that endpoint's hold check at the fast corner, with the buffers in and taken out
+# Hold and repair buffers of the routed layout: for each hold buffer chain the endpoint that it
+# serves and the make-up of that endpoint's hold check at the fast corner, with the buffers in
+# and taken out; for each repair buffer the net that it buffers and its worst setup path
 BUFFER_LAYOUT ?= $(PNR_RESULTS)
 HOLD_DIR := $(PNR_REPORTS)/hold_buffers
 BUFFER_LEFS := $(foreach vt,R L SL,--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: hold-buffers
+.PHONY: hold-buffers repair-buffers
 hold-buffers: $(PNR_REPORTS)/hold_buffers.md
+repair-buffers: $(PNR_REPORTS)/repair_buffers.md
 
 $(PNR_REPORTS)/hold_buffers.md: $(BUFFER_LAYOUT)/6_final.odb $(BUFFER_LAYOUT)/6_final.spef flow/hold_buffers.tcl \
   scripts/hold_buffers.py constraints/func.sdc $(VIEW_LIBS)
@@ -151,6 +153,17 @@ $(PNR_REPORTS)/hold_buffers.md: $(BUFFER_LAYOUT)/6_final.odb $(BUFFER_LAYOUT)/6_
 		> $(HOLD_DIR)/run.log 2>&1 || { tail -20 $(HOLD_DIR)/run.log; false; }
 	python3 scripts/hold_buffers.py $(HOLD_DIR) $(BUFFER_LEFS) \
 		--title "Hold buffers of $(abspath $(BUFFER_LAYOUT))/6_final.odb" > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(PNR_REPORTS)/repair_buffers.md: $(BUFFER_LAYOUT)/6_final.odb $(BUFFER_LAYOUT)/6_final.spef flow/repair_buffers.tcl \
+  scripts/repair_buffers.py scripts/cell_areas.py scripts/path_classes.py constraints/func.sdc $(VIEW_LIBS)
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) REPAIR_ODB=$(BUFFER_LAYOUT)/6_final.odb REPAIR_SPEF=$(BUFFER_LAYOUT)/6_final.spef \
+		REPAIR_TABLE=$(@:.md=.tsv) $(OPENROAD_EXE) -no_splash -threads $(PNR_THREADS) -exit flow/repair_buffers.tcl \
+		> $(@:.md=.log) 2>&1 || { tail -20 $(@:.md=.log); false; }
+	python3 scripts/repair_buffers.py $(@:.md=.tsv) $(BUFFER_LEFS) \
+		--title "Repair buffers of $(abspath $(BUFFER_LAYOUT))/6_final.odb" > $@.tmp
 	mv $@.tmp $@
 	cat $@
 

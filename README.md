@@ -140,6 +140,7 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 | `make path-classes`, `make path-classes-routed` | setup endpoints within 50 ps of failing, by unit and kind of path, placed (ideal clocks) or routed, with the worst register pairs |
 | `make cell-area`, `make cell-area-routed` | cell area by class (logic, registers, clock tree with the clock gates, scan, repair buffers, hold buffers, spares, taps, macros, then fill and decap), count, um2 and share of the core, of the placed or routed DEF; fails on an instance that no rule takes; `CELL_AREA_LAYOUT` names another results folder |
 | `make hold-buffers` | the hold buffers of the routed layout by the endpoint that each chain serves (macro pin kind, scan input, functional D, clock gate enable, port), by unit and by clock branch, with the make-up of each endpoint's hold check at the fast corner: clock latencies, tree skew and derates, hold time, uncertainty and data path, with the buffers in and taken out; `BUFFER_LAYOUT` names another results folder |
+| `make repair-buffers` | the repair buffers of the routed layout by kind, by the driver, loads and span of the net that they buffer, and by the class of the worst setup path through them at the slow corner (over 100 ps of slack counts as load, slew or length); `BUFFER_LAYOUT` names another results folder |
 | `make scan-order` | the scan chain order of the routed netlist (`build/pnr/scan_chains_routed.tsv`), for pattern tools and ECOs; each chain must hold the flops that were stitched into it |
 | `make spare-cells` | lists the layout's spare cells, group by group with their places, in `build/pnr/reports/asap7/spv_slice/base/spare_cells.tsv`, and fails unless all 816 are free |
 | `make power-bench` | the units' bench (`tb/power_tb.sv`): register enables, the bank's merges into every queue slot and its interlock, the timeout's restart, the sequencer's window order and the crossbar's idle, ten runs |
