@@ -173,5 +173,5 @@ versions and which tool runs each step.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
 - `eco/`: how a functional ECO is kept and run (`eco/README.rst`); an ECO under way has a folder `eco/<name>/` with its patches against the RTL, model and bench of the release that it patches, its design file, its mutants and any extra runs
-- `runs/`: the table of runs and a record of each run that decided something; `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
+- `runs/`: the table of runs and a record of each run that decided something; `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/area_3_0.rst` release 3.0's cell area by class and the causes of its hold and repair buffers, with the trials toward release 4.0's smaller outline, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
 - `tests/`: the mutants of the register enables and of the 1.75 GHz changes, the units' bench configuration that runs with them, a check that every mutant line matches its file once, and the abstract comparison's test
