@@ -26,7 +26,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that sets the outline (445.2 x 111.3 um, die area
-49,551 um2). From then on the outline never grows, and an RTL change needs a reason from a
+49,521 um2 once rounded to the placement grid). From then on the outline never grows, and an RTL change needs a reason from a
 report, a review or a failing test.
 
 Data flow
@@ -1443,7 +1443,7 @@ spacing). In release 3.0 this grid dropped 2.45% (VDD) and 2.29% (VSS) at 1.25 t
 workload power.
 
 Static IR drop may be at most 3% per rail at 1.25 times the dense-shower power. Drop is linear
-in current, so the limit is 2.4% (15 mV at 0.63 V) at the dense-shower power itself. That power
+in current, so the limit is 2.4% of the 0.7 V supply (16.8 mV) at the dense-shower power itself. That power
 is the workload run's activity on the routed netlist plus the specified macro power of 1.75 mW
 per 256x64 and 0.934 mW per 128x64, 33.6 mW in all (the access energy of release 2.1's 1.5 and
 0.8 mW at 1.5 GHz, with every macro accessed every cycle). The kit's macro Liberty carries a
@@ -1520,7 +1520,9 @@ Power
 
 The figure that the specification bounds is the workload power: the dense-shower run
 (``+test=workload``) on the routed netlist at TT (0.7 V, 25 C), with the routed parasitics, plus
-the macros' specified power (see Power grid). From release 2.0 on it must be at most 85.0 mW.
+the macros' specified power (see Power grid). From release 2.0 on it was at most 85.0 mW at
+1.5 GHz, and from release 3.0 on it must be at most 99.0 mW at 1.75 GHz (85 mW scaled by the
+clock, rounded down).
 Release 1.1 drew 92.3 mW, of which the macros take 29.0 mW that no change in the logic moves, so
 the goal asks for 7.3 of the other 63.3 mW.
 

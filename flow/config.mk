@@ -61,8 +61,9 @@ export MACRO_HALO = 2.0
 export TAPCELL_TCL = $(LAYOUT_DIR)/taps.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-# The pins are release 1.1's, so that the chip takes every later release unchanged. They are
-# placed and fixed with the floorplan, and the flow's pin placer leaves fixed pins where they are.
+# The pins keep release 3.0's names, layers, sizes, edges and order along each edge, at positions
+# spread over this outline. They are placed and fixed with the floorplan, and the flow's pin
+# placer leaves fixed pins where they are.
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/spv_slice_pins.tcl
 
 # Signals on M2 to M7 with M1 left to pin access, and M8 and M9 for power only
@@ -86,7 +87,7 @@ export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
-export PLACE_DENSITY ?= 0.72
+export PLACE_DENSITY ?= 0.75
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
 

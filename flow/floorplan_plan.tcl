@@ -3,7 +3,7 @@ proc snap {value origin step} {
   expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
-# The macro pins sit half an M4 pitch above a multiple of it, as the M4 tracks do, so a macro
+# The macro pins sit a quarter of an M4 pitch above a multiple of it, as the M4 tracks do, so a macro
 # origin must lie on a whole M4 pitch as well as on the row grid, or the router finds no access.
 proc track_row {value origin row_height pitch direction} {
   set rows [expr {($value - $origin) / $row_height}]
@@ -79,6 +79,6 @@ for {set plane 0} {$plane < 3} {incr plane} {
   set west_x [snap $x $core_x0 $site_width]
   set east_x [snap [expr {$x + $hit_width + $plane_channel}] $core_x0 $site_width]
   lappend plane_x [list $west_x $east_x]
-  lappend plane_channels [expr {($west_x + $hit_width + $east_x) / 2.0}]
+  lappend plane_channels [list [expr {$west_x + $hit_width}] $east_x]
   set x [expr {$x + $group_width + $plane_gap}]
 }

@@ -22,18 +22,17 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offse
 # M8 and M9 carry power only
 # We size them at the dense-shower power, about 90 mW or 129 mA a rail at 0.7 V. Release 3.0
 # spread that over 440 x 110 um (2.7 uA/um2), release 4.0 over 418 x 103 um (3.0 uA/um2), with
-# the same 27 bumps, so an inner bump carries about 10 to 13 mA. Sign-off reads M7 to M9 at
-# 0.40 ohm/sq.
+# the same 27 bumps, so a bump carries up to about 15 mA. Sign-off reads M7 to M9 at 0.40 ohm/sq,
+# and the limit at this power is 2.4% of 0.7 V, 16.8 mV, for the whole stack.
 # Current that spreads from a feed of radius a over a bump's share of radius b (about 50 um)
 # drops I R / 2 pi (ln(b/a) - 0.5) in a mesh of R ohm/sq a rail. A sparse grid, with one
 # 1.6 um M9 strap a rail per bump column and 1.6 um of M8 every 12 um, is about 3.9 ohm/sq and
-# drops 34 mV from one 1.6 um feed a bump (31 mV measured), against 16.8 mV for the whole stack.
+# drops 34 mV from one 1.6 um feed a bump.
 # M9 straps of 1.5 um on 2.5 um centres with the nets alternating cover 30% of the area a
 # rail (1.3 ohm/sq), and put three straps of each net under every 16 um landing, whose feed
 # is then about 4 um in radius: 16 mA drops 7 mV. M8 at 1.8 um (under the two-cut width of
 # 1.805) and 1.0 um spacing (the rule above 1 um of width) on 5.7 um pairs is 1.3 ohm/sq too,
-# and meets every M7 strap every 5.7 um. That leaves about 10 mV for M1 to M7 and the vias
-# (13.4 mV measured in all, at a cluster of clock buffers).
+# and meets every M7 strap every 5.7 um. That leaves about 10 mV for M1 to M7 and the vias.
 set m9_width 1.5
 set m9_spacing 1.0
 set m9_pitch [expr {2 * ($m9_width + $m9_spacing)}]
@@ -78,6 +77,7 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis.
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis. These
+# values follow the kit's extraction rules; sign-off reads 0.40 ohm/sq on both, about 15% more.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

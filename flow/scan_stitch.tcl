@@ -180,7 +180,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_in connect $previous
   }
   set elements [lindex $chains $chain]
-  set previous [port_buffer $buffer_master scan_in_buffer_$chain $previous [lindex $elements 0]]
   set position 0
   if {$chain == $reg_chain} {
     set reg_order [lmap flop [lsort -integer -index 0 $reg_flops] {lindex $flop 2}]
@@ -191,6 +190,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $lockup setPlacementStatus PLACED
     set elements [concat $reg_order [list $lockup] $elements]
   }
+  set previous [port_buffer $buffer_master scan_in_buffer_$chain $previous [lindex $elements 0]]
   foreach inst $elements {
     set cell [[$inst getMaster] getName]
     if {$cell eq [$lockup_master getName]} {

@@ -9,7 +9,7 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
-# Macro keep-outs
+# Keep-outs: macros with their halos, and the channel mouths
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -18,11 +18,15 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
-proc spare_blocked {x y width keepouts} {
+proc spare_blocked {x y width height keepouts} {
   foreach box $keepouts {
     lassign $box x0 y0 x1 y1
-    if {$x + $width > $x0 && $x < $x1 && $y + 1 > $y0 && $y < $y1} {
+    if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
       return 1
     }
   }
@@ -68,7 +72,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set y [expr {$band_bottom + round(($grid_row + 0.5) * $core_height / $grid_rows)}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
     set step [expr {$y < $centre_y ? $row_height : -$row_height}]
-    while {[spare_blocked $x $y $group_width $keepouts]} {
+    while {[spare_blocked $x $y $group_width $row_height $keepouts]} {
       set y [expr {$y + $step}]
       if {$y < [$core yMin] || $y + $row_height > [$core yMax]} {
         utl::error FLW 961 "No free rows for spare group at column $column, row $grid_row."

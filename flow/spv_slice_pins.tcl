@@ -37,18 +37,17 @@ foreach name [dict keys $shapes] {
 }
 
 # Groups
-# Each edge holds its pins in groups that keep release 3.0's order. A group on the north or
-# south edge is centred on its target, three tracks a pin; one on the east or west edge is spread
-# evenly above the accumulator band, where M4 is free.
-set side_low [expr {$bank_top + $halo}]
-set side_high $core_y1
+# Each edge holds its pins in groups that keep release 3.0's order, each within its span. A
+# group on the north or south edge is centred on its span, three tracks a pin; one on the east
+# or west edge is spread evenly over it, above the accumulator band where M4 is free.
+set side [list [expr {$bank_top + $halo}] $core_y1]
 set groups [list \
   north {hit_u_*} [lindex $plane_channels 0] \
   north {hit_v_* core_clk} [lindex $plane_channels 1] \
   north {hit_c_*} [lindex $plane_channels 2] \
-  south {sp_*} [expr {($centre_gap_x0 + $centre_gap_x1) / 2.0}] \
-  east {reg_* core_rst_n reg_rst_n} {} \
-  west {scan_* test_mode} {}]
+  south {sp_*} [list $centre_gap_x0 $centre_gap_x1] \
+  east {reg_* core_rst_n reg_rst_n} $side \
+  west {scan_* test_mode} $side]
 
 proc group_of {name patterns} {
   foreach pattern $patterns {
@@ -63,7 +62,7 @@ set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set placed 0
-foreach {edge patterns target} $groups {
+foreach {edge patterns span} $groups {
   set names {}
   foreach name [dict get $order $edge] {
     if {[group_of $name $patterns]} {
@@ -84,16 +83,15 @@ foreach {edge patterns target} $groups {
   }]
   set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
   set count [llength $names]
-  if {$vertical} {
-    set step 3
-    set start [expr {$target - ($count - 1) * $step * $track_pitch / 2.0}]
-  } else {
-    set step [expr {int(($side_high - $side_low) / $count / $track_pitch)}]
-    set start [expr {$side_low + ($side_high - $side_low - ($count - 1) * $step * $track_pitch) / 2.0}]
-  }
+  lassign $span low high
+  set step [expr {$vertical ? 3 : int(($high - $low) / $count / $track_pitch)}]
+  set start [expr {($low + $high - ($count - 1) * $step * $track_pitch) / 2.0}]
   set first_track [expr {int(round(($start - [lindex $tracks 0]) / $track_pitch))}]
-  if {$step < 3 || $first_track < 0 || $first_track + ($count - 1) * $step >= [llength $tracks]} {
-    utl::error FLW 945 "The $edge pins of $patterns do not fit their span."
+  set last_track [expr {$first_track + ($count - 1) * $step}]
+  if {$step < 3 || $first_track < 0 || $last_track >= [llength $tracks]
+      || [lindex $tracks $first_track] < $low || [lindex $tracks $last_track] > $high} {
+    utl::error FLW 945 [format "The %d %s pins of %s do not fit their span, %.3f to %.3f um." \
+      $count $edge $patterns $low $high]
   }
 
   set index 0
@@ -110,8 +108,8 @@ foreach {edge patterns target} $groups {
     incr index
     incr placed
   }
-  utl::info FLW 946 [format "%d %s pins of %s from %.3f to %.3f um." $count $edge $patterns \
-    [lindex $tracks $first_track] [lindex $tracks [expr {$first_track + ($count - 1) * $step}]]]
+  utl::info FLW 946 [format "%d %s pins of %s from %.3f to %.3f um, within %.3f to %.3f um." \
+    $count $edge $patterns [lindex $tracks $first_track] [lindex $tracks $last_track] $low $high]
 }
 if {$placed != [llength $ports]} {
   utl::error FLW 947 "Placed $placed of [llength $ports] ports."
