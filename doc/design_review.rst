@@ -11,7 +11,8 @@ and six lanes, made after the first synthesis, was reviewed in the same way, and
 are numbered M1 to M4. The close command of ECO 1 was reviewed before it was built into the
 layout; its findings are numbered R1 to R6, and those that writing its testbench turned up T1
 and T2. The changes for the 1.75 GHz grade were reviewed once they were built; their findings
-are numbered G1 to G4.
+are numbered G1 to G4. Release 4.0's outline, floorplan, pins and grid were reviewed before
+the layout, and their findings are numbered H1 to H14.
 
 Bench runs are named by their ``+test`` argument. Physical runs are named by their record in
 runs/ (runs/placement_trial.rst, runs/synthesis_trial.rst) or by the sign-off check that
@@ -683,3 +684,128 @@ without a reset is loaded or masked before it is used. No finding was serious:
        hit, so the workload run's activity, and the sign-off's power from it, include the
        slots' loads.
      - sign-off power
+
+Review of release 4.0's outline, floorplan, pins and grid
+=========================================================
+
+The derivative's outline, floorplan, pin step and power grid (specification, Floorplan, Pins,
+Power grid and Sizes and margins, with ``flow/floorplan_plan.tcl``, ``flow/floorplan.tcl``,
+``flow/spv_slice_pins.tcl``, ``flow/spv_slice.pin_order``, ``flow/pdn.tcl``, ``flow/bumps.tcl``
+and the layout settings) were reviewed before the layout by a reviewer with no part in them,
+given only the requirements, the specification and those scripts. The reviewer replayed the
+floorplan and pin scripts, ran the macro placement, taps, grid, bump map and spare cells on an
+empty block of the new outline, and modelled the M8 and M9 mesh as resistive sheets. No netlist
+was placed in the review, so cell figures came from the specification's trial numbers. Two
+findings were major, and both concern how the slice meets the chip rather than a check of the
+block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Outline, macro area and pin groups fit. The die (419.958 x 104.760 um, 43,995 um2)
+       holds every bump site, and each pin group lies on its layer's tracks inside its span
+       with no overlap.
+     - remark
+     - None needed.
+     - ``make check-floorplan``, ``scripts/compare_abstract.py --mode edge-order``
+   * - H2
+     - The channels carry the macro pins. The tightest mouth, plane V's, takes 343 nets
+       through 10 um, about 56% of its vertical tracks. Site snapping leaves four channels at
+       9.956 um.
+     - remark
+     - None needed.
+     - global-route overflow (``runs/trial_4_0.rst``), ``make check-floorplan``
+   * - H3
+     - Port budgets hold at the new pin-to-register distances, with about 85 ps left on
+       hit_*_ready and sp_ready at worst.
+     - remark
+     - None needed.
+     - sign-off timing
+   * - H4
+     - The grid should keep release 3.0's IR margin. The paper estimate at 1.25 times the power
+       is 2.2 to 2.7% on VDD and 1.8 to 2.5% on VSS, since the inner bumps carry 12.7% more
+       current while the worst bump of release 3.0 (VSS at the east end) feeds less.
+     - remark
+     - Measure it on the routed layout, and tighten the M8 pitch if VDD reads over 2.7%.
+     - sign-off IR, ``make ir-report``
+   * - H5
+     - The eight chains are balanced (3,237 or 3,238 flops), their ports on the west edge are
+       in the order of the bands that the chains take, and the lockup latch gives half a shift
+       period against the skew of the two trees. A scan_in end may need one hold buffer.
+     - remark
+     - None needed.
+     - ``make check-floorplan`` (scan), shift-mode hold at sign-off
+   * - H6
+     - The bump map is aligned to the block origin, as required, but the outline is not a
+       multiple of 50 um. With slices tiled at about 420 um, neighbouring bump columns stand
+       19.96 um apart (landings 3.96 um apart), eight of ten slice origins fall off a
+       chip-wide 50 um grid, and the VDD and VSS checkerboard continues only at a pitch that
+       is a multiple of 100 um.
+     - major
+     - The rule stays the block's. The integration notes (Release 4.0) tell the chip to place
+       slices at a pitch that keeps its bump grid (450 um keeps the 50 um grid with the nets
+       swapped on every other slice, 500 um keeps both) or to take each slice's own map, and
+       the README lists it as open for the chip.
+     - sign-off ``rebuilt`` (the committed bump map), integration notes
+   * - H7
+     - The specification's Power section still gave release 2.0's 85.0 mW, which the 1.75 GHz
+       workload power (87 mW in release 3.0) exceeds as written.
+     - major
+     - The section now gives the locked limit of 99.0 mW at 1.75 GHz, as release 3.0 was
+       signed off against.
+     - sign-off power
+   * - H8
+     - The files disagreed on the IR limit at the workload power (15 mV of 0.63 V in the
+       specification, 16.8 mV of 0.7 V in the grid script), and the grid script's bump
+       currents were release 3.0's.
+     - minor
+     - The limit is stated once against the 0.7 V supply that the IR check uses (2.4%,
+       16.8 mV), and the script's figures are release 4.0's.
+     - sign-off IR
+   * - H9
+     - The grid script gives M8 and M9 the kit's extraction values, about 15% less than the
+       0.40 ohm/sq that sign-off reads, so the flow's own drop reads low on the top layers.
+     - remark
+     - The script says so. The flow's own drop decides nothing.
+     - sign-off IR
+   * - H10
+     - Four spare groups moved under the plane macros landed in the U and C channel mouths,
+       and overlapped the halo by 0.11 um on rows that tapcell had removed, since the keep-out
+       test looked only at the bottom of a row.
+     - minor
+     - The test takes the whole row height, and the channel mouths are keep-outs too.
+     - ``make spare-cells``, the detailed placement log
+   * - H11
+     - The scan_in buffer of the reg_clk chain was placed at the core chain's first flop, at
+       the east end, before the reg flops were put at the head of the chain.
+     - minor
+     - The buffer is placed once the chain's order is final, at its first reg flop.
+     - ``make path-classes`` (scan ports), shift-mode timing at sign-off
+   * - H12
+     - No check held a pin group to its channel or to the readout gap, and the outline check
+       of the gap (16 um) was below the 22.6 um that the sp_* group needs with its halos.
+     - minor
+     - The pin step stops (FLW 945) when a group leaves its span, which it did on a trial
+       with 8 um plane channels. The macro step's row check on the M4 grid stays as a guard,
+       though it cannot fire with ASAP7's pitches.
+     - the pin step on every layout
+   * - H13
+     - A placement density of 0.72 sat at the design's own density (0.722 of the free rows at
+       placement), so a slightly larger netlist would stop global placement.
+     - minor
+     - The density is 0.75.
+     - the global placement log
+   * - H14
+     - Several texts were out of date: the layout settings called the pins release 1.1's, the
+       RTL freeze paragraph gave the unrounded die area, and a comment put the macro pins half
+       an M4 pitch off the grid where they are a quarter off.
+     - minor
+     - Corrected, and the integration notes say that every pin moves.
+     - the abstract comparison (positions)

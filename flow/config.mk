@@ -87,7 +87,10 @@ export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Placement
-export PLACE_DENSITY ?= 0.75
+# The placer raises a target below the design's feasible density by itself (to 0.739 on release
+# 4.0's trial). A target of 0.75 packed the logic more and gave 140 overflowing gcell edges at
+# global route, against 8 at 0.72.
+export PLACE_DENSITY ?= 0.72
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/write_placed.tcl
 
