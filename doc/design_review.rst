@@ -799,9 +799,11 @@ block:
    * - H13
      - A placement density of 0.72 sat at the design's own density (0.722 of the free rows at
        placement), so a slightly larger netlist would stop global placement.
-     - minor
-     - The density is 0.75.
-     - the global placement log
+     - remark
+     - None kept. The placer raises a target below the feasible density by itself (to 0.739
+       here), so placement cannot stop on it. A density of 0.75 was tried and overflowed 140
+       gcell edges at global route against 8 at 0.72, so the density stays 0.72.
+     - the global placement log, ``runs/trial_4_0.rst``
    * - H14
      - Several texts were out of date: the layout settings called the pins release 1.1's, the
        RTL freeze paragraph gave the unrounded die area, and a comment put the macro pins half
