@@ -538,3 +538,93 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 95,934
      - release_3_0.rst
+   * - Release 4.0 plan A: release 3.0's floorplan in the 419.96 x 104.76 um outline, even gaps
+     - working tree before 60bbc5b
+     - routed
+     - +22.7
+     - 0
+     - n/a
+     - 25
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - Plan B: 6 um back gaps, 34.3 um readout gap
+     - 60bbc5b
+     - routed
+     - +19.1
+     - 0
+     - +0.6
+     - 22
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - Plan B sign-off in a clone (fails only the old bump map and the record; 85.27 mW, IR 1.70%)
+     - 60bbc5b
+     - sign-off
+     - +22.7
+     - 0
+     - +3.0
+     - n/a
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - Hold repair pads only the ends that miss (1,839 hold buffers against 3,534)
+     - 351ea7f
+     - routed
+     - +30.4
+     - 0
+     - n/a
+     - 18
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - And hold repair at global route only (two ends miss hold)
+     - 351ea7f, settings changed
+     - routed
+     - +23.7
+     - 0
+     - -1.7
+     - 13
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - And setup slack beyond the target spent on area
+     - 351ea7f, settings changed
+     - routed
+     - +18.4
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - Review fixes with placement density 0.75
+     - e1b7c0d
+     - routed
+     - +14.4
+     - 0
+     - n/a
+     - 140
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - Review fixes with placement density 0.72
+     - bdef308
+     - routed
+     - +21.6
+     - 0
+     - +2.8
+     - 8
+     - 0
+     - 95,934
+     - trial_4_0.rst
+   * - And setup slack beyond the target spent on area
+     - bdef308, settings changed
+     - routed
+     - +16.7
+     - 0
+     - +6.0
+     - 5
+     - 0
+     - 95,934
+     - trial_4_0.rst
