@@ -24,12 +24,12 @@ def fail(text):
     sys.exit(1)
 
 
-def number(text, where):
+def number(text, where, signed=False):
     try:
         value = float(text)
     except ValueError:
         fail(f"{where}: '{text}' is not a number")
-    if not math.isfinite(value) or value < 0:
+    if not math.isfinite(value) or (value < 0 and not signed):
         fail(f"{where}: '{text}' is not a finite, non-negative number")
     return value
 
@@ -62,8 +62,10 @@ for line_number, line in enumerate(lines[1:], start=2):
     if len(fields) != len(header) or not fields[0] or not fields[1]:
         fail(f"{where}: expected {len(header)} tab-separated fields, got '{line}'")
     instance, cell = fields[0], fields[1]
-    for value, name in zip(fields[2:], header[2:]):
-        number(value, f"{where} {name}")
+    # Liberty's internal power tables may hold negative energies, so a cell's internal power can
+    # come out slightly below zero; only the total that loads the grid must not.
+    for value, name in zip(fields[2:5], header[2:5]):
+        number(value, f"{where} {name}", signed=True)
     watts = number(fields[5], f"{where} total_w")
 
     # The macros' timing views have no power tables, so a macro's row holds only the switching
