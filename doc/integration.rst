@@ -2,8 +2,8 @@
 spv_slice integration notes
 ===========================
 
-Each ``spv_slice`` is a hard block of 445.176 x 111.24 um in ASAP7, and the chip places ten of
-them. A slice takes three hit streams from the hit finders on its north edge and sends space
+Each ``spv_slice`` is a hard block of 419.958 x 104.76 um in ASAP7 from release 4.0 on
+(445.176 x 111.24 um up to release 3.0), and the chip places ten of them. A slice takes three hit streams from the hit finders on its north edge and sends space
 points to the cluster builder on its south edge, both on core_clk at 1.75 GHz (1.5 GHz up to
 release 2.1). The chip
 controller reaches its registers through a 4-phase port on reg_clk at 250 MHz on the east
@@ -12,9 +12,66 @@ no supply pins of its own at the edge. It is fed only through its bump landings 
 the chip's bumps must meet.
 
 The behaviour at the ports and the register map are given in the spv_slice interface. Release
-3.0 is the 1.75 GHz grade, and its section below gives what it changes for the chip. The other
+3.0 is the 1.75 GHz grade, and release 4.0 the same part in a smaller outline; their sections
+below give what each changes for the chip. The other
 figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
 to SIGNOFF PASS, unless a table names another source.
+
+Release 4.0
+===========
+
+Release 4.0 is release 3.0 in a smaller outline, for a chip floorplan that takes ten slices in
+less area. The RTL, the clock and every target are release 3.0's. The pins keep their names,
+directions, layers, sizes, edges and order along each edge, and move to new positions. Its runs
+are recorded in ``runs/trial_4_0.rst`` and ``runs/release_4_0.rst``. For the chip it changes the
+following:
+
+* The outline is 419.958 x 104.760 um (43,995 um2), against 445.176 x 111.240 um (49,521 um2)
+  for release 3.0, 11% less. The core is 417.798 x 102.600 um inside the same 1.08 um margin.
+* Every signal pin moves. Each edge keeps release 3.0's pins in the same order
+  (``scripts/compare_abstract.py --mode edge-order``, ``runs/reports/abstract_4_0.txt``, which
+  lists every pin's old and new centre):
+
+  ======  ==============================  ======================  ======================  ========
+  edge    pins                            release 3.0 (um)        release 4.0 (um)        pitch
+  ======  ==============================  ======================  ======================  ========
+  north   hit_u_*                         x 164.172 to 174.060    x 151.836 to 161.196    0.144 um
+  north   hit_v_*, core_clk               x 217.644 to 224.460    x 205.212 to 214.716    0.144 um
+  north   hit_c_*                         x 271.020 to 277.644    x 258.732 to 268.092    0.144 um
+  south   sp_*                            x 212.460 to 227.244    x 200.700 to 219.276    0.144 um
+  east    reg_*, core_rst_n, reg_rst_n    y 46.188 to 110.124     y 47.196 to 102.636     0.720 um
+  west    scan_*, test_mode               y 46.188 to 102.348     y 48.012 to 101.868     3.168 um
+  ======  ==============================  ======================  ======================  ========
+
+  core_clk is at x = 211.404 um, 1.4 um east of the north edge's centre. Each hit group sits
+  over its plane's buffer pair and sp_* over the readout gap between accumulator pairs 4 and 5.
+* The bump map follows the block origin by the same rule as before: a bump at every site
+  (50i, 50j) um inside the outline, VDD where i + j is even. The new outline holds the same 27
+  sites (x = 0 to 400, y = 0, 50 and 100), 14 VDD and 13 VSS, at the same places relative to the
+  origin (``flow/spv_slice.bumps``). The landings of the top row are clipped at y = 104.76 um, and
+  the block ends 20 um east of the last column (45 um in release 3.0). The supply pins are the
+  M9 strap pieces under the landings, 38 VDD and 37 VSS shapes as before. Because the outline is
+  not a multiple of 50 um, slices placed side by side at about 420 um do not continue one
+  chip-wide 50 um bump grid: the chip must place them at a pitch that keeps its grid (450 um
+  keeps the 50 um grid with the nets swapped on every other slice, 500 um keeps the
+  checkerboard too) or take each slice's own map (design review, H6).
+* The clock, the constraints and the port delays are unchanged: core_clk at 571.4 ps, reg_clk
+  at 4 ns, shift at 200 MHz, and the same ``constraints/func.sdc`` and ``constraints/shift.sdc``
+  (``spv_slice_func.sdc`` and ``spv_slice_shift.sdc`` among the hand-off views).
+* The timing models change with the new layout, so the top takes release 4.0's Liberty models.
+  The tree's mean insertion at SS, TT and FF is 287.9, 210.8 and 167.5 ps for core_clk, with
+  41.1 ps of skew at SS and 62.2 ps of worst clock-path slew (own check ``clock_tree``).
+* The scan chains hold 3,240 or 3,241 flops each, as stitched. The spare cells are release
+  3.0's mix and count, 48 groups of 17 over the logic band of the new core (``make
+  spare-cells``).
+* Power at the dense-shower workload is 84.64 mW (release 3.0: 86.87 mW), so ten slices draw
+  about 0.85 W. Static IR drop at 1.25 times it is 2.49% on VDD and 2.09% on VSS (own check
+  ``ir_margin``).
+* Setup slack at SS is +26.4 ps in func, and hold slack +1.5 ps at worst, on the sp_ready port
+  at FF with its minimum input delay of 0, as in release 3.0 (+1.8 ps).
+
+Release 3.0 stays the part at the old outline, buildable from commit 2673af0 with ``make signoff
+SIGNOFF_ARGS=--release``.
 
 Release 3.0
 ===========

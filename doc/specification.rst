@@ -296,8 +296,8 @@ ps of setup, so it is driven from flops with at most a 2:1 mux in front.
 Flops, clock gates and clock buffers are LVT, the Vt that the flow names first. The repairs may
 take any gate or flop to SLVT for setup, within 32% of cells, and keep RVT wherever slack allows
 for leakage. At 1.5 GHz 7.7% of cells ended in SLVT. The trial at 1.75 GHz with the repairs at
-high effort ended at 12.7%, and release 3.0's layout at 12.6% (13,982 of 111,316 cells), so the
-limit leaves room for a fifth of the flops on top. A whole SLVT flop set is not possible: the
+high effort ended at 12.7%, release 3.0's layout at 12.6% (13,982 of 111,316 cells) and release
+4.0's at 7.4% (7,889 of 107,202), so the limit leaves room for a fifth of the flops on top. A whole SLVT flop set is not possible: the
 25,900 flops alone are 23% of the cells.
 
 Ports keep their delays in picoseconds, because the neighbours' wires do not shorten with the
