@@ -104,32 +104,34 @@ buffers and 51 um2 of clock tree (3,451 tree cells and gates against 4,281).
 Paths by class
 --------------
 
-Worst slack in ps by class, placed (ideal clocks) and routed (built tree, extracted wires). The
-release 3.0 columns are its release layout's.
+Worst slack in ps by class, placed (ideal clocks) and routed (built tree, extracted wires): release
+3.0's release layout, the plan B trial (60bbc5b) and the release candidate (t6, bdef308).
 
-============================  ============  ============  ============  ============
-class                         3.0 placed    4.0 placed    3.0 routed    4.0 routed
-============================  ============  ============  ============  ============
-macro inputs                  +49.7         +36.4         none listed   none listed
-MBIST and the fail map        -19.3         none listed   none listed   none listed
-scan ports (flow only)        -28.5         -13.3         +12.0         +41.7
-hit ports and ingest          -4.5          -23.5         +21.3         +21.6
-readout and sp_ready          +22.2         +22.5         +46.6         +38.8
-bank merge and forward loop   +0.3          +11.2         +45.8         +26.7
-crossbar and bank queues      -11.7         -2.1          +42.5         +31.5
-lane entry select             +7.1          +29.0         +24.1         +36.2
-lane arithmetic               +0.7          +5.0          +33.5         +23.8
-scheduler                     -0.1          -23.6         none listed   +27.2
-register port crossing        +12.4         +17.3         none listed   +35.1
-sequencer                     -5.4          +9.4          +46.3         +26.3
-clock gates                   +36.3         +37.8         +36.1         +24.9
-all                           -28.5         -23.6         +12.0         +21.6
-============================  ============  ============  ============  ============
+============================  =======  =======  =======  =======  =======  =======
+class                         3.0      plan B   t6       3.0      plan B   t6
+                              placed   placed   placed   routed   routed   routed
+============================  =======  =======  =======  =======  =======  =======
+macro inputs                  +49.7    +40.5    +36.4    none     none     none
+MBIST and the fail map        -19.3    +47.9    none     none     +49.5    none
+scan ports (flow only)        -28.5    +38.4    -13.3    +12.0    +36.2    +41.7
+hit ports and ingest          -4.5     +11.0    -23.5    +21.3    +23.6    +21.6
+readout and sp_ready          +22.2    +19.0    +22.5    +46.6    +31.3    +38.8
+bank merge and forward loop   +0.3     +10.2    +11.2    +45.8    +25.4    +26.7
+crossbar and bank queues      -11.7    +3.1     -2.1     +42.5    +24.2    +31.5
+lane entry select             +7.1     +20.4    +29.0    +24.1    +28.7    +36.2
+lane arithmetic               +0.7     +4.0     +5.0     +33.5    +21.5    +23.8
+scheduler                     -0.1     +15.7    -23.6    none     +17.9    +27.2
+register port crossing        +12.4    +14.5    +17.3    none     +29.2    +35.1
+sequencer                     -5.4     +12.7    +9.4     +46.3    +23.0    +26.3
+clock gates                   +36.3    +46.6    +37.8    +36.1    +27.3    +24.9
+all                           -28.5    +3.1     -23.6    +12.0    +17.9    +21.6
+============================  =======  =======  =======  =======  =======  =======
 
-"None listed" means no endpoint of the class came within 50 ps of failing. At placement the
-worst classes of the smaller core are the hit ingest and the scheduler, where release 3.0's were
-the scan ports and MBIST, and the repairs after the tree closed all of them. Routed, the worst
-class is the hit ingest at +21.6 ps.
+"None" means that no endpoint of the class came within 50 ps of failing. The placed figures
+move by 20 ps or more between layouts that differ only in a few cells (at placement plan B and t6
+differ only in the spare groups and one scan buffer), so they rank the classes only roughly.
+No class missed after the tree's repair in either layout, and routed, the worst class of the
+release candidate is the hit ingest at +21.6 ps, where release 3.0's was the scan ports.
 
 What was not run
 ----------------
