@@ -1790,10 +1790,11 @@ release 3.0 a group holds 17 cells:
      - 1
      - a constant 1
 
-The 48 groups stand on a 12 by 4 grid over the band of the logic above the accumulator macros,
-37 um apart across and 16 um apart up the band (rows near 54, 70, 86 and 102 um). A point that
-falls on a macro moves by whole rows toward the band's centre until it clears the macro, its halo
-and the groups placed before it, so no two groups share a spot; in the middle columns the top
+The 48 groups stand on a 12 by 4 grid over the band of the logic above the accumulator macros.
+In release 4.0's core they are 34.8 um apart across and 14.4 um apart up the band (rows near 53,
+68, 82 and 96 um; release 3.0 had 37 and 16 um). A point that falls on a macro moves by whole
+rows toward the band's centre until the whole row clears the macro, its halo, the channel
+mouths and the groups placed before it, so no two groups share a spot; in the middle columns the top
 row stands beside the third, under the hit macros. The 816 cells are a little over ECO 1's
 count.
 
