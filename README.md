@@ -10,107 +10,124 @@ window still buffered at the end of a run, and STATUS bits 7 to 9 flag a word ta
 order. The block is implemented flat in ASAP7 with 22 SRAM macros, and its power grid is fed only
 from the bump map.
 
-Release 3.0 is the 1.75 GHz grade for 112 Gb/s hit links (571.4 ps at SS, 0.63 V, 100 C): a new
-layout of release 2.1's function, with ECO 2's tick-order flags folded into the RTL, at release
-2.1's outline, pins, pin order and bump map. Every target counted in cycles is unchanged. The
-RTL was restructured where the 1.5 GHz design missed the faster clock (specification, section
-Stage budget), the layout's repairs run at high effort, and the layout carries the next spin's
-spare cells. Release 2.1 (commit 8ecc9db) stays the signed-off 1.5 GHz part.
+Release 4.0 is the area-recovery derivative of release 3.0: the same RTL, the same 1.75 GHz
+grade (571.4 ps at SS, 0.63 V, 100 C) and every target of release 3.0, in a 4:1 outline of
+419.958 x 104.760 um (43,995 um2), 11% smaller, so that the chip's ten slices take less area.
+The pins keep their names, layers, sizes, edges and order along each edge at new positions, and
+the bump map and grid are derived again for the new outline by the same rule (specification,
+Floorplan and Power grid). The floorplan widens the readout gap between the accumulator pairs,
+and the layout's hold repair now pads only the ends that miss its margin, which halved the hold
+buffers. Release 3.0 (commit 2673af0) stays the part at the old outline.
 
-![Routed layout of release 3.0, the layout of commit 2e2f587's flow settings (made by flow/layout_picture.tcl)](runs/layout_3_0.png)
+![Routed layout of release 4.0, the layout of commit bdef308's flow settings (made by flow/layout_picture.tcl)](runs/layout_4_0.png)
 
-## Targets and results of release 3.0
+## Targets and results of release 4.0
 
-The figures are those of the record run, `signoff run signoff/spv_slice.toml --record -j 8` on
-the layout that the committed flow builds at 2e2f587 (commit 2673af0 holds its row of
+The figures are those of the record run, `make signoff SIGNOFF_ARGS="--record -j 8"` on the
+layout that the committed flow builds at bdef308 (commit 49c2479 holds its row of
 `runs/signoff.csv`), with the own checks and `make ir-report` on the same layout, unless the row
-names another run. The release run, `make signoff
-SIGNOFF_ARGS="--release -j 8"` on a clean clone of 2673af0, rebuilt the same layout and met the
-same figures (`runs/release_3_0.rst`).
+names another run. The release run, `make signoff SIGNOFF_ARGS="--release -j 8"` on a clean clone
+of 49c2479, rebuilt the same layout and met the same figures (`runs/release_4_0.rst`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
+| die area, 4:1 outline holding the 27 bump sites | at most 44,100 um2, at least 400 x 100 um | 43,995 um2 (419.958 x 104.760 um, aspect 4.009) | sign-off goals, floorplan check |
 | core_clk period at SS (0.63 V, 100 C) | 571.4 ps (1.75 GHz) | met | sign-off slack, record run |
-| setup at SS with 5% OCV, every mode | slack >= 0 | +10.0 ps func, +920.1 ps shift | sign-off slack, record run |
-| hold at SS, TT and FF, every mode | slack >= 0 | +1.8 ps worst (FF, sp_ready to the readout's transfer flag) | sign-off slack, record run |
-| workload power (TT, 0.7 V, macros as specified) | at most 99.0 mW | 86.87 mW (release 2.1 at 1.5 GHz: 70.45) | sign-off power, record run |
-| static IR drop at 1.25 x workload power | at most 3% per rail | 2.45% VDD, 2.29% VSS (at 108.6 mW) | `make ir-report` on the record run's layout |
-| SLVT share of cells | at most 32% | 12.56% | own check `slvt_share` |
+| setup at SS with 5% OCV, every mode | slack >= 0 | +26.4 ps func, +930.7 ps shift | sign-off slack, record run |
+| hold at SS, TT and FF, every mode | slack >= 0 | +1.5 ps worst (FF, sp_ready to the readout's transfer flag; release 3.0 +1.8 ps) | sign-off slack, record run |
+| workload power (TT, 0.7 V, macros as specified) | at most 99.0 mW | 84.64 mW (release 3.0: 86.87) | sign-off power, record run |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 2.49% VDD, 2.09% VSS (at 105.8 mW) | `make ir-report` on the record run's layout, own check `ir_margin` |
+| SLVT share of cells | at most 32% | 7.36% | own check `slvt_share` |
 | lane pair rate, dense shower | at least 0.7 per lane | 0.762 | bench `+test=workload` at 571.4 ps |
 | readout latency | at most 8 cycles | 8 | bench `+test=latency` at 571.4 ps |
 | released, close and tick-order runs | pass | 29 of 29 pass | sign-off bench |
 | scan chain balance, shift through every chain | within 10%, passes | 8 chains of 3,240 to 3,241 flops (0.03%), passes | own checks `scan_balance`, `scan_shift` |
 | MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` |
-| clock-path slew, every corner and mode | at most 70 ps | 61.9 ps (SS) | own check `clock_tree` |
+| clock-path slew, every corner and mode | at most 70 ps | 62.2 ps (SS) | own check `clock_tree` |
 | DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off drc, lvs, routing |
-| abstract (outline, pins, pin order, layers, supply pins) | release 2.1's | the same, pin by pin | `scripts/compare_abstract.py` (`runs/reports/abstract_3_0.txt`) |
+| floorplan (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) | passes | 73.7% of the core at placement (target 74% within 3 points), every item passes | `make check-floorplan` |
+| abstract against release 3.0's | same pins, directions, uses, layers and sizes, on the same edges in the same order | 425 of 425 pins, new outline and positions, 38 VDD and 37 VSS shapes on M9 | `scripts/compare_abstract.py --mode edge-order` (`runs/reports/abstract_4_0.txt`) |
 | macro area | at least 13,402 um2 | 13,402.8 um2 | sign-off goals |
-| die area (frozen outline) | at most 49,552 um2 | 49,521 um2 | sign-off goals |
 | size (planned about 80,000 cells) | at most 160,000 | 95,934 synthesized | sign-off size |
 | mutants of the 1.75 GHz changes | every one caught | 31 of 31 (one more left out as equivalent) | `make grade-mutants`, CI |
 
-Power by class against release 2.0's, from the sign-off's power tables (`scripts/power_breakdown.py`,
-mW; `runs/release_3_0.rst` has the breakdown by unit):
+Cell area and power by class against release 3.0's, from `make cell-area-routed` and the
+sign-off's power tables (`scripts/power_breakdown.py`) of each release's record run
+(`runs/release_4_0.rst` has the power by unit):
 
-| class | release 2.0 at 1.5 GHz (record run of fcd0428) | release 3.0 at 1.75 GHz (record run) |
-| --- | --- | --- |
-| clock-tree buffers, full rate | 10.07 | 11.75 |
-| clock-tree buffers, behind gates | 3.82 | 5.62 |
-| register clock pins, ungated | 4.51 (2,584 registers) | 5.93 (2,874 registers) |
-| register clock pins, gated | 7.03 (20,940 registers) | 9.88 (23,055 registers) |
-| clock gates | 2.65 (1,707) | 3.17 (1,758) |
-| register data | 4.02 | 5.24 |
-| combinational logic | 6.20 | 7.76 |
-| hold and repair buffers | 2.80 | 3.24 |
-| port buffers, spare cells and leakage | 0.16 | 0.29 |
-| SRAM macros (specified) | 29.06 | 33.97 |
-| total | 70.33 | 86.87 |
+| class | area 3.0 (um2) | area 4.0 (um2) | power 3.0 (mW) | power 4.0 (mW) |
+| --- | --- | --- | --- | --- |
+| logic | 7,339.8 | 7,288.4 | 7.76 | 7.56 |
+| registers (clock pins, data) | 9,536.8 | 9,475.9 | 21.05 | 20.65 |
+| clock tree and clock gates | 904.4 | 853.8 | 20.54 | 19.53 |
+| repair buffers | 530.6 | 480.8 | 2.72 | 2.44 |
+| hold buffers (4,430 and 1,946) | 363.9 | 157.0 | 0.52 | 0.27 |
+| scan, spares and taps (area); port buffers and leakage (power) | 432.5 | 425.2 | 0.29 | 0.18 |
+| SRAM macros | 13,402.8 | 13,402.8 | 33.97 | 34.00 |
+| total | 32,510.8 (67.3% of its core) | 32,083.8 (74.8%) | 86.87 | 84.64 |
 
-At the clock ratio alone release 2.0's 70.33 mW would be 82.05 mW. The rest is the 1.75 GHz
-logic: about 2,400 more registers (the lane's carry stage, the one-hot selects, the planes' and
-sequencer's early compares), more SLVT cells and the larger clock tree that drives them.
+The smaller core shortens the signal wire from 898,253 to 823,694 um and the clock tree's nets,
+and the hold repair's new rule removes 2,484 hold buffers, so release 4.0 draws 2.2 mW less.
 
 ## Status
 
-Release 3.0 is commit 2673af0, signed off at 1.75 GHz. On a clean clone of it, one `make signoff
-SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to GDS and gave SIGNOFF
-PASS with the release bars: 30 checks passed, nothing open, and the record check 19 of 19
-against `runs/signoff.csv`, which the record run of the same layout had renewed. The project's
-own checks passed 9 of 9 (49 minutes for the whole run, make exited 0). `signoff/pending` is
-empty. The hand-off views with the shift models were written and read back, their LEF equals
-release 2.1's pin by pin, and `make ir-report` gave 2.45% and 2.29% at 1.25 times the workload
-power. The commits after 2673af0 change records, documents, comments, the units' bench and the
-mutant lists, CI's order of steps, and the CI floorplan check's utilization target (f23186f),
-none of which changes the layout, the sign-off or the own checks. CI passed on clean clones of
-f23186f (33 minutes, with the release run beside it) and 1b592f8 (21 minutes, with the mutants
-of the 1.75 GHz changes). To rebuild release 3.0, check out 2673af0 (or any later commit) and
-run `make signoff SIGNOFF_ARGS=--release`.
+Release 4.0 is commit 49c2479, signed off at 1.75 GHz in the new outline. On a clean clone of
+it, one `make signoff SIGNOFF_ARGS="--release -j 8"` synthesized the RTL, built the layout to
+GDS and gave SIGNOFF PASS with the release bars: 30 checks passed, nothing open, and the record
+check 19 of 19. The project's own checks passed 9 of 9 (42 minutes for the whole run, make
+exited 0), and the routed DEF equals the record run's byte for byte. The record run of the same
+layout had renewed `runs/signoff.csv` (SIGNOFF PASS, 29 checks, own checks 9 of 9).
+`signoff/pending` is empty. The hand-off views with the shift models were written and read back
+(`runs/reports/handoff_4_0.txt`), their LEF keeps release 3.0's pins on the same edges in the
+same order (`runs/reports/abstract_4_0.txt`), and `make ir-report` gave 2.49% and 2.09% at 1.25
+times the workload power. The commits after 49c2479 change records, documents, the tool notes
+and the IR report's reading of the power table, none of which changes the layout, the sign-off
+or the own checks. To rebuild release 4.0, check out 49c2479 (or any later commit) and run `make
+signoff SIGNOFF_ARGS=--release`.
 
-What changed for the chip is in `doc/integration.rst` (section Release 3.0): the 571.4 ps
-clock and its constraints, the same port delays and abstract, STATUS bits 7 to 9 in the RTL,
-sp_valid low for a cycle after each transfer, TIMEOUT a cycle later, the routed scan order, and
-the new spare mix. The specification gives the stage budget and the fix of each path class that
-the trial missed (section Stage budget), and the design review of the changes is in
-`doc/design_review.rst` (G1 to G4).
+What changes for the chip is in `doc/integration.rst` (section Release 4.0): the outline, every
+pin's new position on its old edge in its old order, the same 27 bump sites (14 VDD, 13 VSS)
+relative to the block's origin, and the new timing models; the clock, the SDC and the port
+delays are unchanged. The specification derives the outline from the area goal and gives the
+floorplan's reasons and the grid plan (sections Floorplan, Pins and Power grid). The design
+review of the outline, floorplan, pins and grid is in `doc/design_review.rst` (H1 to H14), and
+the trials that chose the floorplan and the repair settings are in `runs/trial_4_0.rst`, with
+the causes of release 3.0's hold and repair buffers in `runs/area_3_0.rst`.
 
-Known weaknesses of release 3.0:
+Known weaknesses and open items of release 4.0:
 
-- The worst hold margin is +1.8 ps at FF, on the sp_ready port into the readout's transfer
-  flag with the port's minimum input delay of 0; the chip's own delay on sp_ready adds to it.
-- The layout's repairs are sensitive to small changes: the same RTL routed between -1.4 and
-  +11.7 ps with different repair margins and tree slew limits (run record of the 1.75 GHz
-  trial), so a change of RTL or settings needs a new routed trial before it is trusted.
+- Open for the chip: the bump map follows the block's origin, as the specification requires, and
+  the outline is not a multiple of 50 um, so slices side by side at about 420 um do not continue
+  one chip-wide bump grid. The chip must choose the slice pitch (450 um keeps the 50 um grid with
+  the nets swapped on every other slice, 500 um keeps the checkerboard) or take each slice's own
+  map (design review H6, integration notes).
+- The worst hold margin is +1.5 ps at FF, on the sp_ready port into the readout's transfer
+  flag with the port's minimum input delay of 0, against +1.8 ps in release 3.0; the chip's own
+  delay on sp_ready adds to it.
+- Two floorplans were judged (`runs/trial_4_0.rst`), from global route's per-layer table and its
+  tightest area; no congestion picture by layer was made, since the layout tool writes no
+  pictures and the viewer cannot read its databases.
+- The layout's repairs are sensitive to small changes: a placement density of 0.75 instead of
+  0.72 turned 8 overflowing gcell edges into 140 and lost 7 ps, so a change of settings needs a
+  new routed trial before it is trusted.
 - The metal-only ECO stages were written for release 2.0's spare mix and have not been run on
-  release 3.0's, whose flops are scan flops (`eco/README.rst`).
+  the spare mix of releases 3.0 and 4.0, whose flops are scan flops (`eco/README.rst`).
 - One mutant of the bank's interlock (interlock_stale_head) is equivalent and stays out of the
   mutant list, with its reason in `tests/grade_mutants.txt`.
-- The sign-off's mutant draw (28 of 30 and 19 of 20 control mutants caught) keeps three
-  survivors that the slice bench cannot tell: a lane's task_idle stuck at 1 (from release 2.1),
-  a plane's window_moved stuck at 0 in its lag flag, and a bank's merged charge losing bit 0 in
-  one queue slot. The units' bench catches each, and the last two are in the mutant list of the
-  1.75 GHz changes (`runs/release_3_0.rst`).
+- The sign-off's mutant draw keeps the three survivors of release 3.0 that the slice bench
+  cannot tell: a lane's task_idle stuck at 1, a plane's window_moved stuck at 0 in its lag flag,
+  and a bank's merged charge losing bit 0 in one queue slot. The units' bench catches each, and
+  the last two are in the mutant list of the 1.75 GHz changes.
 
 ## Earlier releases
+
+Release 3.0 (commit 2673af0) is the same 1.75 GHz part at release 2.1's outline (445.2 x
+111.3 um). On a clean clone of 2673af0, `make signoff SIGNOFF_ARGS="--release -j 8"` gave
+SIGNOFF PASS with 30 checks and the record check 19 of 19, and the own checks 9 of 9
+(`runs/release_3_0.rst`: setup +10.0 ps, hold +1.8 ps, 86.87 mW, IR 2.45% and 2.29% at 1.25 times
+the workload power). To rebuild it, check out 2673af0 and run `make signoff
+SIGNOFF_ARGS=--release`; `make handoff` there writes the hand-off LEF that release 4.0's
+abstract is compared with.
 
 Release 2.1 (commit 8ecc9db) is the 1.5 GHz part with ECO 2 made from release 2.0's spare cells
 and new metal alone. On a clean clone of 8ecc9db, `make signoff SIGNOFF_ARGS="--release -j 8"`
@@ -173,5 +190,5 @@ versions and which tool runs each step.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
 - `eco/`: how a functional ECO is kept and run (`eco/README.rst`); an ECO under way has a folder `eco/<name>/` with its patches against the RTL, model and bench of the release that it patches, its design file, its mutants and any extra runs
-- `runs/`: the table of runs and a record of each run that decided something; `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/area_3_0.rst` release 3.0's cell area by class and the causes of its hold and repair buffers, with the trials toward release 4.0's smaller outline, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
+- `runs/`: the table of runs and a record of each run that decided something; `runs/trial_4_0.rst` holds release 4.0's floorplan plans and repair trials, `runs/release_4_0.rst` its release run, `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/area_3_0.rst` release 3.0's cell area by class and the causes of its hold and repair buffers, with the trials toward release 4.0's smaller outline, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
 - `tests/`: the mutants of the register enables and of the 1.75 GHz changes, the units' bench configuration that runs with them, a check that every mutant line matches its file once, and the abstract comparison's test
