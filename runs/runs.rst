@@ -628,3 +628,23 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 95,934
      - trial_4_0.rst
+   * - Record run of that layout (SIGNOFF PASS, 29 checks, 84.64 mW, IR 2.49% and 2.09% at 1.25x; own checks 9 of 9)
+     - bdef308
+     - sign-off
+     - +26.4
+     - 0
+     - +1.5
+     - 8
+     - 0
+     - 95,934
+     - release_4_0.rst
+   * - Release 4.0 run: make signoff with the release bars on a clean clone (SIGNOFF PASS, 30 checks, record 19 of 19; own checks 9 of 9; 42 min; DEF equal to the record run's)
+     - 49c2479
+     - sign-off
+     - +26.4
+     - 0
+     - +1.5
+     - 8
+     - 0
+     - 95,934
+     - release_4_0.rst
