@@ -1429,7 +1429,10 @@ route measured on the trial (plan B):
      - 15.1%
      - 0
 
-M6 is the crossbar's east-west layer and the busiest above M4, so its straps stay sparse. A
+M6 is the crossbar's east-west layer and the busiest above M4, so its straps stay sparse. The
+maps of guide demand by layer (``make congestion-maps``, ``runs/trial_4_0.rst``) show the routes
+keeping beside the straps: under the M5, M6 and M7 straps the guides take 3.2%, 11.4% and 4.5%
+of the tracks left, against 16.6%, 38.3% and 15.5% elsewhere. A
 wider M6 pitch would free at most 3.5% of its tracks for the 9 edges that overflow there, and
 the smaller core carries the same power on 11% less area. M5 and M7 are vertical and lightly
 used, so their straps keep release 3.0's pitch and width, which gives the M6 straps a via to

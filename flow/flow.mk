@@ -298,3 +298,19 @@ handoff-check:
 	! grep -E '^(\[ERROR|Error|Traceback)| not found' $(READBACK_LOGS)_*.log
 	grep -h '^readback' $(READBACK_LOGS)_*.log > $(HANDOFF_DIR)/readback.txt
 	cat $(HANDOFF_DIR)/readback.txt
+
+# Routing demand by layer at global route: a map per signal layer from the route guides, and the
+# demand under the M5 to M7 straps against the rest, with the capacity adjustments of the layout
+# settings
+.PHONY: congestion-maps
+congestion-maps: $(PNR_REPORTS)/congestion_maps.md
+
+$(PNR_REPORTS)/congestion_maps.md: $(PNR_RESULTS)/3_place.def scripts/congestion_maps.py flow/config.mk
+	test -s $(PNR_RESULTS)/route.guide || { echo "congestion-maps: FAIL, no route guides; run the global route first"; exit 1; }
+	mkdir -p $(@D)
+	python3 scripts/congestion_maps.py $(PNR_RESULTS)/route.guide $< --picture $(@:.md=.png) \
+		--adjust $$(awk '/^export GRT_ADJUST_M2/ {print "M2=" $$NF} /^export GRT_ADJUST_M3/ {print "M3=" $$NF} \
+			/^export GRT_ADJUST_UPPER/ {for (layer = 4; layer <= 7; layer++) print "M" layer "=" $$NF}' flow/config.mk) \
+		> $@.tmp
+	mv $@.tmp $@
+	cat $@

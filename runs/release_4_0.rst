@@ -160,5 +160,5 @@ On the same layout
 What was not run
 ----------------
 
-The metal-only ECO stages were not run on this layout, as on release 3.0's. The congestion was
-judged from global route's per-layer table (``trial_4_0.rst``), without a picture by layer.
+The metal-only ECO stages were not run on this layout, as on release 3.0's. The demand by layer
+at global route is mapped in ``trial_4_0.rst`` (``congestion_4_0.png``).

@@ -133,10 +133,39 @@ differ only in the spare groups and one scan buffer), so they rank the classes o
 No class missed after the tree's repair in either layout, and routed, the worst class of the
 release candidate is the hit ingest at +21.6 ps, where release 3.0's was the scan ports.
 
+Demand by layer
+---------------
+
+``make congestion-maps`` reads the route guides of the global route and the straps of the placed
+DEF, and maps for each signal layer the tracks that the guides take on the gcell edges of the
+layer's direction, over the tracks that the straps and the global-route adjustments leave
+(``congestion_4_0.png``, M2 to M7 from top to bottom). For the release candidate (t6) and
+plan B:
+
+=====  ==========  ==========  ==============  ================  ==================
+layer  usage t6    usage B     edges > 100%    usage under       usage elsewhere
+                               (t6)            straps (t6)       (t6)
+=====  ==========  ==========  ==============  ================  ==================
+M2     11.3%       10.9%       0               no straps         11.3%
+M3     21.2%       21.6%       9               no straps         21.2%
+M4     28.3%       27.9%       215             no straps         28.3%
+M5     14.3%       14.8%       2               3.2%              16.6%
+M6     37.2%       36.9%       2,688           11.4%             38.3%
+M7     14.5%       15.0%       23              4.5%              15.5%
+=====  ==========  ==========  ==============  ================  ==================
+
+The guides are wider than the routes that global route counts, so the edges over 100% here
+exceed its own overflow (8 edges on t6), which stays the figure of record; the maps show where
+the demand gathers. M4 and M6, the crossbar's east-west layers, are busiest along the middle
+band under the plane macros and in the MBIST and scan corner at the west end. Under the M5 to
+M7 straps the guides take a third or less of what they take elsewhere, so the straps and their
+via stacks do not pinch the routes: the router keeps the routes beside them. Only 4 of the
+2,688 M6 edges over 100% lie in gcells that a strap crosses.
+
 What was not run
 ----------------
 
 Plan A and runs t3, t4, t5 and t7 had no sign-off run, and their figures are the flow's. The
-congestion was judged from global route's per-layer table and its tightest area; no congestion
-picture by layer was made, since the layout tool has no picture output and the viewer cannot
-read its databases.
+plans were judged from global route's per-layer table and tightest area, and the maps above
+were made afterwards from the guides of plan B and the release candidate; plan A's guides were
+not kept.

@@ -105,8 +105,9 @@ Known weaknesses and open items of release 4.0:
   flag with the port's minimum input delay of 0, against +1.8 ps in release 3.0; the chip's own
   delay on sp_ready adds to it.
 - Two floorplans were judged (`runs/trial_4_0.rst`), from global route's per-layer table and its
-  tightest area; no congestion picture by layer was made, since the layout tool writes no
-  pictures and the viewer cannot read its databases.
+  tightest area. The maps of demand by layer (`make congestion-maps`, `runs/congestion_4_0.png`)
+  were made afterwards from the route guides, which are wider than the routes, so they show
+  where demand gathers but overstate the edges over capacity.
 - The layout's repairs are sensitive to small changes: a placement density of 0.75 instead of
   0.72 turned 8 overflowing gcell edges into 140 and lost 7 ps, so a change of settings needs a
   new routed trial before it is trusted.
@@ -159,6 +160,7 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 | `make hold-buffers` | the hold buffers of the routed layout by the endpoint that each chain serves (macro pin kind, scan input, functional D, clock gate enable, port), by unit and by clock branch, with the make-up of each endpoint's hold check at the fast corner: clock latencies, tree skew and derates, hold time, uncertainty and data path, with the buffers in and taken out; `BUFFER_LAYOUT` names another results folder |
 | `make repair-buffers` | the repair buffers of the routed layout by kind, by the driver, loads and span of the net that they buffer, and by the class of the worst setup path through them at the slow corner (over 100 ps of slack counts as load, slew or length); `BUFFER_LAYOUT` names another results folder |
 | `make scan-order` | the scan chain order of the routed netlist (`build/pnr/scan_chains_routed.tsv`), for pattern tools and ECOs; each chain must hold the flops that were stitched into it |
+| `make congestion-maps` | the routing demand of each signal layer at global route, mapped from the route guides over the tracks that the straps and the global-route adjustments leave, with the demand under the M5 to M7 straps against the rest (`build/pnr/reports/asap7/spv_slice/base/congestion_maps.md` and `.png`) |
 | `make spare-cells` | lists the layout's spare cells, group by group with their places, in `build/pnr/reports/asap7/spv_slice/base/spare_cells.tsv`, and fails unless all 816 are free |
 | `make power-bench` | the units' bench (`tb/power_tb.sv`): register enables, the bank's merges into every queue slot and its interlock, the timeout's restart, the sequencer's window order and the crossbar's idle, ten runs |
 | `make power-mutants` | the mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
