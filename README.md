@@ -80,10 +80,10 @@ layout had renewed `runs/signoff.csv` (SIGNOFF PASS, 29 checks, own checks 9 of 
 `signoff/pending` is empty. The hand-off views with the shift models were written and read back
 (`runs/reports/handoff_4_0.txt`), their LEF keeps release 3.0's pins on the same edges in the
 same order (`runs/reports/abstract_4_0.txt`), and `make ir-report` gave 2.49% and 2.09% at 1.25
-times the workload power. The commits after 49c2479 The commits after 49c2479 change records,
-documents, the tool notes, the IR report's reading of the power table and the new congestion
-maps, none of which changes the layout, the sign-off or the own checks. To rebuild release 4.0,
-check out 49c2479 (or any later commit) and run `make signoff SIGNOFF_ARGS=--release`.
+times the workload power. The commits after 49c2479 change records, documents, the tool notes,
+the IR report's reading of the power table and the new congestion maps, none of which changes
+the layout, the sign-off or the own checks. To rebuild release 4.0, check out 49c2479 (or any
+later commit) and run `make signoff SIGNOFF_ARGS=--release`.
 
 What changes for the chip is in `doc/integration.rst` (section Release 4.0): the outline, every
 pin's new position on its old edge in its old order, the same 27 bump sites (14 VDD, 13 VSS)
