@@ -82,8 +82,10 @@ layout had renewed `runs/signoff.csv` (SIGNOFF PASS, 29 checks, own checks 9 of 
 same order (`runs/reports/abstract_4_0.txt`), and `make ir-report` gave 2.49% and 2.09% at 1.25
 times the workload power. The commits after 49c2479 change records, documents, the tool notes,
 the IR report's reading of the power table and the new congestion maps, none of which changes
-the layout, the sign-off or the own checks. To rebuild release 4.0, check out 49c2479 (or any
-later commit) and run `make signoff SIGNOFF_ARGS=--release`.
+the layout, the sign-off or the own checks. CI passed on clean clones of 2705949 (17 minutes)
+and be61496 (17 minutes, with all 31 mutants of the 1.75 GHz changes caught); the landing commit
+changes only this README after be61496. To rebuild release 4.0, check out 49c2479 (or any later
+commit) and run `make signoff SIGNOFF_ARGS=--release`.
 
 What changes for the chip is in `doc/integration.rst` (section Release 4.0): the outline, every
 pin's new position on its old edge in its old order, the same 27 bump sites (14 VDD, 13 VSS)
