@@ -492,6 +492,13 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - [31:0]
      - 0
      - pair checks of lane l, for l below N_LANES (the others read 0)
+   * - 0x30
+     - CHARGE_MIN
+     - rw
+     - [7:0]
+     - 0
+     - smallest charge sum that emits a space point (see Charge floor). Reads 0 before
+       release 4.1
 
 The counters wrap at 2^32. They, READOUT_LATENCY, FIRST_CHECK, LAST_CHECK and the order_error
 bits of STATUS clear on a core reset and on counters_clear. The cycle count behind FIRST_CHECK and LAST_CHECK is a 32-bit
@@ -539,6 +546,25 @@ LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).
      - order_error_c
      - the same for C
 
+Charge floor
+------------
+
+From release 4.1 a space point needs two things of its accumulator entry: a count at or above
+THRESHOLD and a charge sum at or above CHARGE_MIN. The sum is the one that the space point would
+carry in bits [53:46], 0 where the entry's tag is not the window's. A sum of 255, which may be
+saturated, passes every floor. At CHARGE_MIN 0, its reset value, every entry that emits in
+release 4.0 emits, with the same space point in the same order. An entry below the floor is
+suppressed: it emits nothing, no counter counts it (SPACE_POINTS counts transfers, and WIRE_DROPS
+only wires of 512 or more), READOUT_LATENCY records nothing for it, and its place in the output
+stage is given back as for an entry below THRESHOLD. The points that pass leave in C-hit order,
+as before, and the readout bound of 8 cycles and the read rate of one C hit every other cycle
+stay.
+
+Like THRESHOLD, CHARGE_MIN is copied into a working register when a window's readout starts, so
+a write never splits a window (see Where requests meet). A core reset sets it to 0. A register
+port reset, MBIST, counters_clear and close_windows leave it as it is; the windows that
+close_windows closes are read out with the floor copied at their readout start.
+
 Closing the windows
 -------------------
 
@@ -580,7 +606,7 @@ Windows are numbered modulo 2048. A run whose ticks start again from an earlier 
 needs a core reset first, or its words are late words until its windows are later than L.
 
 KU to CHARGE_SHIFT are copied into working registers when voting on a window starts, and
-THRESHOLD when its readout starts, so a write never splits a window. The vote and lookup rules
+THRESHOLD and CHARGE_MIN when its readout starts, so a write never splits a window. The vote and lookup rules
 that use them are in the specification, sections Voting and Voting and readout.
 
 Where requests meet
@@ -599,11 +625,20 @@ Where requests meet
        window start, and that window then uses the new values of the registers already written.
        With enable 0 and sequencer_idle 1 no window can start, so writes made then apply
        together.
-   * - register write to THRESHOLD during readout
-     - The same rule at the start of readout.
+   * - register write to THRESHOLD or CHARGE_MIN during readout
+     - The same rule at the start of readout: the window whose readout is under way keeps the
+       values copied at its start, and the write applies from the next window whose readout
+       starts after the write is done in the core. A write done in the same core cycle as a
+       readout start applies from the window after.
    * - register write to TIMEOUT
      - Applies from the second core cycle after the write reaches the core (the next cycle in
        release 2.1). A plane whose counter is already at or above the new value is closed then.
+   * - CHARGE_MIN after a core reset, a register port reset, MBIST or counters_clear
+     - A core reset sets it to 0, and the first readout after the reset copies 0. A register
+       port reset, an MBIST run and counters_clear leave it and its working copy as they are.
+   * - close_windows with CHARGE_MIN above 0
+     - The command leaves CHARGE_MIN alone. Each window that it closes takes the floor at its
+       own readout start, as any window does.
    * - enable cleared during traffic
      - The hit ports close within two cycles. A word waiting at a port stays there. Windows
        already closed on every plane go on through voting and readout, and space points keep

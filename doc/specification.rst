@@ -738,8 +738,8 @@ it up. Edges are counted from the edge at which the C buffer macro samples the r
    * - 7
      - results of the 16 banks ORed, result registered at the readout
    * - 8
-     - tag compared with the readout window's tag, threshold compare, space point registered,
-       sp_valid high
+     - tag compared with the readout window's tag, threshold compare (and, from release 4.1,
+       the charge floor's compare), space point registered, sp_valid high
 
 The readout reads one C hit every other cycle and times the reads so that each lookup reaches
 the banks just before an even slot, so a lookup never waits for its slot. A lookup takes the
@@ -948,8 +948,33 @@ merged into still holds one and keeps the bank busy.
 Readout reads the C hits of N in buffer order. A C hit with wire 512 or more is dropped and
 counted in WIRE_DROPS. For any other, count and sum are the entry's when its tag is N's tag and
 0 otherwise, and a space point is emitted when the count is at least THRESHOLD (THRESHOLD 0
-emits every in-range hit). Space points leave in C-hit order, and sp_ready low stalls the
+emits every in-range hit) and, from release 4.1, the sum is at least CHARGE_MIN (section Charge
+floor). Space points leave in C-hit order, and sp_ready low stalls the
 readout without loss. WINDOWS counts each window whose readout has completed.
+
+Charge floor
+------------
+
+CHARGE_MIN (0x30, 8 bits, reset 0) sets a floor on the charge sum: an entry emits a space point
+only when its count is at least THRESHOLD and its sum, as the space point would carry it, is at
+least CHARGE_MIN. The sum saturates at 255, so a saturated sum passes every floor, and a sum of
+0 from a stale tag passes only a floor of 0. At 0 every entry passes, so release 4.0's space
+points, counters and figures are unchanged.
+
+The register is copied into the readout's working register when a window's readout starts,
+beside THRESHOLD, and the copy holds for the whole window. A write therefore never splits a
+window: one done before the start applies to that window, and one done in the same core cycle
+or later applies from the next readout start. The compare stands beside the threshold compare at
+edge 8 of Lookup, against the registered result, and a failing entry gives its place in the
+output stage back as an entry below THRESHOLD does. It emits nothing, no counter counts it, and
+it sets no READOUT_LATENCY figure, so the 8-cycle bound and the read rate of one C hit every
+other cycle stay, and the points that pass leave in C-hit order.
+
+A core reset sets CHARGE_MIN to 0. The working copy is not reset, since every readout start
+loads it before it is used. A register port reset, MBIST and counters_clear do not touch either
+register, and close_windows does not either: each window that it closes takes the floor at its
+own readout start. The interface's section Charge floor and its table Where requests meet give
+the same rules for software.
 
 Interlock
 ---------
