@@ -6,8 +6,9 @@ routed database that ``make finish`` rebuilds, copy in the logic of the changed 
 route only the nets that the change touched. The release's RTL, model and bench stay frozen
 while the ECO is under way, so the change is kept here as patches against them, in a folder
 named after the ECO (``eco2`` for ECO 2). Every ECO target takes that name as ``ECO_NAME``.
-No ECO is under way now: ECO 2's folder and sign-off configuration stay at release 2.1
-(commit 8ecc9db), and from release 3.0 its change is part of the RTL.
+ECO 3, the charge floor of release 4.1, is under way in ``eco3``. ECO 2's folder and sign-off
+configuration stay at release 2.1 (commit 8ecc9db), and from release 3.0 its change is part of
+the RTL.
 
 Contents of a folder
 --------------------
@@ -73,12 +74,35 @@ and timed, and kept only if setup and slew improve without hold getting worse. I
 try to ``repair.log`` and the paths left under the margin to ``repair_paths.rpt`` beside the
 database, and fails if any start cell was added, removed, resized or moved. ``make
 eco-spare-cells`` lists the spares used and those still free. ECO 2
-(``runs/eco2.rst``) was made this way, on release 2.0's spares. Release 3.0's spare groups hold
-scan flops (SDFHx1), a BUFx4f, inverting gates and a tie-high instead (specification, Spare
-cells); the mapping and the assignment have not been run on that mix, and a new register would
-take an SDFHx1 with its own scan input rather than a plain flop with an OA21 mux, which the
-assignment does not yet do. The chain order that the stages read is the routed one
-(``make scan-order``).
+(``runs/eco2.rst``) was made this way, on release 2.0's spares. The chain order that the stages
+read is the routed one (``make scan-order``).
+
+From release 3.0 the spare groups hold scan flops (SDFHx1), a BUFx4f, inverting gates and a
+tie-high (specification, Spare cells). ECO 3 brought the stages up to that mix:
+
+* The spare flop kind comes from the group's contents (``ECO_SPARE_FLOP``). A scan flop needs no
+  mux, OR or scan-enable inverter: it takes its neighbour's scan input, scan enable and clock
+  leaf on its own pins and drives the neighbour's scan input, so the data goes straight to D.
+* A new register that loads with registers of the start layout (a held copy beside an existing
+  working register, say) hangs on their gated clock leaf and goes into the chain ahead of one of
+  them, so it needs no enable mux. A gate with fewer registers than new ones takes several in a
+  row ahead of the same neighbour.
+* The mapping knows the new kinds (NAND2, AOI21, OAI21, AOI22, AO22, BUFx4f) and their joined
+  forms, the repair takes BUFx4f, AO22 and OA211 as buffers, and the scan check reads the new
+  kinds wired as buffers or inverters.
+* ``--rewire`` in ``ECO_PATCH_OPTIONS`` first looks for one net of the start layout that, driven
+  by a new net, gives the changed registers their new next state in every simulation. The net's
+  loads then move to its own value ANDed or ORed with one new net where that serves, so the
+  registers behind it keep their cones. ECO 3's floor enters the readout's emit condition at one
+  net, which 280 registers follow.
+* A net of the start layout that loses every load to the patch leaves its driver's output open,
+  as a free spare's is (``unloaded_pins.txt`` beside the database).
+* ``ECO_HOLD_MARGIN`` raises the ends under that hold slack with a free spare as a delay in front
+  of the end, kept where setup stays at the margin.
+* Cells that drive a reconnected pin of the start layout take their spares first.
+
+The timing-driven assignment still models wires and levels only roughly and does not know the
+required time of each reconnected pin, which the run record of ECO 3 lists as a weakness.
 
 Signing off
 -----------

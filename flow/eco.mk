@@ -34,6 +34,8 @@ ECO_REPAIR_NEAR ?= 10
 ECO_REPAIR_REACH ?= 25
 ECO_REPAIR_TRIES ?= 60
 ECO_REPAIR_GAIN ?= 5
+# Hold slack in ps that ends under it are raised to with spares as delays (0 leaves hold alone)
+ECO_HOLD_MARGIN ?= 0
 
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
@@ -46,6 +48,9 @@ ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_SPARE_DIR := $(ECO_DIR)/spares
 ECO_SPARE_KINDS := $(shell sed -n '/^export SPARE_GROUP/,/[^\\]$$/p' flow/config.mk | tr -d '\\' \
 	| tr ' ' '\n' | grep '_ASAP7_75t_' | grep -v '^DFF')
+# The spare flop kind: a scan flop takes the chain on its own pins, a plain one a mux of spares
+ECO_SPARE_FLOP := $(firstword $(shell sed -n '/^export SPARE_GROUP/,/[^\\]$$/p' flow/config.mk | tr -d '\\' \
+	| tr ' ' '\n' | grep -E '^(SDF|DFF)'))
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_RESULTS := $(ECO_PNR_DIR)/results/asap7/spv_slice/$(ECO_NAME)
 ECO_REPORTS := $(ECO_PNR_DIR)/reports/asap7/spv_slice/$(ECO_NAME)
@@ -116,7 +121,7 @@ $(ECO_SPARE_DIR)/spare_patch.tcl: $(ECO_SPARE_DIR)/patch_mapped.v $(ECO_SPARE_DI
 		--name $(ECO_NAME) --out $(ECO_SPARE_DIR) --mapped $(ECO_SPARE_DIR)/patch_mapped.v \
 		--arrivals $(ECO_SPARE_DIR)/arrivals.tsv \
 		--netlist $(PNR_RESULTS)/6_final.v --def-file $(PNR_RESULTS)/6_final.def \
-		--chain-order $(ROUTED_CHAIN_ORDER) > $(ECO_SPARE_DIR)/assign.log 2>&1 \
+		--chain-order $(ROUTED_CHAIN_ORDER) --flop $(ECO_SPARE_FLOP) > $(ECO_SPARE_DIR)/assign.log 2>&1 \
 		|| { tail -5 $(ECO_SPARE_DIR)/assign.log; exit 1; }
 	cat $(ECO_SPARE_DIR)/assign.log
 
@@ -127,7 +132,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPARE_DIR)/spare_patch.tcl $(PNR_RESULTS)/6_f
 	GRT_ADJUST_M2=0.35 GRT_ADJUST_M3=0.25 GRT_ADJUST_UPPER=0.15 ECO_NAME=$(ECO_NAME) \
 	ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	ECO_REPAIR_SLACK=$(ECO_REPAIR_SLACK) ECO_REPAIR_SLEW=$(ECO_REPAIR_SLEW) ECO_REPAIR_SLEW_LIMIT=$(ECO_REPAIR_SLEW_LIMIT) ECO_REPAIR_NEAR=$(ECO_REPAIR_NEAR) \
-	ECO_REPAIR_REACH=$(ECO_REPAIR_REACH) ECO_REPAIR_TRIES=$(ECO_REPAIR_TRIES) ECO_REPAIR_GAIN=$(ECO_REPAIR_GAIN) \
+	ECO_REPAIR_REACH=$(ECO_REPAIR_REACH) ECO_REPAIR_TRIES=$(ECO_REPAIR_TRIES) ECO_REPAIR_GAIN=$(ECO_REPAIR_GAIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_BASE_ODB=$(PNR_RESULTS)/6_final.odb ECO_SDC=$(PNR_RESULTS)/6_final.sdc \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	ECO_PATCH_TCL=$(ECO_SPARE_DIR)/spare_patch.tcl ECO_OUT=$(ECO_RESULTS) ECO_START_DEF=$(PNR_RESULTS)/6_final.def \

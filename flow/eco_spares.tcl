@@ -147,6 +147,20 @@ proc spare_register {flop_name data output neighbour_name} {
   lappend ::new_sinks $flop_name
 }
 
+# A spare scan flop needs no mux: it takes its neighbour's chain input, scan enable and clock leaf,
+# gated or not, and drives the neighbour's scan input.
+proc spare_scan_register {flop_name data output neighbour_name} {
+  set flop [take_spare $flop_name]
+  set neighbour [find_inst $neighbour_name]
+  attach $flop SI [[$neighbour findITerm SI] getNet]
+  attach $flop SE [[$neighbour findITerm SE] getNet]
+  attach $flop D [find_net $data]
+  attach $flop CLK [[$neighbour findITerm CLK] getNet]
+  attach $flop QN [find_net $output]
+  attach $neighbour SI [find_net $output]
+  lappend ::new_sinks $flop_name
+}
+
 source $::env(ECO_PATCH_TCL)
 dict unset touched_nets {}
 foreach object $held_dont_touch {
@@ -154,7 +168,41 @@ foreach object $held_dont_touch {
 }
 utl::info ECO 10 "patch: [llength $used_spares] spare cells used, [llength $new_sinks] of them registers"
 
-# Every net of the patch has one driver and some load
+# Every net of the patch has one driver and some load. A net of the start layout whose only loads
+# the patch took over leaves its driver as unused logic: the driver's output is left open, as a
+# free spare's is, and the net goes.
+set unloaded {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [string match spare_*_low $name] || [string match ${eco_name}_* $name]} {
+    continue
+  }
+  set drivers {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && [llength $drivers] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex $drivers 0]
+    lappend unloaded "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    $net setDoNotTouch 0
+    set held_dont_touch [lsearch -all -inline -not -exact $held_dont_touch $net]
+    $driver disconnect
+    odb::dbNet_destroy $net
+    dict unset touched_nets $name
+  }
+}
+foreach pin $unloaded {
+  utl::info ECO 27 "$pin drives nothing after the patch and is left open"
+}
+set unloaded_file [open $::env(ECO_OUT)/unloaded_pins.txt w]
+puts $unloaded_file [join [lsort $unloaded] \n]
+close $unloaded_file
+
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
@@ -268,12 +316,12 @@ puts $frozen {[frozen]}
 puts $frozen "start = \"$::env(ECO_START_DEF)\""
 puts $frozen {keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]}
 puts $frozen "except = \["
-puts $frozen "  # spare flops of the start layout that became registers of $eco_title, new sinks of core_clk"
+puts $frozen "  # spare flops of the start layout that became registers of $eco_title, new sinks of the clock tree"
 puts $frozen [toml_list $new_sinks]
 puts $frozen "\]"
 puts $frozen "# netlist and logic are not kept: the spares' pins join the patch's nets, and the function"
 puts $frozen "# changes by the ECO's registers, which equivalence with the patched RTL covers."
-puts $frozen "reason = \"$eco_title: the [llength $new_sinks] spare flops listed became registers and are new sinks of core_clk\""
+puts $frozen "reason = \"$eco_title: the [llength $new_sinks] spare flops listed became registers and are new sinks of the clock tree\""
 close $frozen
 
 set spare_file [open $::env(ECO_OUT)/eco_cells.txt w]

@@ -25,7 +25,8 @@ parser.add_argument("--name", required=True, help="the ECO's name, which prefixe
 parser.add_argument("--spare-prefix", default="spare_")
 parser.add_argument("--spare-kinds", nargs="*", default=[], help="the spare groups' gate kinds (logic)")
 parser.add_argument("--bar", nargs="*", default=[], help="mapper cells not to use, such as forms of a scarce kind (logic)")
-parser.add_argument("--flop", default="DFFHQNx1_ASAP7_75t_R")
+parser.add_argument("--flop", default="DFFHQNx1_ASAP7_75t_R",
+                    help="the spare flop kind; a scan flop (SDF*) takes the chain on its own SI and SE")
 parser.add_argument("--arrivals", type=pathlib.Path,
                     help="slow-corner arrivals of the start layout's nets that the patch reads (assign)")
 arguments = parser.parse_args()
@@ -41,20 +42,33 @@ def fail(text):
 # that runs short near the logic.
 R = "_ASAP7_75t_R"
 REALIZE = {
-    "INVx1": [("INVx1", {"A": "A"}), ("NOR2x1", {"A": "A", "B": "A"})],
-    "BUFx2": [("AND2x2", {"A": "A", "B": "A"}), ("OR2x2", {"A": "A", "B": "A"}),
-              ("AO21x1", {"A1": "A", "A2": "A", "B": "0"}), ("AO32x1", {"A1": "A", "A2": "A", "A3": "A", "B1": "0", "B2": "0"})],
+    "INVx1": [("INVx1", {"A": "A"}), ("NOR2x1", {"A": "A", "B": "A"}), ("NAND2x1", {"A": "A", "B": "A"})],
+    "BUFx2": [("BUFx4f", {"A": "A"}), ("AND2x2", {"A": "A", "B": "A"}), ("OR2x2", {"A": "A", "B": "A"}),
+              ("AO21x1", {"A1": "A", "A2": "A", "B": "0"}), ("AO22x1", {"A1": "A", "A2": "A", "B1": "0", "B2": "0"}),
+              ("AO32x1", {"A1": "A", "A2": "A", "A3": "A", "B1": "0", "B2": "0"}),
+              ("OA211x2", {"A1": "A", "A2": "A", "B": "A", "C": "A"})],
+    "NAND2x1": [("NAND2x1", {"A": "A", "B": "B"}), ("AOI21x1", {"A1": "A", "A2": "B", "B": "0"}),
+                ("AOI22x1", {"A1": "A", "A2": "B", "B1": "0", "B2": "0"})],
+    "NOR2x1": [("NOR2x1", {"A": "A", "B": "B"}), ("AOI21x1", {"A1": "A", "A2": "A", "B": "B"}),
+               ("AOI22x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
+    "AOI21x1": [("AOI21x1", {"A1": "A1", "A2": "A2", "B": "B"}),
+                ("AOI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})],
+    "OAI21x1": [("OAI21x1", {"A1": "A1", "A2": "A2", "B": "B"})],
+    "AOI22x1": [("AOI22x1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"})],
     "AND2x2": [("AND2x2", {"A": "A", "B": "B"}), ("AO21x1", {"A1": "A", "A2": "B", "B": "0"}),
+               ("AO22x1", {"A1": "A", "A2": "B", "B1": "0", "B2": "0"}),
                ("AO32x1", {"A1": "A", "A2": "B", "A3": "B", "B1": "0", "B2": "0"}),
                ("OA21x2", {"A1": "A", "A2": "A", "B": "B"}), ("OA211x2", {"A1": "A", "A2": "A", "B": "B", "C": "B"})],
     "OR2x2": [("OR2x2", {"A": "A", "B": "B"}), ("AO21x1", {"A1": "A", "A2": "A", "B": "B"}),
+              ("AO22x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"}),
               ("AO221x1", {"A1": "A", "A2": "A", "B1": "B", "B2": "B", "C": "0"}),
               ("AO32x1", {"A1": "A", "A2": "A", "A3": "A", "B1": "B", "B2": "B"})],
-    "NOR2x1": [("NOR2x1", {"A": "A", "B": "B"})],
     "AO21x1": [("AO21x1", {"A1": "A1", "A2": "A2", "B": "B"}),
+               ("AO22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"}),
                ("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A2", "B1": "B", "B2": "B"}),
                ("AO221x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B", "C": "0"})],
-    "AO22x1": [("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A2", "B1": "B1", "B2": "B2"}),
+    "AO22x1": [("AO22x1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}),
+               ("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A2", "B1": "B1", "B2": "B2"}),
                ("AO221x1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "C": "0"})],
     "AO32x1": [("AO32x1", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2"})],
     "AO221x1": [("AO221x1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "C": "C"})],
@@ -284,7 +298,16 @@ def assign_step():
             fail(f"no free spare can stand for {cell}")
         cells[name] = {"cell": cell, "forms": forms, "output": pins["Y"]}
     registers = patch["registers"]
+    scan_flop = arguments.flop.startswith("SDF")
+    if scan_flop and not free.get(arguments.flop):
+        fail(f"no free spare {arguments.flop}")
     for index, entry in enumerate(registers):
+        if scan_flop:
+            # the spare scan flop's own mux takes the chain, so the data goes straight to D
+            cells[f"reg{index}"] = {"cell": arguments.flop, "register": index,
+                                    "forms": [(arguments.flop, {"D": source(f"d{index}"), "CLK": "@clock"})],
+                                    "output": f"@q{index}"}
+            continue
         cells[f"reg{index}"] = {"cell": arguments.flop, "register": index,
                                 "forms": [(arguments.flop, {"D": f"@d{index}", "CLK": "@clock"})],
                                 "output": f"@q{index}"}
@@ -351,7 +374,7 @@ def assign_step():
     output_port_of = {}
     for port, meaning in ports["outputs"].items():
         if "register" in meaning:
-            output_port_of[port] = f"mux{meaning['register']}"
+            output_port_of[port] = f"{'reg' if scan_flop else 'mux'}{meaning['register']}"
     net_cells = defaultdict(set)
     fixed = defaultdict(list)
     for name, entry in cells.items():
@@ -409,7 +432,12 @@ def assign_step():
         points = list(fixed[name]) + [places[chosen[o]] if o in chosen else target[o] for o in net_cells[name]]
         return sum(distance(place, p) for p in points)
 
-    order = sorted(cells, key=lambda n: (not n.startswith("reg"), -len(fixed[n]), n))
+    # Cells that drive a reconnected pin of the start layout come first, since their pin lies on
+    # a path that met timing without them, then the registers, then the cells most tied to
+    # fixed places
+    drives_connection = {name for name, entry in cells.items()
+                         if entry["output"] in ports["outputs"] and "connection" in ports["outputs"][entry["output"]]}
+    order = sorted(cells, key=lambda n: (n not in drives_connection, not n.startswith("reg"), -len(fixed[n]), n))
     for name in order:
         options = list(candidates(name))
         if not options:
@@ -523,10 +551,11 @@ def assign_step():
                 continue
             net, value = line.split("\t")
             arrival_of[net] = float(value)
-        intrinsic = {"INVx1": 18, "NOR2x1": 25, "AND2x2": 30, "OR2x2": 30, "AO21x1": 35, "AO32x1": 42,
+        intrinsic = {"INVx1": 18, "NOR2x1": 25, "NAND2x1": 22, "AOI21x1": 28, "OAI21x1": 28, "AOI22x1": 32,
+                     "BUFx4f": 25, "AND2x2": 30, "OR2x2": 30, "AO21x1": 35, "AO22x1": 38, "AO32x1": 42,
                      "AO221x1": 42, "OA21x2": 35, "OA211x2": 40}
         per_um = 2.6e-3
-        strong = {"AND2x2", "OR2x2", "OA21x2", "OA211x2"}
+        strong = {"BUFx4f", "AND2x2", "OR2x2", "OA21x2", "OA211x2"}
         launch, required = 400.0, 880.0
         inputs_of = {}
         order_timing = []
@@ -546,8 +575,15 @@ def assign_step():
             for net in nets_in:
                 if net in driver_cell:
                     sinks_of[driver_cell[net]].append(name)
+        data_drivers = set()
         for index in range(len(registers)):
-            sinks_of[f"mux{index}"].append(f"reg{index}")
+            if scan_flop:
+                data = source(f"d{index}")
+                if data in driver_cell and "register" not in cells[driver_cell[data]]:
+                    sinks_of[driver_cell[data]].append(f"reg{index}")
+                    data_drivers.add(driver_cell[data])
+            else:
+                sinks_of[f"mux{index}"].append(f"reg{index}")
         endpoint_place = {}
         for name, entry in cells.items():
             output = entry["output"]
@@ -594,7 +630,7 @@ def assign_step():
                         latest = max(latest, arrival_of.get(port_old[net], launch) + per_um * distance(source_place, place))
                 kind = form_of[name][0].replace(R, "")
                 arrival[name] = latest + intrinsic.get(kind, 40) + per_um * (0.55 if kind in strong else 1.0) * out_length(name)
-                if name.startswith("mux") or name in endpoint_place:
+                if name.startswith("mux") or name in endpoint_place or name in data_drivers:
                     late = arrival[name] - required
                     worst = max(worst, late)
                     total += max(0.0, late + 20.0)
@@ -657,7 +693,7 @@ def assign_step():
     # One scan-enable inverter serves every chain OR in its group: the others go back to the
     # free spares
     group_inverter = {}
-    for index in range(len(registers)):
+    for index in range(0 if scan_flop else len(registers)):
         group = re.sub(r"_\d+$", "", chosen[f"or{index}"])
         if group not in group_inverter:
             group_inverter[group] = index
@@ -670,11 +706,13 @@ def assign_step():
         form_of[f"or{index}"] = (kind, {pin: (f"@sen{keep}" if net == f"@sen{index}" else net)
                                         for pin, net in form.items()})
         cells[f"or{index}"]["forms"] = [form_of[f"or{index}"]]
-    print(f"scan enable inverters: {len(group_inverter)} for {len(registers)} registers")
+    if not scan_flop:
+        print(f"scan enable inverters: {len(group_inverter)} for {len(registers)} registers")
 
     # Scan neighbours: the nearest chained core flop to each new register
     used_neighbours = set()
     used_leaves = set()
+    gated_uses = defaultdict(int)
     neighbour = {}
     for index in range(len(registers)):
         # The new flop hangs on its neighbour's clock leaf, so the leaf buffer must stand near it
@@ -692,6 +730,20 @@ def assign_step():
                 return distance(places[driver[net][0]], place)
             return distance(places[flop], place)
 
+        if registers[index].get("gate"):
+            # a register behind a clock gate of the start layout joins the chain ahead of one of
+            # the gate's own registers and takes the same gated leaf
+            # a gate may hold fewer registers than the new ones, and then a neighbour takes
+            # several, in a row ahead of it
+            members = [n for n in registers[index]["gate_members"] if n in places
+                       and old.instances[n][0].startswith("SDF") and "SI" in old.instances[n][1]]
+            if not members:
+                fail(f"gate {registers[index]['gate']} has no chained register for {registers[index]['name']}")
+            best = min(members, key=lambda n: (gated_uses[n], distance(places[n], place), n))
+            neighbour[index] = best
+            gated_uses[best] += 1
+            used_neighbours.add(best)
+            continue
         options = [n for n in core_flops if n not in used_neighbours and leaf(n) not in used_leaves]
         own = [n for n in options if n.startswith(unit) and leaf_distance(n) < 30000]
         best = min(own or options, key=lambda n: (leaf_distance(n) + distance(places[n], place) // 2, n))
@@ -751,6 +803,11 @@ def assign_step():
         words = " ".join(f"{pin} {{{layout_net(net, spare_name)}}}" for pin, net in sorted(pins.items()))
         uses.append(f"spare_use {{{spare_name}}} {{{words}}}")
     for index, entry in enumerate(registers):
+        if scan_flop:
+            data = layout_net(source(f"d{index}"), chosen[f"reg{index}"])
+            uses.append(f"spare_scan_register {{{chosen[f'reg{index}']}}} {{{data}}} {{{PREFIX}_q{index}}} "
+                        f"{{{neighbour[index]}}}")
+            continue
         uses.append(f"spare_register {{{chosen[f'reg{index}']}}} {{{PREFIX}_d{index}}} {{{PREFIX}_q{index}}} "
                     f"{{{neighbour[index]}}}")
     connections = [f"eco_connect {{{connection['instance']}}} {connection['pin']} {{{layout_net(source(f'c{index}'), None)}}}"
@@ -795,7 +852,9 @@ def assign_step():
 
     # Chain order with each new register ahead of its neighbour
     if arguments.chain_order:
-        inserted = {neighbour[i]: chosen[f"reg{i}"] for i in neighbour}
+        inserted = defaultdict(list)
+        for i in sorted(neighbour):
+            inserted[neighbour[i]].append(chosen[f"reg{i}"])
         rows = []
         chains = defaultdict(list)
         for row in arguments.chain_order.read_text().splitlines():
@@ -803,8 +862,8 @@ def assign_step():
                 rows.append(row)
                 continue
             chain, position, instance, cell, clock = row.split("\t")
-            if instance in inserted:
-                chains[chain].append((inserted[instance], arguments.flop, clock, True))
+            for flop in inserted.get(instance, []):
+                chains[chain].append((flop, arguments.flop, clock, True))
             chains[chain].append((instance, cell, clock, position != "-"))
         for chain in sorted(chains, key=int):
             position = 0

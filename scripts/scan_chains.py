@@ -63,6 +63,12 @@ SPARE_FUNCTIONS = {
     "AO32": lambda p: (p["A1"] & p["A2"] & p["A3"]) | (p["B1"] & p["B2"]),
     "AO221": lambda p: (p["A1"] & p["A2"]) | (p["B1"] & p["B2"]) | p["C"],
     "NOR2": lambda p: 1 - (p["A"] | p["B"]),
+    "NAND2": lambda p: 1 - (p["A"] & p["B"]),
+    "AO22": lambda p: (p["A1"] & p["A2"]) | (p["B1"] & p["B2"]),
+    "AOI21": lambda p: 1 - ((p["A1"] & p["A2"]) | p["B"]),
+    "AOI22": lambda p: 1 - ((p["A1"] & p["A2"]) | (p["B1"] & p["B2"])),
+    "OAI21": lambda p: 1 - ((p["A1"] | p["A2"]) & p["B"]),
+    "OA211": lambda p: (p["A1"] | p["A2"]) & p["B"] & p["C"],
 }
 
 
