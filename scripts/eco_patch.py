@@ -27,6 +27,9 @@ parser.add_argument("--chain-order", type=pathlib.Path, help="scan chain order o
 parser.add_argument("--resubstitute", action="store_true",
                     help="patch a changed register as its old data OR a new register's output ANDed with an "
                          "old net, where the simulations show that form, instead of copying its cone")
+parser.add_argument("--rewire", action="store_true",
+                    help="first look for one net of the old netlist that, driven by a net of the new one, gives "
+                         "the changed registers their new next state, and patch there instead of copying their cones")
 parser.add_argument("--name", default=os.environ.get("ECO_NAME", ""),
                     help="the ECO's name, which prefixes new cells and nets (default: $ECO_NAME)")
 arguments = parser.parse_args()
@@ -369,7 +372,7 @@ def patch_net(net, near):
         if instance in added_set:
             patch_nets[net] = {"new": net}
             return patch_nets[net]
-    candidates = by_signature.get(value)
+    candidates = [candidate for candidate in by_signature.get(value, []) if candidate not in changing_nets]
     if candidates:
         patch_nets[net] = {"old": pick(candidates, near)}
         return patch_nets[net]
@@ -396,10 +399,166 @@ def patch_net(net, near):
     return patch_nets[net]
 
 
+# Rewiring: a change that enters the logic at one point (a new term ANDed into an existing
+# condition, say) is patched at that point, where the old net's loads move to a new net, so the
+# registers behind it keep their cones. The point is an old net N in the cones of most changed
+# registers, and the new net M is one of the new netlist whose value contains N's or is contained
+# in it. A pair is kept when driving N's loads with M gives every register behind N exactly its
+# new next state in every simulation.
+def cone_nets(simulation, net, limit=200000):
+    seen = set()
+    stack = [net]
+    while stack and len(seen) < limit:
+        current = simulation.source(stack.pop())
+        if current in seen:
+            continue
+        seen.add(current)
+        if current not in simulation.driver:
+            continue
+        instance, pin = simulation.driver[current]
+        cell, pins = simulation.netlist.instances[instance]
+        if cell_kind(cell) != "logic":
+            continue
+        stack.extend(pins[p] for p in CELLS[cell]["inputs"] if p in pins)
+    return seen
+
+
+def register_cone(simulation, name):
+    cell, pins = simulation.netlist.instances[name]
+    nets = cone_nets(simulation, pins["D"])
+    gates, _ = simulation.clock_path(pins["CLK"])
+    for gate in gates:
+        nets |= cone_nets(simulation, simulation.netlist.instances[gate][1]["ENA"])
+    return nets
+
+
+def fanout(simulation, net):
+    """Nets reached from a net through logic, and the registers whose next state reads them."""
+    reverse_alias = defaultdict(list)
+    for lhs, rhs in simulation.alias.items():
+        reverse_alias[rhs].append(lhs)
+    nets = set()
+    registers = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in nets:
+            continue
+        nets.add(current)
+        stack.extend(reverse_alias.get(current, []))
+        for instance, pin in simulation.loads.get(current, []):
+            cell, pins = simulation.netlist.instances[instance]
+            kind = cell_kind(cell)
+            if kind == "logic":
+                stack.extend(pins[p] for p in CELLS[cell]["outputs"] if p in pins)
+            elif kind == "flop":
+                registers.add(instance)
+            elif kind == "clock_gate":
+                for member in gated_by.get(instance, ()):
+                    registers.add(member)
+    return nets, registers
+
+
+gated_by = defaultdict(set)
+for name in old_flops:
+    cell, pins = old.netlist.instances[name]
+    for gate in old.clock_path(pins["CLK"])[0]:
+        gated_by[gate].add(name)
+
+rewired = set()
+rewire = None
+changing_nets = set()
+if arguments.rewire and changed:
+    # old and new hold the simulations of the first seed, whose values are mostly known by now
+    simulations = {seed: (old, new) if seed == arguments.seeds[0] else (Simulation(old_netlist, seed), Simulation(new_netlist, seed))
+                   for seed in arguments.seeds}
+    first_old, first_new = simulations[arguments.seeds[0]]
+    changed_here = [name for name in changed if name in new_flops]
+    share = defaultdict(int)
+    for name in changed_here:
+        for net in register_cone(first_old, name):
+            share[net] += 1
+    points = [net for net, count in share.items() if count * 2 >= len(changed_here)
+              and net in first_old.driver and cell_kind(first_old.netlist.instances[first_old.driver[net][0]][0]) == "logic"]
+    new_nets = set()
+    for name in changed_here:
+        new_nets |= register_cone(first_new, name)
+    fresh = sorted(net for net in new_nets if net in first_new.driver and first_new.value(net) not in by_signature
+                   and first_new.value(net) not in (0, MASK))
+    print(f"rewire: {len(points)} old nets in the cones of at least half of the {len(changed_here)} changed "
+          f"registers, {len(fresh)} new nets with no equal")
+    tried = []
+    for point in sorted(points, key=lambda n: (-share[n], len(first_old.loads.get(n, [])), n)):
+        value = first_old.value(point)
+        for candidate in fresh:
+            other = first_new.value(candidate)
+            if other == value or (other & ~value & MASK and value & ~other & MASK):
+                continue
+            tried.append((point, candidate))
+    print(f"rewire: {len(tried)} pairs where one net's value contains the other's")
+    best = None
+    reach = {}
+
+    def rewire_fixes(point, drive):
+        """Changed registers that take their new next state when the point's loads see drive(old, new)."""
+        fixed = None
+        for seed, (old_sim, new_sim) in simulations.items():
+            if point not in reach:
+                reach[point] = fanout(old_sim, point)
+            nets, registers = reach[point]
+            trial = Simulation.__new__(Simulation)
+            trial.__dict__.update(old_sim.__dict__)
+            old_sim.value(point)
+            trial.values = {net: word for net, word in old_sim.values.items() if net not in nets}
+            trial.values[point] = drive(old_sim, new_sim)
+            matched = set()
+            for name in registers:
+                if name not in new_flops:
+                    continue
+                if trial.next_state(name)[0] != new_sim.next_state(name)[0]:
+                    return None
+                matched.add(name)
+            fixed = (matched & changed_set) if fixed is None else (fixed & matched)
+        return fixed
+
+    for point, candidate in tried:
+        fixed = rewire_fixes(point, lambda old_sim, new_sim, c=candidate: new_sim.value(c))
+        if fixed:
+            loads = len(first_old.loads.get(point, []))
+            key = (-len(fixed), loads, point, candidate)
+            if best is None or key < best[0]:
+                best = (key, point, candidate, fixed)
+    if best:
+        _, point, candidate, fixed = best
+        rewire = (point, candidate, None)
+        rewired = fixed
+        changing_nets = reach[point][0] - {point}
+        # The new net may be built from nets behind the point, which the rewiring changes. The
+        # point's own net ANDed or ORed with a net of the new net's cone is tried first, smallest
+        # cone first, so the point's driver keeps its load and the patch stays small.
+        combine = {"and": lambda a, b: a & b, "and_not": lambda a, b: a & ~b & MASK,
+                   "or": lambda a, b: a | b, "or_not": lambda a, b: (a | ~b) & MASK}
+        factors = sorted((net for net in cone_nets(first_new, candidate) - {candidate} if net in first_new.driver),
+                         key=lambda net: (len(cone_nets(first_new, net)), net))
+        for factor in factors:
+            for operation, function in combine.items():
+                drive = (lambda old_sim, new_sim, f=factor, g=function:
+                         g(old_sim.value(point), new_sim.value(f)))
+                if rewire_fixes(point, drive) == fixed:
+                    rewire = (point, factor, operation)
+                    break
+            if rewire[2]:
+                break
+        print(f"rewire: old net {point} ({len(first_old.loads.get(point, []))} loads) driven by new net {candidate} "
+              f"gives {len(fixed)} of the changed registers their new next state"
+              + (f"; so does {point} {rewire[2]} new net {rewire[1]}" if rewire[2] else ""))
+    else:
+        print("rewire: no single net gives any changed register its new next state; the cones are copied")
+
 # Registers whose next state changed. Where the paired clock gate's enable changed, the
 # gate takes the new enable and every register behind it the new data; elsewhere a changed
 # register takes the new data alone.
-changed_set = set(changed)
+changed_set = set(changed) - rewired
 new_groups = gate_groups(new, common)
 old_gate_of = {}
 for gate, members in gate_groups(old, common).items():
@@ -429,6 +588,7 @@ for name in sorted(changed_set):
 # gated by a net that the old netlist has (a new bit in a read multiplexer, say), keeps its old
 # cone and takes one AND-OR gate in front of D.
 resubstituted = 0
+decodes = {}
 
 
 def resubstitute(name, old_data, new_data):
@@ -475,7 +635,11 @@ def resubstitute(name, old_data, new_data):
                         continue
                     cube = sorted(literals)
                 resubstituted += 1
-                if cube:
+                if cube and tuple(cube) in decodes:
+                    gate_reference = decodes[tuple(cube)]
+                    gate_net = "cube of " + " ".join(("" if positive else "!") + register_name
+                                                     for register_name, positive in cube)
+                elif cube:
                     # each literal from the register's QN, inverted where the state itself is wanted
                     terms = []
                     for register_name, positive in cube:
@@ -494,6 +658,7 @@ def resubstitute(name, old_data, new_data):
                                                "pins": {"A": terms[0], "B": terms[1], "Y": {"new": joined + "_y"}}}
                         terms = terms[2:] + [{"new": joined + "_y"}]
                     gate_reference = terms[0]
+                    decodes[tuple(cube)] = gate_reference
                     gate_net = "cube of " + " ".join(("" if positive else "!") + register_name
                                                      for register_name, positive in cube)
                 else:
@@ -533,7 +698,7 @@ new_registers = []
 for name in added:
     cell, pins = new.netlist.instances[name]
     gates, root = new.clock_path(pins["CLK"])
-    entry = {"name": name, "master": cell, "root": root, "output": {}, "enable": None}
+    entry = {"name": name, "master": cell, "root": root, "output": {}, "enable": None, "gate": None}
     for pin in ("Q", "QN"):
         if pin in pins:
             entry["output"][pin] = new.source(pins[pin])
@@ -542,12 +707,35 @@ for name in added:
 for entry in new_registers:
     cell, pins = new.netlist.instances[entry["name"]]
     gates, root = new.clock_path(pins["CLK"])
-    if any(gate in gate_pairs for gate in gates) or len(gates) > 1:
-        sys.exit(f"eco patch: new register {entry['name']} sits behind a clock gate of the old netlist")
+    if len(gates) > 1:
+        sys.exit(f"eco patch: new register {entry['name']} sits behind {len(gates)} clock gates")
     entry["data"] = patch_net(pins["D"], None)
-    if gates:
+    if gates and gates[0] in gate_pairs:
+        # a register that loads with registers of the old netlist hangs on their gated leaf
+        entry["gate"] = gate_pairs[gates[0]]
+        entry["gate_members"] = sorted(gated_by[gate_pairs[gates[0]]])
+    elif gates:
         gate_cell, gate_pins = new.netlist.instances[gates[0]]
         entry["enable"] = patch_net(gate_pins["ENA"], None)
+
+if rewire:
+    point, candidate, operation = rewire
+    near = net_place(old, point)
+    if operation:
+        factor = patch_net(candidate, near)
+        if operation.endswith("_not"):
+            patch_cells["rewire_inv"] = {"name": "rewire_inv", "master": "INVx1_ASAP7_75t_R",
+                                         "pins": {"A": factor, "Y": {"new": "rewire_factor"}}}
+            factor = {"new": "rewire_factor"}
+        patch_cells["rewire_gate"] = {"name": "rewire_gate",
+                                      "master": "AND2x2_ASAP7_75t_R" if operation.startswith("and") else "OR2x2_ASAP7_75t_R",
+                                      "pins": {"A": {"old": point}, "B": factor, "Y": {"new": "rewire_point"}}}
+        patch_nets["rewire_point"] = {"new": "rewire_point"}
+        reference = {"new": "rewire_point"}
+    else:
+        reference = patch_net(candidate, near)
+    for instance, pin in sorted(old.loads.get(point, [])):
+        connections.append({"instance": instance, "pin": pin, "net": reference, "old_net": point})
 
 changed_ports = [port for port in changed_outputs if not port.startswith("scan_out")]
 if changed_ports or changed_macro_pins:
