@@ -23,6 +23,8 @@
 #   ECO_REPAIR_NEAR      radius in um around the driver inside which sinks count as near
 #   ECO_REPAIR_REACH     distance in um from the driver within which a buffer is taken
 #   ECO_REPAIR_TRIES     tries a round at most
+#   ECO_HOLD_MARGIN      hold slack in ps that the ends under it are raised to with a spare as a
+#                        delay in front of the end, where setup allows (0 leaves hold alone)
 
 set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 0}]
 set repair_slack [expr {[info exists ::env(ECO_REPAIR_SLACK)] ? double($::env(ECO_REPAIR_SLACK)) : 0.0}]
@@ -32,16 +34,21 @@ set repair_slew_limit [expr {[info exists ::env(ECO_REPAIR_SLEW_LIMIT)] ? double
 set repair_near [expr {[info exists ::env(ECO_REPAIR_NEAR)] ? double($::env(ECO_REPAIR_NEAR)) : 10.0}]
 set repair_reach [expr {[info exists ::env(ECO_REPAIR_REACH)] ? double($::env(ECO_REPAIR_REACH)) : 15.0}]
 set repair_tries [expr {[info exists ::env(ECO_REPAIR_TRIES)] ? $::env(ECO_REPAIR_TRIES) : 60}]
+set repair_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? double($::env(ECO_HOLD_MARGIN)) : 0.0}]
+set repair_accept repair_better
 # Spare forms that serve as a buffer: the inputs joined to the signal, the others left on the
 # group's tie cell (low). The x2 forms drive a long wire; the x1 forms only take a tap off a net.
 set repair_forms {
+  BUFx4f_ASAP7_75t_R {A}
   AND2x2_ASAP7_75t_R {A B}
+  AO22x1_ASAP7_75t_R {A1 A2}
+  OA211x2_ASAP7_75t_R {A1 A2 B C}
   OR2x2_ASAP7_75t_R {A}
   AO21x1_ASAP7_75t_R {A1 A2}
   AO32x1_ASAP7_75t_R {A1 A2 A3}
   AO221x1_ASAP7_75t_R {A1 A2}
 }
-set repair_strong {AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R}
+set repair_strong {BUFx4f_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R OA211x2_ASAP7_75t_R}
 set repair_dbu [$block getDbUnitsPerMicron]
 set repair_buffers {}
 set repair_serial 0
@@ -407,7 +414,7 @@ proc repair_try {net_name moved driver spare_name timing} {
   set after [repair_time]
   set text [format "net %s: %d sinks behind %s %s, %.1f um from the driver" $net_name [llength $pins] \
     $master $spare_name [repair_distance [repair_center [$driver getInst]] [repair_center $buffer]]]
-  if {[repair_better $timing $after]} {
+  if {[$::repair_accept $timing $after]} {
     lappend ::repair_buffers $spare_name
     repair_note "$text: kept, [repair_figures $after]"
     return $after
@@ -665,7 +672,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   foreach entry $cells {
     lassign $entry cell slack
     set inst [find_inst $cell]
-    if {$tries >= $repair_tries || [string match DFF* [[$inst getMaster] getName]] || $cell ni $used_spares} {
+    if {$tries >= $repair_tries || [regexp {^S?DF} [[$inst getMaster] getName]] || $cell ni $used_spares} {
       continue
     }
     lassign [repair_relocation $inst] to gain
@@ -682,7 +689,63 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     break
   }
 }
-repair_note "repair: [llength $repair_buffers] spare buffers, [dict size $repair_moved] cells moved to other spares; [repair_figures $repair_timing]"
+# Hold: a free spare wired as a buffer in front of each end under the hold margin, kept if the
+# end's hold slack rises while setup stays at or above the margin (or its figure, if lower) and no
+# slew miss is added. A second buffer goes in front of the first while the end is still short.
+proc repair_hold_slack {name} {
+  set slack [get_property [get_pins $name] slack_min]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc repair_hold_better {before after} {
+  return [expr {[repair_hold_slack $::repair_hold_end] > $::repair_hold_before + 1.0 \
+    && [dict get $after setup] >= min([dict get $before setup], $::repair_slack) - 1e-6 \
+    && [dict get $after slews] <= [dict get $before slews]}]
+}
+
+set repair_hold_kept 0
+if {$repair_hold_margin > 0.0} {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max $repair_hold_margin] {
+    set repair_hold_end [get_full_name [get_property $path_end pin]]
+    regexp {^(.*)/([^/]+)$} $repair_hold_end -> end_inst end_pin
+    for {set step 0} {$step < 3} {incr step} {
+      set repair_hold_before [repair_hold_slack $repair_hold_end]
+      if {$repair_hold_before >= $repair_hold_margin} {
+        break
+      }
+      set iterm [[find_inst $end_inst] findITerm $end_pin]
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "" || ![repair_candidate $net]} {
+        repair_note "hold end $repair_hold_end: its net takes no buffer"
+        break
+      }
+      set spare_name [repair_pick $driver [list $iterm] [repair_free_spares] hold]
+      if {$spare_name eq ""} {
+        repair_note "hold end $repair_hold_end: no free spare buffer within [format %.1f $repair_reach] um"
+        break
+      }
+      set kept [llength $repair_buffers]
+      set repair_accept repair_hold_better
+      set repair_timing [repair_try [$net getName] [list $iterm] $driver $spare_name $repair_timing]
+      set repair_accept repair_better
+      repair_note [format "hold end %s: %.1f ps before, %.1f ps after" $repair_hold_end $repair_hold_before \
+        [repair_hold_slack $repair_hold_end]]
+      if {[llength $repair_buffers] == $kept} {
+        break
+      }
+      incr repair_hold_kept
+    }
+  }
+}
+
+repair_note "repair: [llength $repair_buffers] spare buffers ($repair_hold_kept for hold), [dict size $repair_moved] cells moved to other spares; [repair_figures $repair_timing]"
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack_max 20 \
   -fields {fanout cap slew} -format full > $::env(ECO_OUT)/repair_paths.rpt
 report_check_types -max_slew -violators >> $::env(ECO_OUT)/repair_paths.rpt
