@@ -964,11 +964,26 @@ points, counters and figures are unchanged.
 The register is copied into the readout's working register when a window's readout starts,
 beside THRESHOLD, and the copy holds for the whole window. A write therefore never splits a
 window: one done before the start applies to that window, and one done in the same core cycle
-or later applies from the next readout start. The compare stands beside the threshold compare at
-edge 8 of Lookup, against the registered result, and a failing entry gives its place in the
-output stage back as an entry below THRESHOLD does. It emits nothing, no counter counts it, and
-it sets no READOUT_LATENCY figure, so the 8-cycle bound and the read rate of one C hit every
-other cycle stay, and the points that pass leave in C-hit order.
+or later applies from the next readout start. A failing entry gives its place in the output
+stage back as an entry below THRESHOLD does. It emits nothing, no counter counts it, and it sets
+no READOUT_LATENCY figure, so the 8-cycle bound and the read rate of one C hit every other cycle
+stay, and the points that pass leave in C-hit order.
+
+The floor came as a metal-only ECO on a fixed layout (section ECO 3), so the RTL keeps it off the
+paths that were already tight:
+
+* An entry without votes holds a sum of 0, because every vote adds at least 1 to the count. A
+  floor above 0 therefore passes only entries with a count of 1 or more, and with CHARGE_MIN above
+  0 the working threshold is loaded as 1 where THRESHOLD is 0. An entry of a stale tag, whose
+  count reads as 0, then never emits, and the compare can take the entry's raw sum instead of the
+  sum behind the tag compare. THRESHOLD itself reads back as written.
+* The compare is split around the result register at edge 7. As the banks' results are ORed,
+  each half of the sum is compared with the floor's half (upper half above, upper half equal,
+  lower half at or above), and three flops register the outcome beside the result. At edge 8 the
+  floor is met when the upper half is above, or equal with the lower half at or above. The held
+  floor changes only at a window start, when no result is in flight.
+* CHARGE_MIN reads back through a register of its own, loaded with the read data, which the
+  register port ORs into the word. The read multiplexer is left as it was.
 
 A core reset sets CHARGE_MIN to 0. The working copy is not reset, since every readout start
 loads it before it is used. A register port reset, MBIST and counters_clear do not touch either

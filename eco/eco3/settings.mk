@@ -1,3 +1,13 @@
 # ECO 3 is made from release 4.0's spare cells and new metal alone
 ECO_METAL_ONLY = 1
-ECO_PATCH_OPTIONS = --resubstitute --seeds 1 2
+
+# The floor enters the readout's emit condition at one net, so the patch drives that net's load
+# from a new net instead of copying the cones of the 280 readout registers behind it
+ECO_PATCH_OPTIONS = --resubstitute --rewire --seeds 1 2
+
+# Rounds of timing repair on the routed patch with free spares (flow/eco_repair.tcl), at a setup
+# margin of 10 ps, and hold raised to 10 ps where setup allows
+ECO_REPAIR_ROUNDS = 2
+ECO_REPAIR_SLACK = 10
+ECO_REPAIR_TRIES = 20
+ECO_HOLD_MARGIN = 10
