@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 
-.PHONY: all lint views test-views test-abstract bench early equiv ci signoff own-checks clean
+.PHONY: all lint views test-views test-abstract bench early equiv ci signoff own-checks own-checks-eco clean
 
 all: place layout-picture
 
@@ -96,18 +96,33 @@ grade-mutants:
 ci:
 	scripts/ci.sh
 
-# Full sign-off from a clean build, then the project's own checks. Both always run, and the
-# target fails at the end if either failed.
+# Full sign-off from a clean build: release 4.0's layout and then ECO 3 on it, each with the
+# sign-off and the project's own checks. All four always run, and the target fails at the end
+# if any failed.
 SIGNOFF_ARGS ?=
+RELEASE_ECO := eco3
+ECO_SIGNOFF_CONFIG := signoff/spv_slice_$(RELEASE_ECO).toml
+ECO_CHECK_VARS = CHECK_DIR=build/$(RELEASE_ECO)/checks \
+	CHECK_RESULTS=build/$(RELEASE_ECO)/pnr/results/asap7/spv_slice/$(RELEASE_ECO) \
+	CHECK_CHAIN_ORDER=build/$(RELEASE_ECO)/pnr/scan_chains.tsv \
+	CHECK_SIGNOFF_REPORT=build/signoff/spv_slice_$(RELEASE_ECO)/report.json \
+	CHECK_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(RELEASE_ECO)/design.json"))["files"]))')"
 
 signoff: finish
+	$(MAKE) --no-print-directory eco ECO_NAME=$(RELEASE_ECO)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_checks.sh || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	env $(ECO_CHECK_VARS) scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
 	scripts/signoff_checks.sh
+
+own-checks-eco:
+	$(MAKE) --no-print-directory eco ECO_NAME=$(RELEASE_ECO)
+	env $(ECO_CHECK_VARS) scripts/signoff_checks.sh
 
 # Static IR drop at 1.25 times the workload power, outside CI
 # Each cell takes its power from the sign-off's table and each macro its specified power, all

@@ -2003,3 +2003,103 @@ others are undone. The stage's extraction reads 13 to 24 ps worse than the sign-
 adds to the margin. On ECO 2, 17 buffers and 3 moves took the stage's setup from -67.5 to
 +5.9 ps and its slews over 300 ps from 27 to none, in four rounds; the sign-off's figures are in
 the run record of ECO 2 and in the README.
+
+
+ECO 3
+=====
+
+Release 4.1 is to add the charge floor of Charge floor as a metal-only ECO on release 4.0's
+routed database, whose base layers are fixed once the slice is integrated. The logic is made from
+the spare cells of Spare cells and connected by new metal, and no cell is added, removed, resized
+or moved, fill and tap cells included. The sections below derive the ECO's size before the run,
+say where its timing stands, and what the spare mix lacked. The run record of ECO 3 has every
+attempt with its figures.
+
+Size
+----
+
+Synthesis of the patched RTL gives 27 new registers and changes the next state of 289. Of these,
+280 are the readout's output stage (queue, skid register, sp_data, their counts and clock-gate
+enables), which all follow one condition, the threshold compare's output. The patch therefore
+drives that condition's last input from a new net, the old input ANDed with the inverted floor
+miss, and copies none of their cones. The other nine are the working threshold's bit 0 and the
+register port's read bits 0 to 7, whose new data are copied from the synthesized netlist, cut at
+nets that the layout already has. The old drivers of those nine D pins are left with open outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part
+     - spares
+     - kinds
+   * - registers: CHARGE_MIN, its held copy, the three compare flops and the read-back
+     - 27
+     - SDFHx1, each with its own scan mux, so no spare mux or OR is needed
+   * - CHARGE_MIN's write enable and reset, the read decode and the read-back's OR
+     - about 60
+     - AO22, AO32, NAND2, INVx1 and their joined forms
+   * - the floor's two compare halves, its join and the threshold's bit 0
+     - about 50
+     - every kind
+   * - total, as mapped and assigned
+     - 137
+     - in 26 of the 48 groups, and 16 more as buffers of the timing and hold repair; 663
+       spares stay free
+
+The held copy loads with the working threshold and takes its gated clock leaf, and so needs no
+enable mux. The patch reroutes about 275 nets: the new nets between spares, the start layout's
+nets that the patch reads or whose loads it moves, the clock leaves that take a new flop, and the
+tie nets of the groups used. The timing repair adds the nets of its buffers and of the tries that
+it undid, 303 in all at the stage. The sign-off bounds cells added, removed, resized and moved at
+0, and the nets rerouted at 360, about 20% over the stage's count for a changed assignment.
+
+Timing
+------
+
+The floor enters the emit condition, which has 56.2 ps of setup slack at SS in release 4.0 at the
+point where the patch joins it (the last input of the threshold compare, arriving at 530 ps).
+The nearest spare groups stand 12 to 15 um from that point, so the AND of the floor takes a spare
+level and a detour of about 30 um, 55 to 65 ps at SS with a x1 or x2 driver, before anything of
+the compare itself. The compare of an 8-bit sum with the floor takes four or five levels of
+spares, which in the emit cycle come after the result register's clock-to-output. The floor
+therefore cannot be met in the emit cycle with these spares, however they are assigned, and the
+RTL moves as much as it can off that path: the working threshold from 1 keeps the tag compare out
+of the floor, and the compare's halves are registered with the result at edge 7, so the emit
+cycle only joins them. The read-back of CHARGE_MIN goes through its own register and the register
+port, because the read multiplexer's bits 0 to 7 had 45 ps of slack.
+
+Three attempts were run, each with another mapping or another stage for the compare. The best
+left setup at -266 ps at the stage's extraction after one round of repair. The worst paths are
+those into the compare flops from the banks' results (edge 7 had 75 to 107 ps of slack), the
+emit condition (the AND and its detour, and the held copies, which load the working threshold's
+gated leaf), and CHARGE_MIN's write and read-back across groups up to 90 um apart. ECO 3 is
+therefore not signed off, and release 4.1 is not released. The figures of each attempt and of the
+sign-off run are in the run record of ECO 3.
+
+What the spare mix lacked
+-------------------------
+
+Release 3.0's mix took ECO 2's lessons, and ECO 3 used it as intended: the scan flops needed no
+spare mux, the held copy needed no enable mux, and the inverting kinds served the compare. What
+it lacked is spares where the change lands and strong enough to cross to them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - need
+     - reason from ECO 3
+   * - a spare group inside the readout's emit logic and beside the register file's read
+       multiplexer, within 5 um of their last stages
+     - the nearest groups stand 12 to 15 um away, and one spare level with its detour costs more
+       than the 56 ps that the emit condition had
+   * - x2 and x4 forms of NAND2, NOR2 and AOI21
+     - every inverting spare is x1, and a x1 net of 20 um costs 60 to 120 ps at SS
+   * - two AO22 or AO32 a group
+     - the compare, the write mux and the read-back ran out of AND-OR kinds near the register
+       file and spread over 26 groups
+
+It carried in excess 117 of the 144 scan flops and all 48 tie-high cells, of which ECO 3 used
+none. For a change on a path as tight as the emit condition, the next spin needs the change in
+its RTL, or a spare group placed with the logic that such a change would reach.

@@ -707,7 +707,7 @@ set repair_hold_kept 0
 if {$repair_hold_margin > 0.0} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
       -slack_max $repair_hold_margin] {
-    set repair_hold_end [get_full_name [get_property $path_end pin]]
+    set repair_hold_end [get_full_name [get_property $path_end endpoint]]
     regexp {^(.*)/([^/]+)$} $repair_hold_end -> end_inst end_pin
     for {set step 0} {$step < 3} {incr step} {
       set repair_hold_before [repair_hold_slack $repair_hold_end]

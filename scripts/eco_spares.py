@@ -407,6 +407,11 @@ def assign_step():
             elif net in drivers_of and drivers_of[net] != name:
                 net_cells[name].add(drivers_of[net])
                 net_cells[drivers_of[net]].add(name)
+    # A register on a gated leaf must stand near its gate, or the leaf's wire and slew grow for
+    # every register on it, so the gate weighs as four fixed pins
+    for index, entry in enumerate(registers):
+        if entry.get("gate") and entry["gate"] in places:
+            fixed[f"reg{index}"].extend([places[entry["gate"]]] * 4)
     centre = mean(list(places.values()))
     target = {name: (mean(fixed[name]) if fixed[name] else centre) for name in cells}
     for _ in range(40):

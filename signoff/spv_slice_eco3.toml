@@ -1,7 +1,7 @@
 # Sign-off of spv_slice after ECO 3, the charge floor, made on release 4.0's routed database
 # from its spare cells and new metal alone. The limits file is the specification's and stays as
 # locked. The feed points are release 4.0's, since the ECO leaves the grid alone.
-include = ["signoff/spv_slice_eco3.limits.toml", "signoff/spv_slice.power.toml"]
+include = ["signoff/spv_slice_eco3.limits.toml", "signoff/spv_slice.power.toml", "signoff/spv_slice_eco3.frozen.toml"]
 design = "eco/eco3/design.json"
 
 [files]
@@ -66,7 +66,7 @@ stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, which drive scan_out"
 
 # Netlist structure
-# The 816 spare cells (spare_*, for metal-only ECOs, inputs tied low and outputs open) need no
+# The spare cells that ECO 3 leaves free (spare_*, inputs tied low and outputs open) need no
 # entry: no check flags them, and an entry that matches no finding fails the structure check.
 [[allow]]
 what = "latch"
@@ -113,8 +113,8 @@ reason = "held from before the request rises until the acknowledge returns, and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.read_data*"]
-reason = "loaded before the acknowledge rises and held until the request falls, and read in reg_clk only after the synchronized acknowledge"
+from = ["u_register_file.read_data*", "u_register_file.floor_read*"]
+reason = "loaded before the acknowledge rises and held until the request falls, and read in reg_clk only after the synchronized acknowledge; floor_read, CHARGE_MIN's read-back, loads with read_data"
 
 # The committed feed points and bump map must be those of the released layout just rebuilt
 [[rebuilt]]
@@ -124,6 +124,11 @@ built = "build/pnr/power_sources.toml"
 [[rebuilt]]
 committed = "flow/spv_slice.bumps"
 built = "build/pnr/spv_slice.bumps"
+
+# The committed frozen table must be the one that the ECO stage wrote
+[[rebuilt]]
+committed = "signoff/spv_slice_eco3.frozen.toml"
+built = "build/eco3/pnr/frozen.toml"
 
 # A metal-only ECO: no cell of release 4.0 is added, removed, resized or moved, and the nets
 # rerouted stay within the bound derived in the specification (section ECO 3)
@@ -142,3 +147,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 360

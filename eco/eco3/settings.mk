@@ -7,7 +7,7 @@ ECO_PATCH_OPTIONS = --resubstitute --rewire --seeds 1 2
 
 # Rounds of timing repair on the routed patch with free spares (flow/eco_repair.tcl), at a setup
 # margin of 10 ps, and hold raised to 10 ps where setup allows
-ECO_REPAIR_ROUNDS = 2
+ECO_REPAIR_ROUNDS = 1
 ECO_REPAIR_SLACK = 10
-ECO_REPAIR_TRIES = 20
+ECO_REPAIR_TRIES = 12
 ECO_HOLD_MARGIN = 10
