@@ -25,6 +25,7 @@
 #   ECO_REPAIR_TRIES     tries a round at most
 #   ECO_HOLD_MARGIN      hold slack in ps that the ends under it are raised to with a spare as a
 #                        delay in front of the end, where setup allows (0 leaves hold alone)
+#   ECO_HOLD_REACH       distance in um from the end's driver within which a hold buffer is taken
 
 set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 0}]
 set repair_slack [expr {[info exists ::env(ECO_REPAIR_SLACK)] ? double($::env(ECO_REPAIR_SLACK)) : 0.0}]
@@ -35,6 +36,7 @@ set repair_near [expr {[info exists ::env(ECO_REPAIR_NEAR)] ? double($::env(ECO_
 set repair_reach [expr {[info exists ::env(ECO_REPAIR_REACH)] ? double($::env(ECO_REPAIR_REACH)) : 15.0}]
 set repair_tries [expr {[info exists ::env(ECO_REPAIR_TRIES)] ? $::env(ECO_REPAIR_TRIES) : 60}]
 set repair_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? double($::env(ECO_HOLD_MARGIN)) : 0.0}]
+set repair_hold_reach [expr {[info exists ::env(ECO_HOLD_REACH)] ? double($::env(ECO_HOLD_REACH)) : $repair_reach}]
 set repair_accept repair_better
 # Spare forms that serve as a buffer: the inputs joined to the signal, the others left on the
 # group's tie cell (low). The x2 forms drive a long wire; the x1 forms only take a tap off a net.
@@ -726,9 +728,12 @@ if {$repair_hold_margin > 0.0} {
         repair_note "hold end $repair_hold_end: its net takes no buffer"
         break
       }
+      set reach $repair_reach
+      set repair_reach $repair_hold_reach
       set spare_name [repair_pick $driver [list $iterm] [repair_free_spares] hold]
+      set repair_reach $reach
       if {$spare_name eq ""} {
-        repair_note "hold end $repair_hold_end: no free spare buffer within [format %.1f $repair_reach] um"
+        repair_note "hold end $repair_hold_end: no free spare buffer within [format %.1f $repair_hold_reach] um"
         break
       }
       set kept [llength $repair_buffers]
