@@ -2044,15 +2044,16 @@ nets that the layout already has. The old drivers of those nine D pins are left 
      - every kind
    * - total, as mapped and assigned
      - 137
-     - in 26 of the 48 groups, and 16 more as buffers of the timing and hold repair; 663
+     - in 26 of the 48 groups, and 21 more as buffers of the timing and hold repair; 658
        spares stay free
 
 The held copy loads with the working threshold and takes its gated clock leaf, and so needs no
 enable mux. The patch reroutes about 275 nets: the new nets between spares, the start layout's
 nets that the patch reads or whose loads it moves, the clock leaves that take a new flop, and the
 tie nets of the groups used. The timing repair adds the nets of its buffers and of the tries that
-it undid, 303 in all at the stage. The sign-off bounds cells added, removed, resized and moved at
-0, and the nets rerouted at 360, about 20% over the stage's count for a changed assignment.
+it undid, 320 in all at the stage. The sign-off bounds cells added, removed, resized and moved at
+0, and the nets rerouted at 400, a quarter over the stage's count, since the router also reroutes
+some untouched neighbours (ECO 2's sign-off counted 11% more nets than its stage).
 
 Timing
 ------

@@ -150,4 +150,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 360
+max = 400

@@ -11,3 +11,5 @@ ECO_REPAIR_ROUNDS = 1
 ECO_REPAIR_SLACK = 10
 ECO_REPAIR_TRIES = 12
 ECO_HOLD_MARGIN = 10
+# sp_ready's end at the readout stands near the south edge, 40 um below the nearest group
+ECO_HOLD_REACH = 50
