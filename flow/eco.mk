@@ -77,10 +77,15 @@ $(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_DESIGN) $(RTL_FILES) $(wildcard model
 	done
 	touch $@
 
-# The changed RTL, synthesized as the release was
+# The changed RTL, synthesized as the release was. The patched RTL's digest changes only with
+# its content, so a new model or bench patch does not start the ECO again.
 eco-synth: $(ECO_DIR)/synth.stamp
 
-$(ECO_DIR)/synth.stamp: $(ECO_DIR)/src.stamp constraints/func.sdc tools/synth.tcl $(VIEW_LIBS)
+$(ECO_DIR)/rtl.sha256: $(ECO_DIR)/src.stamp
+	sha256sum $(ECO_RTL_FILES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/synth.stamp: $(ECO_DIR)/rtl.sha256 constraints/func.sdc tools/synth.tcl $(VIEW_LIBS)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 	touch $@
 
