@@ -13,9 +13,42 @@ the chip's bumps must meet.
 
 The behaviour at the ports and the register map are given in the spv_slice interface. Release
 3.0 is the 1.75 GHz grade, and release 4.0 the same part in a smaller outline; their sections
-below give what each changes for the chip. The other
+below give what each changes for the chip. Release 4.1, the charge floor as a metal-only ECO on
+release 4.0, is not released, and its section says what it would change. The other
 figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
 to SIGNOFF PASS, unless a table names another source.
+
+Release 4.1
+===========
+
+Release 4.1 is to be release 4.0 with ECO 3, the charge floor, made as a metal-only ECO on
+release 4.0's routed layout. It is not released: the ECO misses setup at SS, so release 4.0
+stays the part to integrate (run record of ECO 3, and the README's status). What it would change
+for the chip and its software is the following:
+
+* A new register CHARGE_MIN (0x30, read/write, 8 bits, reset 0) sets a floor on a space point's
+  charge sum: an entry emits a point only when its count is at least THRESHOLD and its sum at
+  least CHARGE_MIN (spv_slice interface, section Charge floor). At 0, its reset value, the slice
+  emits exactly release 4.0's points, so software that never writes it sees no change. The
+  address reads 0 in release 4.0, and counters_clear does not touch it.
+* A write takes effect at the next window's readout start, as THRESHOLD does: the window whose
+  readout is under way keeps the floor that it copied at its start. A core reset sets it to 0. A
+  register port reset, MBIST, counters_clear and close_windows leave it.
+* A suppressed entry emits nothing and is counted by no counter. SPACE_POINTS therefore falls
+  with the floor, READOUT_LATENCY keeps its bound of 8, and the lane rate is unchanged.
+* The abstract, pins, outline, bump map, clock, constraints and port delays are release 4.0's.
+  The hand-off LEF of the ECO layout equals release 4.0's pin by pin, supply pins included
+  (``scripts/compare_abstract.py``, ``runs/reports/abstract_eco3.txt``), and the SDC of each mode
+  is the same.
+* The base layers are the same. The GDS of the ECO layout equals release 4.0's on every layer
+  below the metal stack, and only M1 to M7 and V1 to V6 change
+  (``scripts/compare_gds_layers.py``, ``runs/reports/gds_layers_eco3.txt``). M8, M9 and their
+  vias, which carry the grid, are unchanged.
+* The scan chains hold 27 more flops in all, each a spare scan flop ahead of a neighbour in its
+  chain (``build/eco3/pnr/scan_chains.tsv``).
+* The timing models would change with the new logic, so the top would take the ECO layout's
+  Liberty models (``make handoff HANDOFF_LAYOUT=build/eco3/pnr/results/asap7/spv_slice/eco3
+  HANDOFF_DIR=build/eco3/handoff`` after ``make eco ECO_NAME=eco3``).
 
 Release 4.0
 ===========

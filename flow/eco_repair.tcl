@@ -691,18 +691,41 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     break
   }
 }
-# Hold: a free spare wired as a buffer in front of each end under the hold margin, kept if the
-# end's hold slack rises while setup stays at or above the margin (or its figure, if lower) and no
+# Hold: a free spare wired as a buffer in front of each end under the hold margin whose path
+# crosses the patch, kept if the end's hold slack rises while the end's own setup slack stays at
+# or above the margin (or its figure, if lower), the design's worst setup gets no worse and no
 # slew miss is added. A second buffer goes in front of the first while the end is still short.
 proc repair_hold_slack {name} {
   set slack [get_property [get_pins $name] slack_min]
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
+proc repair_setup_slack {name} {
+  set slack [get_property [get_pins $name] slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
 proc repair_hold_better {before after} {
   return [expr {[repair_hold_slack $::repair_hold_end] > $::repair_hold_before + 1.0 \
-    && [dict get $after setup] >= min([dict get $before setup], $::repair_slack) - 1e-6 \
+    && [repair_setup_slack $::repair_hold_end] >= min($::repair_hold_setup, $::repair_slack) - 1e-6 \
+    && [dict get $after setup] >= [dict get $before setup] - 1e-6 \
     && [dict get $after slews] <= [dict get $before slews]}]
+}
+
+# A hold path that the patch touched: one of its nets was routed again or one of its cells is a
+# spare that the ECO took
+proc repair_hold_touched {path_end} {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      return 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [dict exists $::touched_nets [get_full_name $net]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set repair_hold_kept 0
@@ -710,9 +733,13 @@ if {$repair_hold_margin > 0.0} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
       -slack_max $repair_hold_margin] {
     set repair_hold_end [get_full_name [get_property $path_end endpoint]]
+    if {![repair_hold_touched $path_end]} {
+      continue
+    }
     regexp {^(.*)/([^/]+)$} $repair_hold_end -> end_inst end_pin
     for {set step 0} {$step < 3} {incr step} {
       set repair_hold_before [repair_hold_slack $repair_hold_end]
+      set repair_hold_setup [repair_setup_slack $repair_hold_end]
       if {$repair_hold_before >= $repair_hold_margin} {
         break
       }

@@ -354,9 +354,16 @@ def assign_step():
             return None, False
         return None, False
 
+    # A synchronizer's stages stay out of the chains' new places, since a new flop ahead of one
+    # would take its scan input
+    def chained(name):
+        cell, pins = old.instances[name]
+        return (cell.startswith("SDF") and name in places and "SI" in pins and "sync" not in name
+                and pins["SI"] in driver and old.instances[driver[pins["SI"]][0]][0].startswith("SDF"))
+
     core_flops = []
     for name, (cell, pins) in old.instances.items():
-        if not cell.startswith("SDF") or name not in places or "SI" not in pins:
+        if not chained(name):
             continue
         root, gated = clock_root(pins["CLK"])
         if root != "core_clk" or gated:
@@ -740,8 +747,7 @@ def assign_step():
             # the gate's own registers and takes the same gated leaf
             # a gate may hold fewer registers than the new ones, and then a neighbour takes
             # several, in a row ahead of it
-            members = [n for n in registers[index]["gate_members"] if n in places
-                       and old.instances[n][0].startswith("SDF") and "SI" in old.instances[n][1]]
+            members = [n for n in registers[index]["gate_members"] if chained(n)]
             if not members:
                 fail(f"gate {registers[index]['gate']} has no chained register for {registers[index]['name']}")
             best = min(members, key=lambda n: (gated_uses[n], distance(places[n], place), n))

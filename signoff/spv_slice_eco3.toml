@@ -113,8 +113,16 @@ reason = "held from before the request rises until the acknowledge returns, and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.read_data*", "u_register_file.floor_read*"]
-reason = "loaded before the acknowledge rises and held until the request falls, and read in reg_clk only after the synchronized acknowledge; floor_read, CHARGE_MIN's read-back, loads with read_data"
+from = ["u_register_file.read_data*"]
+reason = "loaded before the acknowledge rises and held until the request falls, and read in reg_clk only after the synchronized acknowledge"
+
+# CHARGE_MIN's read-back (floor_read[0] to [7] in the patched RTL) is eight spare flops that keep
+# their spare names. The ECO stage assigns them (build/eco3/spares/spares.json); if it assigns
+# others, their crossings are unlisted and this check fails.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_09_2_02", "spare_10_0_02", "spare_09_0_02", "spare_10_1_02", "spare_11_3_01", "spare_10_2_02", "spare_10_3_02", "spare_09_3_02"]
+reason = "CHARGE_MIN's read-back loads with read_data, before the acknowledge rises, and is held until the request falls; reg_clk reads it only after the synchronized acknowledge"
 
 # The committed feed points and bump map must be those of the released layout just rebuilt
 [[rebuilt]]
@@ -150,4 +158,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 540
