@@ -26,6 +26,8 @@
 #   ECO_HOLD_MARGIN      hold slack in ps that the ends under it are raised to with a spare as a
 #                        delay in front of the end, where setup allows (0 leaves hold alone)
 #   ECO_HOLD_REACH       distance in um from the end's driver within which a hold buffer is taken
+#   ECO_HOLD_ENDS        end pins (glob patterns) raised to the hold margin though the patch does not
+#                        touch their paths
 
 set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 0}]
 set repair_slack [expr {[info exists ::env(ECO_REPAIR_SLACK)] ? double($::env(ECO_REPAIR_SLACK)) : 0.0}]
@@ -37,6 +39,7 @@ set repair_reach [expr {[info exists ::env(ECO_REPAIR_REACH)] ? double($::env(EC
 set repair_tries [expr {[info exists ::env(ECO_REPAIR_TRIES)] ? $::env(ECO_REPAIR_TRIES) : 60}]
 set repair_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? double($::env(ECO_HOLD_MARGIN)) : 0.0}]
 set repair_hold_reach [expr {[info exists ::env(ECO_HOLD_REACH)] ? double($::env(ECO_HOLD_REACH)) : $repair_reach}]
+set repair_hold_ends [expr {[info exists ::env(ECO_HOLD_ENDS)] ? $::env(ECO_HOLD_ENDS) : {}}]
 set repair_accept repair_better
 # Spare forms that serve as a buffer: the inputs joined to the signal, the others left on the
 # group's tie cell (low). The x2 forms drive a long wire; the x1 forms only take a tap off a net.
@@ -692,9 +695,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   }
 }
 # Hold: a free spare wired as a buffer in front of each end under the hold margin whose path
-# crosses the patch, kept if the end's hold slack rises while the end's own setup slack stays at
-# or above the margin (or its figure, if lower), the design's worst setup gets no worse and no
-# slew miss is added. A second buffer goes in front of the first while the end is still short.
+# crosses the patch (or is named in ECO_HOLD_ENDS), kept if the end's hold slack rises while the
+# end's own setup slack stays at or above the margin (or its figure, if lower), the design's worst
+# setup loses at most 2 ps, the rerouting's noise, and no slew miss is added. A second buffer goes in front of the first while the end is still short.
 proc repair_hold_slack {name} {
   set slack [get_property [get_pins $name] slack_min]
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
@@ -706,15 +709,21 @@ proc repair_setup_slack {name} {
 }
 
 proc repair_hold_better {before after} {
+  set ::repair_hold_tried [list [repair_hold_slack $::repair_hold_end] [repair_setup_slack $::repair_hold_end]]
   return [expr {[repair_hold_slack $::repair_hold_end] > $::repair_hold_before + 1.0 \
     && [repair_setup_slack $::repair_hold_end] >= min($::repair_hold_setup, $::repair_slack) - 1e-6 \
-    && [dict get $after setup] >= [dict get $before setup] - 1e-6 \
+    && [dict get $after setup] >= [dict get $before setup] - 2.0 \
     && [dict get $after slews] <= [dict get $before slews]}]
 }
 
 # A hold path that the patch touched: one of its nets was routed again or one of its cells is a
 # spare that the ECO took
 proc repair_hold_touched {path_end} {
+  foreach pattern $::repair_hold_ends {
+    if {[string match $pattern [get_full_name [get_property $path_end endpoint]]]} {
+      return 1
+    }
+  }
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
@@ -767,8 +776,8 @@ if {$repair_hold_margin > 0.0} {
       set repair_accept repair_hold_better
       set repair_timing [repair_try [$net getName] [list $iterm] $driver $spare_name $repair_timing]
       set repair_accept repair_better
-      repair_note [format "hold end %s: %.1f ps before, %.1f ps after" $repair_hold_end $repair_hold_before \
-        [repair_hold_slack $repair_hold_end]]
+      repair_note [format "hold end %s: hold %.1f ps and setup %.1f ps before, %.1f and %.1f ps with the buffer, %.1f ps kept" \
+        $repair_hold_end $repair_hold_before $repair_hold_setup {*}$repair_hold_tried [repair_hold_slack $repair_hold_end]]
       if {[llength $repair_buffers] == $kept} {
         break
       }

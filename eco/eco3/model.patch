@@ -1,6 +1,6 @@
 diff -ru a/model/spv_model_pkg.sv b/model/spv_model_pkg.sv
 --- a/model/spv_model_pkg.sv	2026-12-27 14:41:55.000000000 +0000
-+++ b/model/spv_model_pkg.sv	2026-12-27 14:54:09.838790515 +0000
++++ b/model/spv_model_pkg.sv	2026-12-27 15:36:13.287908233 +0000
 @@ -43,6 +43,7 @@
    typedef struct {
      geometry_t geometry;
@@ -67,7 +67,7 @@ diff -ru a/model/spv_model_pkg.sv b/model/spv_model_pkg.sv
      endfunction
    endclass
  
-@@ -311,6 +329,15 @@
+@@ -311,6 +329,14 @@
      int windows_checked;
      int points_checked;
  
@@ -75,7 +75,6 @@ diff -ru a/model/spv_model_pkg.sv b/model/spv_model_pkg.sv
 +    // with release 4.0's readout. Under a floor, points_unfloored counts what that readout would have given.
 +    bit compare_unfloored;
 +    int windows_unfloored;
-+    int windows_floor_zero;
 +    int windows_floor_set;
 +    int points_floor_set;
 +    int points_unfloored;
@@ -83,19 +82,18 @@ diff -ru a/model/spv_model_pkg.sv b/model/spv_model_pkg.sv
      function new();
        accumulator = new();
        segment = new(0.0);
-@@ -616,6 +643,11 @@
+@@ -616,6 +642,10 @@
        index = 0;
        windows_checked = 0;
        points_checked = 0;
 +      windows_unfloored = 0;
-+      windows_floor_zero = 0;
 +      windows_floor_set = 0;
 +      points_floor_set = 0;
 +      points_unfloored = 0;
        foreach (segments[s]) begin
          point_t points[$];
          while (index < observed.size() && observed[index].time_ns < segments[s].end_time) begin
-@@ -688,8 +720,8 @@
+@@ -688,8 +718,8 @@
              bit prefix;
              if (threshold_list[b] < threshold_floor || threshold_list[b] < geometry_list[a])
                continue;
@@ -106,22 +104,22 @@ diff -ru a/model/spv_model_pkg.sv b/model/spv_model_pkg.sv
              same = expected.size() == seen.size();
              prefix = seen.size() <= expected.size();
              foreach (seen[k])
-@@ -726,6 +758,14 @@
+@@ -726,6 +756,14 @@
          if (matched) begin
            windows_checked++;
            points_checked += seen.size();
-+          if (s.states[best_threshold].charge_min == 0) begin
-+            windows_floor_zero++;
-+          end else begin
++          if (s.states[best_threshold].charge_min != 0) begin
 +            windows_floor_set++;
 +            points_floor_set += seen.size();
 +          end
 +          if (compare_unfloored || s.states[best_threshold].charge_min != 0)
 +            compare_unfloored_window(w, s.states[best_geometry].geometry, s.states[best_threshold]);
++        end else if (compare_unfloored && geometry_list.size() > 0) begin
++          compare_unfloored_window(w, s.states[geometry_list[0]].geometry, s.states[threshold_list[$]]);
          end
          if (matched && i >= s.clear_index) begin
            votes += votes_low;
-@@ -779,8 +819,8 @@
+@@ -779,8 +817,8 @@
        if (errors > max_errors)
          return;
        accumulator.vote_window(s.states[geometry_list[0]].geometry, w.hits_u, w.hits_v);
@@ -132,7 +130,7 @@ diff -ru a/model/spv_model_pkg.sv b/model/spv_model_pkg.sv
        $display("  window %0d: hits U %0d V %0d C %0d, flag %0b, expected %0d points, seen %0d",
                 w.window, w.hits_u.size(), w.hits_v.size(), w.hits_c.size(), w.flag, expected.size(),
                 seen.size());
-@@ -794,6 +834,32 @@
+@@ -794,6 +832,32 @@
          break;
        end
      endfunction

@@ -13,3 +13,6 @@ ECO_REPAIR_TRIES = 12
 ECO_HOLD_MARGIN = 10
 # sp_ready's end at the readout stands near the south edge, 40 um below the nearest group
 ECO_HOLD_REACH = 50
+# Release 4.0's worst hold end, sp_ready into the readout's transfer flag, which the patch does
+# not touch
+ECO_HOLD_ENDS = u_readout.point_emitted*/D
