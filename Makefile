@@ -102,7 +102,7 @@ ci:
 SIGNOFF_ARGS ?=
 RELEASE_ECO := eco3
 ECO_SIGNOFF_CONFIG := signoff/spv_slice_$(RELEASE_ECO).toml
-ECO_CHECK_VARS = CHECK_DIR=build/$(RELEASE_ECO)/checks \
+ECO_CHECK_VARS = CHECK_DIR=build/$(RELEASE_ECO)/checks CHECK_KEY_SUFFIX=_$(RELEASE_ECO) \
 	CHECK_RESULTS=build/$(RELEASE_ECO)/pnr/results/asap7/spv_slice/$(RELEASE_ECO) \
 	CHECK_CHAIN_ORDER=build/$(RELEASE_ECO)/pnr/scan_chains.tsv \
 	CHECK_SIGNOFF_REPORT=build/signoff/spv_slice_$(RELEASE_ECO)/report.json \

@@ -1,9 +1,11 @@
 #!/bin/sh
 # Own sign-off checks in order, with a summary. A miss must stand in signoff/pending under
-# the check's key (no colon), and a key that passes must leave it.
+# the check's key (no colon), and a key that passes must leave it. Another layout's checks
+# (an ECO's) take their keys with CHECK_KEY_SUFFIX appended, so that each layout has its rows.
 checks_make="${MAKE:-make} --no-print-directory -f scripts/checks.mk"
 summary=${CHECK_DIR:-build/checks}/summary.txt
 pending=signoff/pending
+suffix=${CHECK_KEY_SUFFIX:-}
 keys="slvt_share reset_x_rtl reset_x_netlist mbist_rtl mbist_netlist scan_balance scan_shift clock_tree ir_margin"
 
 mkdir -p "$(dirname "$summary")"
@@ -27,16 +29,16 @@ while IFS= read -r line; do
   case "$line" in
     "$key: PASS"*)
       passed=$((passed + 1))
-      if listed "$key"; then
-        stale="$stale $key"
+      if listed "$key$suffix"; then
+        stale="$stale $key$suffix"
       fi
       ;;
     *)
-      if listed "$key"; then
-        open="$open $key"
+      if listed "$key$suffix"; then
+        open="$open $key$suffix"
       else
-        failed="$failed $key"
-        echo "not in $pending, add a row with its figure and cause: $key  ${line#*: FAIL, }"
+        failed="$failed $key$suffix"
+        echo "not in $pending, add a row with its figure and cause: $key$suffix  ${line#*: FAIL, }"
       fi
       ;;
   esac
