@@ -648,3 +648,63 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 95,934
      - release_4_0.rst
+   * - ECO 3 attempt 1: the floor on the masked sum in the emit cycle, rewired at the threshold compare's last input (89 spares in 15 groups)
+     - 4c5fddc, stage scripts as committed at 7f55ca5
+     - ECO stage, routed
+     - -305.8
+     - n/a
+     - +2.8
+     - n/a
+     - 0
+     - 95,405
+     - eco3.rst
+   * - ECO 3 attempt 2: the raw sum with the working threshold from 1, read-back in the read multiplexer (104 spares in 14 groups)
+     - as attempt 1, RTL patch changed
+     - ECO stage, routed
+     - -301.9
+     - n/a
+     - +2.8
+     - n/a
+     - 0
+     - 95,405
+     - eco3.rst
+   * - ECO 3 attempt 3: the compare split around the result register, read-back through its own register (137 spares in 23 groups)
+     - dde0a12
+     - ECO stage, routed
+     - -299.3
+     - n/a
+     - +2.9
+     - n/a
+     - 0
+     - 95,405
+     - eco3.rst
+   * - ECO 3 attempt 3 with two repair rounds of 20 tries, stopped in round 1
+     - dde0a12, settings changed
+     - ECO stage, repair
+     - -350.0
+     - n/a
+     - +2.4
+     - n/a
+     - 0
+     - 95,405
+     - eco3.rst
+   * - First record run of ECO 3 (SIGNOFF FAIL: slack, clocks, electrical, crossings, goals; drc could not read the GDS, which a concurrent rebuild was rewriting)
+     - bd8df90
+     - sign-off
+     - -225.8
+     - -4.21
+     - +5.2
+     - n/a
+     - 0
+     - 95,405
+     - eco3.rst
+   * - Record run of ECO 3 after the review's fixes (SIGNOFF FAIL, 27 checks passed; slack, clocks and electrical open)
+     - a39bb3f
+     - sign-off
+     - -224.9
+     - -4.03
+     - +1.1
+     - n/a
+     - 0
+     - 95,405
+     - eco3.rst

@@ -33,3 +33,20 @@ spv_slice_eco2,setup_slack_ns,0.01669
 spv_slice_eco2,synth_cells,85658
 spv_slice_eco2,timed_endpoints,126162
 spv_slice_eco2,wire_length_um,846493
+spv_slice_eco3,bench_lane_pair_rate,0.762
+spv_slice_eco3,bench_readout_latency,8
+spv_slice_eco3,bench_workload_end_ns,9217.4
+spv_slice_eco3,bench_workload_start_ns,437.4
+spv_slice_eco3,cell_area_um2,18446.7
+spv_slice_eco3,core_area_um2,42866.1
+spv_slice_eco3,die_area_um2,43994.8
+spv_slice_eco3,excepted_endpoints,150
+spv_slice_eco3,exceptions,11
+spv_slice_eco3,hold_slack_ns,0.001111
+spv_slice_eco3,max_delays_ns,0.5714
+spv_slice_eco3,period_ns,0.571429
+spv_slice_eco3,power_mw,84.759
+spv_slice_eco3,setup_slack_ns,-0.224947
+spv_slice_eco3,synth_cells,95405
+spv_slice_eco3,timed_endpoints,138301
+spv_slice_eco3,wire_length_um,832587
