@@ -12,7 +12,8 @@ are numbered M1 to M4. The close command of ECO 1 was reviewed before it was bui
 layout; its findings are numbered R1 to R6, and those that writing its testbench turned up T1
 and T2. The changes for the 1.75 GHz grade were reviewed once they were built; their findings
 are numbered G1 to G4. Release 4.0's outline, floorplan, pins and grid were reviewed before
-the layout, and their findings are numbered H1 to H14.
+the layout, and their findings are numbered H1 to H14. ECO 3, the charge floor on release 4.0's
+spare cells, was reviewed once its first layout was built; its findings are numbered J1 to J11.
 
 Bench runs are named by their ``+test`` argument. Physical runs are named by their record in
 runs/ (runs/placement_trial.rst, runs/synthesis_trial.rst) or by the sign-off check that
@@ -811,3 +812,124 @@ block:
      - minor
      - Corrected, and the integration notes say that every pin moves.
      - the abstract comparison (positions)
+
+
+Review of ECO 3
+===============
+
+ECO 3 (specification, Charge floor and ECO 3; interface, Charge floor) was reviewed by a
+reviewer with no part in it, given the requirements, the specification, the interface, the RTL,
+model and bench patches, the ECO stage's scripts and the stage's first results. The reviewer
+timed release 4.0's routed database at the slow corner, ran a unit bench of the readout (400
+windows, 24,278 hits) and the floor runs, and tried four mutants by hand. The functional rules
+were found right: the write rule at a readout start, the resets, MBIST and counters_clear, the
+working threshold from 1 (an entry without votes does hold a sum of 0: every vote adds at least 1
+to the count, counts saturate, and scrub and clear write zeros), the split compare, which is
+exactly ``sum >= floor`` for every entry that can emit, and the read-back at every address. Three
+findings are serious, and all three concern timing with these spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The compare halves registered at edge 7 take the banks' ORed sum, which reaches the result
+       register with 83 to 107 ps of slack in release 4.0. Two or three spare levels and the
+       wire up to the nearest spare row cost more: the lower half's flop missed by 265 ps at
+       the stage.
+     - serious
+     - None with these spares. Every cycle that the sum passes through between the bank macro
+       and sp_valid had 50 to 115 ps of slack, and the 8-cycle bound leaves no spare cycle.
+       The miss stands in ``signoff/pending``, and the specification (ECO 3, What the spare mix
+       lacked) gives what the next spin needs.
+     - sign-off ``slack``, run record of ECO 3
+   * - J2
+     - The floor joins the emit condition at the threshold compare's last input, which had 56.2
+       ps of slack. The join gate stood about 25 um away and cost 96 ps, so the clock-gate
+       enables of the output stage missed by 123 ps.
+     - serious
+     - None with these spares, for the same reason as J1. Other inputs of the same logic have
+       more slack, but the floor flops' own path arrives about when they are due.
+     - sign-off ``slack``, run record of ECO 3
+   * - J3
+     - The held copies hang on the working threshold's gated clock leaf, which then drives 13
+       flops over 70 um: 168 to 174 ps of clock slew against the 70 ps limit, and the working
+       threshold launches 61 ps later. Leaves that took a distant new flop push release 4.0's
+       flops over the limit too.
+     - serious
+     - Not taken, since the ECO cannot close on J1 and J2. The fix would load the held copies
+       through spare hold muxes on near ungated leaves and refuse a leaf whose buffer stands
+       more than about 15 um from the spare flop. The stage now draws a gated register toward
+       its gate.
+     - sign-off ``clocks``, own check ``clock_tree``
+   * - J4
+     - The read-back flops load on the read data's enable (``pending``) but were not put on the
+       read data's gated leaf, because the patch pairs gates by their registers, so each took a
+       spare hold mux, and ``pending`` -> read-back missed by 195 ps.
+     - major
+     - Not taken (J1, J2). Pairing gates by their enable net would hang eight distant flops on
+       one gated leaf, which is J3 again. ORing the floor into the read data itself, with a
+       two-cycle bound from the held address, is the RTL the next spin should use.
+     - sign-off ``slack``
+   * - J5
+     - The read-back is ORed into the register port's capture flops by copies of their D logic
+       up to 90 um away, which misses the 571.4 ps crossing bound by 34 ps and leaves slews of
+       457 to 470 ps. Two core_clk flops meet in logic in front of a reg_clk flop.
+     - major
+     - Not taken (J1, J2). Both sources are qualified by the same handshake, and the sign-off's
+       crossing check lists the read-back flops by their spare names. The next spin's RTL (J4)
+       removes the logic.
+     - sign-off ``crossings``, ``slack``, ``electrical``
+   * - J6
+     - The hold repair compared against the design's worst slack, so with that at -265 ps it
+       kept a buffer that raised sp_valid's hold from 7.6 to 38.5 ps and took its setup from
+       -108 to -199 ps. It also buffered ends that the ECO does not touch.
+     - major
+     - Fixed: a hold buffer is kept only if the end's own setup stays at the margin (or its
+       figure), and only ends on the patch's paths, or named ones, are tried. Release 4.0's
+       worst end, sp_ready into the transfer flag, is named: a spare 41.9 um away raised its
+       hold from 2.9 to 42.5 ps and took its setup from +42.4 to -58.6 ps at the stage, so it
+       was not kept.
+     - ``repair.log`` of the ECO stage, run record of ECO 3
+   * - J7
+     - CHARGE_MIN's write enable takes six spare levels from the held address and misses by 191
+       ps. The shared decode net now has 246 ps of slew. The path must stay within one cycle,
+       because the write rule at a readout start depends on it.
+     - major
+     - Not taken (J1, J2); a two-level enable from the groups next to the register file would
+       close it.
+     - sign-off ``slack``, ``electrical``
+   * - J8
+     - The first mutant list was written against an earlier RTL patch: eight strings no longer
+       occurred, and no mutant covered the working threshold, the compare halves or the
+       read-back register.
+     - major
+     - Fixed: the bench's 24 mutants are written against the final patch, cover those parts,
+       and are all caught.
+     - ``make eco-mutants ECO_NAME=eco3``
+   * - J9
+     - The crossing entry for the read-back named RTL registers, which keep their spare names
+       in the layout. Lookup did not say where the compare halves stand.
+     - minor
+     - Fixed: the entry names the eight spare flops (their crossings would be unlisted if the
+       stage assigned others), and Lookup's edges 7 and 8 name the halves and their join.
+     - sign-off ``crossings``
+   * - J10
+     - A synchronizer's second stage, or a flop whose scan input comes from a lockup latch or a
+       port, could become a new flop's chain neighbour. The patch script also writes a chain
+       order of its own that differs from the spare stage's.
+     - minor
+     - Fixed: only flops chained from a scan flop, and no synchronizer stage, are neighbours.
+       The spare stage's order is the one that the own checks and the hand-off read; the patch
+       script's serves ECOs that add cells.
+     - own checks ``scan_balance``, ``scan_shift``
+   * - J11
+     - The specification said that the read-back register loads with the read data.
+     - minor
+     - Reworded: it loads beside the read data.
+     - the specification

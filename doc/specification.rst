@@ -2045,19 +2045,20 @@ nets that the layout already has. The old drivers of those nine D pins are left 
      - every kind
    * - total, as mapped and assigned
      - 137
-     - in 26 of the 48 groups, and 21 more as buffers of the timing and hold repair; 658
-       spares stay free
+     - in 26 of the 48 groups, and 12 more as buffers of the timing repair; 667 spares stay
+       free
 
 The held copy loads with the working threshold and takes its gated clock leaf, and so needs no
 enable mux. The patch reroutes about 275 nets: the new nets between spares, the start layout's
 nets that the patch reads or whose loads it moves, the clock leaves that take a new flop, and the
 tie nets of the groups used. The timing repair adds the nets of its buffers and of the tries that
-it undid, 320 in all at the stage. The sign-off bounds cells added, removed, resized and moved at
+it undid, 291 in all at the stage. The sign-off bounds cells added, removed, resized and moved at
 0, and the nets rerouted at 540. A first bound of 400, a quarter over the stage's count, failed
 at 483: the sign-off counts every net whose wires differ from release 4.0's, and the router also
 moved the wires of untouched neighbours where the patch's nets cross the busy band of the
 readout and the register file (ECO 2's sign-off counted 11% more nets than its stage). The bound
-is the record run's count with about 12% for a changed assignment.
+is that count with about 12% for a changed assignment, and the final layout's record run counted
+460.
 
 Timing
 ------
@@ -2075,7 +2076,8 @@ cycle only joins them. The read-back of CHARGE_MIN goes through its own register
 port, because the read multiplexer's bits 0 to 7 had 45 ps of slack.
 
 Three attempts were run, each with another mapping or another stage for the compare. The best
-left setup at -266 ps at the stage's extraction after one round of repair. The worst paths are
+left setup at -264 ps at the stage's extraction after one round of repair, and at -224.9 ps at
+sign-off. The worst paths are
 those into the compare flops from the banks' results (edge 7 had 75 to 107 ps of slack), the
 emit condition (the AND and its detour, and the held copies, which load the working threshold's
 gated leaf), and CHARGE_MIN's write and read-back across groups up to 90 um apart. ECO 3 is

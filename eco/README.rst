@@ -35,7 +35,8 @@ Contents of a folder
        layout's spare cells alone, ``ECO_PATCH_OPTIONS`` for the patch script,
        ``ECO_SPARE_BAR`` for mapper cells to leave out, and ``ECO_REPAIR_ROUNDS`` with
        ``ECO_REPAIR_SLACK`` (margin in ps) and the other ``ECO_REPAIR_*`` settings of
-       ``flow/eco.mk`` for the timing repair of a metal-only ECO
+       ``flow/eco.mk`` for the timing repair of a metal-only ECO, and ``ECO_HOLD_MARGIN``,
+       ``ECO_HOLD_REACH`` and ``ECO_HOLD_ENDS`` for its hold repair
 
 Running an ECO
 --------------
@@ -98,7 +99,8 @@ tie-high (specification, Spare cells). ECO 3 brought the stages up to that mix:
 * A net of the start layout that loses every load to the patch leaves its driver's output open,
   as a free spare's is (``unloaded_pins.txt`` beside the database).
 * ``ECO_HOLD_MARGIN`` raises the ends under that hold slack with a free spare as a delay in front
-  of the end, kept where setup stays at the margin.
+  of the end, for ends on the patch's paths and those named in ``ECO_HOLD_ENDS``, taken within
+  ``ECO_HOLD_REACH`` um and kept only where the end's own setup stays at the margin.
 * Cells that drive a reconnected pin of the start layout take their spares first.
 
 The timing-driven assignment still models wires and levels only roughly and does not know the
