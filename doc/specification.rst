@@ -1198,7 +1198,8 @@ cycle later when core_rst_n changes close to a clock edge. While the reset is ap
 
 * Every hit_*_ready and sp_valid is 0, and no hit or space point is transferred.
 * All registers, counters and control state take their reset values (enable 0, geometry 0,
-  THRESHOLD 1, TIMEOUT 0, counters 0, MBIST status and fail map 0).
+  THRESHOLD 1, TIMEOUT 0, CHARGE_MIN 0 from release 4.1, counters 0, MBIST status and fail map
+  0).
 * The buffers are emptied, every plane forgets its windows and first word, FIFOs and queues
   are empty, and all credits are home.
 * The macros keep their contents, which are never read before they are written again.
@@ -1867,6 +1868,15 @@ Six more runs cover the close command: ``close_m4`` (the M4 case of the design r
 runs all six with a core reset between them. The sign-off takes at most twelve runs in a bench,
 which the other runs fill, so the six stand as a second bench of the same top.
 
+ECO 3 adds six runs of the charge floor on its patched model and bench, a further bench of the
+same top in its sign-off configuration: ``floor_zero`` (the floor at 0, against release 4.0's
+readout rule), ``floor_edge`` (sums at, below and above a range of floors, and stale tags under a
+floor of 1 with THRESHOLD 0), ``floor_saturated`` (a saturated sum under a floor of 255),
+``floor_write`` (read-back, writes during a readout, and a write swept one core cycle at a time
+across 120 readout starts), ``floor_reset`` (core and register port resets, counters_clear, MBIST and
+close_windows) and ``floor_shower`` (the dense shower at a floor of 60, with the lane rate and the
+readout latency checked). None of them prints a figure.
+
 ECO 1
 =====
 
@@ -2025,7 +2035,8 @@ enables), which all follow one condition, the threshold compare's output. The pa
 drives that condition's last input from a new net, the old input ANDed with the inverted floor
 miss, and copies none of their cones. The other nine are the working threshold's bit 0 and the
 register port's read bits 0 to 7, whose new data are copied from the synthesized netlist, cut at
-nets that the layout already has. The old drivers of those nine D pins are left with open outputs.
+nets that the layout already has. Eight of their old drivers fed nothing else and are left with
+open outputs.
 
 .. list-table::
    :header-rows: 1

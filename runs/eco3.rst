@@ -421,6 +421,48 @@ cycles, where release 4.0 left less slack than a single spare level costs, so bu
 moving spares cannot close it. The specification (ECO 3, What the spare mix lacked) gives what
 the next spin needs.
 
+Bench and mutants
+=================
+
+The patched model and bench pass every run on the patched RTL: the reference of ``make
+eco-mutants ECO_NAME=eco3`` with the sign-off configuration's benches added (``--config
+signoff/spv_slice_eco3.toml``) ran the 12 released runs, the 6 close runs, the 11 tick-order runs
+and the 6 floor runs, 35 of 35 passing. The sign-off's own bench check runs the 12 released
+runs; the other benches run in its coverage and mutants checks. ``make eco-mutants
+ECO_NAME=eco3`` caught all 24 mutants of the floor's logic (``eco/eco3/mutants.txt``); that run
+was made in a clone holding the same RTL, model and bench patches. The floor runs, with their
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``floor_zero``
+     - the floor at its reset value and written 0, THRESHOLD 0 and 1, zero sums, stale tags and
+       random traffic; every window checked equal to the readout without the floor
+   * - ``floor_edge``
+     - nine floors, each with sums at, one below and one above it and across its halves; a
+       window whose every entry fails gives no point and no READOUT_LATENCY; stale tags under a
+       floor of 1 with THRESHOLD 0
+   * - ``floor_saturated``
+     - saturated sums under a floor of 255 emit, 254 and below do not
+   * - ``floor_write``
+     - read-back and address decode; writes during a readout (the window under way keeps its
+       copy); a write swept over 120 readout starts, sharp to one core cycle
+   * - ``floor_reset``
+     - register port reset, counters_clear and MBIST leave the floor; close_windows at floors 60
+       and 100; a core reset returns it to 0
+   * - ``floor_shower``
+     - the dense shower at a floor of 60 drops 623 of 1,133 points; lane rate 0.762, READOUT_LATENCY
+       8; no figure printed
+
+A second bench, written from the same specification, swept the write across a readout start
+against THRESHOLD's own rule at each delay, which the committed bench does not. It passed the 35
+runs too, but let one mutant survive (the lower half of the compare against the unheld floor),
+which the committed bench's ``floor_write`` catches, so it was not kept.
+
 Weaknesses and what was not run
 ===============================
 
@@ -430,6 +472,10 @@ Weaknesses and what was not run
 * The held copies load the working threshold's gated leaf (design review, J3), and the read-back
   takes enable muxes instead of the read data's gated leaf (J4). Both would be mended by the
   RTL and spare placement that the specification gives for the next spin.
-* The bench cannot tell a write in the very cycle of a readout start from one a cycle later; it
-  accepts either near that boundary (the bench's own note in ``floor_write``).
+* The committed bench cannot tell a write in the very cycle of a readout start from one a cycle
+  later; it accepts either near that boundary. The second bench's sweep against THRESHOLD would
+  close that, and the two should be merged.
+* The floor's mutant catches are thin in places: three mutants fall to one run each, and the
+  stale-tag check works only while the scrub has not yet cleared the old entries.
+* ECO 3's own mutants take about 20 minutes and run outside CI.
 * No release run was made, since the ECO is open. Release 4.1 is not signed off.

@@ -19,7 +19,46 @@ Floorplan and Power grid). The floorplan widens the readout gap between the accu
 and the layout's hold repair now pads only the ends that miss its margin, which halved the hold
 buffers. Release 3.0 (commit 2673af0) stays the part at the old outline.
 
+Release 4.1 was to add CHARGE_MIN, a floor on a space point's charge sum (interface, Charge floor),
+to release 4.0 as a metal-only ECO made from its spare cells (ECO 3). The ECO is built and passes
+its benches, its equivalence with the patched RTL, the frozen check (no cell added, removed,
+resized or moved), DRC and LVS, but it misses setup at SS by 224.9 ps and the clock and data slew
+limits, because release 4.0 left less slack on the floor's way through the readout than one spare
+level costs. Release 4.1 is not signed off, and release 4.0 stays the
+signed-off release (section ECO 3 and release 4.1).
+
 ![Routed layout of release 4.0, the layout of commit bdef308's flow settings (made by flow/layout_picture.tcl)](runs/layout_4_0.png)
+
+## ECO 3 and release 4.1
+
+ECO 3 is built by `make eco ECO_NAME=eco3` on release 4.0's routed database (`eco/README.rst`,
+`runs/eco3.rst`). Its figures come from the record run `signoff run signoff/spv_slice_eco3.toml
+--record -j 8` on the layout of commit a39bb3f (SIGNOFF FAIL, 27 checks passed; its rows are in
+`runs/signoff.csv`), with the own checks (`make own-checks-eco`) and `make ir-report` on the
+same layout. The sign-off's three misses and the own check's one stand in `signoff/pending`.
+
+| target of release 4.1 | limit | measured | run |
+| --- | --- | --- | --- |
+| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off goals, frozen |
+| base layers, placement, pins, pin order, outline, ports, clock tree | release 4.0's | kept; the 27 new registers are the tree's only new sinks | sign-off frozen, `runs/reports/gds_layers_eco3.txt` (M1 to M7 and V1 to V6 change) |
+| nets rerouted | at most 540 (specification, ECO 3) | 460 | sign-off goals |
+| setup at SS with 5% OCV, every mode | slack >= 0 | **-224.9 ps** on 48 endpoints (open) | sign-off slack |
+| hold at SS, TT and FF | slack >= 0 | +1.1 ps (FF, sp_ready to the transfer flag) | sign-off slack |
+| clock-path slew | at most 60 ps at TT (sign-off), 70 ps at every corner (own check) | **107.3 ps** at TT on 14 pins; **175.2 ps** at SS on 74 pins (open) | sign-off clocks, own check `clock_tree` |
+| slew | at most 320 ps at SS | **47 pins over**, worst 440 ps (open) | sign-off electrical |
+| workload power | at most 99.0 mW | 84.76 mW | sign-off power |
+| static IR drop at 1.25 x workload power | at most 3% per rail | 2.49% VDD, 2.09% VSS (at 105.9 mW) | `make ir-report` on the ECO layout |
+| lane pair rate, readout latency | at least 0.7, at most 8 | 0.762, 8 (and 0.762, 8 at a floor of 60 in `floor_shower`) | sign-off bench, ECO bench |
+| released, close, tick-order and floor runs on the patched model and bench | pass | 35 of 35 pass (12 released, 6 close, 11 tick-order, 6 floor) | `make eco-mutants ECO_NAME=eco3` reference runs |
+| equivalence of the routed ECO netlist with the patched RTL | proved | equivalent, both steps | `make equiv-eco ECO_NAME=eco3`, sign-off equiv |
+| mutants of the floor's logic | every one caught | 24 of 24 | `make eco-mutants ECO_NAME=eco3` |
+| scan: balance and shift through every chain | within 10%, passes | 8 chains of 3,240 to 3,258 flops (0.55%), passes | own checks `scan_balance`, `scan_shift` |
+| MBIST on the ECO netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` |
+| abstract against release 4.0's hand-off LEF | equal pin by pin | equal, supply pins included | `scripts/compare_abstract.py` (`runs/reports/abstract_eco3.txt`) |
+
+The attempts, the causes and what the next spin's spare mix needs are in `runs/eco3.rst` and the
+specification (ECO 3); the design review of the change is in `doc/design_review.rst` (J1 to J11),
+and what release 4.1 would change for the chip in `doc/integration.rst` (Release 4.1).
 
 ## Targets and results of release 4.0
 
@@ -40,7 +79,7 @@ of 49c2479, rebuilt the same layout and met the same figures (`runs/release_4_0.
 | SLVT share of cells | at most 32% | 7.36% | own check `slvt_share` |
 | lane pair rate, dense shower | at least 0.7 per lane | 0.762 | bench `+test=workload` at 571.4 ps |
 | readout latency | at most 8 cycles | 8 | bench `+test=latency` at 571.4 ps |
-| released, close and tick-order runs | pass | 29 of 29 pass | sign-off bench |
+| released, close and tick-order runs | pass | 29 of 29 pass | sign-off bench (the 12 released runs) and mutants (every run of the three benches with no mutant on) |
 | scan chain balance, shift through every chain | within 10%, passes | 8 chains of 3,240 to 3,241 flops (0.03%), passes | own checks `scan_balance`, `scan_shift` |
 | MBIST on every macro, final netlist | passes | fail map 0, 22 of 22 macros | own check `mbist_netlist` |
 | clock-path slew, every corner and mode | at most 70 ps | 62.2 ps (SS) | own check `clock_tree` |
@@ -77,15 +116,16 @@ GDS and gave SIGNOFF PASS with the release bars: 30 checks passed, nothing open,
 check 19 of 19. The project's own checks passed 9 of 9 (42 minutes for the whole run, make
 exited 0), and the routed DEF equals the record run's byte for byte. The record run of the same
 layout had renewed `runs/signoff.csv` (SIGNOFF PASS, 29 checks, own checks 9 of 9).
-`signoff/pending` is empty. The hand-off views with the shift models were written and read back
+`signoff/pending` holds only ECO 3's rows. The hand-off views with the shift models were written and read back
 (`runs/reports/handoff_4_0.txt`), their LEF keeps release 3.0's pins on the same edges in the
 same order (`runs/reports/abstract_4_0.txt`), and `make ir-report` gave 2.49% and 2.09% at 1.25
 times the workload power. The commits after 49c2479 change records, documents, the tool notes,
-the IR report's reading of the power table and the new congestion maps, none of which changes
-the layout, the sign-off or the own checks. CI passed on clean clones of 2705949 (17 minutes)
-and be61496 (17 minutes, with all 31 mutants of the 1.75 GHz changes caught); the landing commit
-changes only this README after be61496. To rebuild release 4.0, check out 49c2479 (or any later
-commit) and run `make signoff SIGNOFF_ARGS=--release`.
+the IR report's reading of the power table and the new congestion maps, and add ECO 3, none of
+which changes release 4.0's layout, its sign-off configuration or its own checks. To rebuild
+release 4.0, check out 49c2479 and run `make signoff SIGNOFF_ARGS=--release`. From the commits of
+ECO 3 on, `make signoff` also builds ECO 3 and runs its sign-off and own checks, which fail on
+ECO 3's open items; `make finish` followed by `signoff run signoff/spv_slice.toml
+--release` and `make own-checks` signs off release 4.0 alone.
 
 What changes for the chip is in `doc/integration.rst` (section Release 4.0): the outline, every
 pin's new position on its old edge in its old order, the same 27 bump sites (14 VDD, 13 VSS)
@@ -113,8 +153,10 @@ Known weaknesses and open items of release 4.0:
 - The layout's repairs are sensitive to small changes: a placement density of 0.75 instead of
   0.72 turned 8 overflowing gcell edges into 140 and lost 7 ps, so a change of settings needs a
   new routed trial before it is trusted.
-- The metal-only ECO stages were written for release 2.0's spare mix and have not been run on
-  the spare mix of releases 3.0 and 4.0, whose flops are scan flops (`eco/README.rst`).
+- ECO 3 (release 4.1) is open: setup at SS misses by 224.9 ps, 14 clock pins and 47 data pins
+  miss their slew limits, and the stage's assignment of spares is rough (`runs/eco3.rst`,
+  `signoff/pending`). The stages now run on the scan-flop spare mix of releases 3.0 and 4.0
+  (`eco/README.rst`).
 - One mutant of the bank's interlock (interlock_stale_head) is equivalent and stays out of the
   mutant list, with its reason in `tests/grade_mutants.txt`.
 - The sign-off's mutant draw keeps the three survivors of release 3.0 that the slice bench
@@ -154,7 +196,7 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of every landing: locked limits, macro views, the abstract comparison's test, the cell area report on a small DEF, the three benches (released runs, close runs, tick-order runs) with coverage and mutants, the units' bench, the lane-rate model against the workload run, the mutants of the 1.75 GHz changes (beside the other steps), synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 20 minutes) |
+| `make ci` | the test command of every landing: locked limits, macro views, the abstract comparison's test, the cell area report on a small DEF, the three benches (released runs, close runs, tick-order runs) with coverage and mutants, ECO 3's benches on the patched model and bench (released runs, and through coverage and mutants the close, tick-order and floor runs), the units' bench, the lane-rate model against the workload run, the mutants of the 1.75 GHz changes (beside the other steps), synthesis, the layout through detailed routing, the floorplan check, early sign-off, routed slack and router violations against `signoff/pending`, and equivalence from the RTL to the routed netlist (about 25 minutes; ECO 3's own 24 mutants, about 20 minutes more, run outside it) |
 | `make` | synthesis and placement with a picture |
 | `make finish` | the layout to GDS (`build/pnr/results/asap7/spv_slice/base/6_final.*`), about 5 minutes |
 | `make path-classes`, `make path-classes-routed` | setup endpoints within 50 ps of failing, by unit and kind of path, placed (ideal clocks) or routed, with the worst register pairs |
@@ -167,8 +209,9 @@ estimates, and the macros are empty in the GDS, which has their LEF only.
 | `make power-bench` | the units' bench (`tb/power_tb.sv`): register enables, the bank's merges into every queue slot and its interlock, the timeout's restart, the sequencer's window order and the crossbar's idle, ten runs |
 | `make power-mutants` | the mutants of the register enables in `tests/power_mutants.txt` against the released runs, the close runs and the units' bench (about 30 minutes) |
 | `make grade-mutants` | the 31 mutants of the 1.75 GHz changes in `tests/grade_mutants.txt` against the three benches and the units' bench (about 15 minutes) |
-| `make signoff` | rebuilds the layout to GDS, runs the sign-off command on `signoff/spv_slice.toml` and the project's own checks on the layout, and fails at the end if either failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--release` applies the release bars; `--record` renews `runs/signoff.csv`, in a run of its own, since the sign-off refuses both at once); outside CI |
+| `make signoff` | rebuilds the layout to GDS and ECO 3 on it, runs the sign-off command on `signoff/spv_slice.toml` and `signoff/spv_slice_eco3.toml` and the project's own checks on each layout, and fails at the end if any failed; `SIGNOFF_ARGS` is passed to the sign-off command (`--release` applies the release bars; `--record` renews `runs/signoff.csv`, in a run of its own, since the sign-off refuses both at once); outside CI |
 | `make own-checks` | the project's own checks on the layout, after the sign-off command |
+| `make own-checks-eco` | the same on ECO 3's layout (their rows in `signoff/pending` end in `_eco3`) |
 | `make handoff` | hand-off views under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF and of scan shift at SS and FF, each corner written in a session of its own, netlist, SPEF, the SDC of each mode, and the routed database and DEF, with a manifest; `HANDOFF_LAYOUT` and `HANDOFF_DIR` select another routed layout |
 | `make handoff-check` | reads every hand-off view back with an integrator's tools and writes `readback.txt` beside them |
 | `make ir-report` | static IR drop at 1.25 times the workload power, with a drop map per rail (after `make signoff`, outside CI); `IR_DEF`, `IR_POWER` and `IR_OUT` select another layout |
@@ -194,5 +237,5 @@ versions and which tool runs each step.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `doc/integration.rst`: placing, connecting, powering and testing the slices, and the hand-off views
 - `eco/`: how a functional ECO is kept and run (`eco/README.rst`); an ECO under way has a folder `eco/<name>/` with its patches against the RTL, model and bench of the release that it patches, its design file, its mutants and any extra runs
-- `runs/`: the table of runs and a record of each run that decided something; `runs/trial_4_0.rst` holds release 4.0's floorplan plans and repair trials, `runs/release_4_0.rst` its release run, `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/area_3_0.rst` release 3.0's cell area by class and the causes of its hold and repair buffers, with the trials toward release 4.0's smaller outline, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
+- `runs/`: the table of runs and a record of each run that decided something; `runs/trial_4_0.rst` holds release 4.0's floorplan plans and repair trials, `runs/release_4_0.rst` its release run, `runs/eco3.rst` ECO 3's attempts and record run, `runs/trial_1_75.rst` is the 1.75 GHz trial and closure, `runs/area_3_0.rst` release 3.0's cell area by class and the causes of its hold and repair buffers, with the trials toward release 4.0's smaller outline, `runs/release_3_0.rst` release 3.0's release run, `runs/release_2_1.rst` release 2.1's, `runs/eco2.rst` ECO 2's, `runs/release_2_0.rst` release 2.0's
 - `tests/`: the mutants of the register enables and of the 1.75 GHz changes, the units' bench configuration that runs with them, a check that every mutant line matches its file once, and the abstract comparison's test
