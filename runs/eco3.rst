@@ -478,4 +478,8 @@ Weaknesses and what was not run
 * The floor's mutant catches are thin in places: three mutants fall to one run each, and the
   stale-tag check works only while the scrub has not yet cleared the old entries.
 * ECO 3's own mutants take about 20 minutes and run outside CI.
-* No release run was made, since the ECO is open. Release 4.1 is not signed off.
+* Release 4.1 is not signed off. On a clean clone of 15e6b73, ``make signoff
+  SIGNOFF_ARGS="--release -j 6"`` rebuilt release 4.0's layout and ECO 3's byte for byte (86
+  minutes). Release 4.0 passed (SIGNOFF PASS, 30 checks; own checks 9 of 9). ECO 3 gave SIGNOFF
+  FAIL with the same figures as the record run (28 passed, record 19 of 19; slack, clocks and
+  electrical open) and its own checks open on ``clock_tree_eco3``, so make exited 1.

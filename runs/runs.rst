@@ -708,3 +708,13 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 95,405
      - eco3.rst
+   * - make signoff with the release bars on a clean clone, both layouts rebuilt byte for byte (release 4.0: SIGNOFF PASS, 30 checks, own checks 9 of 9; ECO 3: SIGNOFF FAIL, 28 passed, record 19 of 19, own checks open on clock_tree_eco3; 86 min, make exits 1)
+     - 15e6b73
+     - sign-off
+     - -224.9 (ECO 3), +26.4 (4.0)
+     - -4.03 (ECO 3)
+     - +1.1 (ECO 3), +1.5 (4.0)
+     - n/a
+     - 0
+     - 95,405 (ECO 3), 95,934 (4.0)
+     - eco3.rst
