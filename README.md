@@ -130,8 +130,8 @@ signoff SIGNOFF_ARGS="--release -j 6"` rebuilt both layouts byte for byte in 86 
 4.0's sign-off gave SIGNOFF PASS (30 checks) and its own checks 9 of 9, and ECO 3's gave SIGNOFF
 FAIL (28 passed, record 19 of 19; slack, clocks and electrical open) with its own checks open on
 clock_tree_eco3, so make exited 1. CI passed on a clean clone of 15e6b73 in 25 minutes, with
-ECO 3's benches, while that sign-off ran beside it. The commits after 15e6b73 change only
-records and this README.
+ECO 3's benches, while that sign-off ran beside it, and on a clean clone of 6848bb4 in 24
+minutes alone. The commits after 15e6b73 change only records and this README.
 
 What changes for the chip is in `doc/integration.rst` (section Release 4.0): the outline, every
 pin's new position on its old edge in its old order, the same 27 bump sites (14 VDD, 13 VSS)
