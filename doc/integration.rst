@@ -501,7 +501,7 @@ synchronizer into reg_clk and another into core_clk.
      - minimum low time
      - alone
    * - core_rst_n
-     - 8 core_clk cycles (5.3 ns)
+     - 8 core_clk cycles (4.6 ns at 571.4 ps)
      - Resets the core from the fourth rising core_clk edge after the pin falls, and releases
        it on the fourth edge after it rises. Every hit_*_ready and sp_valid is 0, a space point
        on offer is withdrawn, registers and counters take their reset values, the buffers and

@@ -121,7 +121,9 @@ Streams
 
 The hit and space-point ports are valid/ready streams. A word is transferred at a rising
 core_clk edge where valid and ready are both 1. The sender holds valid and data until the
-transfer. Ready may fall without a transfer. The one exception is a core reset, at which the
+transfer. Ready may fall without a transfer. A plane with a buffer open takes a word every
+cycle, except that ready is 0 for one cycle when a word of a later window arrives, and stays 0
+while no buffer is free for that window. The one exception is a core reset, at which the
 slice withdraws a space point that it is offering (sp_valid falls without a transfer).
 
 Hit word
@@ -158,10 +160,13 @@ The hit finders have three duties:
 * Valid and data are held until the transfer.
 
 A hit that breaks tick order within its window is still stored, but votes and space points of
-that window can be missed, because the V blocks and the vote interlock rely on the order. From
+that window can be missed, and a V hit out of order can vote with U hits beyond TICK_TOLERANCE,
+so the window can also carry false votes and space points, because the V blocks and the vote
+interlock rely on the order. From
 release 2.1 (ECO 2) each plane flags such a word in STATUS, so that run control can see that it
 happened (see Tick order). A plane that sends nothing for a window stalls the slice unless
-TIMEOUT is set (see Where requests meet).
+TIMEOUT is set (see Where requests meet). After a core reset the start also waits for every
+plane's first word, whatever TIMEOUT holds.
 
 Tick order
 ----------
@@ -534,7 +539,8 @@ LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).
      - no window is voting or in readout
    * - 6
      - buffers_empty
-     - no hit buffer holds hits
+     - no hit buffer holds hits or a closed window not yet released, and no word waits in a
+       plane's input skid
    * - 7
      - order_error_u
      - the U plane took a word out of tick order within a window (see Tick order). Cleared by
@@ -579,7 +585,7 @@ offers are not taken: their windows close without them, and they count as late w
 ports open again. The rules are in the specification, section Closing the windows:
 
 * A plane holds a word when it has taken a word (a hit or a marker) of its current window, or
-  has one waiting at its input. In the cycle after the write is done in the core, if some plane
+  has one in its input skid. In the cycle after the write is done in the core, if some plane
   holds a word, the slice takes L, the latest window that such a plane has reached or holds a
   word of, and every plane closes each of its windows up to L as if a marker of the next window
   had arrived. If no plane holds a word, or no start window has been found since the core reset,
@@ -592,7 +598,8 @@ ports open again. The rules are in the specification, section Closing the window
   for any window, and TIMEOUTS does not count the command's closes.
 * Afterwards the current window of every plane is L+1. A word of L or an earlier window is a
   late word, discarded and counted in LATE_WORDS, or in START_DISCARDS if it is also earlier
-  than the start window while the start check lasts (512 windows from the start). A word of L+1
+  than the start window S while the start check lasts (each plane's own, which ends one cycle
+  after its current window reaches S + 512). A word of L+1
   is stored in L+1. A word of a later window closes L+1, which holds nothing, and opens its own
   window, as usual.
 * The command is meant for the end of a run, once every hit finder has presented its last
@@ -623,8 +630,8 @@ Where requests meet
        voting starts after the write is done in the core. A write done in the same core cycle
        as a window's start applies from the window after. A series of writes can straddle a
        window start, and that window then uses the new values of the registers already written.
-       With enable 0 and sequencer_idle 1 no window can start, so writes made then apply
-       together.
+       With enable 0, sequencer_idle 1 and buffers_empty 1 no window can start, so writes made
+       then apply together.
    * - register write to THRESHOLD or CHARGE_MIN during readout
      - The same rule at the start of readout: the window whose readout is under way keeps the
        values copied at its start, and the write applies from the next window whose readout
@@ -633,6 +640,8 @@ Where requests meet
    * - register write to TIMEOUT
      - Applies from the second core cycle after the write reaches the core (the next cycle in
        release 2.1). A plane whose counter is already at or above the new value is closed then.
+       While TIMEOUT is 0 the counter stands still, so after a write from 0 a lagging plane is
+       closed once its count, going on from where it stood, reaches the new value.
    * - CHARGE_MIN after a core reset, a register port reset, MBIST or counters_clear
      - A core reset sets it to 0, and the first readout after the reset copies 0. A register
        port reset, an MBIST run and counters_clear leave it and its working copy as they are.
@@ -654,8 +663,9 @@ Where requests meet
      - Refused, and mbist_refused is set. A start is accepted only with enable 0, sequencer_idle
        1, buffers_empty 1, no clear and no MBIST running. Enable must already be 0 before the
        write, and the write must leave it 0: 0x3 is refused, and so is 0x2 while enable is 1,
-       so enable is cleared by an earlier write. Hits of an open window count as buffered. To
-       drop them, reset the core. An accepted test lasts at least 10 x (256 + 128) core
+       so enable is cleared by an earlier write. Hits of an open window count as buffered. A
+       closed window counts too, with or without hits, until the sequencer releases it, and so
+       does a word in a plane's input skid. To drop them, reset the core. An accepted test lasts at least 10 x (256 + 128) core
        cycles, and the clear about 260 more.
    * - MBIST start during MBIST or the clear after it
      - Refused, and mbist_refused is set. The running test goes on.
@@ -690,15 +700,16 @@ Where requests meet
        x+2, or until CONTROL.close_windows is written, which closes x and x+1 on every plane.
    * - close_windows while hits still flow
      - L is taken from the planes' state in the cycle after the write is done in the core, words
-       waiting at their inputs included. A plane closes a window only with no word waiting at
+       in their input skids included. A word that a hit finder still offers while ready is 0
+       does not count. A plane closes a window only with no word waiting at
        its head: a waiting word is handled first, and a word of a later window closes the window
        as usual. Words of windows up to L that a plane takes before it has closed that window
        are stored. Those taken later, or in the cycle of the close, are late words. The windows
        closed are read out with the flag rule above. The command is meant for the end of a run.
    * - close_windows while sp_ready is low
      - A plane needs a free buffer for each window that it opens on the way to L+1, so a plane
-       whose two buffers are taken waits until readout frees one. Words waiting at its input
-       count for L. The command is kept until every plane has passed L, and the space points
+       whose two buffers are taken waits until readout frees one. Words in its input skid count
+       for L. The command is kept until every plane has passed L, and the space points
        leave when sp_ready returns. With 0x9 and the hit finders holding their last words at
        the ports, nothing is lost. A plane closes its window in the first cycle in which no
        word waits at its head, so a hit finder that leaves gaps while it still sends words of

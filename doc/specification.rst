@@ -564,8 +564,8 @@ pair takes four stages from its select to the vote FIFO, and a stall holds all f
 The vote FIFO holds four votes: a head register and three entries behind it. The crossbar sees
 only the head flops, and a pop reloads the head from the oldest entry, or from a vote pushed in
 the same cycle. The stall is a flop, set when the FIFO would be full without a pop, so a full
-FIFO can cost one spare cycle after the pop that frees it. A task covers only entries within
-tolerance, so every pair check is a pair within tolerance, and the tick test never rejects one.
+FIFO can cost one spare cycle after the pop that frees it. With the V hits in tick order, a task
+covers only entries within tolerance, so every pair check is a pair within tolerance, and the tick test never rejects one.
 
 Vote crossbar
 -------------
@@ -797,8 +797,8 @@ Timeout
 -------
 
 A plane lags when some other plane's current window is at least two windows later than its own.
-Its timeout counter advances only in cycles when the plane lags, its hit_*_ready is 1 and its
-hit_*_valid is 0. It restarts at 0 on any accepted word of the plane and when the plane stops
+Its timeout counter advances only in cycles when TIMEOUT is not 0, the plane lags, its
+hit_*_ready is 1 and its hit_*_valid is 0. It restarts at 0 on any accepted word of the plane and when the plane stops
 lagging. After at least TIMEOUT such cycles (if TIMEOUT is not 0) the plane's window W is
 closed as if a marker of W+1 had arrived, the closed window is flagged and TIMEOUTS counts one.
 The lag flag is registered, so the close comes one to three cycles after the TIMEOUT-th cycle.
@@ -1035,8 +1035,9 @@ A write of 1 to CONTROL.mbist_start starts MBIST only when enable is already 0 a
 write leaves it 0, the sequencer is idle, every hit buffer is empty, no clear is running and no
 MBIST is running. Otherwise the start is
 refused and STATUS.mbist_refused is set. A buffer with hits of a window that is still open
-counts as not empty, because March C- would overwrite hits that the ingest still counts. To
-abandon a partial window, software resets the core, which empties the buffers.
+counts as not empty, because March C- would overwrite hits that the ingest still counts. A
+closed window counts too, with or without hits, until the sequencer releases it, and so does a
+word in a plane's input skid. To abandon a partial window, software resets the core, which empties the buffers.
 
 An accepted start clears mbist_refused, mbist_done and MBIST_FAIL. The controller runs March C-
 on the 16 accumulator macros in parallel, then on the 6 hit macros in parallel, with the ports
@@ -1252,7 +1253,7 @@ Minimum reset lengths
      - minimum low time
      - why it suffices
    * - core_rst_n
-     - 8 core_clk cycles (5.3 ns)
+     - 8 core_clk cycles (4.6 ns at 571.4 ps)
      - The reset reaches every flop from the fourth edge, or the fifth after a late
        synchronizer stage, so every flop sees at least three reset edges. One edge clears a
        flop with a reset. The register file's access stages have none, but their input is
