@@ -502,8 +502,8 @@ writes to them or to read-only registers are ignored. Every access is acknowledg
      - rw
      - [7:0]
      - 0
-     - smallest charge sum that emits a space point (see Charge floor). Reads 0 before
-       release 4.1
+     - smallest charge sum that emits a space point (see Charge floor). Release 4.1 only, and
+       reads 0 in every other release
 
 The counters wrap at 2^32. They, READOUT_LATENCY, FIRST_CHECK, LAST_CHECK and the order_error
 bits of STATUS clear on a core reset and on counters_clear. The cycle count behind FIRST_CHECK and LAST_CHECK is a 32-bit
@@ -555,7 +555,11 @@ LANE_CHECKS[l] / (LAST_CHECK - FIRST_CHECK + 1).
 Charge floor
 ------------
 
-From release 4.1 a space point needs two things of its accumulator entry: a count at or above
+The charge floor belongs to release 4.1, a metal-only ECO on release 4.0 that has not been
+signed off. Release 5.0 was laid out from the RTL of release 4.0 with two lanes, without the
+floor, so CHARGE_MIN reads 0 there and every rule below applies to release 4.1 alone.
+
+In release 4.1 a space point needs two things of its accumulator entry: a count at or above
 THRESHOLD and a charge sum at or above CHARGE_MIN. The sum is the one that the space point would
 carry in bits [53:46], 0 where the entry's tag is not the window's. A sum of 255, which may be
 saturated, passes every floor. At CHARGE_MIN 0, its reset value, every entry that emits in

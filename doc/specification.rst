@@ -15,9 +15,9 @@ votes leaves the slice as a 128-bit space point.
 The slice is built flat in ASAP7 and runs at 1.75 GHz (core_clk period 571.4 ps at SS,
 0.63 V, 100 C). The clock rate is set by the hit links, which deliver one 64-bit hit per cycle
 and plane: 112 Gb/s links from release 3.0 on, where release 2.1 was the 1.5 GHz part for
-96 Gb/s links (666.7 ps). With its six pair lanes it synthesizes to about 96,000 cells (85,800
-at 1.5 GHz), and it holds 22 SRAM macros: 16 accumulator banks of 256x64 and six hit buffers of
-128x64.
+96 Gb/s links (666.7 ps). From release 5.0 it has two pair lanes and synthesizes to about
+82,500 cells (releases up to 4.0 had six lanes and about 96,000), and it holds 22 SRAM macros:
+16 accumulator banks of 256x64 and six hit buffers of 128x64.
 
 Work is organised in windows of 32 ticks. For a tick ``t`` the window is ``t[15:5]`` and the
 offset within the window is ``t[4:0]``. Windows are numbered modulo 2048.
@@ -125,42 +125,48 @@ Units
 
 N_LANES is the sizing parameter (legal 2 to 8). It is set to the value whose cell count is
 nearest 80,000, as long as the lane rate meets 0.7, and logic is never added or removed to
-reach a size. The slice uses six lanes. Trial synthesis gave 61,877 cells at eight lanes with
-the first 4-entry bank queues, but with eight lanes the workload run measures only 0.649 pair
-checks per cycle on its slowest lane, even with merging queues. Six lanes with the 16-entry
-merging queues synthesized to about 85,800 cells at 1.5 GHz and measured 0.765. The 1.75 GHz
-stages (see Pipelines) take them to about 96,000 cells, and the lane's carry stage takes the
-rate to 0.762. Six is therefore the count nearest the planned size that meets 0.7, and the
-planned size of about 80,000 cells stands.
-
-Formats
-=======
-
-Hit word
---------
+reach a size. Synthesis of the 1.75 GHz RTL at each count gives the cells below, and the cycle
+model of Lane-rate budget gives the lane rates. Every count from two to five meets 0.7 on every
+shower, and six does not, so two lanes are built, at 82,538 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 12 16 24 24 24
 
-   * - bits
-     - field
-     - use
-   * - [11:0]
-     - wire
-     - wire number within the plane
-   * - [27:12]
-     - tick
-     - window ``tick[15:5]``, offset ``tick[4:0]``
-   * - [43:28]
-     - charge
-     - unsigned
-   * - [62:44]
-     - reserved
-     - sent as 0, ignored
-   * - [63]
-     - marker
-     - 1 for a marker word, which carries no hit and only its tick is used
+   * - N_LANES
+     - cells
+     - workload run (model)
+     - track shower run (model)
+     - 200 random showers, lowest (model)
+   * - 2
+     - 82,538
+     - 0.955
+     - 0.959
+     - 0.954
+   * - 3
+     - 85,429
+     - 0.910
+     - 0.902
+     - 0.905
+   * - 4
+     - 89,956
+     - 0.875
+     - 0.860
+     - 0.866
+   * - 5
+     - 92,598
+     - 0.817
+     - 0.766
+     - 0.769
+   * - 6
+     - 95,956
+     - 0.761
+     - 0.690
+     - 0.692
+
+Releases up to 4.0 had six lanes, a count that was judged on the workload run alone. A lane
+costs about 3,300 cells with its share of the crossbar, so two lanes end 2,500 cells above the
+planned size of about 80,000, which stands.
 
 Accumulator entry
 -----------------
@@ -736,10 +742,10 @@ it up. Edges are counted from the edge at which the C buffer macro samples the r
    * - 6
      - entry selected and registered at the bank
    * - 7
-     - results of the 16 banks ORed, result registered at the readout (from release 4.1, with
+     - results of the 16 banks ORed, result registered at the readout (in release 4.1, with
        the halves of the charge floor's compare beside it)
    * - 8
-     - tag compared with the readout window's tag, threshold compare (and, from release 4.1,
+     - tag compared with the readout window's tag, threshold compare (and, in release 4.1,
        the join of the charge floor's compare halves), space point registered, sp_valid high
 
 The readout reads one C hit every other cycle and times the reads so that each lookup reaches
@@ -949,12 +955,15 @@ merged into still holds one and keeps the bank busy.
 Readout reads the C hits of N in buffer order. A C hit with wire 512 or more is dropped and
 counted in WIRE_DROPS. For any other, count and sum are the entry's when its tag is N's tag and
 0 otherwise, and a space point is emitted when the count is at least THRESHOLD (THRESHOLD 0
-emits every in-range hit) and, from release 4.1, the sum is at least CHARGE_MIN (section Charge
+emits every in-range hit) and, in release 4.1, the sum is at least CHARGE_MIN (section Charge
 floor). Space points leave in C-hit order, and sp_ready low stalls the
 readout without loss. WINDOWS counts each window whose readout has completed.
 
 Charge floor
 ------------
+
+The floor is in release 4.1 only (section ECO 3), which is not signed off. Release 5.0's RTL
+does not have it, and CHARGE_MIN reads 0 there.
 
 CHARGE_MIN (0x30, 8 bits, reset 0) sets a floor on the charge sum: an entry emits a space point
 only when its count is at least THRESHOLD and its sum, as the space point would carry it, is at
@@ -1050,31 +1059,38 @@ and the ports still closed.
 Lane-rate budget
 ================
 
-Each lane must sustain at least 0.7 pair checks per cycle on the dense-shower workload. That
-workload fills every plane's buffer each window (128 hits), and every U hit has at least 16 V
-hits within tolerance. The figure is the lowest, over lanes, of pair checks divided by the
-cycles from the first to the last pair check of the run, both included.
+Each lane must sustain at least 0.7 pair checks per cycle on a dense shower. Such a run fills
+every plane's buffer each window (128 hits), every U hit has at least 16 V hits within tolerance,
+every lane votes, every bank takes read-modify-writes and lookups come in between. The figure is
+the lowest, over lanes, of pair checks divided by the cycles from the first to the last pair
+check of the run, both included. The goal holds for any shower of that kind, not for one
+stimulus.
 
-The workload run measures 0.762 at six lanes (its slowest lane). It applies 67,101 votes in
-about 14,800 cycles, about 4.5 votes per cycle, against 8 for all 16 banks. In a shower,
-however, the pairs of one track cross on the same wire and tick, so a few banks take a large
-share of a window's votes. A bank retires one operation per two cycles, so without merging
-those banks fill, their credits run out, and every lane whose FIFO head waits for them stalls.
-With merging, repeated votes to one entry share one bank slot, and their credits return six
-cycles after the grant. Before the bank queues merged votes, the workload measured 0.43 at eight
-lanes. With merging it measured 0.649 at eight lanes in the trial synthesis, and 0.765 at six
-with the lane's three-stage pipeline. The carry stage added for the 1.75 GHz grade keeps one
-more pair in flight, which lengthens every window's drain by a cycle, and the run now measures
-0.762 at six with every 1.75 GHz change in place (0.761 with the lane's change alone).
+A bank grants one vote per cycle and retires one operation per two cycles. The pairs of one
+track cross on the same wire and tick, so a few banks take a large share of a window's votes.
+Merging lets repeated votes to one entry share a bank slot, and their credits return six cycles
+after the grant, but the grants stay one per cycle. When several lanes' FIFO heads wait on the
+same bank, their FIFOs fill and they stall. The rate thus falls with the busiest bank's share of
+a window's votes and with the number of lanes that contend for it.
 
-The cycle model of the lanes (model/lane_rate.py, run as ``python3 model/lane_rate.py``, a few
-seconds) replays the workload run's stimulus, with the same generator, seed and 20 windows,
+Two runs of the testbench measure the figure. The workload run (``+test=workload``) sends four
+slow tracks and puts 30% of its hits on random wires, which spreads its votes over the banks.
+The track shower run (``+test=track_shower``) sends four tracks that stay within 13 wires of one
+another, with no noise, so in its window 223 bank 1 takes 1,388 of 3,392 votes (41%). At six
+lanes the workload run measured 0.762 and the track shower run 0.69, and about one random shower
+in a hundred of the track shower's kind falls below 0.7. Two lanes, the count that Units selects,
+give about 0.95 on both runs and on every random shower tried.
+
+The cycle model of the lanes (model/lane_rate.py, a few seconds a run) replays a run's stimulus
 through the scheme as built: the scheduler's block-by-block tasks, its two V block slots and its
-task queue, the lanes with their four stages, registered stall and 4-vote FIFOs, the crossbar's grants and
-credits, the merging bank queues with their slots, the interlock and the scrub, the readout of
-the window before, and the sequencer's close of voting, settle time and tag guard. It leaves out
-the hit input, which the run keeps ahead of voting, and draws sp_ready from a random stream of
-its own. It predicts:
+task queue, the lanes with their four stages, registered stall and 4-vote FIFOs, the crossbar's
+grants and credits, the merging bank queues with their slots, the interlock and the scrub, the
+readout of the window before, and the sequencer's close of voting, settle time and tag guard. It
+leaves out the hit input, which the runs keep ahead of voting, and draws sp_ready from a random
+stream of its own. ``python3 model/lane_rate.py`` replays the workload run, ``--stimulus shower``
+the track shower run, and ``--stimulus showers`` a survey of 200 random showers of 20 windows
+(four tracks within 6 wires of a core wire from 150 to 350, drifting by up to 0.2 wire a tick,
+with heights of 20 to 150 that change by up to 0.3 a tick). On the workload run it predicts:
 
 .. list-table::
    :header-rows: 1
@@ -1121,24 +1137,20 @@ its own. It predicts:
      - 23.6%
      - 8.1%
 
-At six lanes the model gives 0.761, within 0.2% of the workload run's 0.762, and at eight lanes 0.651,
-against 0.649 measured at eight lanes in the trial synthesis (see Units), which had the
-three-stage lane. ``python3 model/lane_rate.py --check 0.762 --tolerance 2`` exits non-zero
-when the model's six-lane figure differs from the measured one by more than 2%. Other sp_ready
-streams move the model's figure by at most 0.003 at six lanes and 0.005 at eight
-(``--sp-ready-seed`` 1 to 10). The 2%, 0.015 at six lanes, is several times that spread and
-small against the margin of 0.062 over the goal of 0.7.
+The model gave 0.761 at six lanes against the workload run's 0.762, 0.690 to 0.692 on the track
+shower run against the 0.69 measured, and 0.651 at eight lanes against 0.649 measured in the
+trial synthesis. ``python3 model/lane_rate.py --check RATE --tolerance 2`` exits non-zero when the
+model's figure for the built lane count differs from the measured RATE by more than 2%. Other
+sp_ready streams move the model's figures by at most 0.003 (``--sp-ready-seed`` 1 to 10).
 
-In the model a lane at six lanes spends 15% of the cycles stalled on a full vote FIFO and 7%
-between windows (about 54 cycles per window for the drain, the close, the settle time and the
-scheduler's start). Credits seldom run out, since a merged vote's credit is back six cycles
-after its grant. The FIFO fills because a bank grants one vote per cycle and the pairs of one
-track cross on the same wire and tick, so several lanes wait on the same bank at once. Both
-shares grow with the lane count, which takes the rate down to 0.651 at eight lanes.
+Two lanes check 1.9 pairs per cycle together, against 4.6 at six, so a dense window takes about
+1,800 cycles of voting instead of about 740. The goal is per lane, and nothing in the
+requirements asks for more, but the hit ports hold ready low for longer in a run of dense
+windows, since the buffers free later.
 
-The scrub guard costs nothing in this workload. A tag's window finishes readout about six
-windows (about 4,500 cycles) before the tag is used again, and with about 60% of slot pairs free a scrub
-pass takes about 900 cycles, so two passes take 1,800.
+The scrub guard costs nothing in these runs. A tag's window finishes readout about six windows
+(over 10,000 cycles at two lanes) before the tag is used again, and a scrub pass takes about 900
+cycles, so two passes take 1,800.
 
 Clocks, resets and modes
 ========================
@@ -1199,7 +1211,7 @@ cycle later when core_rst_n changes close to a clock edge. While the reset is ap
 
 * Every hit_*_ready and sp_valid is 0, and no hit or space point is transferred.
 * All registers, counters and control state take their reset values (enable 0, geometry 0,
-  THRESHOLD 1, TIMEOUT 0, CHARGE_MIN 0 from release 4.1, counters 0, MBIST status and fail map
+  THRESHOLD 1, TIMEOUT 0, CHARGE_MIN 0 in release 4.1, counters 0, MBIST status and fail map
   0).
 * The buffers are emptied, every plane forgets its windows and first word, FIFOs and queues
   are empty, and all credits are home.

@@ -22,6 +22,7 @@ TOLERANCE = 3
 THRESHOLD = 3
 
 # Sizes of the built slice
+BUILT_LANES = 2
 BANKS = 16
 BANK_WORDS = 256
 COLLECTION_WIRES = 512
@@ -101,6 +102,62 @@ class Stimulus:
 def make_windows(seed=STIMULUS_SEED, count=WINDOWS):
     stimulus = Stimulus(seed)
     return [stimulus.window() for _ in range(count)]
+
+
+# Showers of four tracks about one core wire, as the shower run of the testbench sends them:
+# for each offset t and each track k in turn, every plane takes one hit, C on wire
+# floor(c_k + dc_k * t), U on that wire plus y = floor(y_k + dy_k * t), and V on it minus y.
+# Slopes are in hundredths of a wire per tick. Rows: windows 221 to 240 of the shower run.
+SHOWER_TRACKS = (
+    ((152, 13, 124, -17), (159, 4, 32, -27), (152, -18, 20, -26), (151, -20, 133, 12)),
+    ((150, -5, 108, 0), (157, -3, 118, -19), (157, -7, 111, -13), (159, -4, 105, 24)),
+    ((153, 6, 62, 29), (162, 17, 133, 5), (162, -1, 133, 28), (161, 1, 70, 26)),
+    ((162, -2, 121, 14), (160, 5, 123, -11), (154, -18, 116, 3), (150, -18, 75, 15)),
+    ((154, -3, 51, -6), (160, -16, 78, 1), (159, 15, 82, -24), (159, 4, 116, 9)),
+    ((160, -2, 131, -7), (162, 18, 56, 2), (156, 20, 65, -13), (159, -6, 139, -26)),
+    ((159, 17, 146, -8), (151, 2, 62, 11), (151, 20, 94, -15), (155, -19, 77, 25)),
+    ((157, 0, 50, 24), (162, 7, 38, 12), (150, -9, 139, -7), (151, -5, 121, -21)),
+    ((160, 2, 43, -17), (160, -10, 91, 13), (159, -17, 86, -10), (153, 13, 40, 8)),
+    ((159, 18, 20, -18), (156, -13, 88, 4), (156, 6, 92, -29), (159, 1, 148, 6)),
+    ((159, 19, 132, -26), (161, -15, 149, -19), (153, 1, 30, 25), (161, 11, 27, -9)),
+    ((150, 2, 120, 18), (155, -18, 131, -22), (159, 0, 69, 4), (155, -4, 127, 6)),
+    ((151, -13, 40, 13), (162, 3, 145, 24), (152, -14, 134, 6), (152, -7, 49, 9)),
+    ((162, 18, 45, -2), (160, 20, 77, -29), (160, 6, 124, -12), (157, 6, 30, -23)),
+    ((160, 7, 125, 26), (159, 3, 45, -8), (155, -20, 48, -13), (162, 20, 41, -21)),
+    ((153, -16, 27, -15), (154, 8, 128, 13), (159, -15, 124, -15), (151, 5, 132, 16)),
+    ((153, -8, 119, -13), (158, -16, 56, 30), (151, 5, 33, -28), (152, 18, 58, 6)),
+    ((150, -4, 84, 24), (157, -12, 139, 22), (158, -13, 138, 26), (158, -1, 121, -7)),
+    ((155, 9, 38, 12), (151, 3, 132, -15), (156, -17, 48, -18), (151, 3, 64, 21)),
+    ((151, -2, 80, 4), (153, 2, 95, -25), (162, 18, 49, -11), (160, 0, 104, 25)),
+)
+
+
+def shower_window(tracks):
+    """One window of a four-track shower; tracks are (c, dc, y, dy), slopes in hundredths."""
+    planes = ([], [], [])
+    for offset in range(32):
+        for wire, wire_slope, height, height_slope in tracks:
+            collection = (100 * wire + wire_slope * offset) // 100
+            y = (100 * height + height_slope * offset) // 100
+            for plane, hit_wire in enumerate((collection + y, collection - y, collection)):
+                planes[plane].append(Hit(offset, hit_wire & WIRE_MASK))
+    u_hits, v_hits, c_hits = planes
+    return Window(u_hits, v_hits, c_hits, vote_counts(u_hits, v_hits))
+
+
+def random_showers(seed, count=WINDOWS):
+    """Windows of random showers: four tracks within 6 wires of a core wire from 150 to 350,
+    drifting by up to 0.2 wire a tick, heights 20 to 150 changing by up to 0.3 a tick."""
+    draw = random.Random(seed)
+    core = draw.randint(150, 350)
+    return [shower_window([(core + draw.randint(-6, 6), draw.randint(-20, 20), draw.randint(20, 150),
+                            draw.randint(-30, 30)) for _ in range(4)]) for _ in range(count)]
+
+
+def use_shower_geometry():
+    """The shower run's registers: h = (u - v) / 2 rounded, the full height range, THRESHOLD 4."""
+    global HU, HV, HEIGHT_MIN, HEIGHT_MAX, THRESHOLD
+    HU, HV, HEIGHT_MIN, HEIGHT_MAX, THRESHOLD = 2048, -2048, -32768, 32767, 4
 
 
 def crossing(u_hit, v_hit):
@@ -774,23 +831,46 @@ def lane_rate(lane_count, windows, sp_ready_seed=SP_READY_SEED):
 # Command line
 # ---------------------------------------------------------------------------------------------
 
+def shower_survey(arguments):
+    """Lowest lane rate of each lane count over random showers of 20 windows, seeds 1 to N."""
+    print("N_LANES  showers  lowest  median  highest  below 0.7")
+    for lane_count in sorted(set(arguments.lanes)):
+        rates = sorted(lane_rate(lane_count, random_showers(seed, arguments.windows), arguments.sp_ready_seed)[0]
+                       for seed in range(1, arguments.showers + 1))
+        below = sum(rate < 0.7 for rate in rates)
+        print(f"{lane_count:7d}  {len(rates):7d}  {rates[0]:6.3f}  {rates[len(rates) // 2]:6.3f}  "
+              f"{rates[-1]:7.3f}  {below:9d}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--lanes", type=int, nargs="+", default=[6, 8], help="lane counts (default 6 8)")
+    parser.add_argument("--lanes", type=int, nargs="+", default=[2, 6], help="lane counts (default 2 6)")
     parser.add_argument("--windows", type=int, default=WINDOWS, help="windows of the run (default 20)")
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=STIMULUS_SEED,
                         help="stimulus seed (default 0x12345678, the workload run's)")
     parser.add_argument("--sp-ready-seed", type=int, default=SP_READY_SEED,
                         help="seed of the model's own sp_ready draws (default 1)")
     parser.add_argument("--check", type=float, metavar="RATE",
-                        help="measured lowest lane rate at six lanes; exit 1 if the model differs by more "
+                        help="measured lowest lane rate of the built slice; exit 1 if the model differs by more "
                              "than the tolerance")
     parser.add_argument("--tolerance", type=float, default=2.0, metavar="PCT",
                         help="allowed difference from RATE, in percent of RATE (default 2)")
+    parser.add_argument("--stimulus", choices=("workload", "shower", "showers"), default="workload",
+                        help="workload: the workload run's dense shower (default); shower: the shower run's "
+                             "20 windows; showers: a survey of random showers of the same kind")
+    parser.add_argument("--showers", type=int, default=200, help="random showers of the survey (default 200)")
     arguments = parser.parse_args()
 
-    windows = make_windows(arguments.seed, arguments.windows)
-    lane_counts = sorted(set(arguments.lanes) | ({6} if arguments.check is not None else set()))
+    if arguments.stimulus == "showers":
+        use_shower_geometry()
+        return shower_survey(arguments)
+    if arguments.stimulus == "shower":
+        use_shower_geometry()
+        windows = [shower_window(tracks) for tracks in SHOWER_TRACKS[:arguments.windows]]
+    else:
+        windows = make_windows(arguments.seed, arguments.windows)
+    lane_counts = sorted(set(arguments.lanes) | ({BUILT_LANES} if arguments.check is not None else set()))
     rates = {}
     print("N_LANES  lowest lane rate  all lanes  FIFO full  between windows")
     for lane_count in lane_counts:
@@ -800,10 +880,10 @@ def main():
 
     if arguments.check is None:
         return 0
-    model = rates[6][0]
+    model = rates[BUILT_LANES][0]
     difference = 100.0 * (model - arguments.check) / arguments.check
     passed = abs(difference) <= arguments.tolerance
-    print(f"{'PASS' if passed else 'FAIL'}: six lanes, model {model:.3f}, measured {arguments.check:.3f}, "
+    print(f"{'PASS' if passed else 'FAIL'}: {BUILT_LANES} lanes, model {model:.3f}, measured {arguments.check:.3f}, "
           f"difference {difference:+.2f}%, tolerance {arguments.tolerance:g}%")
     return 0 if passed else 1
 

@@ -5,7 +5,7 @@
 module spv_slice
   import spv_pkg::*;
 #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 2
 ) (
   input  logic core_clk,
   input  logic reg_clk,
