@@ -96,10 +96,18 @@ grade-mutants:
 ci:
 	scripts/ci.sh
 
-# Full sign-off from a clean build: release 4.0's layout and then ECO 3 on it, each with the
-# sign-off and the project's own checks. All four always run, and the target fails at the end
-# if any failed.
+# Full sign-off from a clean build: the layout, the sign-off and the project's own checks. Both
+# always run, and the target fails at the end if either failed.
 SIGNOFF_ARGS ?=
+
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	scripts/signoff_checks.sh || status=1; \
+	exit $$status
+
+# ECO 3 was made on release 4.0's layout and RTL, which this tree no longer builds. Its stages,
+# configuration and checks stay for reference and run at the commit that the README names.
 RELEASE_ECO := eco3
 ECO_SIGNOFF_CONFIG := signoff/spv_slice_$(RELEASE_ECO).toml
 ECO_CHECK_VARS = CHECK_DIR=build/$(RELEASE_ECO)/checks CHECK_KEY_SUFFIX=_$(RELEASE_ECO) \
@@ -107,15 +115,6 @@ ECO_CHECK_VARS = CHECK_DIR=build/$(RELEASE_ECO)/checks CHECK_KEY_SUFFIX=_$(RELEA
 	CHECK_CHAIN_ORDER=build/$(RELEASE_ECO)/pnr/scan_chains.tsv \
 	CHECK_SIGNOFF_REPORT=build/signoff/spv_slice_$(RELEASE_ECO)/report.json \
 	CHECK_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(RELEASE_ECO)/design.json"))["files"]))')"
-
-signoff: finish
-	$(MAKE) --no-print-directory eco ECO_NAME=$(RELEASE_ECO)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	scripts/signoff_checks.sh || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	env $(ECO_CHECK_VARS) scripts/signoff_checks.sh || status=1; \
-	exit $$status
 
 own-checks:
 	scripts/signoff_checks.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of every landing: locked limits, testbench, coverage and mutants, ECO 3's benches, the lane-rate model,
+# Checks of every landing: locked limits, testbench, coverage and mutants, the lane-rate model,
 # the mutants of the 1.75 GHz changes, the flow at full size through detailed routing, early sign-off and the floorplan check on the
 # placed design, routed slack and router violations against the pending list, and equivalence
 # with the RTL.
@@ -34,13 +34,6 @@ signoff run "$config" --only lock,design,bench,coverage,mutants
 
 step "units' bench of the register enables"
 make --no-print-directory power-bench
-
-# The patched released runs, and through coverage and mutants the close, tick-order and floor
-# runs on the patched model and bench. ECO 3's own mutants take about 20 minutes and run outside
-# CI (make eco-mutants ECO_NAME=eco3).
-step "ECO 3: the patched benches, coverage and mutants"
-make --no-print-directory eco-rtl ECO_NAME=eco3
-signoff run signoff/spv_slice_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco3
 
 step "lane-rate model against the workload run"
 measured=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["bench_lane_pair_rate"])' \
