@@ -604,11 +604,15 @@ module spv_slice_tb;
 
   // Lane pair rate figure from the lane counters
   task automatic report_lane_rate();
+    real lowest;
+    measure_lane_rate("lane_pair_rate", lowest);
+  endtask
+
+  task automatic measure_lane_rate(string figure, output real lowest);
     logic [31:0] lanes;
     logic [31:0] first_check;
     logic [31:0] last_check;
     logic [31:0] value;
-    real lowest;
     reg_read(REG_LANES, lanes);
     reg_read(REG_FIRST_CHECK, first_check);
     reg_read(REG_LAST_CHECK, last_check);
@@ -621,7 +625,7 @@ module spv_slice_tb;
       if (rate < lowest)
         lowest = rate;
     end
-    $display("FIGURE lane_pair_rate %0.3f", lowest);
+    $display("FIGURE %s %0.3f", figure, lowest);
   endtask
 
   // ---------------------------------------------------------------------------------------------------------
@@ -2697,6 +2701,60 @@ module spv_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------
+  // Track shower: a dense shower whose tracks share collection wires, so its votes crowd into few banks at a
+  // time. The hit finders send without gaps, and the command closes the last window.
+  function automatic settings_t track_settings();
+    settings_t s;
+    s.geometry.ku = 2048;
+    s.geometry.kv = 2048;
+    s.geometry.c0 = 0;
+    s.geometry.hu = 2048;
+    s.geometry.hv = -2048;
+    s.geometry.h0 = 0;
+    s.geometry.h_min = -32768;
+    s.geometry.h_max = 32767;
+    s.geometry.tolerance = 3;
+    s.geometry.charge_shift = 4;
+    s.threshold = 4;
+    return s;
+  endfunction
+
+  task automatic run_track_shower();
+    real lowest;
+    logic [15:0] banks_voted;
+    for (int w = 0; w < TRACK_SHOWER_WINDOWS; w++)
+      stimulus.track_window(TRACK_SHOWER_FIRST + w, TRACK_SHOWER[w]);
+    for (int p = 0; p < 3; p++)
+      gap_percent[p] = 0;
+    sp_ready_percent = 90;
+    wait_clear_done();
+    write_settings(track_settings());
+    reg_write(REG_TIMEOUT, 0);
+    enable_ports();
+    $display("FIGURE track_shower_start_ns %0.1f", $realtime);
+    wait_planes_settled();
+    close_windows();
+    wait_idle();
+    model.order_settled($realtime);
+    $display("FIGURE track_shower_end_ns %0.1f", $realtime);
+
+    // Lane rate against 0.7
+    measure_lane_rate("track_shower_lane_pair_rate", lowest);
+    if (lowest < 0.7)
+      note_error($sformatf("lowest lane pair rate %0.3f in the track shower, 0.7 required", lowest));
+
+    // Banks seen voting: a space point with a count proves votes in its wire's bank
+    banks_voted = '0;
+    foreach (model.observed[k])
+      if (model.observed[k].data[45:41] != 0)
+        banks_voted[model.observed[k].data[19:16]] = 1'b1;
+    $display("space points with votes from %0d of 16 banks", $countones(banks_voted));
+    if (banks_voted != 16'hFFFF)
+      note_error($sformatf("space points with votes from banks 0x%04h only, every bank expected", banks_voted));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------
   initial begin
     int seed;
     for (int p = 0; p < 3; p++) begin
@@ -2750,6 +2808,7 @@ module spv_slice_tb;
       "order_clear": run_order_clear();
       "order_reset": run_order_reset();
       "order_shower": run_order_shower();
+      "track_shower": run_track_shower();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

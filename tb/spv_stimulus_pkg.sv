@@ -8,6 +8,33 @@ package spv_stimulus_pkg;
   localparam int PLANE_V = 1;
   localparam int PLANE_C = 2;
 
+  // Tracks of the track shower, one row per window from 221: c, dc, y and dy of each of four tracks, with the
+  // slopes in hundredths of a wire per tick
+  localparam int TRACK_SHOWER_FIRST = 221;
+  localparam int TRACK_SHOWER_WINDOWS = 20;
+  localparam int TRACK_SHOWER [TRACK_SHOWER_WINDOWS][4][4] = '{
+    '{'{152, 13, 124, -17}, '{159, 4, 32, -27}, '{152, -18, 20, -26}, '{151, -20, 133, 12}},
+    '{'{150, -5, 108, 0}, '{157, -3, 118, -19}, '{157, -7, 111, -13}, '{159, -4, 105, 24}},
+    '{'{153, 6, 62, 29}, '{162, 17, 133, 5}, '{162, -1, 133, 28}, '{161, 1, 70, 26}},
+    '{'{162, -2, 121, 14}, '{160, 5, 123, -11}, '{154, -18, 116, 3}, '{150, -18, 75, 15}},
+    '{'{154, -3, 51, -6}, '{160, -16, 78, 1}, '{159, 15, 82, -24}, '{159, 4, 116, 9}},
+    '{'{160, -2, 131, -7}, '{162, 18, 56, 2}, '{156, 20, 65, -13}, '{159, -6, 139, -26}},
+    '{'{159, 17, 146, -8}, '{151, 2, 62, 11}, '{151, 20, 94, -15}, '{155, -19, 77, 25}},
+    '{'{157, 0, 50, 24}, '{162, 7, 38, 12}, '{150, -9, 139, -7}, '{151, -5, 121, -21}},
+    '{'{160, 2, 43, -17}, '{160, -10, 91, 13}, '{159, -17, 86, -10}, '{153, 13, 40, 8}},
+    '{'{159, 18, 20, -18}, '{156, -13, 88, 4}, '{156, 6, 92, -29}, '{159, 1, 148, 6}},
+    '{'{159, 19, 132, -26}, '{161, -15, 149, -19}, '{153, 1, 30, 25}, '{161, 11, 27, -9}},
+    '{'{150, 2, 120, 18}, '{155, -18, 131, -22}, '{159, 0, 69, 4}, '{155, -4, 127, 6}},
+    '{'{151, -13, 40, 13}, '{162, 3, 145, 24}, '{152, -14, 134, 6}, '{152, -7, 49, 9}},
+    '{'{162, 18, 45, -2}, '{160, 20, 77, -29}, '{160, 6, 124, -12}, '{157, 6, 30, -23}},
+    '{'{160, 7, 125, 26}, '{159, 3, 45, -8}, '{155, -20, 48, -13}, '{162, 20, 41, -21}},
+    '{'{153, -16, 27, -15}, '{154, 8, 128, 13}, '{159, -15, 124, -15}, '{151, 5, 132, 16}},
+    '{'{153, -8, 119, -13}, '{158, -16, 56, 30}, '{151, 5, 33, -28}, '{152, 18, 58, 6}},
+    '{'{150, -4, 84, 24}, '{157, -12, 139, 22}, '{158, -13, 138, 26}, '{158, -1, 121, -7}},
+    '{'{155, 9, 38, 12}, '{151, 3, 132, -15}, '{156, -17, 48, -18}, '{151, 3, 64, 21}},
+    '{'{151, -2, 80, 4}, '{153, 2, 95, -25}, '{162, 18, 49, -11}, '{160, 0, 104, 25}}
+  };
+
   class spv_stimulus;
     logic [63:0] stream_u [$];
     logic [63:0] stream_v [$];
@@ -105,6 +132,28 @@ package spv_stimulus_pkg;
           push_hit(PLANE_C, window, o, wire_number, 20 + int'(xorshift() % 180));
         end
       end
+    endfunction
+
+    // Track position at an offset, floored below zero as well
+    function int track_position(int start, int slope, int offset);
+      int numerator;
+      numerator = 100 * start + slope * offset;
+      return numerator >= 0 ? numerator / 100 : -((99 - numerator) / 100);
+    endfunction
+
+    // Four straight tracks, one hit of each on every plane at every offset. U sits on c + y and V on c - y, so a
+    // track's U and V hits of one tick cross on its own collection wire.
+    function void track_window(int window, int tracks [4][4]);
+      for (int o = 0; o < 32; o++)
+        for (int k = 0; k < 4; k++) begin
+          int c;
+          int y;
+          c = track_position(tracks[k][0], tracks[k][1], o);
+          y = track_position(tracks[k][2], tracks[k][3], o);
+          push_hit(PLANE_U, window, o, c + y, $urandom_range(1200, 200));
+          push_hit(PLANE_V, window, o, c - y, $urandom_range(1200, 200));
+          push_hit(PLANE_C, window, o, c, $urandom_range(65535));
+        end
     endfunction
 
     // Random hits spread over the window; most collection hits sit on a U-V crossing
