@@ -50,6 +50,13 @@ plusargs = ["+test=order_planes +period_ns=0.571429", "+test=order_edge +period_
   "+test=order_shower +period_ns=0.571429"]
 timescale = "1ns/1ps"
 
+# The track shower, whose tracks share collection wires so that its votes crowd into few banks
+[[extra_bench]]
+top = "spv_slice_tb"
+files = ["model/spv_model_pkg.sv", "tb/spv_stimulus_pkg.sv", "tb/spv_slice_tb.sv"]
+plusargs = ["+test=track_shower +period_ns=0.571429"]
+timescale = "1ns/1ps"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
