@@ -12,11 +12,44 @@ no supply pins of its own at the edge. It is fed only through its bump landings 
 the chip's bumps must meet.
 
 The behaviour at the ports and the register map are given in the spv_slice interface. Release
-3.0 is the 1.75 GHz grade, and release 4.0 the same part in a smaller outline; their sections
-below give what each changes for the chip. Release 4.1, the charge floor as a metal-only ECO on
-release 4.0, is not released, and its section says what it would change. The other
+3.0 is the 1.75 GHz grade, release 4.0 the same part in a smaller outline, and release 5.0 a new
+layout of it with two pair lanes; their sections below give what each changes for the chip.
+Release 4.1, the charge floor as a metal-only ECO on release 4.0, is not released, and its
+section says what it would have changed. The other
 figures here are from the whole sign-off of commit 2648af1 (release 1.0), recorded in Closure
 to SIGNOFF PASS, unless a table names another source.
+
+Release 5.0
+===========
+
+Release 5.0 has two pair lanes in place of six, laid out afresh at release 4.0's outline. Six
+lanes checked fewer than 0.7 pairs per cycle each on dense showers whose tracks share collection
+wires, and the specification's sizing rule then gives two lanes (spv_slice specification,
+sections Units and Lane-rate budget). Its runs are recorded in ``runs/release_5_0.rst``. For the
+chip it changes the following:
+
+* LANES reads 2, and LANE_CHECKS[2] to LANE_CHECKS[7] read 0. Software that takes the lane count
+  from LANES needs no change.
+* Each lane checks at least 0.7 pairs per cycle on any dense shower (0.955 on the workload run,
+  0.959 on the track shower run), but the slice checks about 1.9 pairs per cycle in all, against
+  4.6 with six lanes. A dense window's voting takes about 1,800 cycles instead of about 740, so
+  in a run of dense windows the hit ports hold ready low for longer while the buffers wait to be
+  freed. The function is release 4.0's, checked against the same reference model, but timing
+  changes: when points leave, the lane and timing registers (LANE_CHECKS, FIRST_CHECK,
+  LAST_CHECK, READOUT_LATENCY), and what a set TIMEOUT closes under backpressure.
+* The outline, pins, bump map and supply pins are release 4.0's. The hand-off LEF equals release
+  4.0's pin by pin (``scripts/compare_abstract.py``, ``runs/reports/abstract_5_0.txt``).
+* The clock, the constraints and the port delays are unchanged.
+* The timing models change with the new layout, so the top takes release 5.0's Liberty models.
+  The tree's mean insertion for core_clk is 291.4, 213.9 and 170.5 ps at SS, TT and FF, with
+  35.4 ps of skew at SS and 56.3 ps of worst clock-path slew (own check ``clock_tree``).
+* The scan chains hold 2,844 or 2,845 flops each, as stitched. The spare cells are release 4.0's
+  mix and count, 48 groups of 17 (``make spare-cells``).
+* Power at the dense-shower workload is 72.49 mW (release 4.0: 84.64 mW), so ten slices draw
+  about 0.72 W. Static IR drop at 1.25 times it is 1.89% on VDD and 1.90% on VSS (own check
+  ``ir_margin``).
+* Setup slack at SS is +29.4 ps in func, and hold slack +2.0 ps at worst.
+* The charge floor of release 4.1 is not in release 5.0: CHARGE_MIN reads 0.
 
 Release 4.1
 ===========

@@ -1077,9 +1077,10 @@ Two runs of the testbench measure the figure. The workload run (``+test=workload
 slow tracks and puts 30% of its hits on random wires, which spreads its votes over the banks.
 The track shower run (``+test=track_shower``) sends four tracks that stay within 13 wires of one
 another, with no noise, so in its window 223 bank 1 takes 1,388 of 3,392 votes (41%). At six
-lanes the workload run measured 0.762 and the track shower run 0.69, and about one random shower
-in a hundred of the track shower's kind falls below 0.7. Two lanes, the count that Units selects,
-give about 0.95 on both runs and on every random shower tried.
+lanes the workload run measured 0.762 and the track shower run 0.692, and 1 of the model's 200
+random showers of the track shower's kind falls below 0.7. Two lanes, the count that Units
+selects, measure 0.955 on the workload run and 0.959 on the track shower run, and the lowest of
+the 200 random showers is 0.954 in the model.
 
 The cycle model of the lanes (model/lane_rate.py, a few seconds a run) replays a run's stimulus
 through the scheme as built: the scheduler's block-by-block tasks, its two V block slots and its
@@ -1138,7 +1139,8 @@ with heights of 20 to 150 that change by up to 0.3 a tick). On the workload run 
      - 8.1%
 
 The model gave 0.761 at six lanes against the workload run's 0.762, 0.690 to 0.692 on the track
-shower run against the 0.69 measured, and 0.651 at eight lanes against 0.649 measured in the
+shower run against the 0.692 measured, 0.955 and 0.959 at two lanes against the same figures
+measured, and 0.651 at eight lanes against 0.649 measured in the
 trial synthesis. ``python3 model/lane_rate.py --check RATE --tolerance 2`` exits non-zero when the
 model's figure for the built lane count differs from the measured RATE by more than 2%. Other
 sp_ready streams move the model's figures by at most 0.003 (``--sp-ready-seed`` 1 to 10).
@@ -1295,37 +1297,47 @@ slices to a chip), not from a utilization. The strip must also be at least 400 u
 100 um tall, so that all 27 sites of the 50 um bump grid (x = 0 to 400, y = 0, 50 and 100)
 stay inside. 420 x 105 um meets all three, and rounding it down to the grid gives the die
 below. The signal pins keep release 3.0's names, layers, sizes, edges and order along each
-edge (see Pins).
+edge (see Pins). Release 5.0 keeps release 4.0's outline, pins and bump map, so the chip places
+it as it places release 4.0, and its two lanes leave the core less full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - release 3.0
      - release 4.0
+     - release 5.0
    * - die
      - 445.176 x 111.240 um (49,521 um2)
      - 419.958 x 104.760 um (43,995 um2)
+     - as release 4.0
    * - core
      - 443.016 x 109.080 um (48,324 um2)
      - 417.798 x 102.600 um (42,866 um2)
+     - as release 4.0
    * - cells, taps and macros at placement
      - 31,594 um2
      - 31,603 um2
+     - 29,074 um2
    * - utilization of the core at placement
      - 65.4%
      - 73.7%
+     - 67.8%
    * - area outside the macro pairs, their channels and halos
      - 28,040 um2
+     - 22,584 um2
      - 22,584 um2
    * - cell density there at placement
      - 59.8%
      - 73.0%
+     - 62.9%
 
-The release 3.0 figures are from its release layout and the release 4.0 figures from the
-trial placement of the plan below (``runs/trial_4_0.rst``). The floorplan check reports both
-densities, and it holds the placed design within 3 points of 74% utilization. The macros take
+The release 3.0 figures are from its release layout, the release 4.0 figures from the trial
+placement of the plan below (``runs/trial_4_0.rst``), and the release 5.0 figures from its
+release layout (``make check-floorplan``). The floorplan check reports both densities, and it
+holds the placed design within 3 points of the release's utilization (74% for release 4.0, 68%
+for release 5.0). The macros take
 13,403 um2 in either outline, so the 11% of area that the derivative gives up comes out of the
 standard-cell area, whose density rises from 60% to 73%.
 
@@ -1880,6 +1892,12 @@ Six more runs cover the close command: ``close_m4`` (the M4 case of the design r
 (the first cycle after a core reset, and either reset just after the write). ``close_windows``
 runs all six with a core reset between them. The sign-off takes at most twelve runs in a bench,
 which the other runs fill, so the six stand as a second bench of the same top.
+
+The tick-order runs form a third bench. The track shower run ``+test=track_shower`` forms a
+fourth: the shower of Lane-rate budget, whose tracks share collection wires, over windows 221 to
+240 with no gaps and sp_ready at 90%, closed by close_windows. It prints
+``FIGURE track_shower_lane_pair_rate X``, fails when X is below 0.7, and checks that space points
+show votes in all 16 banks. It failed at six lanes (0.692).
 
 ECO 3 adds six runs of the charge floor on its patched model and bench, a further bench of the
 same top in its sign-off configuration: ``floor_zero`` (the floor at 0, against release 4.0's

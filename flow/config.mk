@@ -37,10 +37,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* ICG*
 # margin. Release 4.0's outline is set from the chip's area goal of at most 44,100 um2 for the
 # slice, not from utilization: 420 x 105 um rounds down to a 419.958 x 104.76 um die, which keeps
 # every site of the 50 um bump grid inside. The trial placement held 31,524 um2 of cells, taps and
-# macros there (73.5% of the core, release 3.0 placed 65.4% of its 445.2 x 111.3 um outline's core),
-# and the floorplan check holds the placed design within 3 points of 74%.
+# macros there (73.5% of the core, release 3.0 placed 65.4% of its 445.2 x 111.3 um outline's core).
+# Release 5.0 keeps the outline, for the chip, with two lanes in place of six, and placed 29,074
+# um2 (67.8%), so the floorplan check holds the placed design within 3 points of 68%.
 export OUTLINE_ASPECT = 4
-export PLACED_UTILIZATION = 74
+export PLACED_UTILIZATION = 68
 export OUTLINE_WIDTH ?= 420
 export OUTLINE_HEIGHT ?= 105
 CORE_MARGIN_UM = 1.08
