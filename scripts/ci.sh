@@ -29,7 +29,7 @@ make --no-print-directory test-abstract
 step "cell area report on a small DEF"
 make --no-print-directory test-cell-areas
 
-step "design, the three benches, coverage and mutants"
+step "design, the benches, coverage and mutants"
 signoff run "$config" --only lock,design,bench,coverage,mutants
 
 step "units' bench of the register enables"
