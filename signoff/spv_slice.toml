@@ -57,6 +57,13 @@ files = ["model/spv_model_pkg.sv", "tb/spv_stimulus_pkg.sv", "tb/spv_slice_tb.sv
 plusargs = ["+test=track_shower +period_ns=0.571429"]
 timescale = "1ns/1ps"
 
+# A counter carried twice into its upper half (LATE_WORDS past 131,072 with no clear between)
+[[extra_bench]]
+top = "spv_slice_tb"
+files = ["model/spv_model_pkg.sv", "tb/spv_stimulus_pkg.sv", "tb/spv_slice_tb.sv"]
+plusargs = ["+test=counter_carry +period_ns=0.571429"]
+timescale = "1ns/1ps"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1597,6 +1597,26 @@ module spv_slice_tb;
     check_counters();
   endtask
 
+  // A counter carried twice into its upper half, with no clear between. Once a plane is in 861 it takes a hit
+  // of 860 as a late word in every cycle, so the three planes take LATE_WORDS past 131,072 in 44,000 cycles.
+  task automatic run_counter_carry();
+    int late_per_plane;
+    late_per_plane = 44000;
+    for (int p = 0; p < 3; p++) begin
+      gap_percent[p] = 0;
+      stimulus.push_marker(p, 860);
+      stimulus.push_marker(p, 861);
+      for (int i = 0; i < late_per_plane; i++)
+        stimulus.push_hit(p, 860, i % 32, i % 512, 100);
+    end
+    wait_clear_done();
+    enable_ports();
+    wait_planes_settled();
+    expect_register('h15, 3 * late_per_plane, "LATE_WORDS after its second carry");
+    drain(862);
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------
   // CONTROL.close_windows (ECO 1)
 
@@ -2790,6 +2810,7 @@ module spv_slice_tb;
       "mbist": run_mbist();
       "limits": run_limits();
       "soak": run_soak();
+      "counter_carry": run_counter_carry();
       "close_m4": run_close_m4();
       "close_flow": run_close_flow();
       "close_stall": run_close_stall();
