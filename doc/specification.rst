@@ -1897,7 +1897,10 @@ The tick-order runs form a third bench. The track shower run ``+test=track_showe
 fourth: the shower of Lane-rate budget, whose tracks share collection wires, over windows 221 to
 240 with no gaps and sp_ready at 90%, closed by close_windows. It prints
 ``FIGURE track_shower_lane_pair_rate X``, fails when X is below 0.7, and checks that space points
-show votes in all 16 banks. It failed at six lanes (0.692).
+show votes in all 16 banks. It failed at six lanes (0.692). The run ``+test=counter_carry``
+forms a fifth: every plane stands in window 861 and takes 44,000 hits of window 860 without
+gaps, so LATE_WORDS counts three a cycle and must read 132,000, past the second carry of its
+lower half.
 
 ECO 3 adds six runs of the charge floor on its patched model and bench, a further bench of the
 same top in its sign-off configuration: ``floor_zero`` (the floor at 0, against release 4.0's

@@ -68,6 +68,15 @@ handoff`` and ``make handoff-check`` ran on the same layout (``reports/ir_report
 ``reports/handoff_5_0.txt``), and ``scripts/compare_abstract.py`` found the hand-off LEF equal to
 release 4.0's, rebuilt at 49c2479, pin by pin (``reports/abstract_5_0.txt``).
 
+The release run, ``make signoff SIGNOFF_ARGS="--release -j 8"`` on a clean clone of d924201 (the
+commit after the one that holds the renewed ``signoff.csv``, changing only the name of a CI step)
+with an empty build folder, synthesized the RTL, built the layout to GDS and ran the sign-off and
+the own checks. It gave SIGNOFF PASS with the release bars and nothing open: 30 checks passed, and
+the record check 19 of 19, every figure equal to the record run's. The own checks passed 9 of 9.
+It took 67 minutes beside CI, and make exited 0. Its routed DEF and its synthesized
+netlist equal the record run's byte for byte (``reports/release_5_0.txt``). CI passed on a clean
+clone of 0a6157a, which adds the ``counter_carry`` run, in 36 minutes beside it.
+
 ================================  ==========================  ==========================
 Figure                            release 4.0 (49c2479)       release 5.0
 ================================  ==========================  ==========================
@@ -146,7 +155,15 @@ Not run
 -------
 
 The trial syntheses at three to six lanes were not laid out. The track shower run was not run
-on a netlist, since the sign-off's gate runs take the main bench only. The mutant check keeps four
-survivors (``reports/record_5_0.txt``): the three of releases 3.0 and 4.0 that only the units'
-bench catches, and one new draw in the register file's counters, whose upper half is wrong only
-from a counter's second carry, past 131,072 events.
+on a netlist, since the sign-off's gate runs take the main bench only. The record run's mutant
+check kept four survivors (``reports/record_5_0.txt``): the three of releases 3.0 and 4.0 that
+only the units' bench catches, and one new draw in the register file's counters, whose upper
+half is wrong only from a counter's second carry, past 131,072 events. No run had taken a
+counter that far, so the run ``counter_carry`` was added after the record run: it takes
+LATE_WORDS to 132,000, and CI's mutant check on 0a6157a, which takes the added benches, no
+longer keeps that survivor. It fails on a copy of the RTL with that inversion (LATE_WORDS reads
+66,464). The same inversion on the upper half of another counter would still survive: only
+VOTES (163,020 in ``limits``) and LATE_WORDS pass a second carry in any run.
+
+At a release the sign-off's mutant score counts the main bench alone, which catches 90.0% of
+the "all" draw (27 of 30, against a bar of 85%) and 95.0% of the control draw (bar 70%).

@@ -768,3 +768,23 @@ is global-route overflow in tracks; DRC is the router's violations after detaile
      - 0
      - 82,516
      - release_5_0.rst
+   * - make signoff with the release bars on a clean clone (SIGNOFF PASS, 30 checks, record 19 of 19; own checks 9 of 9; DEF and netlist equal to the record run's)
+     - d924201
+     - sign-off
+     - +29.4
+     - 0
+     - +2.0
+     - n/a
+     - 0
+     - 82,516
+     - release_5_0.rst
+   * - CI on a clean clone with the track_shower and counter_carry benches (CI PASS, 36 min; mutants keep 3 survivors, 31 of 31 mutants of the 1.75 GHz changes)
+     - 0a6157a
+     - routed
+     - +29.0
+     - 0
+     - +2.0
+     - 5
+     - 0
+     - 82,516
+     - release_5_0.rst
