@@ -164,9 +164,37 @@ shower, and six does not, so two lanes are built, at 82,538 cells.
      - 0.690
      - 0.692
 
-Releases up to 4.0 had six lanes, a count that was judged on the workload run alone. A lane
-costs about 3,300 cells with its share of the crossbar, so two lanes end 2,500 cells above the
-planned size of about 80,000, which stands.
+A lane costs about 3,300 cells with its share of the crossbar, so two lanes end 2,500 cells
+above the planned size of about 80,000, which stands.
+
+Formats
+=======
+
+Hit word
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - use
+   * - [11:0]
+     - wire
+     - wire number within the plane
+   * - [27:12]
+     - tick
+     - window ``tick[15:5]``, offset ``tick[4:0]``
+   * - [43:28]
+     - charge
+     - unsigned
+   * - [62:44]
+     - reserved
+     - sent as 0, ignored
+   * - [63]
+     - marker
+     - 1 for a marker word, which carries no hit and only its tick is used
 
 Accumulator entry
 -----------------
@@ -1897,7 +1925,7 @@ The tick-order runs form a third bench. The track shower run ``+test=track_showe
 fourth: the shower of Lane-rate budget, whose tracks share collection wires, over windows 221 to
 240 with no gaps and sp_ready at 90%, closed by close_windows. It prints
 ``FIGURE track_shower_lane_pair_rate X``, fails when X is below 0.7, and checks that space points
-show votes in all 16 banks. It failed at six lanes (0.692). The run ``+test=counter_carry``
+show votes in all 16 banks. The run ``+test=counter_carry``
 forms a fifth: every plane stands in window 861 and takes 44,000 hits of window 860 without
 gaps, so LATE_WORDS counts three a cycle and must read 132,000, past the second carry of its
 lower half.
