@@ -71,7 +71,8 @@ layout had renewed `runs/signoff.csv` (SIGNOFF PASS, 29 checks, own checks 9 of 
 (`runs/reports/abstract_5_0.txt`), and `make ir-report` gave 1.89% and 1.90% at 1.25 times the
 workload power. CI passed on a clean clone of 0a6157a in 36 minutes, beside the release run, with
 the five benches, coverage, the mutants and the 31 mutants of the 1.75 GHz changes, and again on
-a clean clone of bcecdc2 in 30 minutes alone. The commit after bcecdc2 changes only this README. The commits
+a clean clone of bcecdc2 in 30 minutes alone, and on a clean clone of 2c850fc in 26 minutes. The
+commit after 2c850fc changes only this README. The commits
 after d924201 add the `counter_carry` run (a fifth bench, which the sign-off at a release does
 not take) and change records, documents and this README, none of which changes the layout or
 the figures of the release run. To rebuild release 5.0, check out d924201 and run `make signoff
